@@ -1,0 +1,29 @@
+module fakeram_256x64 (
+  output logic [63:0] rd_out,
+  input  logic [7:0]  addr_in,
+  input  logic        we_in,
+  input  logic [63:0] wd_in,
+  input  logic        clk,
+  input  logic        ce_in
+);
+
+  logic [63:0] memory [256];
+
+  // an unknown control corrupts the whole array, as the macro may write any row
+  always_ff @(posedge clk) begin
+    if (ce_in !== 1'b0 && (^{ce_in, we_in, addr_in}) === 1'bx) begin
+      for (int row = 0; row < 256; row++) begin
+        memory[row] <= 'x;
+      end
+      rd_out <= 'x;
+    end else if (ce_in) begin
+      if (we_in) begin
+        memory[addr_in] <= wd_in;
+      end
+      rd_out <= memory[addr_in];
+    end else begin
+      rd_out <= 'x;
+    end
+  end
+
+endmodule
