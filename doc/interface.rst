@@ -341,9 +341,9 @@ its credits are returned, and FRAME_DROP counts it.
 An output with a persistent flit waiting and a credit of class 1 always
 sends that flit ahead of any wormhole flit. An input offers its persistent
 head whenever that flit can leave and its wormhole head otherwise, so a
-blocked packet never holds up a frame. A frame that arrives at one flit per
-cycle leaves 3 cycles after each flit's launch upstream whenever its output
-has a credit. Note that a frame that runs at full rate holds off any
+blocked packet never holds up a frame. Each persistent flit is captured by
+the next node 3 cycles after the previous node launched it, whenever its
+output holds a persistent credit. Note that a frame that runs at full rate holds off any
 wormhole packet locked to the same output for as long as it lasts.
 
 Frames arriving at the local output are written into the receive ring (see

@@ -1,0 +1,800 @@
+========================
+dmr_node specification
+========================
+
+The data-memory router node is one tile of the baseband array's 4x4 mesh.
+It holds 16 KB of sample memory in eight SRAM banks, serves the four
+processors around it through a 6x8 bank crossbar, and relays packets to its
+four neighbours through a five-port router with persistent routes. A DMA
+engine moves blocks between the banks and the router's local port, and an
+APB slave gives software its registers. The node is built flat, as one
+level ``dmr_node``, on ASAP7 at 1.0 GHz at the slow corner.
+
+The relay by a header's destination and the descriptor-driven copy between
+memory and link follow the communicator described in "Low-Power and
+High-Performance Communication Mechanism for Dependable Embedded Systems",
+section 5.2. Ports, link format and registers are given in the interface
+document, which this specification does not repeat.
+
+Units
+=====
+
+.. list-table::
+   :header-rows: 1
+   :widths: 20 10 70
+
+   * - unit
+     - count
+     - contents
+   * - processor port
+     - 4
+     - Two-entry request queue with registered ready, bank decode at
+       capture, response register.
+   * - bank
+     - 8
+     - One 256x64 SRAM behind the ``sram_256x64`` wrapper, arbiter, input
+       select and read-data register.
+   * - bank crossbar
+     - 1
+     - Request distribution from six requesters to eight banks, response
+       select back to the five readers.
+   * - router
+     - 1
+     - Five input units, output arbiters with wormhole locks and persistent
+       priority, 5x5 crossbar, output registers, credit counters.
+   * - DMA engine
+     - 1
+     - Transmit channel with a four-entry descriptor queue, receive channel
+       with one context and a six-flit buffer per class, receive ring,
+       four-entry status queue.
+   * - APB bridge and register file
+     - 1
+     - APB3 slave on ``pclk``, toggle handshake into ``clk``, register
+       file on ``clk``.
+
+Requesters are numbered 0 to 5: the processor ports ``n``, ``e``, ``s``,
+``w``, then the DMA read port and the DMA write port. Bank *b* holds the
+words whose address bits [2:0] equal *b*, at row [10:3]. Router ports are
+numbered 0 to 4: ``n``, ``e``, ``s``, ``w`` and local.
+
+Pipelines
+=========
+
+Latency is counted from the edge at which the outside register launches a
+request or flit to the edge at which the outside register captures the
+result. No stage can be added to either pipeline below.
+
+Load pipeline
+-------------
+
+.. list-table::
+   :header-rows: 1
+   :widths: 15 85
+
+   * - edge or cycle
+     - action
+   * - edge 0
+     - The processor launches the request.
+   * - edge 1
+     - The port queue captures it, with the bank decoded one-hot.
+   * - cycle 1
+     - Bank arbitration and the select into the SRAM inputs. The grant
+       returns to the port queue, which pops the request and sets next
+       cycle's ready.
+   * - edge 2
+     - The SRAM captures address, data and enables.
+   * - edge 3
+     - The bank's read-data register, next to the macro, captures the
+       read data.
+   * - cycle 3
+     - The response select, driven by the port's record of the bank it was
+       granted.
+   * - edge 4
+     - The port's response register captures the data and drives
+       ``proc_X_rsp_*``.
+   * - edge 5
+     - The processor captures the data.
+
+Every granted access has the same latency, and a port issues in order, so
+responses leave in request order.
+
+Router pipeline
+---------------
+
+The router has two stages. The first edge writes the flit into an input
+unit, and the second captures it in an output register. Every input buffer
+keeps its oldest flit in a head register, and the X-then-Y route of a
+wormhole head is computed as the flit is written and stored beside it.
+Cycle 1 therefore holds only the class select, output arbitration, the
+crossbar and the wires across the die. A buffer read and route compute in
+the same cycle was estimated at about 120 ps over the period at RVT.
+
+A persistent flit crosses the node in 3 cycles whenever its output holds a
+persistent credit:
+
+.. list-table::
+   :header-rows: 1
+   :widths: 15 85
+
+   * - edge or cycle
+     - action
+   * - edge 0
+     - The upstream node launches the flit.
+   * - edge 1
+     - The input's persistent buffer captures it.
+   * - cycle 1
+     - The flit takes the input's latched route, is chosen by its input
+       over any wormhole flit, wins its output by priority and passes the
+       crossbar.
+   * - edge 2
+     - The output register captures it.
+   * - edge 3
+     - The downstream node captures it.
+
+A wormhole flit takes the same two stages, with its output chosen by the
+stored route of its packet's head and held from head to tail.
+
+Bank crossbar
+=============
+
+Requests come straight from requester registers, which are the port queue
+heads and the DMA engine's read and write registers. Each bank has an
+arbiter that grants one requester per cycle. The DMA write port is granted
+whenever it asks. The other five requesters share the bank in round robin,
+with the pointer moving past each winner. The grant returns in the same
+cycle, so the requester pops its request at edge 2. A grant enables the
+SRAM, and the wrapper holds chip enable low in every other cycle.
+
+The DMA write port goes first because it drains the mesh. The receive
+channel then writes one word per cycle whatever the processors do, and no
+persistent stream backs up into the mesh because of a bank conflict.
+
+With requests spread across the banks, six accesses complete per cycle.
+Wormhole packets spend one flit in 33 on a head, so only headerless
+persistent frames let both DMA ports run one access per cycle. The figure
+is measured with a persistent frame leaving through the transmit channel,
+another arriving into the receive channel, and the four processors on the
+remaining banks.
+
+Worst wait for a bank
+---------------------
+
+A request at the head of its queue competes at its bank with at most four
+other round-robin requesters (the other three processors and the DMA read
+port), and each of them can win at most once before it. The wait is
+therefore set by how densely the DMA write port can hit one bank.
+
+* RING_SIZE must be a non-zero multiple of 8, so the ring pointer visits the
+  banks in turn, also where it returns to the base. A persistent frame
+  writes a given bank at most once in 8 words.
+* The payload words of one packet go to consecutive addresses and so to
+  different banks, and consecutive packets are separated by a head flit,
+  which writes nothing.
+* The local output delivers at most one flit per cycle, and the receive
+  channel writes in arrival order without stalling.
+
+The densest stream into one bank is back-to-back one-word packets to one
+word, which write that bank every second cycle. A persistent word for the
+same bank can fall next to one of those payload words, which adds one more
+write. The waiting request then sees, at worst, the cycles
+W W R W R W R W R W G, where W is a DMA write to its bank, R a grant to
+another requester and G its own grant.
+
+**A request waits at most 10 cycles for its bank, so a load takes at most
+15 cycles.** The same bound holds for the DMA read port. Without the ring
+rule, a ring of one word would write one bank in every cycle of a frame and
+starve it for as long as the frame lasts.
+
+Router
+======
+
+Input units
+-----------
+
+Each input unit holds a wormhole buffer of ``WH_DEPTH`` flits (12 by
+default, legal from 8 to 16) and a persistent buffer of 6 flits, each
+counted with its head register. A wormhole head's route is computed on
+write from the destination in its data and the node's coordinates, x first.
+A head whose route is its own input port is discarded with its packet, and
+the router pulses ``wrong_way_drop``.
+
+Each input offers the crossbar its persistent head whenever that flit can
+leave (route latched or taken at the head, route enabled, and a persistent
+credit at that output), and its wormhole head otherwise. A blocked wormhole
+packet therefore never delays a persistent flit on the same input.
+
+A persistent frame takes its route from PROUTE\_\ *i* at its head flit and
+latches it until the tail. A head that meets a disabled route discards the
+frame up to its tail, returns its credits, and pulses ``frame_drop``. The
+latched routes drive the ``held_outputs`` vector (register HELD), which the
+register file uses to refuse a route write that would let two frames share
+an output.
+
+Outputs
+-------
+
+Each output grants one flit per cycle in this order:
+
+#. a persistent flit, which always wins, since the route rules allow at most
+   one input to hold an output,
+#. the wormhole input that holds the output's lock,
+#. otherwise the wormhole heads routed to it, in round robin.
+
+A wormhole output is locked from the head that wins it to the tail. A
+persistent flit never changes a lock. The head bit is ignored on an input
+whose packet is in progress. An output sends only while the router is
+enabled and it holds a credit of the flit's class.
+
+A full-rate persistent stream holds off a locked wormhole packet for as
+long as it lasts. Nothing in hardware limits this, because persistent
+routes must take priority. The packet completes once the stream ends.
+
+Credits
+-------
+
+Credit counters start at zero. When ENABLE is set, every input returns its
+depth, one credit per cycle on each class bit, then one credit for each flit
+that leaves. A neighbour still in reset, a disabled node and an unconnected
+link (credit input tied low) are therefore never sent to. Credit inputs are
+counted at all times, also while the node is disabled. ENABLE is cleared
+only by a ``clk`` reset, so the initial credits are returned exactly once
+per reset and never doubled.
+
+The returned credit is captured directly in the upstream counter. On a mesh
+link the loop is:
+
+.. list-table::
+   :header-rows: 1
+   :widths: 15 85
+
+   * - edge
+     - action
+   * - 0
+     - The upstream output register launches a flit and spends a credit.
+   * - 1
+     - The downstream input captures the flit.
+   * - 2
+     - The flit leaves for the output register, its slot is free and the
+       credit register is set.
+   * - 3
+     - The upstream counter captures the credit.
+   * - 4
+     - The next flit is launched on it.
+
+The round trip is 4 cycles, so 4 credits keep one flit per cycle moving.
+A wormhole depth of 12 leaves 8 spare to absorb output contention, and the
+smallest legal depth of 8 still leaves 4. The persistent depth of 6 leaves
+2 spare.
+
+The loop through the local input is longer. The DMA engine spends a credit
+when it loads its read issue register (edge 1 of the read). The SRAM
+captures at edge 2, the bank register at edge 3 and the DMA output register
+launches the flit at edge 4. The local input captures it at edge 5, and at
+edge 6 the flit leaves and the credit register is set. The DMA engine
+spends a credit in the cycle it arrives, so the next issue is loaded at
+edge 7. The local loop is 6 cycles. A wormhole depth of 12 covers it with
+6 spare, and the persistent depth of 6 covers it exactly, with no spare.
+Any register added to this loop lowers the transmit channel's persistent
+rate below one flit per cycle.
+
+The loop from the local output into the receive buffer matches a mesh link.
+The output register launches at edge 0, the buffer captures at edge 1 and
+writes the word out in cycle 1, the credit register is set at edge 2 and the
+router's counter captures at edge 3. Six flits per class cover these 4
+cycles with 2 spare.
+
+Packets and frames
+==================
+
+A wormhole packet is a head flit and 1 to 32 payload flits, the last marked
+as tail. The head carries destination and source node, the destination
+word address and the payload length. The router uses only the destination
+and the sideband. The length and the address are for the receiving DMA
+engine.
+
+A persistent frame has no header. It runs from a head flit to a tail flit,
+all of them payload, and a one-flit frame carries both marks. Its path is
+set over APB, one route for each input, and each node latches the route at
+the frame's head. A route write that names an output held by another
+input's frame is refused, so two frames never mix on one output.
+
+Sideband bits, head fields and the route rules are given in the interface
+document, sections Link protocol and Route writes.
+
+DMA engine
+==========
+
+Transmit
+--------
+
+APB pushes descriptors (class, source word address, length from 1 to 2048
+words, destination node, destination word address, tag) into a four-entry
+queue. The channel takes one descriptor at a time. A class 0 block leaves
+as wormhole packets of at most 32 words. Each head carries the destination
+address of its first word, so a block of 40 words leaves as a 32-word and
+an 8-word packet. A class 1 block leaves as one persistent frame. Every flit
+carries the descriptor's tag, and addresses wrap at the end of memory.
+
+A read is issued only with a credit of the block's class at the local
+input. A head flit takes its own slot in the read pipeline beside the
+reads, so it reaches the local input in its place between the payload
+words and never overtakes read data. Flits reach the router from the DMA
+output register at edge 4 of their slot.
+
+Receive
+-------
+
+The receive channel keeps one context and a six-flit buffer for each class,
+so a persistent flit that wins the local output in the middle of a packet
+goes to the ring and does not shift the packet's words. The buffers drain
+one flit per cycle, persistent first, through the write port, which wins
+every bank. Wormhole payload is written from the head's address upwards,
+wrapping at the end of memory. Persistent payload is written at the ring
+pointer, which runs through [RING_BASE, RING_BASE + RING_SIZE) and wraps at
+the end of memory as well.
+
+At each tail the channel pushes a record (class, source for packets, tag,
+words received, error) into a four-entry status queue, which APB reads and
+pops. A packet whose tail disagrees with its length is written as received
+and flagged. A push to a full queue drops the record and sets the sticky
+overflow flag. Credits for the local output follow the rule of every
+input: six per class once the router is enabled, then one per freed slot.
+
+APB bridge and register file
+============================
+
+The bridge carries each APB access into the ``clk`` domain with a toggle
+handshake. On the ``pclk`` side, the first cycle of the access phase
+captures address, direction and write data in holding registers and
+toggles ``req_phase``, once the previous phase has come back. The phase
+crosses into ``clk`` through a ``sync_cell``. In the cycle in which the
+synchronized phase differs from ``ack_phase`` the ``clk`` side performs one
+register file access, captures its read data and error in holding
+registers, and ``ack_phase`` follows. The acknowledge crosses back, and
+when it matches ``req_phase`` the ``pclk`` side ends the access with the
+held data and error. An access takes about five ``pclk`` cycles.
+
+The holding registers have no reset. They are stable whenever their value
+is read across the crossing, so they need no synchronizer, and only the two
+phases and the two reset states cross through ``sync_cell`` instances.
+
+The register file performs the access combinationally in the access cycle,
+applies the refusal rules of the interface document, section Register map,
+and sends commands (descriptor push, status pop, ring restart, overflow
+clear) as one-cycle pulses.
+
+Clocks and modes
+================
+
+.. list-table::
+   :header-rows: 1
+   :widths: 15 85
+
+   * - clock
+     - use
+   * - ``clk``
+     - Everything but the APB side of the bridge. 1.0 GHz in ``func``,
+       100 MHz in ``shift``.
+   * - ``pclk``
+     - APB side of the bridge. 100 MHz in both modes, asynchronous to
+       ``clk``.
+
+Mode ``func`` holds ``scan_en`` at 0. Mode ``shift`` runs ``clk`` at
+10 ns and times ``scan_en`` as an input, so that scan entry and exit are
+checked. Both clocks must run during reset.
+
+Clock gates stand behind the ``clock_gate`` wrapper, with ``scan_en`` on
+the test enable. A gate drives at most about 20 registers, so a 72-bit
+buffer entry takes four gates. Every gate's enable is forced on while its
+domain is in reset, so registers behind a closed gate still see their
+synchronous reset.
+
+Reset
+=====
+
+Each domain has a ``reset_sync`` with four stages. Stages 1 and 2 are
+cleared asynchronously by the raw reset and released synchronously. They
+are the only asynchronous flip-flops in the design and stay out of the scan
+chains. Stages 3 and 4 are plain flip-flops. Stage 3 drives ``rst_gate_n``,
+which closes the port handshakes, and stage 4 drives ``rst_sync_n``, the
+synchronous reset of every control register in the domain. Data storage has
+no reset.
+
+Assertion is synchronized as well as release. When the raw reset falls,
+stage 2 clears at once. Let *k* be the next rising edge. The handshakes
+close just after edge *k*, ``rst_sync_n`` falls after edge *k* + 1, and
+every register of the domain resets at edge *k* + 2, all on one edge, so no
+SRAM sees a partly reset request. No port accepts a transfer at or after the
+edge at which the logic behind it resets.
+
+When the raw reset rises, let *m* be the next rising edge. Stage 2 rises at
+edge *m* + 1, the handshakes open after edge *m* + 2 and the logic runs from
+edge *m* + 4. A registered ready or credit is still at its reset value of 0
+when the gate opens, so a port stays closed until its logic has left reset.
+A metastable first stage can add one edge. Each reset must be held for at
+least four ``pclk`` cycles with both clocks running.
+
+``clk`` reset
+-------------
+
+``rst_n`` resets the whole ``clk`` domain: the register file (so the router
+is disabled and every route, descriptor and record is gone), every queue
+and buffer, the credit counters and the bridge's ``clk`` side. Memory
+contents survive. A transfer accepted at or before edge *k* whose work is not
+finished by edge *k* + 2 may be lost: a queued write may not be performed
+and a read may get no response. No write is performed in part.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 22 40 38
+
+   * - port
+     - during the reset
+     - after it
+   * - ``proc_X_req_ready``
+     - Low from just after edge *k*.
+     - High from edge *m* + 4. The first request is accepted at edge
+       *m* + 5.
+   * - ``proc_X_rsp_valid``
+     - Low from edge *k* + 2. Pending responses are lost.
+     - Follows accepted reads.
+   * - ``mesh_X_in_credit``
+     - Low from just after edge *k*. Flits that arrive are lost.
+     - No credit until ENABLE is written 1.
+   * - ``mesh_X_out_valid``
+     - Low from edge *k* + 2. A packet or frame may be cut.
+     - No flit until the router is enabled and holds credits.
+   * - APB
+     - Every access ends with PSLVERR and no effect.
+     - Accesses whose access phase begins within three ``pclk`` cycles after
+       ``rst_n`` rises may still be refused. Later ones are served.
+
+The ``pclk`` side learns of the ``clk`` reset through a ``sync_cell``. An
+access that is waiting for the ``clk`` side when the reset starts ends
+either normally, if it was performed before edge *k*, or with PSLVERR. In
+both cases the reset then clears the register file, so nothing of it
+remains. While the ``clk`` domain is in reset, its side of the bridge
+adopts each new request phase without an access and answers it with an
+error, so no access is replayed after the reset.
+
+The nodes of the mesh share one ``rst_n`` but release it through their own
+synchronizers, so neighbours leave reset up to a cycle apart. Credits are
+returned only after ENABLE is written, which takes far longer, so no credit
+reaches a node still in reset.
+
+``pclk`` reset
+--------------
+
+``presetn`` resets only the APB side of the bridge. Traffic on the
+processor ports, the mesh links and the DMA engine continues, and the
+register file keeps its contents.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 22 40 38
+
+   * - port
+     - during the reset
+     - after it
+   * - APB
+     - ``apb_pready`` low from just after the first ``pclk`` edge.
+     - The first access waits with ``apb_pready`` low until the bridge has
+       left reset, and is then served once.
+   * - all others
+     - Unaffected.
+     - Unaffected.
+
+``req_phase`` resets to 0. The ``clk`` side sees the ``pclk`` reset through
+a ``sync_cell`` and, while it lasts, adopts every request phase without an
+access, so the cleared phase is never taken for a new request and nothing
+is replayed. An access whose phase had reached the ``clk`` side before the
+reset is performed once, and its completion is not signalled. A new access
+starts only when the acknowledge phase matches the request phase, so a late
+acknowledge from before the reset can never end the next access.
+
+Scan
+====
+
+The design has full scan with eight chains on ``scan_in[7:0]`` and
+``scan_out[7:0]`` under ``scan_en``. Chains 0 to 6 hold the ``clk``
+registers and chain 7 the ``pclk`` registers, so no chain mixes clocks. The
+kit's scan flip-flop has no reset and only an inverted output, so
+functional registers use synchronous resets and each chain inverts along
+its length. The chains are stitched by location after the first global
+placement, and the RTL carries the scan ports with the outputs tied low.
+
+While ``scan_en`` is high the SRAM wrapper holds chip enable low, so
+shifting never writes the arrays. Capture cycles can, so memory contents are
+undefined after scan. Both resets must be applied before functional use.
+
+Timing budgets
+==============
+
+All figures are at the slow corner with 30 ps of setup uncertainty. Cell
+figures are estimates from the kit's slow RVT libraries: about 90 ps from
+clock to output and 20 ps of setup for a flip-flop. The SRAM model has only
+a typical view, so its 218 ps access and 50 ps setup carry a 10% derate
+(240 ps and 55 ps) and every figure that uses them is an estimate. The 5%
+derate on cells and wires comes on top of the paths below.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 22 24 24 30
+
+   * - path
+     - from
+     - to
+     - time available
+   * - processor input
+     - pin, 400 ps after the edge
+     - port queue
+     - 1000 - 400 - 30 - 20 = 550 ps
+   * - processor output
+     - response register
+     - pin, 400 ps before the edge
+     - 1000 - 400 - 30 = 570 ps
+   * - mesh input, credit input
+     - pin, 550 ps after the edge
+     - input buffer, credit counter
+     - 1000 - 550 - 30 - 20 = 400 ps
+   * - mesh output, credit output
+     - output or credit register
+     - pin, 550 ps before the edge
+     - 1000 - 550 - 30 = 420 ps
+   * - bank request (cycle 1)
+     - port queue, DMA register
+     - SRAM inputs
+     - 1000 - 30 - 55 = 915 ps
+   * - grant return (cycle 1)
+     - port queue, DMA register
+     - queue and ready registers
+     - 1000 - 30 - 20 = 950 ps
+   * - SRAM read (cycle 2)
+     - SRAM clock
+     - bank read-data register
+     - 950 - 240 = 710 ps of wire
+   * - response select (cycle 3)
+     - bank read-data register
+     - response register
+     - 950 ps
+   * - router cycle 1
+     - head register
+     - output register
+     - 950 ps
+   * - APB
+     - pin, 4.5 ns after the edge
+     - bridge registers
+     - 10000 - 4500 - 30 - 20 = 5450 ps
+
+A mesh link closes edge to edge. The sending node uses 420 ps and the
+receiving node 400 ps plus setup, so the two together leave about 130 ps of
+the 970 ps for the seam and the clock offset between neighbours. This holds
+only when neighbours are built with the same insertion delay, which is why
+the clock tree's targets are fixed.
+
+Bank cycle 1 is the tightest path that crosses the die. After 90 ps from
+clock to output, 825 ps remain for the wire from a port queue to its bank's
+channel, the arbitration and the select. The grant must also travel back to
+the queue within 860 ps. A port queue therefore sits between its edge and
+the centre, as far in as its 550 ps input budget allows. In the router's
+cycle 1 the head register and the stored route leave the class select,
+arbitration, crossbar and the widest wire (west band to east output
+register). That path was estimated at 687 ps against 950 ps. Both estimates
+must be confirmed by placed timing at the slow corner.
+
+Floorplan
+=========
+
+Outline
+-------
+
+The outline is square, since the node tiles the mesh. Utilization counts
+the standard-cell area after synthesis and scan plus the macro area, over
+the core area, and is 46%. The die side *S* is
+
+    *S* = ceil\ :sub:`1.28` ( sqrt( (*A*\ :sub:`cells` + *A*\ :sub:`macros`) / 0.46 ) + 2 *c* )
+
+where *c* is the core margin and ceil\ :sub:`1.28` rounds up to a multiple
+of 1.28 um. That multiple makes the reserved M6 and M7 tracks (every
+0.256 um) and the M8 and M9 pitch (0.08 um) line up across abutted tiles.
+The side is set at RTL freeze from the synthesis area.
+
+The current figure is an estimate. The macros take
+8 x 16.72 x 42.0 = 5,618 um². The node has about 10,000 flip-flops, of which
+the router's input buffers hold 5 x 18 x 72 = 6,480 at a wormhole depth of
+12. As scan flip-flops of 0.36 um² they take about 3,700 um², and logic,
+clock gates and buffers are taken as another 50% to 100% of that. This
+gives *A*\ :sub:`cells` of 5,550 to 7,400 um², a core of 24,300 to
+28,300 um² and a core side of 156 to 168 um. The middle of that range with
+a small core margin gives the current estimate.
+**Estimate until RTL freeze: S = 163.84 um (128 x 1.28 um).**
+
+Placement
+---------
+
+The eight banks stand as four pairs, one in each quadrant. The two macros of
+a pair face each other across a channel, which holds both banks' input
+selects and read-data registers and opens towards the centre. The macro's
+pins are all on its left edge, so the left macro of a pair is mirrored
+about the y axis. Macros keep their own orientation or that mirror, so their
+pins stay on a vertical edge.
+
+The centre cross holds the bank arbiters, the response select, the router's
+crossbar and arbiters and the DMA engine, so that every bank and every edge
+is about half a side from it. Each edge band holds that side's processor
+port and the router's input buffers and output registers for that side's
+link.
+
+Halos are 4 um or less. Along a horizontal line across the die stand four
+macros, 4 x 16.72 = 66.9 um, with up to eight halos of 4 um. At
+*S* = 163.84 um this leaves 163.84 - 66.9 - 32 = 65 um for two edge bands,
+two pair channels and the centre arm. Vertically two macros take 84 um and
+four halos 16 um, leaving 64 um for the north and south bands and the
+centre arm. With 10 um halos the horizontal share would fall to 17 um. The
+pair channels also keep room for the hold buffers that the SRAM inputs
+need, since the macro asks for 55 ps of hold with the derate.
+
+Pin plan
+--------
+
+Each edge carries its processor port and its mesh link, on M4 on the east
+and west edges and on M5 on the north and south edges. ``clk``, ``rst_n``,
+``pclk``, ``presetn``, the APB pins and the scan pins sit in the middle of
+the south edge.
+
+The mesh pins of opposite edges are mirror images. Bit *i* of
+``mesh_n_out_data`` lies at the same x as bit *i* of ``mesh_s_in_data``,
+and likewise for every link signal in both directions and for east and
+west, so that abutted tiles connect edge to edge. Every other span of an
+edge is kept free on the opposite edge, so that no two unrelated pins meet
+in the seam: ``proc_n`` and ``proc_s`` use disjoint spans, as do ``proc_e``
+and ``proc_w``, and the middle of the north edge stays free opposite the
+south edge's clock, reset, APB and scan pins.
+
+The array reaches the processor ports over the tiles on the reserved tracks.
+A reserved M6 track cannot reach an M4 pin on its own, so each east and
+west processor pin is given its own reserved M6 track and an M5 landing
+shape that joins the pin to that track. The landing is part of the pin in
+the abstract, and the block's own wiring keeps clear of it. These pins
+therefore stand one reserved M6 track apart, at 0.256 um.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 40 20 40
+
+   * - signals
+     - count
+     - contents
+   * - processor port
+     - 143
+     - 1 + 1 + 11 + 64 in, 1 + 1 + 64 out
+   * - mesh link
+     - 150
+     - 2 x (1 + 64 + 8) flit signals and 2 x 2 credit signals
+   * - south middle
+     - 102
+     - 4 clock and reset, 81 APB, 17 scan
+
+At four tracks per pin (4 x 0.048 = 0.192 um on M4 or M5) the edges need:
+
+.. list-table::
+   :header-rows: 1
+   :widths: 20 55 25
+
+   * - edge
+     - spans
+     - length
+   * - north, south
+     - mesh 150, own port 143, opposite port kept free 143, south middle
+       102: 538 slots x 0.192 um
+     - 103.3 um
+   * - east, west
+     - mesh 150 x 0.192 um, own port 143 x 0.256 um, opposite port kept
+       free 143 x 0.256 um
+     - 102.0 um
+
+Both fit on a side of about 164 um with room between the spans.
+
+Clock tree
+==========
+
+``clk`` enters mid-south. Its trunk runs on M6 and M7 to the die centre and
+branches as an H-tree to sixteen taps. About 8,000 to 10,000 sinks at the
+60 ps clock slew limit need several hundred leaf buffers, so every net above
+the leaf level, the tree builder's own included and the nets into clock
+gates, is routed on M6 and M7. Only the nets that drive register and SRAM
+clock pins (a clock gate's output among them) use M4 and below. On M6 and M7
+the clock's routing rule adds spacing, not width, to keep its wires off the
+reserved tracks. Clock gates sit in the leaf position. A gate on a whole
+72-bit entry was estimated at 406 ps of insertion and 143 ps of slew, which
+is why gates drive at most about 20 registers. Clock cells may be LVT. The
+SRAM clock pins hang on the register tree, not on a tree of their own.
+
+The targets are at most 350 ps of insertion delay and 80 ps of skew at the
+slow corner, so that links close edge to edge against neighbours built the
+same way. ``pclk`` has a small tree of its own next to the APB bridge.
+
+Power grid
+==========
+
+The grid has M1 and M2 followpins, vertical M5 straps, and M8 and M9 straps
+at a pitch of 5.12 um or less. M5 is joined to M8 by single-cut via stacks,
+placed by script on free tracks at every M5 and M8 crossing. M6 and M7
+carry no straps. The grid generator cannot land a via on a minimum-width M6
+strap, and any wider M6 or M7 shape needs 0.072 um of spacing and would
+reach into a reserved track once the array routes it. Stacks every
+10.24 um were estimated at 3.4% of static drop and every 5.12 um at under
+2%. The block's supply pins are on M9.
+
+The static drop target is 2% per rail, with 3 mW assumed for each SRAM.
+The drop rests on the SRAM's abstract model and is an estimate.
+
+Manufacturability rules
+=======================
+
+These rules are applied at build time by scripts that read the installed
+kit, and they only tighten it.
+
+* Clock nets above the sink-driving level keep at least 90% of their wire
+  length on M6 and M7. This covers the tree builder's upper levels and the
+  nets into clock gates, not only the trunk.
+* Every cell with six or more signal pins gets one site of placement
+  padding on each side.
+* Every fourth M6 and M7 track over the whole block stays empty, counted
+  from the die origin (track indices 0, 4, 8 and so on). The abstract
+  obstructs M6 and M7 everywhere except on those tracks, so that the
+  array's router uses exactly the reserved tracks over the tile.
+* Signals use M1 to M7. M8 and M9 carry power only.
+
+Protocol model
+==============
+
+The link protocol and the router's input-to-output pipeline are
+model-checked before the router's RTL is written, with two small models run
+by ``make model``. The message model covers two inputs that share one
+output, with both classes, their credits and buffers, the wormhole lock, the
+latched frame route, route writes and their refusal, and the router enable.
+A message that a state does not expect is an error. It checks that credits
+are conserved, that at most one enabled route names an output, that a
+latched output is named by no other route, that every packet and frame is
+delivered whole and in order or discarded whole, and that the protocol
+cannot deadlock. The pipeline model steps the input-to-output pipeline
+cycle by cycle with its head registers, stored routes, class select,
+arbitration and credit loop, and checks ownership of each output, data,
+order and deadlock.
+
+Results, the decisions taken while writing the models and what they leave
+out are recorded here once the runs are complete.
+
+Targets
+=======
+
+.. list-table::
+   :header-rows: 1
+   :widths: 30 70
+
+   * - target
+     - value
+   * - clock
+     - ``clk`` 1.0 GHz at SS, 0.63 V, 100 C. ``pclk`` 100 MHz. Shift
+       100 MHz.
+   * - uncertainty
+     - Setup 30 ps, hold 8 ps.
+   * - port budgets
+     - ``proc_*`` 400 ps, ``mesh_*`` 550 ps, ``apb_*`` 4.5 ns, in and out.
+   * - clock tree
+     - Insertion at most 350 ps, skew at most 80 ps.
+   * - threshold voltage
+     - SLVT at most 28% of instances.
+   * - static IR drop
+     - 2% per rail, 3 mW per SRAM.
+   * - throughput
+     - Six bank accesses per cycle with requests spread across banks. One
+       flit per cycle on every mesh output, head flits included.
+   * - latency
+     - Load 5 cycles without conflict, 15 at most. Persistent flit 3
+       cycles.
+   * - size
+     - About 48,000 placed instances plus eight SRAMs.
+   * - utilization
+     - 46%, setting the outline at RTL freeze.
