@@ -1,0 +1,310 @@
+===============
+Design review
+===============
+
+The plan was reviewed against the requirements by engineers who had no part
+in it, first as a whole (R1 to R31) and again after the first fixes (S1 to
+S6). Each fault they could show is listed with its severity, its fix, and
+the test or run that covers it. No requirement was eased.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 5 33 8 30 24
+
+   * - id
+     - failing case
+     - severity
+     - fix
+     - covered by
+   * - R1
+     - Descriptors had no class, so nothing in the array could send
+       persistent flits. A persistent flit that won the local output in the
+       middle of a packet was written into that packet's block and shifted
+       the rest of it by one word.
+     - serious
+     - Class bit in the descriptor. Persistent traffic is headerless
+       frames. The receive channel keeps one context per class and writes
+       frames into a receive ring set over APB.
+     - planned: a frame interleaved into a 32-word packet at the local
+       output, memory image compared; a class 1 block leaving on a mesh
+       output
+   * - R2
+     - With a locked packet stalled on credits at the head of its buffer, a
+       persistent flit behind it on the same input left at edge 3 and
+       reached the next node at edge 4.
+     - serious
+     - Each input offers its persistent head whenever it can leave, its
+       wormhole head otherwise.
+     - planned: that case, checking the 3-cycle crossing and the data on
+       both outputs
+   * - R3
+     - A route changed after three flits of a frame sent the rest elsewhere.
+       A disabled route left flits waiting to leave by the next route
+       enabled.
+     - serious
+     - The route is latched at the frame's head until its tail. A head that
+       meets a disabled route discards its frame, returns the credits and
+       is counted in FRAME_DROP.
+     - planned: route changed and disabled mid-frame, destinations and
+       counter checked
+   * - R4
+     - After ``presetn`` alone the cleared request toggle looked like a new
+       request, and the holding registers' reset values were written to
+       address 0. After ``rst_n`` alone a completed write ran again. Nothing
+       carried the ``clk`` reset into ``pclk``.
+     - serious
+     - Toggle handshake with unreset holding registers. Each side adopts the
+       other's phase while either domain is in reset. The ``clk`` reset
+       state is synchronized into ``pclk``. Resets last at least four
+       ``pclk`` cycles.
+     - planned: each reset alone at every phase of an APB write and read,
+       then the first access after it
+   * - R5
+     - Four processors reading bank 0 in every cycle held the DMA write port
+       off under round robin. A persistent stream into the local port ran
+       at 8 words in 12 cycles, backed up, and broke the 3-cycle crossing
+       upstream.
+     - serious
+     - The DMA write port is granted first at every bank, with round robin
+       over the other five requesters.
+     - planned: persistent stream into the local port under that load, one
+       flit per cycle and 3-cycle crossing upstream
+   * - R6
+     - About 8,000 clock sinks at 60 ps of slew need several hundred leaf
+       buffers. With their feeding nets on M4 the M6 and M7 share of clock
+       wire came to about 17% against 90%.
+     - serious
+     - Every clock net above the leaf level is routed on M6 and M7, with an
+       H-tree to sixteen taps.
+     - planned: clock-layer report from the routed database
+   * - R7
+     - ``proc_n`` and ``proc_s`` pins at the same x shorted unrelated nets
+       when tiles abut, and likewise east and west.
+     - serious
+     - Disjoint spans, each kept free on the opposite edge.
+     - planned: floorplan check in CI on pin spans
+   * - R8
+     - A transmit head pushed straight into the local buffer overtook read
+       data still in the bank pipeline, so a 40-word block put its second
+       head inside the first packet.
+     - serious
+     - Each head passes through the read pipeline in a slot of its own.
+     - planned: blocks of 33 and 40 words checked flit by flit at the local
+       input
+   * - R9
+     - ``proc_X_req_ready`` from a register stayed high at the edge after
+       ``rst_n`` fell, so a processor saw a transfer accepted that the reset
+       then lost.
+     - serious
+     - Ready is gated by the reset synchronizer (stage 3 since S4). Clocks
+       run during reset.
+     - planned: ``rst_n`` asserted at several phases of a cycle with valid
+       high
+   * - R10
+     - The credit round trip was stated as 3 cycles, not 4, and the local
+       input's loop through the read pipeline is longer still, so a
+       persistent depth of 4 left no margin there.
+     - minor
+     - Round trip stated as 4 cycles, credits captured directly in the
+       counter, persistent depth 6. The local loop is 6 cycles, which the
+       DMA engine reaches by spending a credit in the cycle it arrives.
+     - planned: one flit per cycle sustained on every mesh output and into
+       the local input
+   * - R11
+     - ``scan_en`` was a constant in both modes, so scan entry and exit
+       were never timed.
+     - minor
+     - Mode ``shift`` times ``scan_en`` as an input.
+     - planned: sign-off timing in ``shift``
+   * - R12
+     - Credit counters preset at reset sent flits into an unconnected edge
+       link and into a neighbour that left reset a cycle later.
+     - minor
+     - Counters start at zero and inputs return their depth once the router
+       is enabled. Routes that face off the mesh are refused. Unused links
+       are tied low.
+     - planned: tied-off link, and neighbours enabled in either order
+   * - R13
+     - A node given the wrong x coordinate sent packets back and forth until
+       an output locked on its own packet.
+     - minor
+     - NODE writes are refused while the router is enabled. A head that
+       would leave by its own input is discarded and counted in WRONG_WAY.
+     - planned: such a head
+   * - R14
+     - A fifth descriptor push, a length of 0 and a length over the maximum
+       had no defined outcome, and a push that stalled APB could hang the
+       bus.
+     - minor
+     - PSLVERR for each, a readable queue level, and both channels wrap at
+       the end of memory.
+     - planned: each case
+   * - R15
+     - Receive status kept only the last packet, while one APB read takes
+       about 40 ``clk`` cycles.
+     - minor
+     - Four-entry status queue with an overflow flag.
+     - planned: two sources sending back to back
+   * - R16
+     - With a head in every 33 flits, packets cap the two DMA ports at
+       32/33 of an access per cycle, so six accesses per cycle could not be
+       sustained.
+     - minor
+     - The figure is measured with headerless frames on both DMA channels.
+     - planned: the workload run's figures
+   * - R17
+     - Cycle 1 also carries each grant back to its port queue, a round trip
+       from the edge to the centre that the timing plan did not count.
+     - minor
+     - Stated in the specification. The queues sit as far in as the port
+       budget allows.
+     - planned: placed timing at the slow corner
+   * - R18
+     - M6 and M7 shapes wider than minimum need 0.072 um of spacing and
+       would reach into a reserved track once the array routes it.
+     - minor
+     - Only minimum-width wires and via stacks on M6 and M7. The clock rule
+       adds spacing only.
+     - planned: reserved-track report and DRC
+   * - R19
+     - A register behind a closed clock gate never saw its synchronous
+       reset.
+     - minor
+     - Every gate is enabled while its domain is in reset.
+     - planned: gate-level simulation from all ones, and the four-state
+       simulation
+   * - R20
+     - A packet whose tail disagreed with its length, or a head bit inside a
+       packet, had no defined outcome.
+     - minor
+     - The head bit is ignored on an input whose packet is in progress. A
+       mismatch is written as received and flagged in the record.
+     - planned: a packet with a wrong length
+   * - R21
+     - A full-rate persistent stream holds off a locked wormhole packet for
+       as long as it lasts.
+     - minor
+     - None in hardware, since persistent routes must take priority. The
+       specification states it.
+     - planned: the packet completes once the stream ends
+   * - R22
+     - Registers shifting through the chains drove the SRAM enables and
+       wrote the arrays.
+     - minor
+     - The wrapper holds chip enable low while ``scan_en`` is high.
+     - planned: scan shift simulation
+   * - R23
+     - Same-word writes from two requesters, and overlapping copies, had no
+       stated outcome.
+     - minor
+     - Grant order, stated as free for software.
+     - interface document, section Concurrent requests
+   * - R24
+     - The receive buffer's depth was not given. It needs four flits per
+       class for one flit per cycle.
+     - minor
+     - Six flits per class.
+     - planned: throughput into the receive channel through a mesh link
+   * - R25
+     - The floorplan text put select registers in the bank channel, which
+       would add a sixth load stage.
+     - minor
+     - Wording corrected.
+     - none needed
+   * - R26
+     - The router's cycle 1 as first planned (buffer read mux, route
+       compute, arbitration, crossbar, wires from the west band to the east
+       output register) was estimated at 1,074 ps against 952 ps at RVT.
+     - serious
+     - Each buffer keeps its head in an output register, and the route is
+       computed on write and stored with the head. Estimated at 687 ps.
+     - planned: placed timing at the slow corner, the router's worst path
+       reported
+   * - R27
+     - The grid generator rejects a via onto a 0.032 um M6 strap, and every
+       legal wider strap breaks spacing to a reserved track or covers one.
+       With stacks only every 10.24 um the SRAMs dropped 3.4%.
+     - serious
+     - No M6 or M7 straps. Single-cut stacks from M5 to M8 on free tracks
+       at every crossing, M8 pitch 5.12 um or less.
+     - planned: sign-off IR drop and grid checks, reserved-track report
+   * - R28
+     - A clock gate driving a whole 72-bit buffer entry gave an estimated
+       406 ps of insertion and 143 ps of slew.
+     - serious
+     - Gates drive at most about 20 registers, in the leaf position. Clock
+       cells may be LVT.
+     - planned: insertion and skew report after the clock tree
+   * - R29
+     - With the default 10 um halos the centre arms shrank to about 21 um
+       at a 165 um die and to 10 um at 154 um.
+     - minor
+     - Halos of 4 um or less.
+     - planned: congestion map of the first placement
+   * - R30
+     - SRAM input hold at the fast corner left about 38 ps before skew, so
+       up to 592 SRAM input pins may need hold buffers.
+     - minor
+     - Room for hold buffers kept in the pair channels.
+     - planned: hold at the fast corner after the clock tree
+   * - R31
+     - Obstructing the reserved tracks in the abstract would stop the
+       array's router from using them.
+     - minor
+     - The abstract obstructs M6 and M7 everywhere except on the reserved
+       tracks.
+     - planned: abstract read back, reserved tracks open
+   * - S1
+     - A route rewritten during a persistent frame could name the output
+       that another input's latched frame still held, and two frames mixed
+       on that output.
+     - serious
+     - A route write naming an output held by another input's latched
+       frame is refused with PSLVERR. Register HELD shows the held outputs.
+     - planned: route write against a held output, refused, frames checked
+       on the output
+   * - S2
+     - Disabling and re-enabling the router returned the initial credits a
+       second time, or lost the credits counted while disabled, so links
+       overflowed or stopped.
+     - serious
+     - ENABLE is cleared only by the ``clk`` reset (a write of 0 is
+       refused). Initial credits are returned once per reset, and credit
+       inputs are counted at all times.
+     - planned: write of 0 refused, traffic before and after a second write
+       of 1
+   * - S3
+     - DMA write priority could starve a bank (a ring of one word writes one
+       bank in every cycle), and the stated processor wait of five cycles
+       was wrong.
+     - serious
+     - RING_SIZE must be a non-zero multiple of 8, else PSLVERR. The worst
+       wait is 10 cycles and a load takes at most 15, derived in the
+       specification, section Bank crossbar.
+     - planned: back-to-back one-word packets to one word against processor
+       loads on that bank, worst wait measured
+   * - S4
+     - Asynchronous reset assertion into synchronous resets let registers
+       reset on different edges, so an SRAM could see a half-reset request
+       and corrupt a word.
+     - serious
+     - Assertion is synchronized too (stages 3 and 4 of ``reset_sync``), so
+       every register resets on one edge, and port handshakes close one
+       cycle earlier.
+     - planned: ``rst_n`` in mid-traffic, memory image checked after
+       release
+   * - S5
+     - A ``pclk`` reset alone could replay the last APB access.
+     - serious
+     - The ``pclk`` reset is synchronized into ``clk``, whose side adopts
+       the request phase while it lasts, so no access is replayed.
+     - planned: ``presetn`` alone during and after an APB write
+   * - S6
+     - The array cannot reach the east and west processor pins (on M4) from
+       the reserved M6 tracks.
+     - serious
+     - Each east and west processor pin gets its own reserved M6 track and
+       an M5 landing shape on it, with the block's wiring kept clear
+       (specification, section Pin plan).
+     - planned: check of the abstract, one landing on a reserved track per
+       east and west processor pin

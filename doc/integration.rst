@@ -1,0 +1,90 @@
+===================
+Integration notes
+===================
+
+The array places sixteen ``dmr_node`` tiles as a 4x4 mesh and abuts them
+edge to edge. The tile is square, its side is a multiple of 1.28 um, and
+every tile is placed in the same orientation (R0), so that mirrored pins,
+reserved tracks and power straps line up across every seam.
+
+Pins
+====
+
+.. list-table::
+   :header-rows: 1
+   :widths: 15 15 70
+
+   * - edge
+     - layer
+     - pins
+   * - north
+     - M5
+     - ``proc_n_*`` and the ``mesh_n_*`` link.
+   * - east
+     - M4
+     - ``proc_e_*`` and the ``mesh_e_*`` link.
+   * - south
+     - M5
+     - ``proc_s_*``, the ``mesh_s_*`` link, and in the middle ``clk``,
+       ``rst_n``, ``pclk``, ``presetn``, ``apb_*``, ``scan_en``,
+       ``scan_in`` and ``scan_out``.
+   * - west
+     - M4
+     - ``proc_w_*`` and the ``mesh_w_*`` link.
+
+Mesh pins of opposite edges are mirror images: bit *i* of
+``mesh_n_out_data`` lies at the x of bit *i* of ``mesh_s_in_data``, and
+``mesh_e_out_*`` faces ``mesh_w_in_*`` in the same way, credits included.
+An abutted neighbour's link therefore connects by abutment with no wiring.
+Every other span on an edge (the processor ports and the south middle) is
+kept free on the opposite edge, so no two unrelated pins touch in a seam.
+
+The processor ports are reached over the tiles on the reserved tracks. Each
+east and west processor pin carries an M5 landing shape on a reserved M6
+track of its own, which the array's router connects to. The pin order for
+array integration is delivered with the abstract.
+
+Unused links and ports
+======================
+
+At the mesh boundary a link has no neighbour. Tie ``mesh_X_in_valid`` and
+``mesh_X_out_credit`` low, and ``mesh_X_in_data`` and ``mesh_X_in_side``
+low as well to avoid floating inputs. Leave ``mesh_X_out_*`` and
+``mesh_X_in_credit`` open. With its credit input low, the output never
+sends, and the register file refuses any persistent route towards it once
+NODE holds the tile's coordinates. An unused processor port has
+``proc_X_req_valid`` tied low and its other inputs tied low.
+
+Clocks and resets
+=================
+
+* ``clk`` must reach every tile with the same insertion delay, since links
+  close edge to edge. Each tile's own tree has at most 350 ps of insertion
+  and 80 ps of skew at the slow corner, and the mesh link budgets leave
+  about 130 ps for the offset between neighbours.
+* ``pclk`` is asynchronous to ``clk`` and runs at 100 MHz.
+* ``rst_n`` may be shared by every tile. Each tile synchronizes it, so
+  neighbours leave reset up to a cycle apart.
+* Both clocks must run while either reset is asserted, and each reset must
+  be held for at least four ``pclk`` cycles.
+* Memory contents survive both resets but not scan. Apply both resets after
+  scan and before functional use.
+
+Bring-up
+========
+
+After reset every router is disabled and returns no credits. Software
+writes NODE first, then the persistent routes, then sets CTRL.ENABLE, on
+every tile. ENABLE cannot be cleared except by ``rst_n``. Enable a tile only
+once its neighbours have left reset, which holds whenever ``rst_n`` is
+shared and released together.
+
+Abstract
+========
+
+The tile's supply pins are on M9, with M8 and M9 straps at a pitch of
+5.12 um or less that line up across tiles. It obstructs M6 and M7
+over the whole tile except on the reserved tracks, which are every fourth
+track counted from the tile origin (indices 0, 4, 8 and so on, 0.256 um
+apart). The array may route only on those tracks over the tile, and the
+tile itself leaves them empty.
