@@ -5,8 +5,8 @@ dmr_node interface
 The node has four processor ports, four mesh links, an APB slave, two clocks
 with their resets, and the scan ports. In the tables below ``X`` stands for
 each of ``n``, ``e``, ``s`` and ``w``, the side of the node on which the port
-or link lies. Every signal is active high unless its name ends in ``_n`` or
-``n``.
+or link lies. Every signal is active high except ``rst_n`` and
+``presetn``.
 
 Ports
 =====

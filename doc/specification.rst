@@ -143,7 +143,7 @@ arbiter that grants one requester per cycle. The DMA write port is granted
 whenever it asks. The other five requesters share the bank in round robin,
 with the pointer moving past each winner. The grant returns in the same
 cycle, so the requester pops its request at edge 2. A grant enables the
-SRAM, and the wrapper holds chip enable low in every other cycle.
+SRAM, and chip enable stays low in every cycle without a grant.
 
 The DMA write port goes first because it drains the mesh. The receive
 channel then writes one word per cycle whatever the processors do, and no
