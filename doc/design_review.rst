@@ -26,7 +26,7 @@ the test or run that covers it. No requirement was eased.
        frames. The receive channel keeps one context per class and writes
        frames into a receive ring set over APB.
      - planned: a frame interleaved into a 32-word packet at the local
-       output, memory image compared; a class 1 block leaving on a mesh
+       output, memory image compared, and a class 1 block leaving on a mesh
        output
    * - R2
      - With a locked packet stalled on credits at the head of its buffer, a

@@ -167,8 +167,8 @@ therefore set by how densely the DMA write port can hit one bank.
 * RING_SIZE must be a non-zero multiple of 8, so the ring pointer visits the
   banks in turn, also where it returns to the base. A persistent frame
   writes a given bank at most once in 8 words.
-* The payload words of one packet go to consecutive addresses and so to
-  different banks, and consecutive packets are separated by a head flit,
+* Successive payload words of one packet go to successive addresses and so
+  to different banks, and consecutive packets are separated by a head flit,
   which writes nothing.
 * The local output delivers at most one flit per cycle, and the receive
   channel writes in arrival order without stalling.
@@ -310,9 +310,11 @@ Transmit
 APB pushes descriptors (class, source word address, length from 1 to 2048
 words, destination node, destination word address, tag) into a four-entry
 queue. The channel takes one descriptor at a time. A class 0 block leaves
-as wormhole packets of at most 32 words. Each head carries the destination
-address of its first word, so a block of 40 words leaves as a 32-word and
-an 8-word packet. A class 1 block leaves as one persistent frame. Every flit
+as wormhole packets of at most 32 words, and each head carries the
+destination address of its own first word. A block of 40 words, for
+example, leaves as a 32-word packet and an 8-word packet whose head
+addresses the destination plus 32. A class 1 block leaves as one persistent
+frame. Every flit
 carries the descriptor's tag, and addresses wrap at the end of memory.
 
 A read is issued only with a credit of the block's class at the local
@@ -433,7 +435,7 @@ and a read may get no response. No write is performed in part.
      - after it
    * - ``proc_X_req_ready``
      - Low from just after edge *k*.
-     - High from edge *m* + 4. The first request is accepted at edge
+     - High after edge *m* + 4. The first request is accepted at edge
        *m* + 5.
    * - ``proc_X_rsp_valid``
      - Low from edge *k* + 2. Pending responses are lost.
@@ -477,7 +479,8 @@ register file keeps its contents.
      - during the reset
      - after it
    * - APB
-     - ``apb_pready`` low from just after the first ``pclk`` edge.
+     - ``apb_pready`` low from just after the first ``pclk`` edge after
+       ``presetn`` falls.
      - The first access waits with ``apb_pready`` low until the bridge has
        left reset, and is then served once.
    * - all others
@@ -577,10 +580,10 @@ clock to output, 825 ps remain for the wire from a port queue to its bank's
 channel, the arbitration and the select. The grant must also travel back to
 the queue within 860 ps. A port queue therefore sits between its edge and
 the centre, as far in as its 550 ps input budget allows. In the router's
-cycle 1 the head register and the stored route leave the class select,
+cycle 1, the head registers and stored routes leave only the class select,
 arbitration, crossbar and the widest wire (west band to east output
-register). That path was estimated at 687 ps against 950 ps. Both estimates
-must be confirmed by placed timing at the slow corner.
+register), estimated at 687 ps against 950 ps. Both estimates must be
+confirmed by placed timing at the slow corner.
 
 Floorplan
 =========
@@ -605,8 +608,8 @@ the router's input buffers hold 5 x 18 x 72 = 6,480 at a wormhole depth of
 12. As scan flip-flops of 0.36 um² they take about 3,700 um², and logic,
 clock gates and buffers are taken as another 50% to 100% of that. This
 gives *A*\ :sub:`cells` of 5,550 to 7,400 um², a core of 24,300 to
-28,300 um² and a core side of 156 to 168 um. The middle of that range with
-a small core margin gives the current estimate.
+28,300 um² and a core side of 156 to 168 um. The middle of that range,
+162 um, with a core margin of about 1 um gives the current figure.
 **Estimate until RTL freeze: S = 163.84 um (128 x 1.28 um).**
 
 Placement
