@@ -1,0 +1,47 @@
+# kit libraries at the slow corner
+ASAP7_LIB_DIR = $(FLOW_HOME)/platforms/asap7/lib/NLDM
+ASAP7_VTS = RVT LVT SLVT
+ASAP7_SS_LIBS = $(foreach vt,$(ASAP7_VTS),$(wildcard $(ASAP7_LIB_DIR)/asap7sc7p5t_SEQ_$(vt)_SS_nldm_*.lib) \
+                  $(foreach group,INVBUF SIMPLE AO OA,$(wildcard $(ASAP7_LIB_DIR)/asap7sc7p5t_$(group)_$(vt)_SS_nldm_*.lib.gz)))
+SRAM_LIB = $(ASAP7_LIB_DIR)/fakeram_256x64.lib
+
+RTL_FILES = rtl/dmr_pkg.sv $(filter-out rtl/dmr_pkg.sv,$(sort $(wildcard rtl/*.sv)))
+WH_DEPTH ?= 12
+
+# synthesis
+GATESYN = gatesyn
+SYNTH_DIR ?= build/synth
+SYNTH_NETLIST = $(SYNTH_DIR)/dmr_node.v
+
+$(SYNTH_NETLIST): tools/synth.tcl $(RTL_FILES) constraints/func.sdc constraints/common.sdc
+	mkdir -p $(SYNTH_DIR)
+	$(GATESYN) tools/synth.tcl $(SYNTH_DIR) $(WH_DEPTH) $(RTL_FILES) > $(SYNTH_DIR)/synth.log 2>&1 \
+	  || { tail -n 30 $(SYNTH_DIR)/synth.log; exit 1; }
+	grep -E '\[FLOW-04[0-2]\]' $(SYNTH_DIR)/synth.log
+
+.PHONY: synth
+synth: $(SYNTH_NETLIST)
+
+# equivalence of a netlist with the RTL
+EQCHECK = eqcheck
+EQUIV_NETLIST ?= $(SYNTH_NETLIST)
+EQUIV_DIR ?= build/equiv/synth
+EQUIV_HINTS ?= $(SYNTH_DIR)/stages
+EQUIV_THREADS ?= 4
+EQUIV_BUDGET_S ?= 3600
+EQUIV_DROPPED_OUTPUTS = scan_out
+comma = ,
+EQUIV_LIBERTY = $(subst $() ,$(comma) ,$(patsubst %,'%',$(ASAP7_SS_LIBS) $(SRAM_LIB)))
+
+.PHONY: equiv
+equiv: $(EQUIV_NETLIST)
+	rm -rf $(EQUIV_DIR)
+	mkdir -p $(EQUIV_DIR)/in
+	$(GATESYN) ref --top dmr_node -G WH_DEPTH=$(WH_DEPTH) $(addprefix --lib ,$(ASAP7_SS_LIBS) $(SRAM_LIB)) \
+	  $(addprefix --remove-port ,$(EQUIV_DROPPED_OUTPUTS)) --findings $(EQUIV_DIR)/in/ref.findings \
+	  -o $(EQUIV_DIR)/in/ref.v $(RTL_FILES)
+	python3 tools/drop_ports.py $(EQUIV_NETLIST) $(EQUIV_DIR)/in/net.v dmr_node $(EQUIV_DROPPED_OUTPUTS)
+	cp -r $(EQUIV_HINTS) $(EQUIV_DIR)/in/stages
+	sed -e "s|@LIBERTY@|$(EQUIV_LIBERTY)|" -e "s|@THREADS@|$(EQUIV_THREADS)|" -e "s|@BUDGET@|$(EQUIV_BUDGET_S)|" \
+	  tools/eqcheck.yaml.in > $(EQUIV_DIR)/job.yaml
+	cd $$(realpath $(EQUIV_DIR)) && $(EQCHECK) --config job.yaml
