@@ -343,8 +343,9 @@ sends that flit ahead of any wormhole flit. An input offers its persistent
 head whenever that flit can leave and its wormhole head otherwise, so a
 blocked packet never holds up a frame. Each persistent flit is captured by
 the next node 3 cycles after the previous node launched it, whenever its
-output holds a persistent credit. Note that a frame that runs at full rate holds off any
-wormhole packet locked to the same output for as long as it lasts.
+output holds a persistent credit. Note that a frame that runs at full rate
+holds off any wormhole packet locked to the same output for as long as it
+lasts.
 
 Frames arriving at the local output are written into the receive ring (see
 RING_BASE and RING_SIZE). Frames sent by the DMA engine enter the router at

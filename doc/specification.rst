@@ -354,7 +354,8 @@ synchronized phase differs from ``ack_phase`` the ``clk`` side performs one
 register file access, captures its read data and error in holding
 registers, and ``ack_phase`` follows. The acknowledge crosses back, and
 when it matches ``req_phase`` the ``pclk`` side ends the access with the
-held data and error. An access takes about five ``pclk`` cycles.
+held data and error. An access takes about six ``pclk`` cycles, setup phase
+included.
 
 The holding registers have no reset. They are stable whenever their value
 is read across the crossing, so they need no synchronizer, and only the two
