@@ -4,10 +4,10 @@ set sources [lrange $argv 2 end]
 file mkdir $out_dir
 set_thread_count 8
 
-# libraries at the slow corner, RVT first so that the flops are RVT
+# libraries at the slow corner
 set platform_dir $env(FLOW_HOME)/platforms/asap7
 set lib_dir $platform_dir/lib/NLDM
-foreach vt {RVT LVT SLVT} {
+foreach vt {LVT RVT SLVT} {
   read_liberty [glob $lib_dir/asap7sc7p5t_SEQ_${vt}_SS_nldm_*.lib]
   foreach group {INVBUF SIMPLE AO OA} {
     read_liberty [glob $lib_dir/asap7sc7p5t_${group}_${vt}_SS_nldm_*.lib.gz]
@@ -26,6 +26,10 @@ flow_source $platform_dir/setRC.tcl
 # The reset synchronizer flop with an asynchronous clear stays in, because
 # those flops are kept out of the chains.
 set_dont_use {*x1p*_ASAP7* *xp*_ASAP7* SDF* DFFHQx4* DFFL* DHL* DLL*}
+
+# Flops are LVT only. That gains about 20 ps on the worst paths against RVT
+# flops and leaves the SLVT share to the logic.
+set_dont_use {DFF*_ASAP7_75t_R DFF*_ASAP7_75t_SL}
 
 # design
 read_rtl -top dmr_node -parameter WH_DEPTH=$wh_depth $sources
@@ -80,7 +84,7 @@ puts $summary "cells $cells"
 puts $summary "logic_cells [expr {$cells - [dict get $counts buffers] - [dict get $counts ties]}]"
 puts $summary "flops [dict get $counts flops]"
 puts $summary [format "cell_area_um2 %.1f" $cell_area]
-foreach vt {RVT LVT SLVT} {
+foreach vt {LVT RVT SLVT} {
   puts $summary [format "%s %d %.1f%%" $vt [dict get $counts $vt] [expr {100.0 * [dict get $counts $vt] / $cells}]]
 }
 puts $summary "worst_slack_ps [worst_slack -max]"
