@@ -1,0 +1,235 @@
+source flow/settings.tcl
+source flow/procs.tcl
+
+set_thread_count $thread_count
+read_lef $tech_lef
+foreach lef [concat $cell_lefs $macro_lefs] {
+  read_lef $lef
+}
+read_slow_libraries
+read_verilog $netlist_file
+link_design $design
+read_func_sdc
+
+set block [ord::get_db_block]
+set dbu [$block getDbUnitsPerMicron]
+set db [ord::get_db]
+
+# cell areas
+set cell_area 0.0
+set macro_area 0.0
+set flop_count 0
+set scan_area 0.0
+foreach inst [$block getInsts] {
+  set master [$inst getMaster]
+  set area [expr {double([$master getWidth]) * [$master getHeight] / $dbu / $dbu}]
+  if {[$master isBlock]} {
+    set macro_area [expr {$macro_area + $area}]
+    continue
+  }
+  set cell_area [expr {$cell_area + $area}]
+  if {[regexp {^DFFHQNx([0-9])_(.*)$} [$master getName] -> drive flavour]} {
+    set scan_master [$db findMaster SDFHx${drive}_$flavour]
+    set scan_area [expr {$scan_area + double([$scan_master getWidth]) * [$scan_master getHeight] / $dbu / $dbu - $area}]
+    incr flop_count
+  }
+}
+
+# The scan allowance is the exact growth of every swapped flop plus one
+# enable buffer for each group of flops that the stitch gives a leaf buffer.
+set buffer_master [$db findMaster BUFx4_ASAP7_75t_R]
+set buffer_area [expr {double([$buffer_master getWidth]) * [$buffer_master getHeight] / $dbu / $dbu}]
+set scan_area [expr {$scan_area + ceil(double($flop_count) / $scan_tree_fanout) * $buffer_area}]
+
+# die side
+set needed_area [expr {$cell_area + $scan_area + $macro_area}]
+set core_side [expr {sqrt($needed_area / $target_utilization)}]
+set computed_side [expr {ceil(($core_side + 2 * $core_margin) / $side_step) * $side_step}]
+puts [format "floorplan: cells %.1f um2, scan allowance %.1f um2 (%d flops), macros %.1f um2" \
+  $cell_area $scan_area $flop_count $macro_area]
+puts [format "floorplan: core side sqrt(%.1f / %.2f) = %.2f um, plus 2 x %.2f um margin, rounded up to %.2f um steps: %.2f um" \
+  $needed_area $target_utilization $core_side $core_margin $side_step $computed_side]
+set die_side $computed_side
+if {$die_side_frozen > 0} {
+  set die_side $die_side_frozen
+  puts [format "floorplan: die side frozen at %.2f um" $die_side]
+}
+
+# rows
+foreach lib [$db getLibs] {
+  if {[$lib findSite asap7sc7p5t] ne "NULL"} {
+    set site [$lib findSite asap7sc7p5t]
+  }
+}
+set site_width [expr {double([$site getWidth]) / $dbu}]
+set row_height [expr {double([$site getHeight]) / $dbu}]
+set core_x2 [expr {$core_margin + floor(($die_side - 2 * $core_margin) / $site_width) * $site_width}]
+set core_y2 [expr {$core_margin + floor(($die_side - 2 * $core_margin) / $row_height) * $row_height}]
+initialize_floorplan -site asap7sc7p5t \
+  -die_area [list 0 0 $die_side $die_side] \
+  -core_area [list $core_margin $core_margin $core_x2 $core_y2]
+source $platform_dir/openRoad/make_tracks.tcl
+set core_area [expr {($core_x2 - $core_margin) * ($core_y2 - $core_margin)}]
+puts [format "floorplan: die %.2f x %.2f um, core %.1f um2, utilization at synthesis %.1f%%" \
+  $die_side $die_side $core_area [expr {100.0 * $needed_area / $core_area}]]
+
+# banks
+# Each pair faces its pin edges across a channel, so the even bank of a pair
+# is mirrored and the odd one keeps its own orientation.
+set sram_width [expr {double([[$db findMaster $sram_master] getWidth]) / $dbu}]
+set sram_height [expr {double([[$db findMaster $sram_master] getHeight]) / $dbu}]
+set pin_track_pitch 0.048
+set banks {}
+foreach inst [$block getInsts] {
+  if {[[$inst getMaster] getName] ne $sram_master} {
+    continue
+  }
+  if {![regexp $bank_pattern [$inst getName] -> bank]} {
+    stop_flow "no bank number in [$inst getName]"
+  }
+  lappend banks [list $bank $inst]
+}
+if {[llength $banks] != 8} {
+  stop_flow "expected 8 instances of $sram_master, found [llength $banks]"
+}
+foreach entry [lsort -integer -index 0 $banks] {
+  lassign $entry bank inst
+  set pair [expr {$bank / 2}]
+  set right_pair [expr {$pair % 2}]
+  set top_pair [expr {$pair < 2}]
+  if {$right_pair} {
+    set odd_x [expr {$core_x2 - $edge_band - $sram_width}]
+    set even_x [expr {$odd_x - $pair_channel - $sram_width}]
+  } else {
+    set even_x [expr {$core_margin + $edge_band}]
+    set odd_x [expr {$even_x + $sram_width + $pair_channel}]
+  }
+  set x [expr {$bank % 2 ? $odd_x : $even_x}]
+  set x [expr {$core_margin + round(($x - $core_margin) / $site_width) * $site_width}]
+  if {$top_pair} {
+    set y [expr {$core_y2 - $edge_band - $sram_height}]
+  } else {
+    set y [expr {$core_margin + $edge_band}]
+  }
+  set y [expr {round($y / $pin_track_pitch) * $pin_track_pitch}]
+  set orientation [expr {$bank % 2 ? "R0" : "MY"}]
+  place_macro -macro_name [$inst getName] -location [list $x $y] -orientation $orientation -exact
+  $inst setPlacementStatus FIRM
+  puts [format "floorplan: bank %d at (%.3f %.3f) %s" $bank $x $y $orientation]
+}
+cut_rows -halo_width_x $macro_halo -halo_width_y $macro_halo
+
+# pins
+proc ports_matching {patterns} {
+  set names {}
+  foreach pattern $patterns {
+    set matched {}
+    foreach bterm [[ord::get_db_block] getBTerms] {
+      set name [$bterm getName]
+      if {[string match $pattern $name]} {
+        set bit 0
+        regexp {\[([0-9]+)\]$} $name -> bit
+        lappend matched [list $bit $name]
+      }
+    }
+    if {[llength $matched] == 0} {
+      stop_flow "no port matches $pattern"
+    }
+    foreach entry [lsort -integer -index 0 $matched] {
+      lappend names [lindex $entry 1]
+    }
+  }
+  return $names
+}
+
+proc link_ports {edge direction} {
+  set signals {}
+  foreach signal {valid side data credit} {
+    lappend signals "mesh_${edge}_${direction}_${signal}*"
+  }
+  return [ports_matching $signals]
+}
+
+proc processor_ports {edge} {
+  set prefix proc_${edge}
+  return [ports_matching [list ${prefix}_req_valid ${prefix}_req_write ${prefix}_req_addr* \
+    ${prefix}_req_wdata* ${prefix}_req_ready ${prefix}_rsp_valid ${prefix}_rsp_rdata*]]
+}
+
+set apb_inputs [ports_matching {apb_psel apb_penable apb_pwrite apb_paddr* apb_pwdata*}]
+set apb_outputs [ports_matching {apb_prdata* apb_pready apb_pslverr}]
+set south_middle [concat $apb_inputs [ports_matching {presetn pclk clk rst_n}] \
+  $apb_outputs [ports_matching {scan_en scan_in* scan_out*}]]
+set free_middle [lrepeat [llength $south_middle] {}]
+
+# Mesh pins of opposite edges sit in the same slots, so that abutted tiles
+# meet link to link; every other span of an edge stays empty on the other.
+set free_port [lrepeat [llength [processor_ports n]] {}]
+set north_slots [concat [link_ports n out] [processor_ports n] $free_middle $free_port [link_ports n in]]
+set south_slots [concat [link_ports s in] $free_port $south_middle [processor_ports s] [link_ports s out]]
+set east_slots [concat [link_ports e out] [processor_ports e] $free_port [link_ports e in]]
+set west_slots [concat [link_ports w in] $free_port [processor_ports w] [link_ports w out]]
+foreach {first second} {north_slots south_slots east_slots west_slots} {
+  if {[llength [set $first]] != [llength [set $second]]} {
+    stop_flow "$first and $second differ in length"
+  }
+}
+
+proc place_edge {slots edge layer centre_slot} {
+  set block [ord::get_db_block]
+  set dbu [$block getDbUnitsPerMicron]
+  set die [$block getDieArea]
+  set grid [$block findTrackGrid [[ord::get_db_tech] findLayer $layer]]
+  if {$edge eq "north" || $edge eq "south"} {
+    set tracks [$grid getGridX]
+    set centre [expr {([$die xMin] + [$die xMax]) / 2}]
+  } else {
+    set tracks [$grid getGridY]
+    set centre [expr {([$die yMin] + [$die yMax]) / 2}]
+  }
+  set first [lsearch -sorted -integer -bisect $tracks $centre]
+  set first [expr {$first - $centre_slot * $::pin_tracks}]
+  set half [expr {$::pin_length / 2}]
+  set die_side [expr {double([$die xMax]) / $dbu}]
+  for {set slot 0} {$slot < [llength $slots]} {incr slot} {
+    set name [lindex $slots $slot]
+    if {$name eq ""} {
+      continue
+    }
+    set along [expr {double([lindex $tracks [expr {$first + $slot * $::pin_tracks}]]) / $dbu}]
+    switch $edge {
+      north { place_pin -pin_name $name -layer $layer -location [list $along [expr {$die_side - $half}]] -pin_size [list 0.024 $::pin_length] }
+      south { place_pin -pin_name $name -layer $layer -location [list $along $half] -pin_size [list 0.024 $::pin_length] }
+      east { place_pin -pin_name $name -layer $layer -location [list [expr {$die_side - $half}] $along] -pin_size [list $::pin_length 0.024] }
+      west { place_pin -pin_name $name -layer $layer -location [list $half $along] -pin_size [list $::pin_length 0.024] }
+    }
+  }
+}
+
+# clk sits on the track nearest the middle of the south edge
+set clock_slot [lsearch $south_slots clk]
+place_edge $north_slots north $pin_layer_ns $clock_slot
+place_edge $south_slots south $pin_layer_ns $clock_slot
+set middle_slot [expr {[llength $east_slots] / 2}]
+place_edge $east_slots east $pin_layer_ew $middle_slot
+place_edge $west_slots west $pin_layer_ew $middle_slot
+
+set unplaced 0
+foreach bterm [$block getBTerms] {
+  set placed 0
+  foreach bpin [$bterm getBPins] {
+    if {[$bpin getPlacementStatus] ne "NONE"} {
+      set placed 1
+    }
+  }
+  if {!$placed} {
+    puts "floorplan: port [$bterm getName] has no pin"
+    incr unplaced
+  }
+}
+if {$unplaced > 0} {
+  stop_flow "$unplaced ports without a pin"
+}
+
+check_macros
+save_checkpoint 1_floorplan

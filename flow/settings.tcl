@@ -1,0 +1,64 @@
+# inputs and outputs
+set design dmr_node
+set platform_dir $::env(FLOW_HOME)/platforms/asap7
+set netlist_file build/synth/dmr_node.v
+set func_sdc_file constraints/func.sdc
+set pnr_dir build/pnr
+set thread_count 4
+if {[info exists ::env(SYNTH_NETLIST)]} { set netlist_file $::env(SYNTH_NETLIST) }
+if {[info exists ::env(FUNC_SDC)]} { set func_sdc_file $::env(FUNC_SDC) }
+if {[info exists ::env(PNR_DIR)]} { set pnr_dir $::env(PNR_DIR) }
+
+# libraries
+set tech_lef $platform_dir/lef/asap7_tech_1x_201209.lef
+set cell_lefs [list \
+  $platform_dir/lef/asap7sc7p5t_28_R_1x_220121a.lef \
+  $platform_dir/lef/asap7sc7p5t_28_L_1x_220121a.lef \
+  $platform_dir/lef/asap7sc7p5t_28_SL_1x_220121a.lef]
+set macro_lefs [list $platform_dir/lef/fakeram_256x64.lef]
+set slow_libs [concat \
+  [glob $platform_dir/lib/NLDM/asap7sc7p5t_*_RVT_SS_*.lib*] \
+  [glob $platform_dir/lib/NLDM/asap7sc7p5t_*_LVT_SS_*.lib*] \
+  [glob $platform_dir/lib/NLDM/asap7sc7p5t_*_SLVT_SS_*.lib*] \
+  [list $platform_dir/lib/NLDM/fakeram_256x64.lib]]
+set dont_use_cells {*x1p*_ASAP7* *xp*_ASAP7* DFFHQx4* DFFLQ* SDFL*}
+
+# floorplan
+set target_utilization 0.46
+set side_step 1.28
+set die_side_frozen 0
+set core_margin 1.35
+set sram_master fakeram_256x64
+set bank_pattern {g_bank\\?\[([0-9]+)\\?\]}
+set macro_halo 1.5
+set edge_band 12.0
+set pair_channel 11.0
+set scan_tree_fanout 24
+set pin_layer_ns M5
+set pin_layer_ew M4
+set pin_tracks 4
+set pin_length 0.48
+
+# manufacturability rules
+set padding_min_signal_pins 6
+set padding_sites 1
+set reserved_layers {M6 M7}
+set reserved_track_step 4
+set signal_layers M2-M7
+
+# taps
+set tap_master TAPCELL_ASAP7_75t_R
+set tap_distance 25
+
+# power grid
+set rail_width 0.018
+set m5_strap_width 0.12
+set m5_strap_spacing 0.072
+set m8_strap_width 1.0
+set m9_strap_width 1.0
+set strap_pitch 5.12
+set stacks_per_crossing 2
+
+# placement
+set place_density 0.62
+set utilization_tolerance 0.04
