@@ -36,7 +36,7 @@ module bank
 
   // input select
   assign writer_grant = {grant[REQ_DMA_WRITE], grant[NUM_PROC-1:0]};
-  assign chip_enable = |grant;
+  assign chip_enable = |request;
   assign write_enable = |(writer_grant & write);
 
   always_comb begin
