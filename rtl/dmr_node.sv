@@ -399,6 +399,7 @@ module dmr_node
     .clk             (clk),
     .clk_rst_gate_n  (clk_rst_gate_n),
     .clk_rst_sync_n  (clk_rst_sync_n),
+    .scan_en         (scan_en),
     .apb_psel        (apb_psel),
     .apb_penable     (apb_penable),
     .apb_pwrite      (apb_pwrite),
@@ -418,6 +419,7 @@ module dmr_node
   regfile u_regfile (
     .clk                   (clk),
     .rst_sync_n            (clk_rst_sync_n),
+    .scan_en               (scan_en),
     .acc_valid             (acc_valid),
     .acc_write             (acc_write),
     .acc_addr              (acc_addr),
