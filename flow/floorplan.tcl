@@ -28,8 +28,8 @@ foreach inst [$block getInsts] {
     continue
   }
   set cell_area [expr {$cell_area + $area}]
-  if {[regexp {^DFFHQNx([0-9])_(.*)$} [$master getName] -> drive flavour]} {
-    set scan_master [$db findMaster SDFHx${drive}_$flavour]
+  if {[regexp $functional_flop_pattern [$master getName] -> drive flavour]} {
+    set scan_master [$db findMaster SDFHx${drive}_ASAP7_75t_$flavour]
     set scan_area [expr {$scan_area + double([$scan_master getWidth]) * [$scan_master getHeight] / $dbu / $dbu - $area}]
     incr flop_count
   }
@@ -37,7 +37,7 @@ foreach inst [$block getInsts] {
 
 # The scan allowance is the exact growth of every swapped flop plus one
 # enable buffer for each group of flops that the stitch gives a leaf buffer.
-set buffer_master [$db findMaster BUFx4_ASAP7_75t_R]
+set buffer_master [$db findMaster $scan_buffer]
 set buffer_area [expr {double([$buffer_master getWidth]) * [$buffer_master getHeight] / $dbu / $dbu}]
 set scan_area [expr {$scan_area + ceil(double($flop_count) / $scan_tree_fanout) * $buffer_area}]
 

@@ -10,6 +10,7 @@ proc open_checkpoint {name} {
   read_db $::pnr_dir/$name.odb
   read_func_sdc
   source $::platform_dir/setRC.tcl
+  set_extraction_rules_file $::platform_dir/rcx_patterns.rules
 }
 
 proc save_checkpoint {name} {

@@ -33,7 +33,6 @@ set bank_pattern {g_bank\\?\[([0-9]+)\\?\]}
 set macro_halo 1.5
 set edge_band 12.0
 set pair_channel 11.0
-set scan_tree_fanout 24
 set pin_layer_ns M5
 set pin_layer_ew M4
 set pin_tracks 4
@@ -58,6 +57,15 @@ set m8_strap_width 1.0
 set m9_strap_width 1.0
 set strap_pitch 5.12
 set stacks_per_crossing 2
+
+# scan
+set functional_flop_pattern {^DFFHQNx([0-9])_ASAP7_75t_(R|L|SL)$}
+set unscanned_flop_pattern {^DFFASRHQN}
+set clock_gate_pattern {^ICGx}
+set sync_first_stage_pattern {\.meta(\\?\[[0-9]+\\?\])?\$}
+set clk_chains 7
+set scan_tree_fanout 24
+set scan_buffer BUFx4_ASAP7_75t_R
 
 # placement
 set place_density 0.62
