@@ -31,9 +31,12 @@ module dma_desc_queue
   logic                   length_ok;
   logic [ENTRY_WIDTH-1:0] entry_in;
   logic [ENTRY_WIDTH-1:0] entry_out;
+  logic                   full;
 
   // lengths of 0 or above the block limit never reach the channel
   assign length_ok = (desc_length != '0) && (desc_length <= 12'(MAX_BLOCK_WORDS));
+
+  assign full = (level == 3'(DESC_QUEUE_DEPTH));
 
   assign entry_in = {desc_class, desc_src, desc_length, desc_dst_x, desc_dst_y, desc_dst_addr, desc_tag};
 
@@ -44,7 +47,7 @@ module dma_desc_queue
     .clk       (clk),
     .rst_sync_n(rst_sync_n),
     .scan_en   (scan_en),
-    .push      (desc_push & length_ok),
+    .push      (desc_push & length_ok & ~full),
     .push_data (entry_in),
     .pop       (head_pop),
     .head_valid(head_valid),

@@ -13,40 +13,33 @@ module dma_fifo #(
   output logic [$clog2(DEPTH+1)-1:0]   level
 );
 
-  localparam int POINTER_WIDTH = $clog2(DEPTH);
   localparam int LEVEL_WIDTH = $clog2(DEPTH + 1);
-  localparam logic [POINTER_WIDTH-1:0] LAST = POINTER_WIDTH'(DEPTH - 1);
 
-  logic [POINTER_WIDTH-1:0] write_pointer;
-  logic [POINTER_WIDTH-1:0] read_pointer;
-  logic [LEVEL_WIDTH-1:0]   count;
-  logic                     write;
-  logic                     read;
-  logic                     full;
-  logic [DEPTH-1:0][WIDTH-1:0] entry;
+  logic [DEPTH-1:0]             write_pointer;
+  logic [DEPTH-1:0]             read_pointer;
+  logic [LEVEL_WIDTH-1:0]       count;
+  logic                         read;
+  logic [DEPTH-1:0][WIDTH-1:0]  entry;
 
   assign head_valid = (count != '0);
-  assign full = (count == LEVEL_WIDTH'(DEPTH));
   assign level = count;
-
-  // a push into a full queue is taken only when the head leaves in the same cycle
   assign read = pop & head_valid;
-  assign write = push & (~full | read);
 
-  // pointers and level
+  // one-hot pointers and level
+  // The caller never pushes into a full queue.
   always_ff @(posedge clk) begin
     if (!rst_sync_n) begin
-      write_pointer <= '0;
-      read_pointer <= '0;
+      write_pointer <= DEPTH'(1);
+      read_pointer <= DEPTH'(1);
       count <= '0;
     end else begin
-      if (write) begin
-        write_pointer <= (write_pointer == LAST) ? '0 : write_pointer + 1'b1;
+      if (push) begin
+        write_pointer <= {write_pointer[DEPTH-2:0], write_pointer[DEPTH-1]};
       end
       if (read) begin
-        read_pointer <= (read_pointer == LAST) ? '0 : read_pointer + 1'b1;
+        read_pointer <= {read_pointer[DEPTH-2:0], read_pointer[DEPTH-1]};
       end
-      count <= count + LEVEL_WIDTH'(write) - LEVEL_WIDTH'(read);
+      count <= count + LEVEL_WIDTH'(push) - LEVEL_WIDTH'(read);
     end
   end
 
@@ -58,12 +51,18 @@ module dma_fifo #(
       .clk       (clk),
       .rst_sync_n(rst_sync_n),
       .scan_en   (scan_en),
-      .enable    (write && write_pointer == POINTER_WIDTH'(i)),
+      .enable    (push & write_pointer[i]),
       .d         (push_data),
       .q         (entry[i])
     );
   end
 
-  assign head_data = entry[read_pointer];
+  // head select
+  always_comb begin
+    head_data = '0;
+    for (int i = 0; i < DEPTH; i++) begin
+      head_data = head_data | (entry[i] & {WIDTH{read_pointer[i]}});
+    end
+  end
 
 endmodule

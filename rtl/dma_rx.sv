@@ -49,7 +49,6 @@ module dma_rx
   logic [TAG_WIDTH-1:0]        persistent_tag;
   logic [DATA_WIDTH-1:0]       persistent_data;
 
-  logic                        can_take;
   logic                        take_wormhole;
   logic                        take_persistent;
   logic                        write_word;
@@ -112,9 +111,9 @@ module dma_rx
   );
 
   // drain one flit per cycle, persistent first
-  assign can_take = ~wr_valid | wr_grant;
-  assign take_persistent = persistent_valid & can_take;
-  assign take_wormhole = wormhole_valid & ~persistent_valid & can_take;
+  // The write port wins every bank, so the drain never waits for its grant.
+  assign take_persistent = persistent_valid;
+  assign take_wormhole = wormhole_valid & ~persistent_valid;
   assign write_word = take_persistent | (take_wormhole & in_packet);
 
   // wormhole context

@@ -27,6 +27,9 @@ module dma_status_queue
   logic [RECORD_WIDTH-1:0] record_out;
   logic                    full;
   logic                    drop;
+  logic                    keep;
+
+  assign full = (level == 3'(STATUS_QUEUE_DEPTH));
 
   // fields from bit 1 upwards in RX_STATUS order
   assign record_in = {push_error, push_length, push_tag, push_src_y, push_src_x, push_class};
@@ -38,7 +41,7 @@ module dma_status_queue
     .clk       (clk),
     .rst_sync_n(rst_sync_n),
     .scan_en   (scan_en),
-    .push      (push),
+    .push      (keep),
     .push_data (record_in),
     .pop       (pop),
     .head_valid(status_valid),
@@ -46,14 +49,14 @@ module dma_status_queue
     .level     (level)
   );
 
-  assign full = (level == 3'(STATUS_QUEUE_DEPTH));
-
   // fields read as 0 while the queue is empty
   assign status_record = {8'd0, record_out & {RECORD_WIDTH{status_valid}}, status_valid};
 
-  // sticky overflow
-  assign drop = push & full & ~pop;
+  // a push beside a pop of the full queue is kept
+  assign keep = push & (~full | pop);
+  assign drop = push & ~keep;
 
+  // sticky overflow
   always_ff @(posedge clk) begin
     if (!rst_sync_n) begin
       overflow <= 1'b0;

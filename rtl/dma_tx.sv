@@ -34,6 +34,8 @@ module dma_tx
   localparam int HEAD_WIDTH = HEAD_LENGTH_LSB + HEAD_LENGTH_WIDTH;
   localparam int LOCATION_WIDTH = NUM_BANKS + ROW_WIDTH;
   localparam int BANK_BITS = $clog2(NUM_BANKS);
+  localparam int SLOT_WIDTH = 1 + SIDE_WIDTH + HEAD_WIDTH;
+  localparam int SLOT_DEPTH = 2;
   // wide enough for the largest wormhole depth the router accepts
   localparam int WORMHOLE_CREDIT_WIDTH = 5;
   localparam int PERSISTENT_CREDIT_WIDTH = $clog2(PERSISTENT_DEPTH + 1);
@@ -49,14 +51,23 @@ module dma_tx
   logic [1:0]                   dest_x;
   logic [1:0]                   dest_y;
   logic [TAG_WIDTH-1:0]         tag;
+  logic                         advance;
+  logic                         load;
 
   logic [HEAD_LENGTH_WIDTH-1:0] packet_words;
   logic                         slot_tail;
   logic                         slot_last;
   logic [SIDE_WIDTH-1:0]        slot_side;
   logic [HEAD_WIDTH-1:0]        slot_head;
-  logic [NUM_BANKS-1:0]         slot_bank;
-  logic [LOCATION_WIDTH-1:0]    slot_location;
+  logic [HEAD_WIDTH-1:0]        slot_payload;
+  logic [1:0]                   slot_level;
+
+  logic                         queued_valid;
+  logic                         queued_read;
+  logic [SIDE_WIDTH-1:0]        queued_side;
+  logic [HEAD_WIDTH-1:0]        queued_payload;
+  logic [NUM_BANKS-1:0]         queued_bank;
+  logic [LOCATION_WIDTH-1:0]    queued_location;
 
   logic [WORMHOLE_CREDIT_WIDTH-1:0]   wormhole_credits;
   logic [PERSISTENT_CREDIT_WIDTH-1:0] persistent_credits;
@@ -65,6 +76,8 @@ module dma_tx
   logic                               credit_ready;
   logic                               take_wormhole;
   logic                               take_persistent;
+  logic [WORMHOLE_CREDIT_WIDTH-1:0]   wormhole_returned;
+  logic [PERSISTENT_CREDIT_WIDTH-1:0] persistent_returned;
 
   logic                         issue_valid;
   logic                         issue_read;
@@ -72,8 +85,7 @@ module dma_tx
   logic [HEAD_WIDTH-1:0]        issue_head;
   logic [LOCATION_WIDTH-1:0]    issue_location;
   logic                         issue_pop;
-  logic                         advance;
-  logic                         load;
+  logic                         issue_load;
 
   logic                         read_valid;
   logic                         read_is_word;
@@ -108,38 +120,14 @@ module dma_tx
     slot_head[HEAD_LENGTH_LSB +: HEAD_LENGTH_WIDTH] = packet_words;
   end
 
-  always_comb begin
-    slot_bank = '0;
-    slot_bank[read_addr[BANK_BITS-1:0]] = 1'b1;
-  end
+  assign slot_payload = head_due ? slot_head : HEAD_WIDTH'(read_addr);
 
-  assign slot_location = {read_addr[ADDR_WIDTH-1:BANK_BITS], slot_bank};
-
-  // credits for the router's local input
-  // A credit returned in this cycle is spent at once. The local loop through the read pipeline is then six cycles, which six persistent credits cover at one flit per cycle.
-  assign wormhole_ready = (wormhole_credits != '0) | tx_credit[0];
-  assign persistent_ready = (persistent_credits != '0) | tx_credit[1];
-  assign credit_ready = block_class ? persistent_ready : wormhole_ready;
-  assign take_wormhole = advance & ~block_class;
-  assign take_persistent = advance & block_class;
-
-  always_ff @(posedge clk) begin
-    if (!rst_sync_n) begin
-      wormhole_credits <= '0;
-      persistent_credits <= '0;
-    end else begin
-      wormhole_credits <= wormhole_credits + WORMHOLE_CREDIT_WIDTH'(tx_credit[0]) - WORMHOLE_CREDIT_WIDTH'(take_wormhole);
-      persistent_credits <= persistent_credits + PERSISTENT_CREDIT_WIDTH'(tx_credit[1]) - PERSISTENT_CREDIT_WIDTH'(take_persistent);
-    end
-  end
-
-  // issue control
-  assign issue_pop = issue_valid & (~issue_read | rd_grant);
-  assign advance = active & credit_ready & (~issue_valid | issue_pop);
+  // block sequencer
+  // Slots are queued ahead of the issue register without a credit, so the grant only steers the issue register and the queue head.
+  assign advance = active && slot_level != 2'(SLOT_DEPTH);
   assign load = desc_valid & (~active | (advance & slot_last));
   assign desc_pop = load;
 
-  // block sequencer
   always_ff @(posedge clk) begin
     if (!rst_sync_n) begin
       active <= 1'b0;
@@ -183,14 +171,62 @@ module dma_tx
     end
   end
 
+  // slot queue
+  dma_fifo #(
+    .WIDTH(SLOT_WIDTH),
+    .DEPTH(SLOT_DEPTH)
+  ) u_slot_queue (
+    .clk       (clk),
+    .rst_sync_n(rst_sync_n),
+    .scan_en   (scan_en),
+    .push      (advance),
+    .push_data ({~head_due, slot_side, slot_payload}),
+    .pop       (issue_load),
+    .head_valid(queued_valid),
+    .head_data ({queued_read, queued_side, queued_payload}),
+    .level     (slot_level)
+  );
+
+  always_comb begin
+    queued_bank = '0;
+    queued_bank[queued_payload[BANK_BITS-1:0]] = 1'b1;
+  end
+
+  assign queued_location = {queued_payload[ADDR_WIDTH-1:BANK_BITS], queued_bank};
+
+  // credits for the router's local input
+  // A credit returned in this cycle is spent at once. The local loop through the read pipeline is then six cycles, which six persistent credits cover at one flit per cycle.
+  assign wormhole_ready = (wormhole_credits != '0) | tx_credit[0];
+  assign persistent_ready = (persistent_credits != '0) | tx_credit[1];
+  assign credit_ready = queued_side[SIDE_PERSISTENT] ? persistent_ready : wormhole_ready;
+  assign take_wormhole = issue_load & ~queued_side[SIDE_PERSISTENT];
+  assign take_persistent = issue_load & queued_side[SIDE_PERSISTENT];
+
+  // the late issue decision only selects between the two sums
+  assign wormhole_returned = wormhole_credits + WORMHOLE_CREDIT_WIDTH'(tx_credit[0]);
+  assign persistent_returned = persistent_credits + PERSISTENT_CREDIT_WIDTH'(tx_credit[1]);
+
+  always_ff @(posedge clk) begin
+    if (!rst_sync_n) begin
+      wormhole_credits <= '0;
+      persistent_credits <= '0;
+    end else begin
+      wormhole_credits <= take_wormhole ? wormhole_returned - 1'b1 : wormhole_returned;
+      persistent_credits <= take_persistent ? persistent_returned - 1'b1 : persistent_returned;
+    end
+  end
+
   // issue register, requester 4
+  assign issue_pop = issue_valid & (~issue_read | rd_grant);
+  assign issue_load = queued_valid & credit_ready & (~issue_valid | issue_pop);
+
   always_ff @(posedge clk) begin
     if (!rst_sync_n) begin
       issue_valid <= 1'b0;
       issue_read <= 1'b0;
-    end else if (advance) begin
+    end else if (issue_load) begin
       issue_valid <= 1'b1;
-      issue_read <= ~head_due;
+      issue_read <= queued_read;
     end else if (issue_pop) begin
       issue_valid <= 1'b0;
     end
@@ -202,8 +238,8 @@ module dma_tx
     .clk       (clk),
     .rst_sync_n(rst_sync_n),
     .scan_en   (scan_en),
-    .enable    (advance),
-    .d         ({slot_side, slot_location}),
+    .enable    (issue_load),
+    .d         ({queued_side, queued_location}),
     .q         ({issue_side, issue_location})
   );
 
@@ -213,8 +249,8 @@ module dma_tx
     .clk       (clk),
     .rst_sync_n(rst_sync_n),
     .scan_en   (scan_en),
-    .enable    (advance & head_due),
-    .d         (slot_head),
+    .enable    (issue_load & ~queued_read),
+    .d         (queued_payload),
     .q         (issue_head)
   );
 
@@ -303,7 +339,7 @@ module dma_tx
     .q         ({tx_side, tx_data})
   );
 
-  assign busy = active | issue_valid | read_valid | bank_valid | tx_valid;
+  assign busy = active | queued_valid | issue_valid | read_valid | bank_valid | tx_valid;
 
   // read data arrives in cycle 3 of every granted read
   always_ff @(posedge clk) begin
