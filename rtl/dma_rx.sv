@@ -117,7 +117,8 @@ module dma_rx
   assign write_word = take_persistent | (take_wormhole & in_packet);
 
   // wormhole context
-  // Outside a packet every flit is taken as a head, so the head bit is never read. Its own fields stand in for the context when it carries the tail too.
+  // Outside a packet every flit is taken as a head, so the head bit is never read. Its own fields
+  // stand in for the context when it carries the tail too.
   assign packet_count_next = (&packet_count) ? packet_count : packet_count + 12'd1;
   assign packet_view_src_x = in_packet ? packet_src_x : wormhole_data[HEAD_SRC_X_LSB +: 2];
   assign packet_view_src_y = in_packet ? packet_src_y : wormhole_data[HEAD_SRC_Y_LSB +: 2];
@@ -163,7 +164,8 @@ module dma_rx
   end
 
   // receive ring
-  // The pointer and the words left to the ring's end are kept apart, so a ring that crosses the end of memory wraps there too and no adder sits on the write path.
+  // The pointer and the words left to the ring's end are kept apart, so a ring that crosses the
+  // end of memory wraps there too and no adder sits on the write path.
   always_ff @(posedge clk) begin
     if (!rst_sync_n) begin
       ring_pointer <= '0;

@@ -98,8 +98,10 @@ module dma_tx
   logic [DATA_WIDTH-1:0]        flit_data;
 
   // next slot
-  assign packet_words = (block_left > 12'(MAX_PACKET_WORDS)) ? HEAD_LENGTH_WIDTH'(MAX_PACKET_WORDS) : block_left[HEAD_LENGTH_WIDTH-1:0];
-  assign slot_tail = block_class ? (block_left == 12'd1) : (!head_due && packet_left == HEAD_LENGTH_WIDTH'(1));
+  assign packet_words = (block_left > 12'(MAX_PACKET_WORDS)) ? HEAD_LENGTH_WIDTH'(MAX_PACKET_WORDS)
+                                                              : block_left[HEAD_LENGTH_WIDTH-1:0];
+  assign slot_tail = block_class ? (block_left == 12'd1)
+                                 : (!head_due && packet_left == HEAD_LENGTH_WIDTH'(1));
   assign slot_last = !head_due && block_left == 12'd1;
 
   always_comb begin
@@ -123,7 +125,8 @@ module dma_tx
   assign slot_payload = head_due ? slot_head : HEAD_WIDTH'(read_addr);
 
   // block sequencer
-  // Slots are queued ahead of the issue register without a credit, so the grant only steers the issue register and the queue head.
+  // Slots are queued ahead of the issue register without a credit, so the grant only steers the
+  // issue register and the queue head.
   assign advance = active && slot_level != 2'(SLOT_DEPTH);
   assign load = desc_valid & (~active | (advance & slot_last));
   assign desc_pop = load;
@@ -195,7 +198,8 @@ module dma_tx
   assign queued_location = {queued_payload[ADDR_WIDTH-1:BANK_BITS], queued_bank};
 
   // credits for the router's local input
-  // A credit returned in this cycle is spent at once. The local loop through the read pipeline is then six cycles, which six persistent credits cover at one flit per cycle.
+  // A credit returned in this cycle is spent at once. The local loop through the read pipeline is
+  // then six cycles, which six persistent credits cover at one flit per cycle.
   assign wormhole_ready = (wormhole_credits != '0) | tx_credit[0];
   assign persistent_ready = (persistent_credits != '0) | tx_credit[1];
   assign credit_ready = queued_side[SIDE_PERSISTENT] ? persistent_ready : wormhole_ready;
