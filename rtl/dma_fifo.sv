@@ -21,18 +21,20 @@ module dma_fifo #(
   logic                         read;
   logic [DEPTH-1:0][WIDTH-1:0]  entry;
 
-  assign head_valid = (count != '0);
   assign level = count;
   assign read = pop & head_valid;
 
   // one-hot pointers and level
-  // The caller never pushes into a full queue.
+  // The caller never pushes into a full queue. The valid flag has a register of its own, since
+  // callers use it as a wide select.
   always_ff @(posedge clk) begin
     if (!rst_sync_n) begin
       write_pointer <= DEPTH'(1);
       read_pointer <= DEPTH'(1);
       count <= '0;
+      head_valid <= 1'b0;
     end else begin
+      head_valid <= push | (head_valid & ~(read & count == LEVEL_WIDTH'(1)));
       if (push) begin
         write_pointer <= {write_pointer[DEPTH-2:0], write_pointer[DEPTH-1]};
       end
