@@ -45,3 +45,7 @@ equiv: $(EQUIV_NETLIST)
 	sed -e "s|@LIBERTY@|$(EQUIV_LIBERTY)|" -e "s|@THREADS@|$(EQUIV_THREADS)|" -e "s|@BUDGET@|$(EQUIV_BUDGET_S)|" \
 	  tools/eqcheck.yaml.in > $(EQUIV_DIR)/job.yaml
 	cd $$(realpath $(EQUIV_DIR)) && $(EQCHECK) --config job.yaml
+
+# place and route
+PNR = laypnr -exit
+LAYOUT_PICTURE = QT_QPA_PLATFORM=offscreen openroad -no_init -exit
