@@ -1,0 +1,481 @@
+#!/usr/bin/env python3
+"""Hold a placed DEF of dmr_node to the floorplan and scan targets."""
+
+import argparse
+import glob
+import os
+import re
+import sys
+from collections import defaultdict
+
+LAYER_ORDER = ["M1", "M2", "M3", "M4", "M5", "M6", "M7", "M8", "M9", "Pad"]
+EDGE_OF = {"n": "north", "e": "east", "s": "south", "w": "west"}
+OPPOSITE = {"north": "south", "south": "north", "east": "west", "west": "east"}
+SOUTH_MIDDLE = re.compile(r"^(clk|rst_n|pclk|presetn|apb_.*|scan_.*)$")
+
+
+def read_settings(path):
+    settings = {}
+    for line in open(path):
+        match = re.match(r"^set (\w+) (.*)$", line.strip())
+        if not match:
+            continue
+        value = match.group(2).strip()
+        if value.startswith("{") and value.endswith("}"):
+            value = value[1:-1]
+        settings[match.group(1)] = value
+    return settings
+
+
+def read_lef(paths):
+    macros = {}
+    name = None
+    pin = None
+    for path in paths:
+        for line in open(path):
+            words = line.split()
+            if not words:
+                continue
+            if words[0] == "MACRO":
+                name = words[1]
+                macros[name] = {"size": (0.0, 0.0), "class": "", "pins": {}}
+            elif name is None:
+                continue
+            elif words[0] == "CLASS" and pin is None:
+                macros[name]["class"] = words[1]
+            elif words[0] == "SIZE":
+                macros[name]["size"] = (float(words[1]), float(words[3]))
+            elif words[0] == "PIN":
+                pin = words[1]
+                macros[name]["pins"][pin] = {"direction": "INPUT", "use": "SIGNAL"}
+            elif words[0] == "DIRECTION" and pin is not None:
+                macros[name]["pins"][pin]["direction"] = words[1]
+            elif words[0] == "USE" and pin is not None:
+                macros[name]["pins"][pin]["use"] = words[1]
+            elif words[0] == "END" and len(words) > 1:
+                if words[1] == pin:
+                    pin = None
+                elif words[1] == name:
+                    name = None
+    return macros
+
+
+def def_statements(text):
+    for statement in text.split(";"):
+        words = statement.split()
+        if words:
+            yield words
+
+
+def read_def(path):
+    text = open(path).read()
+    design = {"components": {}, "pins": {}, "nets": {}, "rows": [], "wires": []}
+    design["units"] = int(re.search(r"UNITS DISTANCE MICRONS (\d+)", text).group(1))
+    die = re.search(r"DIEAREA \( (-?\d+) (-?\d+) \) \( (-?\d+) (-?\d+) \)", text)
+    design["die"] = tuple(int(value) for value in die.groups())
+    for words in def_statements(text):
+        if words[0] == "ROW":
+            x, y, count_x, count_y, step_x = int(words[3]), int(words[4]), int(words[7]), int(words[9]), int(words[11])
+            design["rows"].append((x, y, count_x * step_x, count_y))
+
+    def section(name):
+        match = re.search(r"^%s \d+ ;(.*?)^END %s" % (name, name), text, re.S | re.M)
+        return match.group(1) if match else ""
+
+    for words in def_statements(section("COMPONENTS")):
+        if words[0] != "-":
+            continue
+        entry = {"master": words[2], "status": None, "location": None, "orient": None}
+        for index, word in enumerate(words):
+            if word in ("PLACED", "FIXED", "FIRM", "COVER"):
+                entry["status"] = word
+                entry["location"] = (int(words[index + 2]), int(words[index + 3]))
+                entry["orient"] = words[index + 5]
+        design["components"][words[1]] = entry
+
+    for words in def_statements(section("PINS")):
+        if words[0] != "-":
+            continue
+        entry = {"net": words[4], "layers": [], "location": None, "special": "SPECIAL" in words,
+                 "direction": None}
+        for index, word in enumerate(words):
+            if word == "LAYER":
+                entry["layers"].append(words[index + 1])
+            elif word == "DIRECTION":
+                entry["direction"] = words[index + 1]
+            elif word in ("PLACED", "FIXED", "COVER"):
+                entry["location"] = (int(words[index + 2]), int(words[index + 3]))
+        design["pins"][words[1]] = entry
+
+    for words in def_statements(section("NETS")):
+        if words[0] != "-":
+            continue
+        name = words[1]
+        connections = []
+        index = 2
+        while index < len(words) and words[index] == "(":
+            connections.append((words[index + 1], words[index + 2]))
+            index += 4
+        design["nets"][name] = connections
+        for position, word in enumerate(words):
+            if word in ("ROUTED", "NEW", "FIXED") and position + 1 < len(words):
+                design["wires"].append((name, words[position + 1]))
+    return design
+
+
+class Checker:
+    def __init__(self):
+        self.failures = 0
+        self.rows = []
+
+    def result(self, item, passed, figure):
+        self.rows.append((item, "pass" if passed else "FAIL", figure))
+        if not passed:
+            self.failures += 1
+
+
+def pin_edge(location, die):
+    x, y = location
+    distances = {"west": x - die[0], "east": die[2] - x, "south": y - die[1], "north": die[3] - y}
+    return min(distances, key=distances.get)
+
+
+def along(location, edge):
+    return location[0] if edge in ("north", "south") else location[1]
+
+
+def expected_edge(name):
+    match = re.match(r"^(proc|mesh)_([nesw])_", name)
+    if match:
+        return EDGE_OF[match.group(2)]
+    if SOUTH_MIDDLE.match(name):
+        return "south"
+    return None
+
+
+def span(values):
+    return (min(values), max(values)) if values else None
+
+
+def check_pins(design, settings, checker):
+    die = design["die"]
+    units = design["units"]
+    pins = {name: pin for name, pin in design["pins"].items() if not pin["special"]}
+    wrong_side = [name for name, pin in pins.items()
+                  if pin["location"] is None or pin_edge(pin["location"], die) != expected_edge(name)]
+    checker.result("pins on their own edges", not wrong_side,
+                   "%d of %d pins misplaced%s" % (len(wrong_side), len(pins),
+                                                  (", e.g. " + wrong_side[0]) if wrong_side else ""))
+
+    wrong_layer = []
+    for name, pin in pins.items():
+        edge = expected_edge(name)
+        layer = settings["pin_layer_ns"] if edge in ("north", "south") else settings["pin_layer_ew"]
+        if pin["layers"] != [layer]:
+            wrong_layer.append(name)
+    checker.result("pin layers (M5 north and south, M4 east and west)", not wrong_layer,
+                   "%d wrong%s" % (len(wrong_layer), (", e.g. " + wrong_layer[0]) if wrong_layer else ""))
+
+    unmirrored = []
+    for name, pin in pins.items():
+        match = re.match(r"^mesh_([ne])_(in|out)_(.*)$", name)
+        if not match:
+            continue
+        other_edge = {"n": "s", "e": "w"}[match.group(1)]
+        other_direction = {"in": "out", "out": "in"}[match.group(2)]
+        other = pins.get("mesh_%s_%s_%s" % (other_edge, other_direction, match.group(3)))
+        edge = EDGE_OF[match.group(1)]
+        if other is None or other["location"] is None or pin["location"] is None \
+                or along(other["location"], edge) != along(pin["location"], edge):
+            unmirrored.append(name)
+    mesh_count = sum(1 for name in pins if name.startswith("mesh_"))
+    checker.result("mesh pins mirrored on opposite edges", not unmirrored and mesh_count > 0,
+                   "%d of %d unmatched%s" % (len(unmirrored), mesh_count // 2,
+                                             (", e.g. " + unmirrored[0]) if unmirrored else ""))
+
+    def positions(pattern):
+        return [along(pin["location"], pin_edge(pin["location"], die)) for name, pin in pins.items()
+                if pin["location"] is not None and re.match(pattern, name)]
+
+    def on_edge(edge):
+        return [along(pin["location"], edge) for pin in pins.values()
+                if pin["location"] is not None and pin_edge(pin["location"], die) == edge]
+
+    for first, second in (("n", "s"), ("e", "w")):
+        first_span = span(positions(r"^proc_%s_" % first))
+        second_span = span(positions(r"^proc_%s_" % second))
+        disjoint = first_span and second_span and (first_span[1] < second_span[0] or second_span[1] < first_span[0])
+        intruders = 0
+        if first_span and second_span:
+            intruders += sum(1 for value in on_edge(EDGE_OF[second]) if first_span[0] <= value <= first_span[1])
+            intruders += sum(1 for value in on_edge(EDGE_OF[first]) if second_span[0] <= value <= second_span[1])
+        checker.result("proc_%s and proc_%s spans disjoint and free on the opposite edge" % (first, second),
+                       bool(disjoint) and intruders == 0,
+                       "%s and %s um, %d pins inside the other span" % (
+                           "%.1f-%.1f" % tuple(v / units for v in first_span) if first_span else "none",
+                           "%.1f-%.1f" % tuple(v / units for v in second_span) if second_span else "none",
+                           intruders))
+
+    middle = span([along(pin["location"], "south") for name, pin in pins.items()
+                   if SOUTH_MIDDLE.match(name) and pin["location"] is not None])
+    centre = (die[0] + die[2]) / 2
+    width = die[2] - die[0]
+    centred = middle is not None and abs((middle[0] + middle[1]) / 2 - centre) <= 0.1 * width
+    intruders = sum(1 for value in on_edge("north") if middle and middle[0] <= value <= middle[1])
+    checker.result("clock, reset, APB and scan pins mid-south, span free on north", centred and intruders == 0,
+                   "%s um, %d north pins inside" % (
+                       "%.1f-%.1f" % tuple(v / units for v in middle) if middle else "none", intruders))
+
+
+def check_macros(design, lef, settings, checker):
+    units = design["units"]
+    halo_limit = 4.0 * units
+    macros = {name: component for name, component in design["components"].items()
+              if lef.get(component["master"], {}).get("class") == "BLOCK"}
+    checker.result("eight SRAM macros", len(macros) == 8, "%d found" % len(macros))
+
+    boxes = {}
+    for name, component in macros.items():
+        width, height = lef[component["master"]]["size"]
+        x, y = component["location"]
+        boxes[name] = (x, y, x + round(width * units), y + round(height * units))
+
+    worst_halo = 0
+    overlapped = []
+    for name, (x1, y1, x2, y2) in boxes.items():
+        gaps = {"left": None, "right": None, "below": None, "above": None}
+        for row_x, row_y, row_width, _ in design["rows"]:
+            row_top = row_y + 270
+            if row_x < x2 and x1 < row_x + row_width and row_y < y2 and y1 < row_top:
+                overlapped.append(name)
+            if row_y < y2 and y1 < row_top:
+                if row_x + row_width <= x1:
+                    gap = x1 - (row_x + row_width)
+                    gaps["left"] = gap if gaps["left"] is None else min(gaps["left"], gap)
+                if row_x >= x2:
+                    gap = row_x - x2
+                    gaps["right"] = gap if gaps["right"] is None else min(gaps["right"], gap)
+            if row_x < x2 and x1 < row_x + row_width:
+                if row_top <= y1:
+                    gap = y1 - row_top
+                    gaps["below"] = gap if gaps["below"] is None else min(gaps["below"], gap)
+                if row_y >= y2:
+                    gap = row_y - y2
+                    gaps["above"] = gap if gaps["above"] is None else min(gaps["above"], gap)
+        for gap in gaps.values():
+            if gap is not None:
+                worst_halo = max(worst_halo, gap)
+    checker.result("macro keep-outs at most 4 um, no rows under macros",
+                   worst_halo <= halo_limit and not overlapped,
+                   "widest %.2f um, %d macros over rows" % (worst_halo / units, len(set(overlapped))))
+
+    bank_pattern = re.compile(settings["bank_pattern"])
+    faults = []
+    for name, component in macros.items():
+        match = bank_pattern.search(name)
+        if not match:
+            faults.append("%s has no bank number" % name)
+            continue
+        bank = int(match.group(1))
+        x1, y1, x2, y2 = boxes[name]
+        partner_name = next((other for other in macros
+                             if (m := bank_pattern.search(other)) and int(m.group(1)) == bank ^ 1), None)
+        if partner_name is None:
+            faults.append("bank %d has no partner" % bank)
+            continue
+        px1, _, px2, _ = boxes[partner_name]
+        # the kit macro has its pins on the left edge, mirrored (FN) puts them on the right
+        pins_right = component["orient"] == "FN"
+        if component["orient"] not in ("N", "FN"):
+            faults.append("bank %d orientation %s" % (bank, component["orient"]))
+        elif pins_right != (px1 >= x2):
+            faults.append("bank %d pins face away from bank %d" % (bank, bank ^ 1))
+        centre_x = (x1 + x2) / 2
+        centre_y = (y1 + y2) / 2
+        die = design["die"]
+        top = centre_y > (die[1] + die[3]) / 2
+        right = centre_x > (die[0] + die[2]) / 2
+        quadrant = {0: (True, False), 1: (True, True), 2: (False, False), 3: (False, True)}[bank // 2]
+        if (top, right) != quadrant:
+            faults.append("bank %d in the wrong quadrant" % bank)
+        if (bank % 2 == 1) != (centre_x > (px1 + px2) / 2):
+            faults.append("bank %d on the wrong side of its pair" % bank)
+    checker.result("macro pairs face their pin edges, banks numbered by quadrant", not faults,
+                   faults[0] if faults else "8 banks")
+
+
+def check_utilization(design, lef, settings, checker):
+    units = design["units"]
+    area = 0.0
+    for component in design["components"].values():
+        width, height = lef.get(component["master"], {}).get("size", (0.0, 0.0))
+        if component["master"].startswith(("FILLER", "DECAP")):
+            continue
+        area += width * height
+    x1 = min(row[0] for row in design["rows"])
+    y1 = min(row[1] for row in design["rows"])
+    x2 = max(row[0] + row[2] for row in design["rows"])
+    y2 = max(row[1] for row in design["rows"]) + 270
+    core = (x2 - x1) * (y2 - y1) / units / units
+    target = float(settings["target_utilization"])
+    tolerance = float(settings["utilization_tolerance"])
+    utilization = area / core
+    checker.result("utilization near %.0f%%" % (100 * target), abs(utilization - target) <= tolerance,
+                   "%.1f%% of %.0f um2 (limit %.0f%% to %.0f%%)" % (
+                       100 * utilization, core, 100 * (target - tolerance), 100 * (target + tolerance)))
+
+
+def check_chains(design, lef, settings, checker):
+    components = design["components"]
+    nets = design["nets"]
+    pins = design["pins"]
+    net_of = {}
+    for net, connections in nets.items():
+        for instance, pin in connections:
+            net_of[(instance, pin)] = net
+
+    def driver(net):
+        for instance, pin in nets.get(net, []):
+            if instance == "PIN":
+                if pins.get(pin, {}).get("direction") == "INPUT":
+                    return ("PIN", pin)
+                continue
+            master = lef.get(components[instance]["master"], {})
+            if master.get("pins", {}).get(pin, {}).get("direction") == "OUTPUT":
+                return (instance, pin)
+        return None
+
+    def clock_of(instance):
+        net = net_of.get((instance, "CLK"))
+        for _ in range(64):
+            source = driver(net) if net else None
+            if source is None:
+                return None
+            if source[0] == "PIN":
+                return source[1]
+            pins_of = lef[components[source[0]]["master"]]["pins"]
+            following = "CLK" if "CLK" in pins_of else "A"
+            net = net_of.get((source[0], following))
+        return None
+
+    scan_flops = {name for name, component in components.items() if component["master"].startswith("SDFH")}
+    repeaters = {name for name, component in components.items()
+                 if re.match(r"^(BUF|INV|HB)", component["master"])}
+
+    # repair may put buffers into a chain, so a link is followed through them
+    def reached(net):
+        found = []
+        frontier = [net]
+        for _ in range(16):
+            following = []
+            for current in frontier:
+                for instance, pin in nets.get(current, []):
+                    if pin == "SI" and instance in scan_flops:
+                        found.append(instance)
+                    elif pin == "A" and instance in repeaters:
+                        following.append(net_of.get((instance, "Y")))
+            frontier = [current for current in following if current]
+            if not frontier:
+                break
+        return found, frontier
+
+    def feeds(net, target):
+        frontier = [net]
+        for _ in range(16):
+            if target in frontier:
+                return True
+            following = []
+            for current in frontier:
+                for instance, pin in nets.get(current, []):
+                    if pin == "A" and instance in repeaters:
+                        following.append(net_of.get((instance, "Y")))
+            frontier = [current for current in following if current]
+        return False
+
+    sync_pattern = re.compile(settings["sync_first_stage_pattern"])
+    clk_chains = int(settings["clk_chains"])
+    seen = set()
+    faults = []
+    lengths = []
+    for chain in range(clk_chains + 1):
+        net = pins.get("scan_in[%d]" % chain, {}).get("net")
+        members = []
+        while True:
+            following, _ = reached(net)
+            if not following:
+                break
+            if len(following) != 1:
+                faults.append("chain %d forks at net %s" % (chain, net))
+                break
+            flop = following[0]
+            if flop in seen:
+                faults.append("chain %d revisits %s" % (chain, flop))
+                break
+            seen.add(flop)
+            members.append(flop)
+            net = net_of.get((flop, "QN"))
+        lengths.append(len(members))
+        if not members:
+            faults.append("chain %d is empty" % chain)
+            continue
+        reaches_port = feeds(net, pins.get("scan_out[%d]" % chain, {}).get("net"))
+        if not reaches_port:
+            faults.append("chain %d does not reach scan_out[%d]" % (chain, chain))
+        if sync_pattern.search(members[-1]):
+            faults.append("chain %d ends on synchronizer stage %s" % (chain, members[-1]))
+        clocks = {clock_of(flop) for flop in members}
+        wanted = {"pclk"} if chain == clk_chains else {"clk"}
+        if clocks != wanted:
+            faults.append("chain %d clocked by %s" % (chain, ", ".join(sorted(str(c) for c in clocks))))
+    missing = scan_flops - seen
+    if missing:
+        faults.append("%d scan flops on no chain, e.g. %s" % (len(missing), sorted(missing)[0]))
+    balanced = lengths[:clk_chains] and max(lengths[:clk_chains]) - min(lengths[:clk_chains]) <= 1
+    if not balanced:
+        faults.append("clk chains unbalanced")
+    checker.result("8 chains, 0 to 6 on clk and balanced, 7 on pclk, none mixing clocks", not faults,
+                   faults[0] if faults else "lengths " + " ".join(str(length) for length in lengths))
+
+
+def check_layers(design, settings, checker):
+    top = LAYER_ORDER.index("M7")
+    high_pins = [name for name, pin in design["pins"].items()
+                 if not pin["special"] and any(LAYER_ORDER.index(layer) > top for layer in pin["layers"])]
+    high_wires = {net for net, layer in design["wires"] if layer in LAYER_ORDER and LAYER_ORDER.index(layer) > top}
+    signal_top = settings["signal_layers"].split("-")[-1]
+    checker.result("signals on M7 and below", not high_pins and not high_wires and
+                   LAYER_ORDER.index(signal_top) <= top,
+                   "routing layers %s, %d pins and %d nets above M7" % (
+                       settings["signal_layers"], len(high_pins), len(high_wires)))
+
+
+def main():
+    parser = argparse.ArgumentParser(description=__doc__)
+    parser.add_argument("def_file")
+    parser.add_argument("--settings", default="flow/settings.tcl")
+    arguments = parser.parse_args()
+
+    settings = read_settings(arguments.settings)
+    platform = os.path.join(os.environ["FLOW_HOME"], "platforms", "asap7", "lef")
+    lef_files = glob.glob(os.path.join(platform, "asap7sc7p5t_28_*_1x_220121a.lef"))
+    lef_files.append(os.path.join(platform, settings["sram_master"] + ".lef"))
+    lef = read_lef(lef_files)
+    design = read_def(arguments.def_file)
+
+    checker = Checker()
+    check_utilization(design, lef, settings, checker)
+    check_macros(design, lef, settings, checker)
+    check_pins(design, settings, checker)
+    check_chains(design, lef, settings, checker)
+    check_layers(design, settings, checker)
+
+    width = max(len(row[0]) for row in checker.rows)
+    for item, state, figure in checker.rows:
+        print("%-*s  %-4s  %s" % (width, item, state, figure))
+    passed = len(checker.rows) - checker.failures
+    print("%d passed, %d failed" % (passed, checker.failures))
+    return 1 if checker.failures else 0
+
+
+if __name__ == "__main__":
+    sys.exit(main())
