@@ -119,7 +119,7 @@ module dma_rx
   // wormhole context
   // Outside a packet every flit is taken as a head, so the head bit is never read. Its own fields
   // stand in for the context when it carries the tail too.
-  assign packet_count_next = (&packet_count) ? packet_count : packet_count + 12'd1;
+  assign packet_count_next = packet_count + 12'(~&packet_count);
   assign packet_view_src_x = in_packet ? packet_src_x : wormhole_data[HEAD_SRC_X_LSB +: 2];
   assign packet_view_src_y = in_packet ? packet_src_y : wormhole_data[HEAD_SRC_Y_LSB +: 2];
   assign packet_view_tag = in_packet ? packet_tag : wormhole_tag;
@@ -149,7 +149,7 @@ module dma_rx
   end
 
   // persistent context
-  assign frame_count_next = (&frame_count) ? frame_count : frame_count + 12'd1;
+  assign frame_count_next = frame_count + 12'(~&frame_count);
   assign frame_view_count = persistent_head ? 12'd1 : frame_count_next;
   assign frame_view_tag = persistent_head ? persistent_tag : frame_tag;
 
