@@ -206,7 +206,7 @@ module dma_tx
   assign take_wormhole = issue_load & ~queued_side[SIDE_PERSISTENT];
   assign take_persistent = issue_load & queued_side[SIDE_PERSISTENT];
 
-  // the late issue decision only selects between the two sums
+  // credit counters
   assign wormhole_returned = wormhole_credits + WORMHOLE_CREDIT_WIDTH'(tx_credit[0]);
   assign persistent_returned = persistent_credits + PERSISTENT_CREDIT_WIDTH'(tx_credit[1]);
 
