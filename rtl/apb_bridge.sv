@@ -3,8 +3,8 @@ module apb_bridge (
   input  logic        pclk_rst_gate_n,
   input  logic        pclk_rst_sync_n,
   input  logic        clk,
-  input  logic        rst_gate_n,
-  input  logic        rst_sync_n,
+  input  logic        clk_rst_gate_n,
+  input  logic        clk_rst_sync_n,
   input  logic        scan_en,
 
   input  logic        apb_psel,
@@ -39,10 +39,8 @@ module apb_bridge (
   logic        ack_phase_pclk;
   logic        clk_running;
   logic        access;
-  logic        settled;
   logic        start;
   logic        refuse;
-  logic        abort;
   logic        finish;
 
   logic        req_phase_clk;
@@ -64,7 +62,7 @@ module apb_bridge (
 
   sync_cell u_clk_reset_sync (
     .clk(pclk),
-    .d  (rst_sync_n),
+    .d  (clk_rst_sync_n),
     .q  (clk_running)
   );
 
@@ -81,14 +79,14 @@ module apb_bridge (
   );
 
   // pclk side
-  // A new access starts only once the previous phase has come back, so a late
-  // acknowledge from before a reset can never complete the next access.
+  // A waiting access needs no abort on a clk reset, because the clk side
+  // answers every phase that it adopts in reset with an error. After a pclk
+  // reset the adopted phase is back before the reset synchronizer releases
+  // this side, so a new access never meets a stale acknowledge.
   assign access = apb_psel & apb_penable & ~ready;
-  assign settled = ack_phase_pclk == req_phase;
-  assign start = access & ~pending & settled & clk_running & pclk_rst_gate_n;
+  assign start = access & ~pending & clk_running;
   assign refuse = access & ~pending & ~clk_running;
-  assign abort = pending & ~clk_running;
-  assign finish = pending & clk_running & settled;
+  assign finish = pending & (ack_phase_pclk == req_phase);
 
   always_ff @(posedge pclk) begin
     if (!pclk_rst_sync_n) begin
@@ -100,16 +98,16 @@ module apb_bridge (
       if (start) begin
         req_phase <= ~req_phase;
       end
-      pending <= start | (pending & clk_running & ~settled);
-      ready <= refuse | abort | finish;
-      slverr <= refuse | abort | (finish & held_error);
+      pending <= start | (pending & ~finish);
+      ready <= refuse | finish;
+      slverr <= refuse | (finish & held_error);
     end
   end
 
   always_ff @(posedge pclk) begin
     if (!pclk_rst_sync_n) begin
       read_data <= '0;
-    end else if (refuse | abort | finish) begin
+    end else if (refuse | finish) begin
       read_data <= (finish & ~held_error) ? {held_rdata_high, held_rdata_low} : '0;
     end
   end
@@ -157,7 +155,7 @@ module apb_bridge (
   // While either domain is in reset a new request phase is adopted without an
   // access and answered with an error, so nothing is replayed after the reset.
   assign phase_change = req_phase_clk ^ ack_phase;
-  assign serve = rst_gate_n & rst_sync_n & pclk_running;
+  assign serve = clk_rst_gate_n & clk_rst_sync_n & pclk_running;
 
   always_ff @(posedge clk) begin
     ack_phase <= req_phase_clk;

@@ -12,7 +12,7 @@ module regfile (
   output logic [31:0]     acc_rdata,
   output logic            acc_error,
 
-  output logic            enable,
+  output logic            router_enable,
   output logic [1:0]      node_x,
   output logic [1:0]      node_y,
   output logic [4:0]      route_enable,
@@ -186,12 +186,12 @@ module regfile (
         read_only = 1'b1;
       end
       WORD_CTRL: begin
-        read_value = {31'd0, enable};
-        write_refused = enable & ~acc_wdata[0];
+        read_value = {31'd0, router_enable};
+        write_refused = router_enable & ~acc_wdata[0];
       end
       WORD_NODE: begin
         read_value = {28'd0, node_y, node_x};
-        write_refused = enable;
+        write_refused = router_enable;
       end
       WORD_HELD: begin
         read_value = {27'd0, held_outputs};
@@ -257,7 +257,7 @@ module regfile (
   // configuration
   always_ff @(posedge clk) begin
     if (!rst_sync_n) begin
-      enable <= 1'b0;
+      router_enable <= 1'b0;
       node_x <= '0;
       node_y <= '0;
       route_enable <= '0;
@@ -270,7 +270,7 @@ module regfile (
       ring_size <= 12'd2048;
     end else if (write_ok) begin
       if (select_ctrl && acc_wdata[0]) begin
-        enable <= 1'b1;
+        router_enable <= 1'b1;
       end
       if (select_node) begin
         node_x <= acc_wdata[1:0];
