@@ -83,6 +83,7 @@ module regfile (
   logic        select_rx_pop;
   logic        select_rx_level;
 
+  logic [11:3] ring_blocks;
   logic [15:0] wrong_way_count;
   logic [15:0] frame_drop_count;
   logic [10:0] txd_src;
@@ -267,7 +268,7 @@ module regfile (
       txd_dst_x <= '0;
       txd_dst_y <= '0;
       ring_base <= '0;
-      ring_size <= 12'd2048;
+      ring_blocks <= 9'd256;
     end else if (write_ok) begin
       if (select_ctrl && acc_wdata[0]) begin
         router_enable <= 1'b1;
@@ -294,7 +295,7 @@ module regfile (
         ring_base <= acc_wdata[10:0];
       end
       if (select_ring_size) begin
-        ring_size <= new_size;
+        ring_blocks <= new_size[11:3];
       end
     end
   end
@@ -327,6 +328,8 @@ module regfile (
     desc_class <= acc_wdata[16];
     desc_tag <= acc_wdata[24:20];
   end
+
+  assign ring_size = {ring_blocks, 3'd0};
 
   assign desc_src = txd_src;
   assign desc_dst_addr = txd_dst_addr;
