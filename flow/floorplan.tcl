@@ -162,57 +162,117 @@ set south_middle [concat $apb_inputs [ports_matching {presetn pclk clk rst_n}] \
   $apb_outputs [ports_matching {scan_en scan_in* scan_out*}]]
 set free_middle [lrepeat [llength $south_middle] {}]
 
-# Mesh pins of opposite edges sit in the same slots, so that abutted tiles
-# meet link to link; every other span of an edge stays empty on the other.
+# Mesh pins of opposite edges take the same positions, so that abutted tiles
+# meet link to link, and every other span of an edge stays empty on the
+# opposite edge. A segment is a list of ports (empty names keep a slot free)
+# and a spacing: every fourth pin-layer track, or one pin on each reserved M6
+# track.
 set free_port [lrepeat [llength [processor_ports n]] {}]
-set north_slots [concat [link_ports n out] [processor_ports n] $free_middle $free_port [link_ports n in]]
-set south_slots [concat [link_ports s in] $free_port $south_middle [processor_ports s] [link_ports s out]]
-set east_slots [concat [link_ports e out] [processor_ports e] $free_port [link_ports e in]]
-set west_slots [concat [link_ports w in] $free_port [processor_ports w] [link_ports w out]]
-foreach {first second} {north_slots south_slots east_slots west_slots} {
-  if {[llength [set $first]] != [llength [set $second]]} {
-    stop_flow "$first and $second differ in length"
+set north_segments [list [list [link_ports n out] tracks] [list [processor_ports n] tracks] \
+  [list $free_middle tracks] [list $free_port tracks] [list [link_ports n in] tracks]]
+set south_segments [list [list [link_ports s in] tracks] [list $free_port tracks] \
+  [list $south_middle tracks] [list [processor_ports s] tracks] [list [link_ports s out] tracks]]
+set east_segments [list [list [link_ports e out] tracks] [list [processor_ports e] reserved] \
+  [list $free_port reserved] [list [link_ports e in] tracks]]
+set west_segments [list [list [link_ports w in] tracks] [list $free_port reserved] \
+  [list [processor_ports w] reserved] [list [link_ports w out] tracks]]
+
+proc edge_positions {segments layer start} {
+  set block [ord::get_db_block]
+  set tech [ord::get_db_tech]
+  set horizontal [expr {[[$tech findLayer $layer] getDirection] eq "HORIZONTAL"}]
+  set grid [$block findTrackGrid [$tech findLayer $layer]]
+  set tracks [expr {$horizontal ? [$grid getGridY] : [$grid getGridX]}]
+  set reserved_grid [$block findTrackGrid [$tech findLayer [lindex $::reserved_layers 0]]]
+  lassign [$reserved_grid getGridPatternY 0] reserved_origin reserved_count reserved_step
+  set reserved_pitch [expr {$::reserved_track_step * $reserved_step}]
+  set track_pitch [expr {[lindex $tracks 1] - [lindex $tracks 0]}]
+  set positions {}
+  set cursor $start
+  foreach segment $segments {
+    lassign $segment names spacing
+    if {$spacing eq "reserved"} {
+      set index [expr {int(ceil(double($cursor - $reserved_origin) / $reserved_pitch))}]
+      set cursor [expr {$reserved_origin + $index * $reserved_pitch}]
+    }
+    foreach name $names {
+      set nearest [expr {max(0, [lsearch -sorted -integer -bisect $tracks $cursor])}]
+      set next [expr {min($nearest + 1, [llength $tracks] - 1)}]
+      if {[lindex $tracks $next] - $cursor < $cursor - [lindex $tracks $nearest]} {
+        set nearest $next
+      }
+      lappend positions [list $name [lindex $tracks $nearest] [expr {$spacing eq "reserved" ? $cursor : ""}]]
+      incr cursor [expr {$spacing eq "reserved" ? $reserved_pitch : $::pin_tracks * $track_pitch}]
+    }
   }
+  return $positions
 }
 
-proc place_edge {slots edge layer centre_slot} {
+# A processor pin on the east or west edge also carries an M5 shape across
+# its reserved M6 track, joined to the M4 pin by a via, so that the array
+# can drop onto it from that track.
+proc add_landing {bterm reserved_y} {
+  set block [ord::get_db_block]
+  set tech [ord::get_db_tech]
+  set landing [$tech findLayer $::landing_layer]
+  set bpin [lindex [$bterm getBPins] 0]
+  set box [lindex [$bpin getBoxes] 0]
+  set pin_y [expr {([$box yMin] + [$box yMax]) / 2}]
+  set middle [expr {([$box xMin] + [$box xMax]) / 2}]
+  set grid [$block findTrackGrid $landing]
+  set columns [$grid getGridX]
+  set column [lindex $columns [lsearch -sorted -integer -bisect $columns $middle]]
+  set half_width [expr {[$landing getWidth] / 2}]
+  set reach [expr {round($::landing_overhang * [$block getDbUnitsPerMicron])}]
+  odb::dbBox_create $bpin $landing [expr {$column - $half_width}] [expr {min($pin_y, $reserved_y) - $reach}] \
+    [expr {$column + $half_width}] [expr {max($pin_y, $reserved_y) + $reach}]
+  set wire [odb::dbSWire_create [$bterm getNet] ROUTED]
+  odb::dbSBox_create $wire [$tech findVia $::landing_via] $column $pin_y STRIPE
+}
+
+proc place_edge {segments edge layer start} {
   set block [ord::get_db_block]
   set dbu [$block getDbUnitsPerMicron]
   set die [$block getDieArea]
-  set grid [$block findTrackGrid [[ord::get_db_tech] findLayer $layer]]
-  if {$edge eq "north" || $edge eq "south"} {
-    set tracks [$grid getGridX]
-    set centre [expr {([$die xMin] + [$die xMax]) / 2}]
-  } else {
-    set tracks [$grid getGridY]
-    set centre [expr {([$die yMin] + [$die yMax]) / 2}]
-  }
-  set first [lsearch -sorted -integer -bisect $tracks $centre]
-  set first [expr {$first - $centre_slot * $::pin_tracks}]
   set half [expr {$::pin_length / 2}]
-  set die_side [expr {double([$die xMax]) / $dbu}]
-  for {set slot 0} {$slot < [llength $slots]} {incr slot} {
-    set name [lindex $slots $slot]
+  set far [expr {double([$die xMax]) / $dbu - $half}]
+  foreach entry [edge_positions $segments $layer $start] {
+    lassign $entry name position reserved_y
     if {$name eq ""} {
       continue
     }
-    set along [expr {double([lindex $tracks [expr {$first + $slot * $::pin_tracks}]]) / $dbu}]
+    set along [expr {double($position) / $dbu}]
     switch $edge {
-      north { place_pin -pin_name $name -layer $layer -location [list $along [expr {$die_side - $half}]] -pin_size [list 0.024 $::pin_length] }
+      north { place_pin -pin_name $name -layer $layer -location [list $along $far] -pin_size [list 0.024 $::pin_length] }
       south { place_pin -pin_name $name -layer $layer -location [list $along $half] -pin_size [list 0.024 $::pin_length] }
-      east { place_pin -pin_name $name -layer $layer -location [list [expr {$die_side - $half}] $along] -pin_size [list $::pin_length 0.024] }
+      east { place_pin -pin_name $name -layer $layer -location [list $far $along] -pin_size [list $::pin_length 0.024] }
       west { place_pin -pin_name $name -layer $layer -location [list $half $along] -pin_size [list $::pin_length 0.024] }
+    }
+    if {$reserved_y ne ""} {
+      add_landing [$block findBTerm $name] $reserved_y
     }
   }
 }
 
-# clk sits on the track nearest the middle of the south edge
-set clock_slot [lsearch $south_slots clk]
-place_edge $north_slots north $pin_layer_ns $clock_slot
-place_edge $south_slots south $pin_layer_ns $clock_slot
-set middle_slot [expr {[llength $east_slots] / 2}]
-place_edge $east_slots east $pin_layer_ew $middle_slot
-place_edge $west_slots west $pin_layer_ew $middle_slot
+proc edge_start {segments layer anchor centre} {
+  foreach entry [edge_positions $segments $layer 0] {
+    lassign $entry name position
+    if {$name eq $anchor} {
+      return [expr {$centre - $position}]
+    }
+  }
+  return [expr {$centre - [lindex [edge_positions $segments $layer 0] end 1] / 2}]
+}
+
+# clk sits in the middle of the south edge, the east and west spans are centred
+set die [$block getDieArea]
+set centre [expr {([$die xMin] + [$die xMax]) / 2}]
+set start [edge_start $south_segments $pin_layer_ns clk $centre]
+place_edge $north_segments north $pin_layer_ns $start
+place_edge $south_segments south $pin_layer_ns $start
+set start [edge_start $east_segments $pin_layer_ew {} $centre]
+place_edge $east_segments east $pin_layer_ew $start
+place_edge $west_segments west $pin_layer_ew $start
 
 set unplaced 0
 foreach bterm [$block getBTerms] {
