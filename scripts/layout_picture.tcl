@@ -6,9 +6,13 @@ foreach lef [concat $cell_lefs $macro_lefs] {
 }
 read_def $::env(PICTURE_DEF)
 
-# upper supply layers would hide the cells
-save_image -width 1600 \
-  -display_option {Layers/M8 false} \
-  -display_option {Layers/M9 false} \
-  -display_option {Layers/V8 false} \
+# the supply straps would hide the cells
+set block [ord::get_db_block]
+set dbu [$block getDbUnitsPerMicron]
+set die [$block getDieArea]
+save_image -width 1200 \
+  -area [list 0 0 [expr {double([$die xMax]) / $dbu}] [expr {double([$die yMax]) / $dbu}]] \
+  -display_option {Nets/Power false} \
+  -display_option {Nets/Ground false} \
+  -display_option {Misc/Instances/Names false} \
   $::env(PICTURE_PNG)
