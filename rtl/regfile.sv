@@ -1,4 +1,6 @@
-module regfile (
+module regfile
+  import dmr_pkg::*;
+(
   input  logic            clk,
   input  logic            rst_sync_n,
   input  logic            scan_en,
@@ -67,8 +69,6 @@ module regfile (
   localparam logic [9:0] WORD_RX_POP = 10'h019;
   localparam logic [9:0] WORD_RX_LEVEL = 10'h01A;
 
-  localparam int NUM_ROUTES = 5;
-
   logic [9:0]  word;
   logic [4:0]  route_select;
   logic        select_ctrl;
@@ -95,6 +95,7 @@ module regfile (
   logic [4:0]  new_port_onehot;
   logic [4:0]  off_mesh;
   logic [4:0]  claimed;
+  logic        route_conflict;
   logic        route_refused;
   logic [11:0] new_length;
   logic        push_refused;
@@ -115,7 +116,7 @@ module regfile (
   assign word = acc_addr[11:2];
 
   always_comb begin
-    for (int i = 0; i < NUM_ROUTES; i++) begin
+    for (int i = 0; i < NUM_PORTS; i++) begin
       route_select[i] = word == WORD_PROUTE + 10'(i);
     end
   end
@@ -136,15 +137,15 @@ module regfile (
   assign new_port = acc_wdata[3:1];
   assign new_port_onehot = 5'b00001 << new_port;
 
-  assign off_mesh[0] = node_y == 2'd3;
-  assign off_mesh[1] = node_x == 2'd3;
-  assign off_mesh[2] = node_y == 2'd0;
-  assign off_mesh[3] = node_x == 2'd0;
-  assign off_mesh[4] = 1'b0;
+  assign off_mesh[PORT_N] = node_y == 2'd3;
+  assign off_mesh[PORT_E] = node_x == 2'd3;
+  assign off_mesh[PORT_S] = node_y == 2'd0;
+  assign off_mesh[PORT_W] = node_x == 2'd0;
+  assign off_mesh[PORT_LOCAL] = 1'b0;
 
   always_comb begin
     claimed = '0;
-    for (int j = 0; j < NUM_ROUTES; j++) begin
+    for (int j = 0; j < NUM_PORTS; j++) begin
       if (!route_select[j] && route_enable[j]) begin
         claimed = claimed | (5'b00001 << route_port[j]);
       end
@@ -156,19 +157,20 @@ module regfile (
 
   // An out-of-range port leaves the one-hot vector empty, so it is caught
   // by its own term.
-  assign route_refused = acc_wdata[0] & ((new_port > 3'd4) | (|(new_port_onehot & (route_select | off_mesh | claimed))));
+  assign route_conflict = |(new_port_onehot & (route_select | off_mesh | claimed));
+  assign route_refused = acc_wdata[0] & ((new_port > 3'(PORT_LOCAL)) | route_conflict);
 
   // descriptor and ring rules
   assign new_length = acc_wdata[11:0];
-  assign push_refused = (desc_level >= 3'd4) | (new_length == 12'd0) | (new_length > 12'd2048);
+  assign push_refused = (desc_level >= 3'(DESC_QUEUE_DEPTH)) | (new_length == 12'd0) | (new_length > 12'(MAX_BLOCK_WORDS));
 
   assign new_size = acc_wdata[11:0];
-  assign size_refused = (new_size == 12'd0) | (new_size[2:0] != 3'd0) | (new_size > 12'd2048);
+  assign size_refused = (new_size == 12'd0) | (new_size[2:0] != 3'd0) | (new_size > 12'(MAX_BLOCK_WORDS));
 
   // read data and access rules
   always_comb begin
     route_value = '0;
-    for (int i = 0; i < NUM_ROUTES; i++) begin
+    for (int i = 0; i < NUM_PORTS; i++) begin
       if (route_select[i]) begin
         route_value = {20'd0, latched_port[i] & {3{latched[i]}}, latched[i], 4'd0, route_port[i], route_enable[i]};
       end
@@ -268,7 +270,7 @@ module regfile (
       txd_dst_x <= '0;
       txd_dst_y <= '0;
       ring_base <= '0;
-      ring_blocks <= 9'd256;
+      ring_blocks <= 9'(MAX_BLOCK_WORDS / 8);
     end else if (write_ok) begin
       if (select_ctrl && acc_wdata[0]) begin
         router_enable <= 1'b1;
@@ -277,7 +279,7 @@ module regfile (
         node_x <= acc_wdata[1:0];
         node_y <= acc_wdata[3:2];
       end
-      for (int i = 0; i < NUM_ROUTES; i++) begin
+      for (int i = 0; i < NUM_PORTS; i++) begin
         if (route_select[i]) begin
           route_enable[i] <= acc_wdata[0];
           route_port[i] <= new_port;
