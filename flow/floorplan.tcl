@@ -165,8 +165,9 @@ set free_middle [lrepeat [llength $south_middle] {}]
 # Mesh pins of opposite edges take the same positions, so that abutted tiles
 # meet link to link, and every other span of an edge stays empty on the
 # opposite edge. A segment is a list of ports (empty names keep a slot free)
-# and a spacing: every fourth pin-layer track, or one pin on each reserved M6
-# track.
+# and a spacing: every fourth pin-layer track, or one pin beside each
+# reserved M6 track, where the array can reach the east and west processor
+# pins from the reserved tracks.
 set free_port [lrepeat [llength [processor_ports n]] {}]
 set north_segments [list [list [link_ports n out] tracks] [list [processor_ports n] tracks] \
   [list $free_middle tracks] [list $free_port tracks] [list [link_ports n in] tracks]]
@@ -201,33 +202,11 @@ proc edge_positions {segments layer start} {
       if {[lindex $tracks $next] - $cursor < $cursor - [lindex $tracks $nearest]} {
         set nearest $next
       }
-      lappend positions [list $name [lindex $tracks $nearest] [expr {$spacing eq "reserved" ? $cursor : ""}]]
+      lappend positions [list $name [lindex $tracks $nearest]]
       incr cursor [expr {$spacing eq "reserved" ? $reserved_pitch : $::pin_tracks * $track_pitch}]
     }
   }
   return $positions
-}
-
-# A processor pin on the east or west edge also carries an M5 shape across
-# its reserved M6 track, joined to the M4 pin by a via, so that the array
-# can drop onto it from that track.
-proc add_landing {bterm reserved_y} {
-  set block [ord::get_db_block]
-  set tech [ord::get_db_tech]
-  set landing [$tech findLayer $::landing_layer]
-  set bpin [lindex [$bterm getBPins] 0]
-  set box [lindex [$bpin getBoxes] 0]
-  set pin_y [expr {([$box yMin] + [$box yMax]) / 2}]
-  set middle [expr {([$box xMin] + [$box xMax]) / 2}]
-  set grid [$block findTrackGrid $landing]
-  set columns [$grid getGridX]
-  set column [lindex $columns [lsearch -sorted -integer -bisect $columns $middle]]
-  set half_width [expr {[$landing getWidth] / 2}]
-  set reach [expr {round($::landing_overhang * [$block getDbUnitsPerMicron])}]
-  odb::dbBox_create $bpin $landing [expr {$column - $half_width}] [expr {min($pin_y, $reserved_y) - $reach}] \
-    [expr {$column + $half_width}] [expr {max($pin_y, $reserved_y) + $reach}]
-  set wire [odb::dbSWire_create [$bterm getNet] ROUTED]
-  odb::dbSBox_create $wire [$tech findVia $::landing_via] $column $pin_y STRIPE
 }
 
 proc place_edge {segments edge layer start} {
@@ -237,7 +216,7 @@ proc place_edge {segments edge layer start} {
   set half [expr {$::pin_length / 2}]
   set far [expr {double([$die xMax]) / $dbu - $half}]
   foreach entry [edge_positions $segments $layer $start] {
-    lassign $entry name position reserved_y
+    lassign $entry name position
     if {$name eq ""} {
       continue
     }
@@ -247,9 +226,6 @@ proc place_edge {segments edge layer start} {
       south { place_pin -pin_name $name -layer $layer -location [list $along $half] -pin_size [list 0.024 $::pin_length] }
       east { place_pin -pin_name $name -layer $layer -location [list $far $along] -pin_size [list $::pin_length 0.024] }
       west { place_pin -pin_name $name -layer $layer -location [list $half $along] -pin_size [list $::pin_length 0.024] }
-    }
-    if {$reserved_y ne ""} {
-      add_landing [$block findBTerm $name] $reserved_y
     }
   }
 }

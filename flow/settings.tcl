@@ -37,9 +37,6 @@ set pin_layer_ns M5
 set pin_layer_ew M4
 set pin_tracks 4
 set pin_length 0.48
-set landing_layer M5
-set landing_via VIA45
-set landing_overhang 0.05
 
 # manufacturability rules
 set padding_min_signal_pins 6

@@ -73,10 +73,7 @@ def read_def(path):
     design["units"] = int(re.search(r"UNITS DISTANCE MICRONS (\d+)", text).group(1))
     die = re.search(r"DIEAREA \( (-?\d+) (-?\d+) \) \( (-?\d+) (-?\d+) \)", text)
     design["die"] = tuple(int(value) for value in die.groups())
-    design["tracks"] = {}
     for words in def_statements(text):
-        if words[0] == "TRACKS":
-            design["tracks"][(words[-1], words[1])] = (int(words[2]), int(words[6]))
         if words[0] == "ROW":
             x, y, count_x, count_y, step_x = int(words[3]), int(words[4]), int(words[7]), int(words[9]), int(words[11])
             design["rows"].append((x, y, count_x * step_x, count_y))
@@ -99,13 +96,12 @@ def read_def(path):
     for words in def_statements(section("PINS")):
         if words[0] != "-":
             continue
-        entry = {"net": words[4], "layers": [], "shapes": [], "location": None, "special": "SPECIAL" in words,
+        entry = {"net": words[4], "layers": [], "location": None, "special": "SPECIAL" in words,
                  "direction": None}
         for index, word in enumerate(words):
             if word == "LAYER":
                 entry["layers"].append(words[index + 1])
-                corners = [int(words[index + offset]) for offset in (3, 4, 7, 8)]
-                entry["shapes"].append((words[index + 1], *corners))
+
             elif word == "DIRECTION":
                 entry["direction"] = words[index + 1]
             elif word in ("PLACED", "FIXED", "COVER"):
@@ -172,29 +168,13 @@ def check_pins(design, settings, checker):
                    "%d of %d pins misplaced%s" % (len(wrong_side), len(pins),
                                                   (", e.g. " + wrong_side[0]) if wrong_side else ""))
 
-    # east and west processor pins carry an M5 landing across a reserved M6 track
-    reserved_layer = settings["reserved_layers"].split()[0]
-    reserved_origin, step = design["tracks"][(reserved_layer, "Y")]
-    reserved_pitch = int(settings["reserved_track_step"]) * step
     wrong_layer = []
     for name, pin in pins.items():
         edge = expected_edge(name)
         layer = settings["pin_layer_ns"] if edge in ("north", "south") else settings["pin_layer_ew"]
-        if name.startswith("proc_") and edge in ("east", "west"):
-            landings = [shape for shape in pin["shapes"] if shape[0] == settings["landing_layer"]]
-            crosses = False
-            for _, _, low, _, high in landings:
-                low += pin["location"][1]
-                high += pin["location"][1]
-                half = step // 4  # half the M6 wire width
-                first = -(-(low + half - reserved_origin) // reserved_pitch)
-                crosses = crosses or reserved_origin + first * reserved_pitch + half <= high
-            if pin["layers"] != [layer, settings["landing_layer"]] or not crosses:
-                wrong_layer.append(name)
-        elif pin["layers"] != [layer]:
+        if pin["layers"] != [layer]:
             wrong_layer.append(name)
-    checker.result("pin layers, east and west processor pins landing across a reserved M6 track",
-                   not wrong_layer,
+    checker.result("pin layers (M5 north and south, M4 east and west)", not wrong_layer,
                    "%d wrong%s" % (len(wrong_layer), (", e.g. " + wrong_layer[0]) if wrong_layer else ""))
 
     unmirrored = []
