@@ -1,0 +1,45 @@
+{
+  "top": "dmr_node",
+  "files": [
+    "rtl/dmr_pkg.sv",
+    "rtl/clock_gate.sv",
+    "rtl/sync_cell.sv",
+    "rtl/reset_sync.sv",
+    "rtl/sram_256x64.sv",
+    "rtl/bank_arbiter.sv",
+    "rtl/bank.sv",
+    "rtl/bank_xbar.sv",
+    "rtl/proc_port.sv",
+    "rtl/flit_fifo.sv",
+    "rtl/router_input.sv",
+    "rtl/router_output.sv",
+    "rtl/router.sv",
+    "rtl/dma_engine.sv",
+    "rtl/apb_bridge.sv",
+    "rtl/regfile.sv",
+    "rtl/dmr_node.sv"
+  ],
+  "inc": [],
+  "clocks": [
+    {"port": "clk", "period_ns": 1.0, "target_ns": 1.0},
+    {"port": "pclk", "period_ns": 10.0, "target_ns": 10.0}
+  ],
+  "reset": {"port": "rst_n", "active": "low", "sync": false},
+  "more_resets": [{"port": "presetn", "active": "low", "sync": false}],
+  "bench": {
+    "top": "dmr_node_tb",
+    "files": ["tb/dmr_node_tb.sv"],
+    "inc": [],
+    "data": [],
+    "seconds": 40,
+    "timescale": "1ns/1ps",
+    "plusargs": ["+test=workload"]
+  },
+  "spec": "doc/specification.rst",
+  "model": "model/dmr_model.py",
+  "macros": ["fakeram_256x64"],
+  "platform": "asap7",
+  "flow": {"config": "Makefile", "sdc": ["constraints/func.sdc", "constraints/shift.sdc"]},
+  "goal": {"figure": "bench_bank_accesses_per_cycle", "claimed": null},
+  "lineage": {"kind": "own", "documents": []}
+}
