@@ -26,5 +26,4 @@ report_tns
 report_worst_slack -min
 report_design_area
 
-write_verilog $pnr_dir/8_detail_place.v
 save_checkpoint 8_detail_place

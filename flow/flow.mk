@@ -1,6 +1,7 @@
 PNR_DIR ?= build/pnr
+PNR_THREADS ?= 4
 PNR_SCRIPTS = flow/settings.tcl flow/procs.tcl
-PNR_ENV = SYNTH_NETLIST=$(SYNTH_NETLIST) FUNC_SDC=constraints/func.sdc PNR_DIR=$(PNR_DIR)
+PNR_ENV = SYNTH_NETLIST=$(SYNTH_NETLIST) FUNC_SDC=constraints/func.sdc PNR_DIR=$(PNR_DIR) PNR_THREADS=$(PNR_THREADS)
 
 # Each stage reads the checkpoint before it and writes its own .odb and .def.
 define pnr_stage

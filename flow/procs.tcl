@@ -17,6 +17,7 @@ proc save_checkpoint {name} {
   file mkdir $::pnr_dir
   write_db $::pnr_dir/$name.odb
   write_def $::pnr_dir/$name.def
+  write_verilog $::pnr_dir/$name.v
 }
 
 proc stop_flow {message} {

@@ -8,6 +8,7 @@ set thread_count 4
 if {[info exists ::env(SYNTH_NETLIST)]} { set netlist_file $::env(SYNTH_NETLIST) }
 if {[info exists ::env(FUNC_SDC)]} { set func_sdc_file $::env(FUNC_SDC) }
 if {[info exists ::env(PNR_DIR)]} { set pnr_dir $::env(PNR_DIR) }
+if {[info exists ::env(PNR_THREADS)]} { set thread_count $::env(PNR_THREADS) }
 
 # libraries
 set tech_lef $platform_dir/lef/asap7_tech_1x_201209.lef
