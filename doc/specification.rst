@@ -348,7 +348,7 @@ APB bridge and register file
 The bridge carries each APB access into the ``clk`` domain with a toggle
 handshake. On the ``pclk`` side, the first cycle of the access phase
 captures address, direction and write data in holding registers and
-toggles ``req_phase``, once the previous phase has come back. The phase
+toggles ``req_phase``. The phase
 crosses into ``clk`` through a ``sync_cell``. In the cycle in which the
 synchronized phase differs from ``ack_phase`` the ``clk`` side performs one
 register file access, captures its read data and error in holding
@@ -492,9 +492,10 @@ register file keeps its contents.
 a ``sync_cell`` and, while it lasts, adopts every request phase without an
 access, so the cleared phase is never taken for a new request and nothing
 is replayed. An access whose phase had reached the ``clk`` side before the
-reset is performed once, and its completion is not signalled. A new access
-starts only when the acknowledge phase matches the request phase, so a late
-acknowledge from before the reset can never end the next access.
+reset is performed once, and its completion is not signalled. The adopted
+phase has come back to the ``pclk`` side before its reset synchronizer
+releases it, since ``clk`` runs ten times faster, so a new access never
+meets an acknowledge from before the reset.
 
 Scan
 ====
