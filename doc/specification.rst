@@ -494,8 +494,9 @@ access, so the cleared phase is never taken for a new request and nothing
 is replayed. An access whose phase had reached the ``clk`` side before the
 reset is performed once, and its completion is not signalled. The adopted
 phase has come back to the ``pclk`` side before its reset synchronizer
-releases it, since ``clk`` runs ten times faster, so a new access never
-meets an acknowledge from before the reset.
+releases it, because the reset lasts at least four ``pclk`` cycles and
+the phase needs about two to return. A new access therefore never meets an
+acknowledge from before the reset.
 
 Scan
 ====
