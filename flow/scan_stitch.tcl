@@ -143,8 +143,8 @@ foreach inst [$block getInsts] {
 
 # scan enable tree
 # Loads are split by location into groups of at most scan_tree_fanout, each
-# behind a leaf buffer at its centre, and the leaves are grouped the same way
-# under a second level driven from the port.
+# behind a buffer at its centre, and the buffers are grouped the same way,
+# level by level, until the port drives no more than one group.
 proc split_groups {pins fanout} {
   if {[llength $pins] <= $fanout} {
     return [list $pins]
@@ -205,9 +205,14 @@ foreach iterm [$scan_enable getITerms] {
   lassign [centre [$iterm getInst]] x y
   lappend loads [list "[[$iterm getInst] getName]/[[$iterm getMTerm] getName]" $x $y]
 }
-set leaves [buffer_level [$scan_enable getName] $loads leaf]
-set roots [buffer_level [$scan_enable getName] $leaves root]
-puts "scan stitch: scan_en drives [llength $roots] root buffers, [llength $leaves] leaf buffers and [llength $loads] enables"
+set level 0
+set pins $loads
+while {[llength $pins] > $scan_tree_fanout} {
+  incr level
+  set pins [buffer_level [$scan_enable getName] $pins $level]
+  puts "scan stitch: scan_en tree level $level has [llength $pins] buffers"
+}
+puts "scan stitch: scan_en reaches [llength $loads] enables through $level levels of buffers"
 
 # chain list for the shift simulation
 set chain_file [open $pnr_dir/scan_chains.txt w]
