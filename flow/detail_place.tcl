@@ -19,7 +19,9 @@ check_supplies
 # timing at the slow corner
 estimate_parasitics -placement
 set report $pnr_dir/8_detail_place_timing.rpt
-report_checks -path_delay max -group_path_count 20 -fields {slew capacitance fanout} -digits 1 > $report
+report_checks -path_delay max -group_path_count 100 -endpoint_path_count 1 -format end -sort_by_slack > $report
+report_checks -path_delay max -path_group clk -group_path_count 20 -endpoint_path_count 1 \
+  -fields {slew capacitance fanout} -digits 1 >> $report
 report_checks -path_delay min -group_path_count 5 -digits 1 >> $report
 report_worst_slack -max
 report_tns
