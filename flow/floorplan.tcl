@@ -57,15 +57,15 @@ if {$die_side_frozen > 0} {
 
 # rows
 foreach lib [$db getLibs] {
-  if {[$lib findSite asap7sc7p5t] ne "NULL"} {
-    set site [$lib findSite asap7sc7p5t]
+  if {[$lib findSite $site_name] ne "NULL"} {
+    set site [$lib findSite $site_name]
   }
 }
 set site_width [expr {double([$site getWidth]) / $dbu}]
 set row_height [expr {double([$site getHeight]) / $dbu}]
 set core_x2 [expr {$core_margin + floor(($die_side - 2 * $core_margin) / $site_width) * $site_width}]
 set core_y2 [expr {$core_margin + floor(($die_side - 2 * $core_margin) / $row_height) * $row_height}]
-initialize_floorplan -site asap7sc7p5t \
+initialize_floorplan -site $site_name \
   -die_area [list 0 0 $die_side $die_side] \
   -core_area [list $core_margin $core_margin $core_x2 $core_y2]
 source $platform_dir/openRoad/make_tracks.tcl
@@ -75,10 +75,15 @@ puts [format "floorplan: die %.2f x %.2f um, core %.1f um2, utilization at synth
 
 # banks
 # Each pair faces its pin edges across a channel, so the even bank of a pair
-# is mirrored and the odd one keeps its own orientation.
-set sram_width [expr {double([[$db findMaster $sram_master] getWidth]) / $dbu}]
-set sram_height [expr {double([[$db findMaster $sram_master] getHeight]) / $dbu}]
-set pin_track_pitch 0.048
+# is mirrored and the odd one keeps its own orientation. The height is
+# chosen so that the macro's M4 pins sit on M4 tracks.
+set sram [$db findMaster $sram_master]
+set sram_width [expr {double([$sram getWidth]) / $dbu}]
+set sram_height [expr {double([$sram getHeight]) / $dbu}]
+set pin_box [lindex [[lindex [[lindex [$sram getMTerms] 0] getMPins] 0] getGeometry] 0]
+set pin_centre [expr {([$pin_box yMin] + [$pin_box yMax]) / 2}]
+lassign [[$block findTrackGrid [[ord::get_db_tech] findLayer [[$pin_box getTechLayer] getName]]] getGridPatternY 0] \
+  track_origin track_count track_step
 set banks {}
 foreach inst [$block getInsts] {
   if {[[$inst getMaster] getName] ne $sram_master} {
@@ -111,7 +116,8 @@ foreach entry [lsort -integer -index 0 $banks] {
   } else {
     set y [expr {$core_margin + $edge_band}]
   }
-  set y [expr {round($y / $pin_track_pitch) * $pin_track_pitch}]
+  set y [expr {(round(($y * $dbu + $pin_centre - $track_origin) / $track_step) * $track_step \
+    + $track_origin - $pin_centre) / double($dbu)}]
   set orientation [expr {$bank % 2 ? "R0" : "MY"}]
   place_macro -macro_name [$inst getName] -location [list $x $y] -orientation $orientation -exact
   $inst setPlacementStatus FIRM

@@ -29,6 +29,7 @@ set target_utilization 0.46
 set side_step 1.28
 set die_side_frozen 0
 set core_margin 1.35
+set site_name asap7sc7p5t
 set sram_master fakeram_256x64
 set bank_pattern {g_bank\\?\[([0-9]+)\\?\]}
 set macro_halo 1.5
