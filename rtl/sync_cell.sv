@@ -6,14 +6,14 @@ module sync_cell #(
   output logic [WIDTH-1:0] q
 );
 
-  logic [WIDTH-1:0] meta;
-  logic [WIDTH-1:0] sync;
+  logic [WIDTH-1:0] first_stage;
+  logic [WIDTH-1:0] second_stage;
 
   always_ff @(posedge clk) begin
-    meta <= d;
-    sync <= meta;
+    first_stage <= d;
+    second_stage <= first_stage;
   end
 
-  assign q = sync;
+  assign q = second_stage;
 
 endmodule
