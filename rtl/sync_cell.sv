@@ -6,14 +6,14 @@ module sync_cell #(
   output logic [WIDTH-1:0] q
 );
 
-  logic [WIDTH-1:0] first_stage;
-  logic [WIDTH-1:0] second_stage;
+  logic [WIDTH-1:0] meta;
+  logic [WIDTH-1:0] sync;
 
   always_ff @(posedge clk) begin
-    first_stage <= d;
-    second_stage <= first_stage;
+    meta <= d;
+    sync <= meta;
   end
 
-  assign q = second_stage;
+  assign q = sync;
 
 endmodule
