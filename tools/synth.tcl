@@ -40,6 +40,10 @@ set_design_rules -same_polarity
 
 read_sdc -read_dir /opt/signoff constraints/func.sdc
 
+# Synthesis aims 5% beyond the layout's late derate to leave room for
+# placement and wires that the estimate misses.
+set_timing_derate -late 1.10 -cell_delay
+
 synthesize -stages $out_dir/stages
 
 # netlist
