@@ -273,5 +273,27 @@ if {$unplaced > 0} {
   stop_flow "$unplaced ports without a pin"
 }
 
+# pin order for array integration
+file mkdir $pnr_dir
+set pin_file [open $pnr_dir/pin_order.tsv w]
+puts $pin_file "port\tedge\tlayer\tx_um\ty_um"
+set die_x2 [$die xMax]
+set die_y2 [$die yMax]
+set rows {}
+foreach bterm [$block getBTerms] {
+  set bpin [lindex [$bterm getBPins] 0]
+  set box [lindex [$bpin getBoxes] 0]
+  set x [expr {([$box xMin] + [$box xMax]) / 2}]
+  set y [expr {([$box yMin] + [$box yMax]) / 2}]
+  set edge [expr {[$box yMax] == $die_y2 ? "north" : [$box yMin] == 0 ? "south" : [$box xMax] == $die_x2 ? "east" : "west"}]
+  set along [expr {$edge eq "north" || $edge eq "south" ? $x : $y}]
+  lappend rows [list $edge $along [format "%s\t%s\t%s\t%.3f\t%.3f" [$bterm getName] $edge \
+    [[$box getTechLayer] getName] [expr {double($x) / $dbu}] [expr {double($y) / $dbu}]]]
+}
+foreach row [lsort -index 0 [lsort -integer -index 1 $rows]] {
+  puts $pin_file [lindex $row 2]
+}
+close $pin_file
+
 check_macros
 save_checkpoint 1_floorplan
