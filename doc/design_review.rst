@@ -25,9 +25,7 @@ the test or run that covers it. No requirement was eased.
      - Class bit in the descriptor. Persistent traffic is headerless
        frames. The receive channel keeps one context per class and writes
        frames into a receive ring set over APB.
-     - planned: a frame interleaved into a 32-word packet at the local
-       output, memory image compared, and a class 1 block leaving on a mesh
-       output
+     - bench run ``test=persistent``
    * - R2
      - With a locked packet stalled on credits at the head of its buffer, a
        persistent flit behind it on the same input left at edge 3 and
@@ -35,8 +33,7 @@ the test or run that covers it. No requirement was eased.
      - serious
      - Each input offers its persistent head whenever it can leave, its
        wormhole head otherwise.
-     - planned: that case, checking the 3-cycle crossing and the data on
-       both outputs
+     - bench run ``test=persistent``
    * - R3
      - A route changed after three flits of a frame sent the rest elsewhere.
        A disabled route left flits waiting to leave by the next route
@@ -45,8 +42,7 @@ the test or run that covers it. No requirement was eased.
      - The route is latched at the frame's head until its tail. A head that
        meets a disabled route discards its frame, returns the credits and
        is counted in FRAME_DROP.
-     - planned: route changed and disabled mid-frame, destinations and
-       counter checked
+     - bench run ``test=persistent``
    * - R4
      - After ``presetn`` alone the cleared request toggle looked like a new
        request, and the holding registers' reset values were written to
@@ -57,8 +53,7 @@ the test or run that covers it. No requirement was eased.
        other's phase while either domain is in reset. The ``clk`` reset
        state is synchronized into ``pclk``. Resets last at least four
        ``pclk`` cycles.
-     - planned: each reset alone at every phase of an APB write and read,
-       then the first access after it
+     - bench runs ``test=reset_clk`` and ``test=reset_pclk``
    * - R5
      - Four processors reading bank 0 in every cycle held the DMA write port
        off under round robin. A persistent stream into the local port ran
@@ -67,8 +62,7 @@ the test or run that covers it. No requirement was eased.
      - serious
      - The DMA write port is granted first at every bank, with round robin
        over the other five requesters.
-     - planned: persistent stream into the local port under that load, one
-       flit per cycle and 3-cycle crossing upstream
+     - bench run ``test=banks``
    * - R6
      - About 8,000 clock sinks at 60 ps of slew need several hundred leaf
        buffers. With their feeding nets on M4 the M6 and M7 share of clock
@@ -82,15 +76,14 @@ the test or run that covers it. No requirement was eased.
        when tiles abut, and likewise east and west.
      - serious
      - Disjoint spans, each kept free on the opposite edge.
-     - planned: floorplan check in CI on pin spans
+     - floorplan check in CI (``make floorplan_check``), pin spans
    * - R8
      - A transmit head pushed straight into the local buffer overtook read
        data still in the bank pipeline, so a 40-word block put its second
        head inside the first packet.
      - serious
      - Each head passes through the read pipeline in a slot of its own.
-     - planned: blocks of 33 and 40 words checked flit by flit at the local
-       input
+     - bench run ``test=dma``
    * - R9
      - ``proc_X_req_ready`` from a register stayed high at the edge after
        ``rst_n`` fell, so a processor saw a transfer accepted that the reset
@@ -98,8 +91,7 @@ the test or run that covers it. No requirement was eased.
      - serious
      - Ready is gated by the reset synchronizer (stage 3 since S4). Clocks
        run during reset.
-     - planned: ``rst_n`` asserted at several phases of a cycle with valid
-       high
+     - bench run ``test=reset_clk``
    * - R10
      - The credit round trip was stated as 3 cycles, not 4, and the local
        input's loop through the read pipeline is longer still, so a
@@ -108,8 +100,8 @@ the test or run that covers it. No requirement was eased.
      - Round trip stated as 4 cycles, credits captured directly in the
        counter, persistent depth 6. The local loop is 6 cycles, which the
        DMA engine reaches by spending a credit in the cycle it arrives.
-     - planned: one flit per cycle sustained on every mesh output and into
-       the local input
+     - bench run ``test=links`` (all four outputs and the local input at one
+       flit per cycle)
    * - R11
      - ``scan_en`` was a constant in both modes, so scan entry and exit
        were never timed.
@@ -123,14 +115,14 @@ the test or run that covers it. No requirement was eased.
      - Counters start at zero and inputs return their depth once the router
        is enabled. Routes that face off the mesh are refused. Unused links
        are tied low.
-     - planned: tied-off link, and neighbours enabled in either order
+     - bench run ``test=links``
    * - R13
      - A node given the wrong x coordinate sent packets back and forth until
        an output locked on its own packet.
      - minor
      - NODE writes are refused while the router is enabled. A head that
        would leave by its own input is discarded and counted in WRONG_WAY.
-     - planned: such a head
+     - bench runs ``test=links`` and ``test=registers``
    * - R14
      - A fifth descriptor push, a length of 0 and a length over the maximum
        had no defined outcome, and a push that stalled APB could hang the
@@ -138,20 +130,21 @@ the test or run that covers it. No requirement was eased.
      - minor
      - PSLVERR for each, a readable queue level, and both channels wrap at
        the end of memory.
-     - planned: each case
+     - bench runs ``test=dma`` and ``test=registers``
    * - R15
      - Receive status kept only the last packet, while one APB read takes
        about 40 ``clk`` cycles.
      - minor
      - Four-entry status queue with an overflow flag.
-     - planned: two sources sending back to back
+     - bench run ``test=dma``
    * - R16
      - With a head in every 33 flits, packets cap the two DMA ports at
        32/33 of an access per cycle, so six accesses per cycle could not be
        sustained.
      - minor
      - The figure is measured with headerless frames on both DMA channels.
-     - planned: the workload run's figures
+     - bench run ``test=workload``, figures of bank accesses and link flits per
+       cycle
    * - R17
      - Cycle 1 also carries each grant back to its port queue, a round trip
        from the edge to the centre that the timing plan did not count.
@@ -179,14 +172,14 @@ the test or run that covers it. No requirement was eased.
      - minor
      - The head bit is ignored on an input whose packet is in progress. A
        mismatch is written as received and flagged in the record.
-     - planned: a packet with a wrong length
+     - bench run ``test=dma``
    * - R21
      - A full-rate persistent stream holds off a locked wormhole packet for
        as long as it lasts.
      - minor
      - None in hardware, since persistent routes must take priority. The
        specification states it.
-     - planned: the packet completes once the stream ends
+     - bench runs ``test=persistent`` and ``test=workload``
    * - R22
      - Registers shifting through the chains drove the SRAM enables and
        wrote the arrays.
@@ -198,13 +191,15 @@ the test or run that covers it. No requirement was eased.
        stated outcome.
      - minor
      - Grant order, stated as free for software.
-     - interface document, section Concurrent requests
+     - bench run ``test=banks``, and the interface document, section Concurrent
+       requests
    * - R24
      - The receive buffer's depth was not given. It needs four flits per
        class for one flit per cycle.
      - minor
      - Six flits per class.
-     - planned: throughput into the receive channel through a mesh link
+     - bench run ``test=dma`` (loopback through a mesh link into the receive
+       ring)
    * - R25
      - The floorplan text put select registers in the bank channel, which
        would add a sixth load stage.
@@ -240,7 +235,8 @@ the test or run that covers it. No requirement was eased.
        at a 165 um die and to 10 um at 154 um.
      - minor
      - Halos of 4 um or less.
-     - planned: congestion map of the first placement
+     - floorplan check in CI (keep-outs at most 4 um), and planned: congestion
+       map of the first placement
    * - R30
      - SRAM input hold at the fast corner left about 38 ps before skew, so
        up to 592 SRAM input pins may need hold buffers.
@@ -261,8 +257,7 @@ the test or run that covers it. No requirement was eased.
      - serious
      - A route write naming an output held by another input's latched
        frame is refused with PSLVERR. Register HELD shows the held outputs.
-     - planned: route write against a held output, refused, frames checked
-       on the output
+     - bench run ``test=persistent``
    * - S2
      - Disabling and re-enabling the router returned the initial credits a
        second time, or lost the credits counted while disabled, so links
@@ -271,8 +266,7 @@ the test or run that covers it. No requirement was eased.
      - ENABLE is cleared only by the ``clk`` reset (a write of 0 is
        refused). Initial credits are returned once per reset, and credit
        inputs are counted at all times.
-     - planned: write of 0 refused, traffic before and after a second write
-       of 1
+     - bench run ``test=links``
    * - S3
      - DMA write priority could starve a bank (a ring of one word writes one
        bank in every cycle), and the stated processor wait of five cycles
@@ -281,8 +275,8 @@ the test or run that covers it. No requirement was eased.
      - RING_SIZE must be a non-zero multiple of 8, else PSLVERR. The worst
        wait is 10 cycles and a load takes at most 15, derived in the
        specification, section Bank crossbar.
-     - planned: back-to-back one-word packets to one word against processor
-       loads on that bank, worst wait measured
+     - bench run ``test=banks`` (one-word packets to one word against four
+       processors loading that bank, wait measured)
    * - S4
      - Asynchronous reset assertion into synchronous resets let registers
        reset on different edges, so an SRAM could see a half-reset request
@@ -291,14 +285,13 @@ the test or run that covers it. No requirement was eased.
      - Assertion is synchronized too (stages 3 and 4 of ``reset_sync``), so
        every register resets on one edge, and port handshakes close one
        cycle earlier.
-     - planned: ``rst_n`` in mid-traffic, memory image checked after
-       release
+     - bench run ``test=reset_clk``
    * - S5
      - A ``pclk`` reset alone could replay the last APB access.
      - serious
      - The ``pclk`` reset is synchronized into ``clk``, whose side adopts
        the request phase while it lasts, so no access is replayed.
-     - planned: ``presetn`` alone during and after an APB write
+     - bench run ``test=reset_pclk``
    * - S6
      - The array cannot reach the east and west processor pins (on M4) from
        the reserved M6 tracks.
@@ -306,5 +299,5 @@ the test or run that covers it. No requirement was eased.
      - Each east and west processor pin gets its own reserved M6 track and
        an M5 landing shape on it, with the block's wiring kept clear
        (specification, section Pin plan).
-     - planned: check of the abstract, one landing on a reserved track per
-       east and west processor pin
+     - planned: check of the abstract, one landing on a reserved track per east
+       and west processor pin
