@@ -41,8 +41,9 @@ kept free on the opposite edge, so no two unrelated pins touch in a seam.
 
 The processor ports are reached over the tiles on the reserved tracks. Each
 east and west processor pin carries an M5 landing shape on a reserved M6
-track of its own, which the array's router connects to. The pin order for
-array integration is delivered with the abstract.
+track of its own, which the array's router connects to. The floorplan
+stage writes the pin order for array integration as a table that gives
+every port's edge, layer and position.
 
 Unused links and ports
 ======================

@@ -612,8 +612,8 @@ the router's input buffers hold 5 x 18 x 72 = 6,480 at a wormhole depth of
 clock gates and buffers are taken as another 50% to 100% of that. This
 gives *A*\ :sub:`cells` of 5,550 to 7,400 um², a core of 24,300 to
 28,300 um² and a core side of 156 to 168 um. The middle of that range,
-162 um, with a core margin of about 1 um gives the current figure.
-**Estimate until RTL freeze: S = 163.84 um (128 x 1.28 um).**
+162 um, with the core margin of 1.35 um gives the current figure.
+**Estimate until RTL freeze: S = 165.12 um (129 x 1.28 um).**
 
 Placement
 ---------
@@ -633,10 +633,10 @@ link.
 
 Halos are 4 um or less. Along a horizontal line across the die stand four
 macros, 4 x 16.72 = 66.9 um, with up to eight halos of 4 um. At
-*S* = 163.84 um this leaves 163.84 - 66.9 - 32 = 65 um for two edge bands,
+*S* = 165.12 um this leaves 165.12 - 66.9 - 32 = 66 um for two edge bands,
 two pair channels and the centre arm. Vertically two macros take 84 um and
-four halos 16 um, leaving 64 um for the north and south bands and the
-centre arm. With 10 um halos the horizontal share would fall to 17 um. The
+four halos 16 um, leaving 65 um for the north and south bands and the
+centre arm. With 10 um halos the horizontal share would fall to 18 um. The
 pair channels also keep room for the hold buffers that the SRAM inputs
 need, since the macro asks for 55 ps of hold with the derate.
 
@@ -699,7 +699,7 @@ At four tracks per pin (4 x 0.048 = 0.192 um on M4 or M5) the edges need:
        free 143 x 0.256 um
      - 102.0 um
 
-Both fit on a side of about 164 um with room between the spans.
+Both fit on a side of about 165 um with room between the spans.
 
 Clock tree
 ==========
