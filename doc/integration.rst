@@ -40,8 +40,8 @@ Every other span on an edge (the processor ports and the south middle) is
 kept free on the opposite edge, so no two unrelated pins touch in a seam.
 
 The processor ports are reached over the tiles on the reserved tracks. Each
-east and west processor pin carries an M5 landing shape on a reserved M6
-track of its own, which the array's router connects to. The floorplan
+east and west processor pin sits at a reserved M6 track of its own, so that
+the array can reach it from that track (specification, section Pin plan). The floorplan
 stage writes the pin order for array integration as a table that gives
 every port's edge, layer and position.
 
