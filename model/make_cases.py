@@ -32,14 +32,6 @@ SOURCE_AREA = 512
 RECEIVE_AREA = 1024
 RING_AREA = 1536
 
-FIELDS = {
-    model.REG_ID: 0xFFFFFFFF, model.REG_CTRL: 0x1, model.REG_NODE: 0xF, model.REG_HELD: 0x1F,
-    model.REG_WRONG_WAY: 0xFFFF, model.REG_FRAME_DROP: 0xFFFF, model.REG_TXD_SRC: 0x7FF,
-    model.REG_TXD_DST: 0xF7FF, model.REG_TX_STATUS: 0x107, model.REG_RING_BASE: 0x7FF,
-    model.REG_RING_SIZE: 0xFFF, model.REG_RING_PTR: 0x7FF, model.REG_RX_STATUS: 0xFFFFFF,
-    model.REG_RX_LEVEL: 0x107,
-}
-
 UNMAPPED = [0x024, 0x028, 0x02C, 0x038, 0x03C, 0x05C, 0x06C, 0x070, 0x200, 0xFFC]
 
 
@@ -61,12 +53,7 @@ class Case:
 
     def check(self, addr):
         value, error = self.node.apb_read(addr)
-        mask = FIELDS.get(addr & 0xFFC, 0xFFFFFFFF)
-        if model.REG_PROUTE <= addr & 0xFFC < model.REG_PROUTE + 20:
-            mask = 0x10F
-        if error:
-            mask = 0xFFFFFFFF
-        self.step(OP_APB_CHECK, addr=addr, aux=int(error) << 8, mask=mask, data=value)
+        self.step(OP_APB_CHECK, addr=addr, aux=int(error) << 8, mask=0xFFFFFFFF, data=value)
 
     def random_register_access(self):
         rng = self.rng

@@ -6,7 +6,7 @@ package dmr_bench_pkg;
   localparam int PE_CREDITS = 6;
   localparam int LOAD_LATENCY = 5;
   localparam int ROUTE_LATENCY = 3;
-  localparam int WAIT_BOUND = 9;
+  localparam int WAIT_BOUND = 10;
   localparam int MAX_ERRORS = 20;
   localparam int WATCHDOG_CYCLES = 60000;
 

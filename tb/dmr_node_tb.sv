@@ -146,6 +146,7 @@ module dmr_node_tb;
   int clk_reset_edges = 0;
   int clk_release_edges = 100;
   int clk_reset_start = 0;
+  int since_accept [4] = '{0, 0, 0, 0};
   bit clk_judged = 1'b0;
   bit clk_flush_pending = 1'b0;
   int pclk_reset_edges = 0;
@@ -161,8 +162,11 @@ module dmr_node_tb;
       clk_reset_edges = clk_reset_edges + 1;
       clk_release_edges = 0;
       if (clk_reset_edges == 3) begin
-        clk_judged = 1'b1;
         clk_flush_pending = 1'b1;
+      end
+      // an unknown start needs one more edge before the synchronizer clears
+      if (clk_reset_edges == 4) begin
+        clk_judged = 1'b1;
       end
     end else begin
       clk_reset_edges = 0;
@@ -176,7 +180,7 @@ module dmr_node_tb;
     if (!presetn) begin
       pclk_reset_edges = pclk_reset_edges + 1;
       pclk_release_edges = 0;
-      if (pclk_reset_edges == 3) begin
+      if (pclk_reset_edges == 4) begin
         pclk_judged = 1'b1;
       end
     end else begin
@@ -187,18 +191,18 @@ module dmr_node_tb;
     end
   end
 
-  // A port is closed from the first edge that sees its reset until the fourth edge after the
-  // release, when the logic behind it leaves reset.
+  // A port is closed from the first edge that sees its reset until the logic behind it runs,
+  // at the fifth edge after the release.
   function automatic bit clk_port_closed();
-    return (!rst_n && clk_reset_edges >= 1) || (rst_n && clk_release_edges < 4);
+    return (!rst_n && clk_reset_edges >= 1) || (rst_n && clk_release_edges < 5);
   endfunction
 
   function automatic bit clk_logic_in_reset();
-    return (!rst_n && clk_reset_edges >= 3) || (rst_n && clk_release_edges < 4);
+    return (!rst_n && clk_reset_edges >= 3) || (rst_n && clk_release_edges < 5);
   endfunction
 
   function automatic bit pclk_port_closed();
-    return (!presetn && pclk_reset_edges >= 1) || (presetn && pclk_release_edges < 4);
+    return (!presetn && pclk_reset_edges >= 1) || (presetn && pclk_release_edges < 5);
   endfunction
 
   // memory shadow: state 0 unknown, 1 exact, 2 either value or alt
@@ -311,8 +315,12 @@ module dmr_node_tb;
         bench::fail($sformatf("proc %0d: ready unknown", port));
       end else if (ready && clk_port_closed()) begin
         bench::fail($sformatf("proc %0d: ready high while the port is in reset", port));
+      end else if (!ready && !clk_port_closed() && since_accept[port] > 12) begin
+        bench::fail($sformatf("proc %0d: ready low with nothing accepted for %0d cycles", port,
+                              since_accept[port]));
       end
     end
+    since_accept[port]++;
 
     present = bench::request_queue[port].size() > 0 && bench::idle_count[port] >= bench::request_queue[port][0].gap;
     if (present) begin
@@ -322,6 +330,7 @@ module dmr_node_tb;
       proc_addr[port] <= request.addr;
       proc_wdata[port] <= request.write ? request.data : bench::random64();
       if (ready === 1'b1) begin
+        since_accept[port] = 0;
         void'(bench::request_queue[port].pop_front());
         bench::idle_count[port] = 0;
         bench::accepted_count[port]++;
@@ -725,12 +734,12 @@ module dmr_node_tb;
     logic [31:0] rdata;
     logic error;
     int level = bench::status_queue.size();
-    apb_check(REG_RX_LEVEL, {23'd0, bench::model_overflow, 5'd0, 3'(level)}, 32'h107, 1'b0);
+    apb_check(REG_RX_LEVEL, {23'd0, bench::model_overflow, 5'd0, 3'(level)}, '1, 1'b0);
     for (int index = 0; index < level; index++) begin
       int found = -1;
       apb_read(REG_RX_STATUS, rdata, error);
       foreach (bench::status_queue[entry]) begin
-        logic [31:0] mask = bench::status_queue[entry][1] ? 32'hFFFF_FFC3 : 32'hFFFF_FFFF;
+        logic [31:0] mask = '1;
         if (found < 0 && (rdata & mask) === (bench::status_queue[entry] & mask)) begin
           found = entry;
         end
@@ -748,19 +757,19 @@ module dmr_node_tb;
       apb_write(REG_RX_POP, 32'd0, 1'b0);
     end
     bench::status_queue.delete();
-    apb_check(REG_RX_STATUS, 32'd0, 32'h1, 1'b0);
+    apb_check(REG_RX_STATUS, 32'd0, '1, 1'b0);
     apb_write(REG_RX_POP, 32'd0, 1'b1);
     if (bench::model_overflow) begin
       apb_write(REG_RX_LEVEL, 32'h100, 1'b0);
       bench::model_overflow = 1'b0;
     end
-    apb_check(REG_RX_LEVEL, 32'd0, 32'h107, 1'b0);
+    apb_check(REG_RX_LEVEL, 32'd0, '1, 1'b0);
   endtask
 
   task automatic check_counters(string what);
-    apb_check(REG_WRONG_WAY, 32'(bench::model_wrong_way), 32'hFFFF, 1'b0);
-    apb_check(REG_FRAME_DROP, 32'(bench::model_frame_drop), 32'hFFFF, 1'b0);
-    apb_check(REG_RING_PTR, 32'(bench::ring_address()), 32'h7FF, 1'b0);
+    apb_check(REG_WRONG_WAY, 32'(bench::model_wrong_way), '1, 1'b0);
+    apb_check(REG_FRAME_DROP, 32'(bench::model_frame_drop), '1, 1'b0);
+    apb_check(REG_RING_PTR, 32'(bench::ring_address()), '1, 1'b0);
   endtask
 
   // resets
@@ -965,13 +974,13 @@ module dmr_node_tb;
       if (!done || $isunknown(error)) begin
         bench::fail("apb: first access after the clk reset did not complete cleanly");
       end
-      apb_check(REG_NODE, error ? 32'h0 : 32'h5, 32'hF, 1'b0);
-      apb_check(REG_CTRL, 32'h0, 32'h1, 1'b0);
-      apb_check(REG_RING_BASE, 32'h0, 32'h7FF, 1'b0);
-      apb_check(REG_RING_SIZE, 32'd2048, 32'hFFF, 1'b0);
-      apb_check(REG_PROUTE + 12'(4 * PORT_N), 32'h0, 32'hFFF, 1'b0);
-      apb_check(REG_TX_STATUS, 32'h0, 32'h107, 1'b0);
-      apb_check(REG_RX_LEVEL, 32'h0, 32'h107, 1'b0);
+      apb_check(REG_NODE, error ? 32'h0 : 32'h5, '1, 1'b0);
+      apb_check(REG_CTRL, 32'h0, '1, 1'b0);
+      apb_check(REG_RING_BASE, 32'h0, '1, 1'b0);
+      apb_check(REG_RING_SIZE, 32'd2048, '1, 1'b0);
+      apb_check(REG_PROUTE + 12'(4 * PORT_N), 32'h0, '1, 1'b0);
+      apb_check(REG_TX_STATUS, 32'h0, '1, 1'b0);
+      apb_check(REG_RX_LEVEL, 32'h0, '1, 1'b0);
       wait_done("first processor access after the clk reset");
 
       // a link after re-enable carries its first packet at once
@@ -1002,11 +1011,11 @@ module dmr_node_tb;
   endtask
 
   task automatic check_configuration(logic [31:0] ring_base, string what);
-    apb_check(REG_CTRL, 32'h1, 32'h1, 1'b0);
-    apb_check(REG_NODE, 32'h5, 32'hF, 1'b0);
-    apb_check(REG_PROUTE + 12'(4 * PORT_N), {28'd0, 3'(PORT_S), 1'b1}, 32'hF, 1'b0);
-    apb_check(REG_RING_SIZE, 32'd512, 32'hFFF, 1'b0);
-    apb_check(REG_RING_BASE, ring_base, 32'h7FF, 1'b0);
+    apb_check(REG_CTRL, 32'h1, '1, 1'b0);
+    apb_check(REG_NODE, 32'h5, '1, 1'b0);
+    apb_check(REG_PROUTE + 12'(4 * PORT_N), {28'd0, 3'(PORT_S), 1'b1}, '1, 1'b0);
+    apb_check(REG_RING_SIZE, 32'd512, '1, 1'b0);
+    apb_check(REG_RING_BASE, ring_base, '1, 1'b0);
   endtask
 
   task automatic push_after_count(bit odd, logic [4:0] tag);
@@ -1062,11 +1071,11 @@ module dmr_node_tb;
     push_after_count(1'b1, 5'd11);
     pclk_reset_pulse(0.4);
     wait_done("descriptor before the pclk reset");
-    apb_check(REG_TX_STATUS, 32'h0, 32'h107, 1'b0);
+    apb_check(REG_TX_STATUS, 32'h0, '1, 1'b0);
     push_after_count(1'b0, 5'd12);
     pclk_reset_pulse(2.2);
     wait_done("descriptor before the pclk reset");
-    apb_check(REG_TX_STATUS, 32'h0, 32'h107, 1'b0);
+    apb_check(REG_TX_STATUS, 32'h0, '1, 1'b0);
     wait_cycles(100);
     check_memory(0, 512, "memory after the pclk resets");
     check_counters("after the pclk resets");
@@ -1126,12 +1135,11 @@ module dmr_node_tb;
     bench::send_frame(PORT_N, 30, 5'd6, 0, 64'd0, 5);
     wait_output(PORT_S, 1, 3);
     set_route(PORT_N, 1'b1, PORT_W);
-    apb_check(REG_PROUTE + 12'(4 * PORT_N), {20'd0, 3'(PORT_S), 1'b1, 4'd0, 3'(PORT_W), 1'b1},
-              32'hF0F, 1'b0);
-    apb_check(REG_HELD, 32'(1 << PORT_S), 32'h1F, 1'b0);
+    apb_check(REG_PROUTE + 12'(4 * PORT_N), {20'd0, 3'(PORT_S), 1'b1, 4'd0, 3'(PORT_W), 1'b1}, '1, 1'b0);
+    apb_check(REG_HELD, 32'(1 << PORT_S), '1, 1'b0);
     wait_done("route changed mid-frame");
-    apb_check(REG_HELD, 32'h0, 32'h1F, 1'b0);
-    apb_check(REG_PROUTE + 12'(4 * PORT_N), {28'd0, 3'(PORT_W), 1'b1}, 32'hF0F, 1'b0);
+    apb_check(REG_HELD, 32'h0, '1, 1'b0);
+    apb_check(REG_PROUTE + 12'(4 * PORT_N), {28'd0, 3'(PORT_W), 1'b1}, '1, 1'b0);
     bench::send_frame(PORT_N, 10, 5'd7);
     wait_done("frame after the route change");
 
@@ -1153,11 +1161,11 @@ module dmr_node_tb;
     bench::send_frame(PORT_N, 30, 5'd11, 0, 64'd0, 5);
     wait_output(PORT_E, 1, 3);
     set_route(PORT_N, 1'b0, 0);
-    apb_check(REG_HELD, 32'(1 << PORT_E), 32'h1F, 1'b0);
+    apb_check(REG_HELD, 32'(1 << PORT_E), '1, 1'b0);
     set_route(PORT_W, 1'b1, PORT_E, 1'b1);
     bench::send_frame(PORT_W, 6, 5'd12);
     wait_done("frame holding its output");
-    apb_check(REG_HELD, 32'h0, 32'h1F, 1'b0);
+    apb_check(REG_HELD, 32'h0, '1, 1'b0);
     set_route(PORT_W, 1'b1, PORT_E);
     bench::send_frame(PORT_W, 10, 5'd13);
     wait_done("frame on the freed output");
@@ -1212,18 +1220,18 @@ module dmr_node_tb;
       push_descriptor(1'b0, 8 * attempt, 16, 2'd2, 2'd1, 11'h100, 5'd5);
       pushes++;
     end
-    apb_check(REG_TX_STATUS, 32'h104, 32'h107, 1'b0);
+    apb_check(REG_TX_STATUS, 32'h104, '1, 1'b0);
     if (pushes < 4 || pushes > 5) begin
       bench::fail($sformatf("the descriptor queue took %0d pushes", pushes));
     end
     bench::hold_output(PORT_E, 0, 1'b0);
     wait_done("full descriptor queue");
-    apb_check(REG_TX_STATUS, 32'h0, 32'h107, 1'b0);
+    apb_check(REG_TX_STATUS, 32'h0, '1, 1'b0);
 
     // the longest block, discarded whole at the disabled local route
     push_descriptor(1'b1, 1000, 2048, 2'd0, 2'd0, 0, 5'd6);
     wait_cycles(2100);
-    apb_check(REG_TX_STATUS, 32'h0, 32'h107, 1'b0);
+    apb_check(REG_TX_STATUS, 32'h0, '1, 1'b0);
     check_counters("longest block");
 
     // packets whose tail disagrees with the length, and a head bit inside a packet
@@ -1311,7 +1319,7 @@ module dmr_node_tb;
 
     // the enable is set once per reset, and so are the credits
     apb_write(REG_CTRL, 32'h0, 1'b1);
-    apb_check(REG_CTRL, 32'h1, 32'h1, 1'b0);
+    apb_check(REG_CTRL, 32'h1, '1, 1'b0);
     apb_write(REG_CTRL, 32'h1, 1'b0);
     wait_cycles(30);
     check_credits_home("enable written twice");
@@ -1441,9 +1449,9 @@ module dmr_node_tb;
     set_ring(1024, 4095);
     set_ring(1024, 8);
     set_ring(1024, 2048);
-    apb_check(REG_RING_SIZE, 32'd2048, 32'hFFF, 1'b0);
+    apb_check(REG_RING_SIZE, 32'd2048, '1, 1'b0);
     set_ring(1024, 256);
-    apb_check(REG_RING_PTR, 32'd1024, 32'h7FF, 1'b0);
+    apb_check(REG_RING_PTR, 32'd1024, '1, 1'b0);
 
     // worst processor wait: one-word packets to one word under full load of its bank
     for (int index = 0; index < 120; index++) begin
@@ -1490,20 +1498,20 @@ module dmr_node_tb;
     // reset values, with the two low address bits ignored
     apb_check(REG_ID, ID_VALUE, '1, 1'b0);
     apb_check(REG_ID | 12'h3, ID_VALUE, '1, 1'b0);
-    apb_check(REG_CTRL, 32'h0, 32'h1, 1'b0);
-    apb_check(REG_NODE, 32'h0, 32'hF, 1'b0);
-    apb_check(REG_HELD, 32'h0, 32'h1F, 1'b0);
+    apb_check(REG_CTRL, 32'h0, '1, 1'b0);
+    apb_check(REG_NODE, 32'h0, '1, 1'b0);
+    apb_check(REG_HELD, 32'h0, '1, 1'b0);
     for (int port = 0; port < 5; port++) begin
-      apb_check(REG_PROUTE + 12'(4 * port), 32'h0, 32'hF0F, 1'b0);
+      apb_check(REG_PROUTE + 12'(4 * port), 32'h0, '1, 1'b0);
     end
-    apb_check(REG_WRONG_WAY, 32'h0, 32'hFFFF, 1'b0);
-    apb_check(REG_FRAME_DROP, 32'h0, 32'hFFFF, 1'b0);
-    apb_check(REG_TX_STATUS, 32'h0, 32'h107, 1'b0);
-    apb_check(REG_RING_BASE, 32'h0, 32'h7FF, 1'b0);
-    apb_check(REG_RING_SIZE, 32'd2048, 32'hFFF, 1'b0);
-    apb_check(REG_RING_PTR, 32'h0, 32'h7FF, 1'b0);
-    apb_check(REG_RX_STATUS, 32'h0, 32'h1, 1'b0);
-    apb_check(REG_RX_LEVEL, 32'h0, 32'h107, 1'b0);
+    apb_check(REG_WRONG_WAY, 32'h0, '1, 1'b0);
+    apb_check(REG_FRAME_DROP, 32'h0, '1, 1'b0);
+    apb_check(REG_TX_STATUS, 32'h0, '1, 1'b0);
+    apb_check(REG_RING_BASE, 32'h0, '1, 1'b0);
+    apb_check(REG_RING_SIZE, 32'd2048, '1, 1'b0);
+    apb_check(REG_RING_PTR, 32'h0, '1, 1'b0);
+    apb_check(REG_RX_STATUS, 32'h0, '1, 1'b0);
+    apb_check(REG_RX_LEVEL, 32'h0, '1, 1'b0);
 
     // unmapped addresses
     foreach (unmapped[index]) begin
@@ -1515,37 +1523,37 @@ module dmr_node_tb;
     apb_write(REG_ID, 32'h0, 1'b1);
     apb_check(REG_ID, ID_VALUE, '1, 1'b0);
     apb_write(REG_HELD, 32'h1F, 1'b1);
-    apb_check(REG_HELD, 32'h0, 32'h1F, 1'b0);
+    apb_check(REG_HELD, 32'h0, '1, 1'b0);
     apb_write(REG_TX_STATUS, 32'h107, 1'b1);
-    apb_check(REG_TX_STATUS, 32'h0, 32'h107, 1'b0);
+    apb_check(REG_TX_STATUS, 32'h0, '1, 1'b0);
     apb_write(REG_RING_PTR, 32'h10, 1'b1);
-    apb_check(REG_RING_PTR, 32'h0, 32'h7FF, 1'b0);
+    apb_check(REG_RING_PTR, 32'h0, '1, 1'b0);
     apb_write(REG_RX_STATUS, 32'hFFFF_FFFF, 1'b1);
-    apb_check(REG_RX_STATUS, 32'h0, 32'h1, 1'b0);
+    apb_check(REG_RX_STATUS, 32'h0, '1, 1'b0);
     apb_check(REG_TXD_PUSH, 32'h0, '1, 1'b1);
     apb_check(REG_RX_POP, 32'h0, '1, 1'b1);
     apb_write(REG_RX_POP, 32'h0, 1'b1);
     apb_write(REG_TXD_SRC, 32'h5A5, 1'b0);
-    apb_check(REG_TXD_SRC, 32'h5A5, 32'h7FF, 1'b0);
+    apb_check(REG_TXD_SRC, 32'h5A5, '1, 1'b0);
     apb_write(REG_TXD_DST, 32'hB123, 1'b0);
-    apb_check(REG_TXD_DST, 32'hB123, 32'hF7FF, 1'b0);
+    apb_check(REG_TXD_DST, 32'hB123, '1, 1'b0);
     apb_write(REG_TXD_PUSH, 32'h0001_0000, 1'b1);
     apb_write(REG_TXD_PUSH, 32'h0000_0801, 1'b1);
     apb_write(REG_TXD_PUSH, 32'h01F1_0FFF, 1'b1);
-    apb_check(REG_TX_STATUS, 32'h0, 32'h107, 1'b0);
+    apb_check(REG_TX_STATUS, 32'h0, '1, 1'b0);
 
     // enable and coordinates while disabled
     apb_write(REG_CTRL, 32'h0, 1'b0);
-    apb_check(REG_CTRL, 32'h0, 32'h1, 1'b0);
+    apb_check(REG_CTRL, 32'h0, '1, 1'b0);
     set_node(2'd3, 2'd3);
-    apb_check(REG_NODE, 32'hF, 32'hF, 1'b0);
+    apb_check(REG_NODE, 32'hF, '1, 1'b0);
 
     // route rules at the north-east corner, every output from the north and local inputs
     for (int out_port = 0; out_port < 8; out_port++) begin
       for (int in_port = 0; in_port < 5; in_port += 4) begin
         set_route(in_port, 1'b1, out_port);
         apb_check(REG_PROUTE + 12'(4 * in_port),
-                  {28'd0, bench::model_route_out[in_port], bench::model_route_enable[in_port]}, 32'hF, 1'b0);
+                  {28'd0, bench::model_route_out[in_port], bench::model_route_enable[in_port]}, '1, 1'b0);
         set_route(in_port, 1'b0, out_port);
       end
     end
@@ -1555,7 +1563,7 @@ module dmr_node_tb;
     set_route(PORT_N, 1'b1, PORT_S);
     set_route(PORT_W, 1'b1, PORT_S);
     set_route(PORT_N, 1'b0, 7);
-    apb_check(REG_PROUTE + 12'(4 * PORT_N), 32'hE, 32'hF, 1'b0);
+    apb_check(REG_PROUTE + 12'(4 * PORT_N), 32'hE, '1, 1'b0);
     set_route(PORT_E, 1'b0, 0);
     set_route(PORT_N, 1'b1, PORT_S);
     set_route(PORT_N, 1'b0, 0);
@@ -1574,10 +1582,10 @@ module dmr_node_tb;
     set_ring(8, 2049);
     set_ring(8, 2056);
     set_ring(8, 16);
-    apb_check(REG_RING_PTR, 32'h8, 32'h7FF, 1'b0);
-    apb_check(REG_RING_SIZE, 32'd16, 32'hFFF, 1'b0);
+    apb_check(REG_RING_PTR, 32'h8, '1, 1'b0);
+    apb_check(REG_RING_SIZE, 32'd16, '1, 1'b0);
     set_ring(40, 2048);
-    apb_check(REG_RING_PTR, 32'd40, 32'h7FF, 1'b0);
+    apb_check(REG_RING_PTR, 32'd40, '1, 1'b0);
 
     // rules that depend on the enable
     set_node(2'd1, 2'd1);
@@ -1588,9 +1596,9 @@ module dmr_node_tb;
     wait_cycles(30);
     check_credits_home("registers");
     apb_write(REG_NODE, 32'h0, 1'b1);
-    apb_check(REG_NODE, 32'h5, 32'hF, 1'b0);
+    apb_check(REG_NODE, 32'h5, '1, 1'b0);
     apb_write(REG_CTRL, 32'h0, 1'b1);
-    apb_check(REG_CTRL, 32'h1, 32'h1, 1'b0);
+    apb_check(REG_CTRL, 32'h1, '1, 1'b0);
 
     // counters clear on any write
     set_route(PORT_N, 1'b0, 0);
@@ -1612,7 +1620,7 @@ module dmr_node_tb;
     end
     wait_done("status overflow");
     apb_write(REG_RX_LEVEL, 32'h7, 1'b0);
-    apb_check(REG_RX_LEVEL, 32'h104, 32'h107, 1'b0);
+    apb_check(REG_RX_LEVEL, 32'h104, '1, 1'b0);
     check_status("status overflow");
     check_memory(1536, 48, "received packets");
   endtask
@@ -1703,7 +1711,6 @@ module dmr_node_tb;
 
 
   initial begin
-    int deadline;
     for (int port = 0; port < 4; port++) begin
       proc_valid[port] = 1'b0;
       proc_write[port] = 1'b0;
@@ -1782,8 +1789,9 @@ module dmr_node_tb;
     $finish;
   end
 
+  real watchdog_period = 1.0;
+
   initial begin
-    real watchdog_period = 1.0;
     void'($value$plusargs("period_ns=%f", watchdog_period));
     #(WATCHDOG_CYCLES * watchdog_period);
     $display("watchdog: test %s did not finish in %0d ns", test_name, WATCHDOG_CYCLES);
