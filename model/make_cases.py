@@ -221,9 +221,12 @@ class Case:
             tag = rng.randrange(32)
             self.write(model.REG_TXD_SRC, src)
             self.write(model.REG_TXD_DST, dst)
-            self.write(model.REG_TXD_PUSH, length | class_bit << 16 | tag << 20)
+            value = length | class_bit << 16 | tag << 20
+            error = self.node.apb_write(model.REG_TXD_PUSH, value)
+            # the block may leave before the push completes, so its flits are expected first
             for delivery in self.node.push(class_bit, length, tag):
                 self.expect(model.PORT_LOCAL, delivery)
+            self.step(OP_APB_WRITE, addr=model.REG_TXD_PUSH, aux=int(error) << 8, data=value)
 
         self.step(OP_WAIT_DONE)
         self.step(OP_WAIT, gap=20)

@@ -91,7 +91,8 @@ package dmr_bench_pkg;
     static int    sent_at [65536];
     static int    flit_serial = 1;
     static bit    router_enable_started = 1'b0;
-    static flit_t expected_queue [40][$];
+    // a power-of-two count, because the simulator loses pushes into queue arrays of other sizes
+    static flit_t expected_queue [64][$];
     static int    lock_source [4][2];
     static int    sink_avail [4][2];
     static logic [1:0] credit_given_1 [4];

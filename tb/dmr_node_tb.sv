@@ -676,10 +676,12 @@ module dmr_node_tb;
     end
     apb_write(REG_TXD_SRC, 32'(src), 1'b0);
     apb_write(REG_TXD_DST, {16'd0, dst_y, dst_x, 1'b0, 11'(dst_addr)}, 1'b0);
-    apb_write(REG_TXD_PUSH, push, expect_error);
+
+    // the block may start before the write completes, so its flits are expected first
     if (!expect_error) begin
       bench::expect_block(class_bit, src, length, dst_x, dst_y, dst_addr, tag);
     end
+    apb_write(REG_TXD_PUSH, push, expect_error);
   endtask
 
   // processor requests
@@ -1132,7 +1134,7 @@ module dmr_node_tb;
     // a route changed mid-frame waits for the tail
     set_route(PORT_W, 1'b0, 0);
     set_route(PORT_N, 1'b1, PORT_S);
-    bench::send_frame(PORT_N, 30, 5'd6, 0, 64'd0, 5);
+    bench::send_frame(PORT_N, 40, 5'd6, 0, 64'd0, 8);
     wait_output(PORT_S, 1, 3);
     set_route(PORT_N, 1'b1, PORT_W);
     apb_check(REG_PROUTE + 12'(4 * PORT_N), {20'd0, 3'(PORT_S), 1'b1, 4'd0, 3'(PORT_W), 1'b1}, '1, 1'b0);
@@ -1144,7 +1146,7 @@ module dmr_node_tb;
     wait_done("frame after the route change");
 
     // a route disabled mid-frame, then a frame meeting the disabled route
-    bench::send_frame(PORT_N, 30, 5'd8, 0, 64'd0, 5);
+    bench::send_frame(PORT_N, 40, 5'd8, 0, 64'd0, 8);
     wait_output(PORT_W, 1, 3);
     set_route(PORT_N, 1'b0, 0);
     wait_done("route disabled mid-frame");
@@ -1158,7 +1160,7 @@ module dmr_node_tb;
     check_counters("discarded frame");
 
     // rerouting another input onto an output that a frame still holds
-    bench::send_frame(PORT_N, 30, 5'd11, 0, 64'd0, 5);
+    bench::send_frame(PORT_N, 40, 5'd11, 0, 64'd0, 8);
     wait_output(PORT_E, 1, 3);
     set_route(PORT_N, 1'b0, 0);
     apb_check(REG_HELD, 32'(1 << PORT_E), '1, 1'b0);
@@ -1206,23 +1208,25 @@ module dmr_node_tb;
     push_descriptor(1'b0, 0, 0, 2'd2, 2'd1, 0, 5'd4, 1'b1);
     push_descriptor(1'b0, 0, 2049, 2'd2, 2'd1, 0, 5'd4, 1'b1);
     push_descriptor(1'b0, 0, 4095, 2'd2, 2'd1, 0, 5'd4, 1'b1);
+    // blocks long enough that the first one cannot drain into the router
     bench::hold_output(PORT_E, 0, 1'b1);
     pushes = 0;
-    for (int attempt = 0; attempt < 7; attempt++) begin
+    for (int attempt = 0; attempt < 8; attempt++) begin
       apb_read(REG_TX_STATUS, rdata, error);
       if (attempt > 0 && rdata[8] !== 1'b1) begin
         bench::fail($sformatf("TX_STATUS %08h shows no block in progress", rdata));
       end
       if (rdata[2:0] == 3'd4) begin
-        push_descriptor(1'b0, 8 * attempt, 16, 2'd2, 2'd1, 11'h100, 5'd5, 1'b1);
+        push_descriptor(1'b0, 8 * attempt, 64, 2'd2, 2'd1, 11'h100, 5'd5, 1'b1);
         break;
       end
-      push_descriptor(1'b0, 8 * attempt, 16, 2'd2, 2'd1, 11'h100, 5'd5);
+      push_descriptor(1'b0, 8 * attempt, 64, 2'd2, 2'd1, 11'h100, 5'd5);
       pushes++;
     end
     apb_check(REG_TX_STATUS, 32'h104, '1, 1'b0);
-    if (pushes < 4 || pushes > 5) begin
-      bench::fail($sformatf("the descriptor queue took %0d pushes", pushes));
+    if (pushes != 5) begin
+      bench::fail($sformatf("the descriptor queue took %0d pushes besides the block in progress",
+                            pushes - 1));
     end
     bench::hold_output(PORT_E, 0, 1'b0);
     wait_done("full descriptor queue");
