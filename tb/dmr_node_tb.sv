@@ -147,6 +147,7 @@ module dmr_node_tb;
   int clk_release_edges = 100;
   int clk_reset_start = 0;
   int since_accept [4] = '{0, 0, 0, 0};
+  bit ready_watch = 1'b0;
   bit clk_judged = 1'b0;
   bit clk_flush_pending = 1'b0;
   int pclk_reset_edges = 0;
@@ -321,6 +322,10 @@ module dmr_node_tb;
       end
     end
     since_accept[port]++;
+
+    if (ready_watch && ready !== 1'b1 && bench::request_queue[port].size() > 0) begin
+      bench::fail($sformatf("proc %0d: ready fell during a conflict-free burst", port));
+    end
 
     present = bench::request_queue[port].size() > 0 && bench::idle_count[port] >= bench::request_queue[port][0].gap;
     if (present) begin
@@ -559,6 +564,11 @@ module dmr_node_tb;
     apb_pwrite <= bench::random32() % 2 == 1;
     apb_paddr <= 12'(bench::random32());
     apb_pwdata <= bench::random32();
+
+    if (apb_last_done && apb_last_error === 1'b1 && apb_last_rdata !== 32'h0) begin
+      bench::fail($sformatf("apb: refused access to 0x%03h returned prdata %08h", request.addr,
+                            apb_last_rdata));
+    end
 
     if (request.check != 2'd0) begin
       string kind = request.write ? $sformatf("write of %08h to", request.wdata) : "read of";
@@ -810,7 +820,7 @@ module dmr_node_tb;
     check_credits_home("bring-up");
   endtask
 
-  // conflict-free loads, one per port on its own bank
+  // conflict-free loads, one per port on its own bank, then a burst that must never see ready fall
   task automatic probe_loads(int base);
     for (int port = 0; port < 4; port++) begin
       bench::proc_store(port, base + 2 * port, bench::random64());
@@ -820,6 +830,18 @@ module dmr_node_tb;
       bench::proc_load(port, base + 2 * port, 0, 1'b1);
     end
     wait_done("probe loads");
+
+    for (int port = 0; port < 4; port++) begin
+      for (int row = 0; row < 16; row++) begin
+        bench::proc_store(port, base + 2 * port + 8 * row, bench::random64());
+      end
+      for (int row = 0; row < 16; row++) begin
+        bench::proc_load(port, base + 2 * port + 8 * row, 0, 1'b1);
+      end
+    end
+    ready_watch = 1'b1;
+    wait_done("conflict-free burst");
+    ready_watch = 1'b0;
   endtask
 
   // traffic helpers
