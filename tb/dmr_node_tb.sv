@@ -280,7 +280,7 @@ module dmr_node_tb;
           wait_cycles = bench::negedge_index - earliest;
           bench::last_response[port] = bench::negedge_index;
           if (wait_cycles < 0) begin
-            bench::fail($sformatf("proc %0d: load of 0x%03h answered after %0d cycles, under the %0d-bench::cycle pipeline",
+            bench::fail($sformatf("proc %0d: load of 0x%03h answered after %0d cycles, under the %0d-cycle pipeline",
                            port, load.addr, latency, LOAD_LATENCY));
           end
           if (bench::measure_wait && wait_cycles > bench::max_wait) begin
@@ -898,7 +898,7 @@ module dmr_node_tb;
     lowest_link_rate = 100.0;
     for (int port = 0; port < 4; port++) begin
       link_rate = real'(bench::output_total(port) - link_start[port]) / real'(window);
-      $display("link %0d: %0.3f flits per bench::cycle", port, link_rate);
+      $display("link %0d: %0.3f flits per cycle", port, link_rate);
       if (link_rate < lowest_link_rate) begin
         lowest_link_rate = link_rate;
       end
@@ -1312,7 +1312,7 @@ module dmr_node_tb;
       rate = real'(flits) / real'(bench::input_last[PORT_E][1] - bench::input_first[PORT_E][1] + 1);
       $display("FIGURE loopback_flits_per_cycle %0.3f", rate);
       if (rate < 0.99) begin
-        bench::fail($sformatf("loopback ran at %0.3f flits per bench::cycle", rate));
+        bench::fail($sformatf("loopback ran at %0.3f flits per cycle", rate));
       end
     end
     wait_done("loopback");
@@ -1330,7 +1330,7 @@ module dmr_node_tb;
       $display("%s: mesh out %0d carried %0d flits in %0d cycles", what, port,
                bench::output_total(port) - bench::output_base[port], span);
       if (rate < 0.999) begin
-        bench::fail($sformatf("%s: mesh out %0d ran at %0.3f flits per bench::cycle", what, port, rate));
+        bench::fail($sformatf("%s: mesh out %0d ran at %0.3f flits per cycle", what, port, rate));
       end
     end
   endtask
@@ -1359,7 +1359,7 @@ module dmr_node_tb;
     bench::packet_stream(PORT_S, 2'd1, 2'd2, 5, 32, 5'd2);
     bench::packet_stream(PORT_E, 2'd0, 2'd1, 5, 32, 5'd3);
     bench::packet_stream(PORT_W, 2'd2, 2'd1, 5, 32, 5'd4);
-    wait_done("one flit per bench::cycle on every output");
+    wait_done("one flit per cycle on every output");
     check_link_rates("wormhole");
 
     // one flit per bench::cycle from the transmit channel into the local input
@@ -1403,8 +1403,15 @@ module dmr_node_tb;
     bench::neighbour_ready(PORT_N);
     wait_cycles(20);
     set_node(2'd1, 2'd1);
+
+    // a descriptor pushed while the router is disabled leaves once it is enabled
+    push_descriptor(1'b0, 0, 40, 2'd1, 2'd2, 11'h200, 5'd13);
+    wait_cycles(100);
+    if (bench::expected_queue[bench::expected_index(PORT_N, PORT_LOCAL, 0)].size() != 42) begin
+      bench::fail("a block left before the router was enabled");
+    end
     enable_router();
-    wait_cycles(30);
+    wait_done("block pushed while disabled");
     check_credits_home("second enable");
     bench::neighbour_ready(PORT_E);
     bench::neighbour_ready(PORT_S);
@@ -1809,7 +1816,7 @@ module dmr_node_tb;
     if (bench::errors == 0) begin
       $display("BENCH PASS");
     end else begin
-      $display("%0d bench::errors", bench::errors);
+      $display("%0d errors", bench::errors);
       $display("BENCH FAIL");
     end
     $finish;
