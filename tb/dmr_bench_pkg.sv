@@ -287,7 +287,8 @@ package dmr_bench_pkg;
           return;
         end
         if (!side[SIDE_HEAD]) begin
-          fail($sformatf("mesh out %0d: class %0d flit %016h starts a %s without its head bit", port,
+          fail($sformatf("mesh out %0d: class %0d flit %016h starts a %s without its head bit",
+                         port,
                          class_bit, data, class_bit ? "frame" : "packet"));
         end
       end else begin

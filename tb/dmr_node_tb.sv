@@ -296,7 +296,8 @@ module dmr_node_tb;
             end
           end
           if ($isunknown(proc_rsp_rdata[port]) && load.state != 2'd0) begin
-            bench::fail($sformatf("proc %0d: load of 0x%03h returned unknown data", port, load.addr));
+            bench::fail($sformatf("proc %0d: load of 0x%03h returned unknown data",
+                                  port, load.addr));
           end else if (load.state == 2'd1 && proc_rsp_rdata[port] !== load.value) begin
             bench::fail($sformatf("proc %0d: load of 0x%03h returned %016h, expected %016h", port,
                            load.addr, proc_rsp_rdata[port], load.value));
@@ -431,13 +432,15 @@ module dmr_node_tb;
         if (credit != 0 && clk_port_closed()) begin
           bench::fail($sformatf("mesh in %0d: credit returned while the node is in reset", port));
         end else if (credit != 0 && !bench::router_enable_started) begin
-          bench::fail($sformatf("mesh in %0d: credit returned before the router was enabled", port));
+          bench::fail($sformatf("mesh in %0d: credit returned before the router was enabled",
+                                port));
         end
         bench::credit_seen[port] = credit;
         for (int class_bit = 0; class_bit < 2; class_bit++) begin
           int depth = class_bit ? PE_CREDITS : WH_CREDITS;
           if (bench::upstream_credits[port][class_bit] + int'(credit[class_bit]) > depth) begin
-            bench::fail($sformatf("mesh in %0d: class %0d credits exceed the depth of %0d", port, class_bit,
+            bench::fail($sformatf("mesh in %0d: class %0d credits exceed the depth of %0d",
+                                  port, class_bit,
                            depth));
           end
         end
@@ -579,7 +582,8 @@ module dmr_node_tb;
                        apb_last_error, request.expect_error));
       end else if (request.check == 2'd2
                    && (apb_last_rdata & request.mask) !== (request.expected & request.mask)) begin
-        bench::fail($sformatf("apb: read of 0x%03h gave %08h, expected %08h (mask %08h)", request.addr,
+        bench::fail($sformatf("apb: read of 0x%03h gave %08h, expected %08h (mask %08h)",
+                              request.addr,
                        apb_last_rdata, request.expected, request.mask));
       end
     end
@@ -716,7 +720,8 @@ module dmr_node_tb;
   task automatic check_credits_home(string what);
     for (int port = 0; port < 4; port++) begin
       if (bench::upstream_credits[port][0] != WH_CREDITS || bench::upstream_credits[port][1] != PE_CREDITS) begin
-        bench::fail($sformatf("%s: mesh in %0d holds %0d/%0d credits when idle, expected %0d/%0d", what,
+        bench::fail($sformatf("%s: mesh in %0d holds %0d/%0d credits when idle, expected %0d/%0d",
+                              what,
                        port, bench::upstream_credits[port][0], bench::upstream_credits[port][1], WH_CREDITS,
                        PE_CREDITS));
       end
@@ -761,7 +766,8 @@ module dmr_node_tb;
         foreach (bench::status_queue[entry]) begin
           expected = {expected, $sformatf(" %08h", bench::status_queue[entry])};
         end
-        bench::fail($sformatf("%s: receive status %08h (pslverr %b) is none of%s", what, rdata, error,
+        bench::fail($sformatf("%s: receive status %08h (pslverr %b) is none of%s",
+                              what, rdata, error,
                        expected));
       end else begin
         bench::status_queue.delete(found);
@@ -1500,7 +1506,8 @@ module dmr_node_tb;
     bench::measure_wait = 1'b0;
     $display("FIGURE processor_wait_cycles %0d", bench::max_wait);
     if (bench::max_wait > WAIT_BOUND) begin
-      bench::fail($sformatf("a processor waited %0d cycles for its bank, over %0d", bench::max_wait, WAIT_BOUND));
+      bench::fail($sformatf("a processor waited %0d cycles for its bank, over %0d",
+                            bench::max_wait, WAIT_BOUND));
     end
     check_memory(0, 16, "one-word packets");
     check_status("one-word packets");
