@@ -1820,6 +1820,7 @@ module dmr_node_tb;
     end
 
     wait_cycles(20);
+    $display("FIGURE cycles %0d", bench::cycle);
     if (bench::errors == 0) begin
       $display("BENCH PASS");
     end else begin
