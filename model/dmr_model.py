@@ -1,10 +1,4 @@
-"""Reference model of the data-memory router node.
-
-The model works at the level of transfers, not cycles. It holds the register file, the memory,
-the router's routing rules, the transmit channel's packet and frame forming and the receive
-channel's ring and status queue, and answers what the node's ports must show for a given order
-of requests.
-"""
+"""Transfer-level reference model of the data-memory router node."""
 
 MEMORY_WORDS = 2048
 MAX_PACKET_WORDS = 32
