@@ -315,9 +315,10 @@ destination with its own coordinates (register NODE), x first:
    * - both equal
      - local (the node's DMA engine)
 
-Once a head has won an output, the output is locked to its input until the
-tail has passed. The head bit of any later flit on that input before the
-tail is ignored, and the flit is forwarded as payload. The router forwards
+The first class 0 flit that arrives after a tail, or after reset, is taken
+as a head whatever its head bit. The head bit of any later flit before the
+tail is ignored, and the flit is forwarded as payload. Once a head has won
+an output, the output is locked to its input until the tail has passed. The router forwards
 by the tail bit and never reads the length field. Flits of one packet may
 be separated by idle cycles and by persistent flits, but never by flits of
 another wormhole packet.
@@ -331,10 +332,12 @@ Persistent frames
 -----------------
 
 Persistent traffic has no header. A frame is a run of class 1 flits from a
-head flit to a tail flit, every one of them payload. The receiving node
-takes the route of the input the frame arrives on from register
-PROUTE\_\ *i* at the frame's head and holds it until the tail (the latched
-route), so a route written during a frame takes effect at the next frame.
+head flit to a tail flit, every one of them payload, and the first class 1
+flit after a tail or after reset starts a frame. The receiving node reads
+the route of the input the frame arrives on from register PROUTE\_\ *i*
+when the frame's head leaves the input buffer, and holds it until the tail
+(the latched route). A route written during a frame therefore takes effect
+at the next frame.
 A frame whose head meets a route with EN = 0 is discarded up to its tail,
 its credits are returned, and FRAME_DROP counts it.
 
@@ -561,12 +564,19 @@ as follows.
        order between words is free.
    * - Route write during a frame on the same input
      - Accepted if the rules allow it. Takes effect at the next frame.
+   * - Route write while a frame's head waits in the input buffer
+     - The head takes the route in force in the cycle it leaves. A head at
+       a disabled route whose route is enabled in the same cycle may leave
+       or be discarded, whole either way. The order is free.
    * - Route write naming an output held by another input's latched frame
      - Refused with PSLVERR. HELD shows which outputs are held.
    * - Two inputs' routes naming one output
      - The second write with EN = 1 is refused.
    * - Clearing write to WRONG_WAY or FRAME_DROP in the cycle of a discard
      - The counter reads 1 afterwards. No discard is lost.
+   * - Discards on several inputs at once
+     - They start one a cycle for each kind, so each counter rises by the
+       number of discarded packets or frames.
    * - Descriptor push to a full queue
      - Refused with PSLVERR. The queue is unchanged.
    * - Status push to a full queue

@@ -193,22 +193,37 @@ Input units
 
 Each input unit holds a wormhole buffer of ``WH_DEPTH`` flits (12 by
 default, legal from 8 to 16) and a persistent buffer of 6 flits, each
-counted with its head register. A wormhole head's route is computed on
-write from the destination in its data and the node's coordinates, x first.
-A head whose route is its own input port is discarded with its packet, and
-the router pulses ``wrong_way_drop``.
+counted with its head register. The write side computes the X-then-Y route
+of a packet from its first flit, using the destination in its data and the
+node's coordinates, and stores that route with every flit of the packet.
+The first flit written after a tail, or after reset, is taken as a head
+whatever its head bit, and a head bit inside a packet is ignored. Frames
+are delimited the same way in the persistent buffer.
 
 Each input offers the crossbar its persistent head whenever that flit can
 leave (route latched or taken at the head, route enabled, and a persistent
 credit at that output), and its wormhole head otherwise. A blocked wormhole
 packet therefore never delays a persistent flit on the same input.
 
-A persistent frame takes its route from PROUTE\_\ *i* at its head flit and
-latches it until the tail. A head that meets a disabled route discards the
-frame up to its tail, returns its credits, and pulses ``frame_drop``. The
-latched routes drive the ``held_outputs`` vector (register HELD), which the
-register file uses to refuse a route write that would let two frames share
-an output.
+A frame's head reads PROUTE\_\ *i* in the cycle it leaves its buffer, and
+the route is latched at that edge and held until the tail. A head that
+meets a disabled route starts a discard instead. A head still waiting in
+the buffer takes whatever route is enabled when it leaves. The latched
+routes drive the ``held_outputs`` vector (register HELD). The register file
+checks a route write against the routes and latches of the same cycle, so a
+head that leaves and a conflicting write in one cycle cannot both succeed:
+the write is refused by the one-route-per-output rule in that cycle and by
+the held rule from the next. The router does not arbitrate between
+persistent requests for one output, since these rules allow only one.
+
+Discards happen at the buffer head. A wormhole head whose route is its own
+input port is discarded with the rest of its packet, and a frame whose head
+meets a disabled route is discarded up to its tail. The discarded flits
+leave the buffer at one per cycle and return their credits. At most one
+packet discard and one frame discard start per cycle over the five inputs,
+taken in round robin, so the one-cycle pulses ``wrong_way_drop`` and
+``frame_drop`` count every discard. Discards do not depend on ENABLE, which
+makes no difference, because no flit arrives before credits are returned.
 
 Outputs
 -------
@@ -221,9 +236,8 @@ Each output grants one flit per cycle in this order:
 #. otherwise the wormhole heads routed to it, in round robin.
 
 A wormhole output is locked from the head that wins it to the tail. A
-persistent flit never changes a lock. The head bit is ignored on an input
-whose packet is in progress. An output sends only while the router is
-enabled and it holds a credit of the flit's class.
+persistent flit never changes a lock. An output sends only while the router
+is enabled and it holds a credit of the flit's class.
 
 A full-rate persistent stream holds off a locked wormhole packet for as
 long as it lasts. Nothing in hardware limits this, because persistent
@@ -755,22 +769,75 @@ kit, and they only tighten it.
 Protocol model
 ==============
 
-The link protocol and the router's input-to-output pipeline are
-model-checked before the router's RTL is written, with two small models run
-by ``make model``. The message model covers two inputs that share one
-output, with both classes, their credits and buffers, the wormhole lock, the
-latched frame route, route writes and their refusal, and the router enable.
-A message that a state does not expect is an error. It checks that credits
-are conserved, that at most one enabled route names an output, that a
-latched output is named by no other route, that every packet and frame is
-delivered whole and in order or discarded whole, and that the protocol
-cannot deadlock. The pipeline model steps the input-to-output pipeline
-cycle by cycle with its head registers, stored routes, class select,
-arbitration and credit loop, and checks ownership of each output, data,
-order and deadlock.
+The link protocol and the router's input-to-output pipeline were
+model-checked before the router's RTL was written. Two Murphi models are
+run by ``make model``, which fails on an error, a time-out of five minutes
+or a missing model checker.
 
-Results, the decisions taken while writing the models and what they leave
-out are recorded here once the runs are complete.
+The link model works on messages, one rule at a time. Two inputs share
+output O, whose link leads to a downstream input, and a second output X
+takes persistent frames only. Every link carries both classes with their
+own credits and buffers. The model covers the wormhole lock, the latched
+frame route, route writes with their refusal rules, and the enable. The
+pipeline model takes one clock edge per rule for inputs N and W of node
+(1, 1) and output E, with the head registers, stored routes, class select,
+arbitration and the 4-cycle credit loop. A message that a state does not
+expect is an error in both.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 18 42 20 20
+
+   * - model
+     - size
+     - states
+     - result
+   * - link
+     - 2 inputs, outputs O and X, buffer depth 1 per class, one packet and
+       one frame of 1 or 2 flits per input in each round
+     - 1,589,220 in 54 s
+     - no error, traffic always drains
+   * - pipeline
+     - 2 inputs, one output, wormhole depth 2, persistent depth 1, one
+       packet and one frame per input in each round
+     - 2,511,350 in 107 s
+     - no error, no deadlock
+
+Both check that credits are conserved on every link (counter, owed
+credits, buffer and flits in flight add up to the depth), that no flit is
+sent without a credit or into a full buffer, that each output has one
+persistent winner, and that at most one enabled route names an output and
+no other input names a latched one. At the downstream input each class
+arrives unmixed and in order, with no packet starting inside another and
+no flit lost or repeated. Frames are never split between outputs, discarded
+traffic is never delivered, and every packet is delivered whole or dropped
+whole once traffic drains. Deadlock is checked in both, and the link model
+also proves that traffic can always drain.
+
+Versions of the models with a step removed gave the counterexamples that
+became bench tests: a route not latched (a frame rerouted between head and
+tail, and a route disabled mid-frame), the held rule missing (a route
+written to an output that another input's frame holds), and the wormhole
+lock missing (a second head leaving before the first packet's tail). The
+decisions taken while writing the models are those of section Router:
+routes stored with every wormhole flit, the first flit after a tail taken
+as a head, initial credits returned once per reset from an owed count,
+discards at the buffer head with one start of each kind per cycle, and a
+frame's route read and latched when its head leaves.
+
+The models leave out the following.
+
+* Buffer depths are 1 and 2, not 12 and 6, and throughput is not checked,
+  although the pipeline model has the 4-cycle round trip.
+* In the pipeline model the downstream frees each entry the cycle after it
+  arrives, so only credit stalls occur. It has one route write per round of
+  traffic and one output, so it changes routes only by enable and disable.
+  Rerouting to another output is in the link model. Without these cuts it
+  ran past five minutes, and its liveness property was dropped for the same
+  reason.
+* Only two inputs and at most two outputs are modelled. Tags, data, header
+  lengths and the DMA engine are not, and malformed streams (missing head or
+  tail bits) are not generated.
 
 Targets
 =======
