@@ -814,11 +814,14 @@ traffic is never delivered, and every packet is delivered whole or dropped
 whole once traffic drains. Deadlock is checked in both, and the link model
 also proves that traffic can always drain.
 
-Versions of the models with a step removed gave the counterexamples that
-became bench tests: a route not latched (a frame rerouted between head and
-tail, and a route disabled mid-frame), the held rule missing (a route
-written to an output that another input's frame holds), and the wormhole
-lock missing (a second head leaving before the first packet's tail). The
+Versions of the models with a step removed gave four counterexamples. A
+route that is not latched lets a frame be rerouted between head and tail,
+or stall when its route is disabled mid-frame. Without the held rule a
+route can be written to an output that another input's frame holds.
+Without the wormhole lock a second head leaves before the first packet's
+tail. The bench run ``test=persistent`` covers the first three cases, and a
+directed test of two heads arriving together with the first tail held back
+is planned for the fourth. The
 decisions taken while writing the models are those of section Router:
 routes stored with every wormhole flit, the first flit after a tail taken
 as a head, initial credits returned once per reset from an owed count,
