@@ -211,8 +211,8 @@ meets a disabled route starts a discard instead. A head still waiting in
 the buffer takes whatever route is enabled when it leaves. The latched
 routes drive the ``held_outputs`` vector (register HELD). The register file
 checks a route write against the routes and latches of the same cycle, so a
-head that leaves and a conflicting write in one cycle cannot both succeed:
-the write is refused by the one-route-per-output rule in that cycle and by
+head that leaves and a conflicting write in one cycle cannot both succeed.
+The write is refused by the one-route-per-output rule in that cycle and by
 the held rule from the next. The router does not arbitrate between
 persistent requests for one output, since these rules allow only one.
 
@@ -821,12 +821,13 @@ route can be written to an output that another input's frame holds.
 Without the wormhole lock a second head leaves before the first packet's
 tail. The bench run ``test=persistent`` covers the first three cases, and a
 directed test of two heads arriving together with the first tail held back
-is planned for the fourth. The
-decisions taken while writing the models are those of section Router:
-routes stored with every wormhole flit, the first flit after a tail taken
-as a head, initial credits returned once per reset from an owed count,
-discards at the buffer head with one start of each kind per cycle, and a
-frame's route read and latched when its head leaves.
+is planned for the fourth.
+
+The decisions taken while writing the models are stated in section Router.
+Routes are stored with every wormhole flit, the first flit after a tail is
+taken as a head, initial credits are returned once per reset from an owed
+count, discards happen at the buffer head with one start of each kind per
+cycle, and a frame's route is read and latched when its head leaves.
 
 The models leave out the following.
 
