@@ -40,6 +40,11 @@ set_design_rules -same_polarity
 
 read_sdc -read_dir /opt/signoff constraints/func.sdc
 
+# Port budgets count from the mean clock arrival at the registers, so both
+# clocks are taken as ideal. Otherwise the estimated tree depth comes off every
+# output budget a second time.
+set_clock_latency 0 [get_clocks {clk pclk}]
+
 # Synthesis aims 5% beyond the layout's late derate to leave room for
 # placement and wires that the estimate misses.
 set_timing_derate -late 1.10 -cell_delay
