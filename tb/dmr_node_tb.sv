@@ -1388,8 +1388,32 @@ module dmr_node_tb;
     void'(bench::send_packet(PORT_E, 2'd0, 2'd1, 2'd2, 2'd1, 11'h100, 6, 5'd7));
     push_descriptor(1'b0, 0, 40, 2'd1, 2'd1, 11'h200, 5'd8);
     void'(bench::send_packet(PORT_N, 2'd1, 2'd0, 2'd1, 2'd2, 11'h100, 3, 5'd9));
+    void'(bench::send_packet(PORT_S, 2'd1, 2'd2, 2'd1, 2'd0, 11'h100, 4, 5'd10));
+    void'(bench::send_packet(PORT_S, 2'd1, 2'd0, 2'd1, 2'd0, 11'h100, 5, 5'd11));
+    void'(bench::send_packet(PORT_S, 2'd1, 2'd2, 2'd1, 2'd0, 11'h100, 2, 5'd12));
     wait_done("wrong-way heads");
     check_counters("wrong-way heads");
+
+    // two wrong-way heads in one cycle both count
+    void'(bench::send_packet(PORT_W, 2'd0, 2'd1, 2'd0, 2'd1, 11'h100, 3, 5'd13));
+    void'(bench::send_packet(PORT_S, 2'd1, 2'd0, 2'd1, 2'd0, 11'h100, 3, 5'd14));
+    wait_done("two wrong-way heads in one cycle");
+    check_counters("two wrong-way heads in one cycle");
+
+    // two heads for one output in one cycle, the winner's tail held back upstream
+    for (int round = 0; round < 2; round++) begin
+      for (int port = 0; port < 2; port++) begin
+        logic [63:0] head = bench::head_word(2'd1, 2'd0, 2'(port), 2'd3, 11'h40, 1);
+        logic [63:0] data = bench::random64();
+        logic [7:0] head_side = bench::side_bits(1'b1, 1'b0, 1'b0, 5'(port));
+        logic [7:0] tail_side = bench::side_bits(1'b0, 1'b1, 1'b0, 5'(port));
+        bench::expect_flit(PORT_S, port, head, head_side,
+                           bench::queue_flit(port, head, head_side, 0));
+        bench::expect_flit(PORT_S, port, data, tail_side,
+                           bench::queue_flit(port, data, tail_side, port == round ? 6 : 0));
+      end
+      wait_done("two heads for one output");
+    end
     check_credits_home("wrong-way heads");
     apb_write(REG_WRONG_WAY, 32'h0, 1'b0);
     bench::model_wrong_way = 0;
