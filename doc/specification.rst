@@ -819,9 +819,9 @@ route that is not latched lets a frame be rerouted between head and tail,
 or stall when its route is disabled mid-frame. Without the held rule a
 route can be written to an output that another input's frame holds.
 Without the wormhole lock a second head leaves before the first packet's
-tail. The bench run ``test=persistent`` covers the first three cases, and a
-directed test of two heads arriving together with the first tail held back
-is planned for the fourth.
+tail. The bench run ``test=persistent`` covers the first three cases.
+``test=links`` covers the fourth with two heads that meet at one output in
+one cycle while the winner's tail is held back upstream.
 
 The decisions taken while writing the models are stated in section Router.
 Routes are stored with every wormhole flit, the first flit after a tail is
