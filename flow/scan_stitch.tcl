@@ -4,7 +4,6 @@ source flow/procs.tcl
 open_checkpoint 6_global_place
 set block [ord::get_db_block]
 set db [ord::get_db]
-set core [$block getCoreArea]
 
 proc centre {inst} {
   set box [$inst getBBox]
@@ -112,6 +111,10 @@ for {set chain 0} {$chain < [llength $chains]} {incr chain} {
   set port_net [[$block findBTerm "scan_out\[$chain\]"] getNet]
   foreach iterm [$port_net getITerms] {
     if {[$iterm isOutputSignal]} {
+      set driver [[$iterm getInst] getMaster]
+      if {![regexp {^(TIE|BUF)} [$driver getName]]} {
+        stop_flow "scan_out\[$chain\] is driven by a [$driver getName], not by a tie"
+      }
       odb::dbInst_destroy [$iterm getInst]
     }
   }
