@@ -38,7 +38,9 @@ if {$unclocked > 0} {
 
 # Flops are ordered along a serpentine over horizontal bands, and each chain
 # takes one stretch of it, so a chain stays in one part of the die. The
-# ordering relies on lsort keeping the order of equal keys.
+# sorts run from the least significant key to the most, which relies on lsort
+# keeping the order of equal keys, and the name comes first so that every run
+# gives the same chains.
 proc serpentine {names bands} {
   set core [[ord::get_db_block] getCoreArea]
   set band_height [expr {double([$core dy]) / $bands}]
@@ -47,11 +49,14 @@ proc serpentine {names bands} {
     lassign [centre [[ord::get_db_block] findInst $name]] x y
     set band [expr {min($bands - 1, int(($y - [$core yMin]) / $band_height))}]
     set along [expr {$band % 2 ? -$x : $x}]
-    lappend keyed [list $band $along $name]
+    lappend keyed [list $band $along $y $name]
   }
+  set keyed [lsort -index 3 $keyed]
+  set keyed [lsort -integer -index 2 $keyed]
+  set keyed [lsort -integer -index 1 $keyed]
   set result {}
-  foreach entry [lsort -integer -index 0 [lsort -real -index 1 $keyed]] {
-    lappend result [lindex $entry 2]
+  foreach entry [lsort -integer -index 0 $keyed] {
+    lappend result [lindex $entry 3]
   }
   return $result
 }
