@@ -23,6 +23,7 @@ module flit_fifo #(
   logic [COUNT_WIDTH-1:0]   stored;
   logic [ENTRIES-1:0][WIDTH-1:0] storage;
   logic                     stored_any;
+  logic [WIDTH-1:0]         oldest;
   logic                     to_head;
   logic                     load_head;
   logic                     store;
@@ -36,6 +37,15 @@ module flit_fifo #(
   assign unstore = pop && stored_any;
   assign load_head = pop || (push && !head_valid);
 
+  always_comb begin
+    oldest = '0;
+    for (int entry = 0; entry < ENTRIES; entry++) begin
+      if (read_pointer == POINTER_WIDTH'(entry)) begin
+        oldest = oldest | storage[entry];
+      end
+    end
+  end
+
   // head register
   always_ff @(posedge clk) begin
     if (!rst_sync_n) begin
@@ -47,7 +57,7 @@ module flit_fifo #(
 
   always_ff @(posedge clk) begin
     if (load_head) begin
-      head_data <= stored_any ? storage[read_pointer] : push_data;
+      head_data <= stored_any ? oldest : push_data;
     end
   end
 
