@@ -49,14 +49,12 @@ module router
   logic [NUM_PORTS-1:0] worm_drop_grant;
   logic [NUM_PORTS-1:0] pers_drop_grant;
 
-  always_comb begin
-    for (int input_port = 0; input_port < NUM_PORTS; input_port++) begin
-      for (int output_port = 0; output_port < NUM_PORTS; output_port++) begin
-        worm_request_at[output_port][input_port] = worm_request[input_port][output_port];
-        pers_request_at[output_port][input_port] = pers_request[input_port][output_port];
-        worm_granted[input_port][output_port] = worm_grant[output_port][input_port];
-        pers_granted[input_port][output_port] = pers_grant[output_port][input_port];
-      end
+  for (genvar input_port = 0; input_port < NUM_PORTS; input_port++) begin : g_row
+    for (genvar output_port = 0; output_port < NUM_PORTS; output_port++) begin : g_column
+      assign worm_request_at[output_port][input_port] = worm_request[input_port][output_port];
+      assign pers_request_at[output_port][input_port] = pers_request[input_port][output_port];
+      assign worm_granted[input_port][output_port] = worm_grant[output_port][input_port];
+      assign pers_granted[input_port][output_port] = pers_grant[output_port][input_port];
     end
   end
 
@@ -98,7 +96,8 @@ module router
   for (genvar port = 0; port < NUM_PORTS; port++) begin : g_output
     router_output #(
       .WORM_DEPTH((port == PORT_LOCAL) ? RX_BUFFER_DEPTH : WH_DEPTH),
-      .PERS_DEPTH((port == PORT_LOCAL) ? RX_BUFFER_DEPTH : PERSISTENT_DEPTH)
+      .PERS_DEPTH((port == PORT_LOCAL) ? RX_BUFFER_DEPTH : PERSISTENT_DEPTH),
+      .PORT      (port)
     ) u_output (
       .clk                  (clk),
       .rst_sync_n           (rst_sync_n),

@@ -2,7 +2,8 @@ module router_output
   import dmr_pkg::*;
 #(
   parameter int WORM_DEPTH = 12,
-  parameter int PERS_DEPTH = 6
+  parameter int PERS_DEPTH = 6,
+  parameter int PORT = 0
 ) (
   input  logic                                 clk,
   input  logic                                 rst_sync_n,
@@ -26,6 +27,10 @@ module router_output
 
   logic [WORM_COUNT_WIDTH-1:0] worm_credit;
   logic [PERS_COUNT_WIDTH-1:0] pers_credit;
+  logic [WORM_COUNT_WIDTH-1:0] worm_credit_next;
+  logic [PERS_COUNT_WIDTH-1:0] pers_credit_next;
+  logic                        worm_credit_any;
+  logic                        pers_credit_any;
   logic                        pers_send;
   logic                        worm_send;
   logic                        worm_allowed;
@@ -36,12 +41,12 @@ module router_output
   logic                        selected_tail;
 
   // persistent flits win, at most one input can ask
-  assign pers_credit_available = enable && pers_credit != '0;
+  assign pers_credit_available = enable && pers_credit_any;
   assign pers_grant = pers_request;
   assign pers_send = pers_request != '0;
 
   // wormhole: the locked input, else round robin among heads
-  assign worm_allowed = enable && worm_credit != '0 && !pers_send;
+  assign worm_allowed = enable && worm_credit_any && !pers_send;
 
   router_arbiter #(
     .WIDTH(NUM_PORTS)
@@ -71,10 +76,23 @@ module router_output
   always_ff @(posedge clk) begin
     if (!rst_sync_n) begin
       locked <= 1'b0;
-      owner <= '0;
     end else if (worm_send) begin
       locked <= !selected_tail;
-      owner <= worm_grant;
+    end
+  end
+
+  // an input never asks for its own port, so that owner bit is no register
+  for (genvar port = 0; port < NUM_PORTS; port++) begin : g_owner
+    if (port == PORT) begin : g_own
+      assign owner[port] = 1'b0;
+    end else begin : g_other
+      always_ff @(posedge clk) begin
+        if (!rst_sync_n) begin
+          owner[port] <= 1'b0;
+        end else if (worm_send) begin
+          owner[port] <= worm_grant[port];
+        end
+      end
     end
   end
 
@@ -93,13 +111,22 @@ module router_output
   end
 
   // credit counters take returned credits at all times
+  // A nonzero flag is kept beside each counter to take its zero test out of the
+  // arbitration path.
+  assign worm_credit_next = worm_credit + WORM_COUNT_WIDTH'(out_credit[0]) - WORM_COUNT_WIDTH'(worm_send);
+  assign pers_credit_next = pers_credit + PERS_COUNT_WIDTH'(out_credit[1]) - PERS_COUNT_WIDTH'(pers_send);
+
   always_ff @(posedge clk) begin
     if (!rst_sync_n) begin
       worm_credit <= '0;
       pers_credit <= '0;
+      worm_credit_any <= 1'b0;
+      pers_credit_any <= 1'b0;
     end else begin
-      worm_credit <= worm_credit + WORM_COUNT_WIDTH'(out_credit[0]) - WORM_COUNT_WIDTH'(worm_send);
-      pers_credit <= pers_credit + PERS_COUNT_WIDTH'(out_credit[1]) - PERS_COUNT_WIDTH'(pers_send);
+      worm_credit <= worm_credit_next;
+      pers_credit <= pers_credit_next;
+      worm_credit_any <= worm_credit_next != '0;
+      pers_credit_any <= pers_credit_next != '0;
     end
   end
 
