@@ -23,7 +23,7 @@ $(eval $(call pnr_stage,8_detail_place,detail_place,$(PNR_DIR)/7_scan_stitch.odb
 .PHONY: floorplan global_place place floorplan_check layout_picture
 floorplan: $(PNR_DIR)/4_power_grid.odb
 global_place: $(PNR_DIR)/6_global_place.odb
-place: $(PNR_DIR)/8_detail_place.odb
+place: $(PNR_DIR)/8_detail_place.odb $(PNR_DIR)/8_detail_place.png
 
 floorplan_check: $(PNR_DIR)/8_detail_place.odb scripts/check_floorplan.py
 	python3 scripts/check_floorplan.py $(PNR_DIR)/8_detail_place.def
