@@ -42,7 +42,10 @@ equiv: $(EQUIV_NETLIST)
 	  -o $(EQUIV_DIR)/in/ref.v $(RTL_FILES)
 	python3 tools/drop_ports.py $(EQUIV_NETLIST) $(EQUIV_DIR)/in/net.v dmr_node $(EQUIV_DROPPED_OUTPUTS)
 	cp -r $(EQUIV_HINTS) $(EQUIV_DIR)/in/stages
-	sed -e "s|@LIBERTY@|$(EQUIV_LIBERTY)|" -e "s|@THREADS@|$(EQUIV_THREADS)|" -e "s|@BUDGET@|$(EQUIV_BUDGET_S)|" \
+	golden_x=free; \
+	if grep -qE '^(x|undriven|full_case|parallel_case) ' $(EQUIV_DIR)/in/ref.findings; then golden_x=dont_care; fi; \
+	sed -e "s|@LIBERTY@|$(EQUIV_LIBERTY)|" -e "s|@GOLDEN_X@|$$golden_x|" \
+	  -e "s|@THREADS@|$(EQUIV_THREADS)|" -e "s|@BUDGET@|$(EQUIV_BUDGET_S)|" \
 	  tools/eqcheck.yaml.in > $(EQUIV_DIR)/job.yaml
 	cd $$(realpath $(EQUIV_DIR)) && $(EQCHECK) --config job.yaml
 
