@@ -51,6 +51,9 @@ set_timing_derate -late 1.10 -cell_delay
 
 synthesize -stages $out_dir/stages
 
+# reports at the layout's derate
+set_timing_derate -late 1.05 -cell_delay
+
 # netlist
 write_netlist $out_dir/dmr_node.v
 write_register_record $out_dir/dmr_node.registers.tsv
