@@ -619,15 +619,18 @@ of 1.28 um. That multiple makes the reserved M6 and M7 tracks (every
 0.256 um) and the M8 and M9 pitch (0.08 um) line up across abutted tiles.
 The side is set at RTL freeze from the synthesis area.
 
-The current figure is an estimate. The macros take
-8 x 16.72 x 42.0 = 5,618 um². The node has about 10,000 flip-flops, of which
-the router's input buffers hold 5 x 18 x 72 = 6,480 at a wormhole depth of
-12. As scan flip-flops of 0.36 um² they take about 3,700 um², and logic,
-clock gates and buffers are taken as another 50% to 100% of that. This
-gives *A*\ :sub:`cells` of 5,550 to 7,400 um², a core of 24,300 to
-28,300 um² and a core side of 156 to 168 um. The middle of that range,
-162 um, with the core margin of 1.35 um gives the current figure.
-**Estimate until RTL freeze: S = 165.12 um (129 x 1.28 um).**
+The current figure comes from the first synthesis at a wormhole depth of
+12, which has 26,215 instances, 10,939 of them flip-flops, in 5,015 um² of
+cells. Swapping every flip-flop for its scan version and adding the scan
+enable buffers adds 845 um², and the macros take
+8 x 16.72 x 42.0 = 5,618 um². The core then needs
+sqrt(11,477 / 0.46) = 158.0 um a side, and with the core margin of 1.35 um
+the die rounds up to 161.28 um. **Estimate until RTL freeze:
+S = 161.28 um (126 x 1.28 um).**
+
+Trial synthesis at the ends of the depth range gives 24,022 instances at
+depth 8 and 28,974 at depth 16. Every depth is well under the planned
+48,000, so the depth stays at 12.
 
 Placement
 ---------
@@ -647,10 +650,10 @@ link.
 
 Halos are 4 um or less. Along a horizontal line across the die stand four
 macros, 4 x 16.72 = 66.9 um, with up to eight halos of 4 um. At
-*S* = 165.12 um this leaves 165.12 - 66.9 - 32 = 66 um for two edge bands,
+*S* = 161.28 um this leaves 161.28 - 66.9 - 32 = 62 um for two edge bands,
 two pair channels and the centre arm. Vertically two macros take 84 um and
-four halos 16 um, leaving 65 um for the north and south bands and the
-centre arm. With 10 um halos the horizontal share would fall to 18 um. The
+four halos 16 um, leaving 61 um for the north and south bands and the
+centre arm. With 10 um halos the horizontal share would fall to 14 um. The
 pair channels also keep room for the hold buffers that the SRAM inputs
 need, since the macro asks for 55 ps of hold with the derate.
 
@@ -713,14 +716,15 @@ At four tracks per pin (4 x 0.048 = 0.192 um on M4 or M5) the edges need:
        free 143 x 0.256 um
      - 102.0 um
 
-Both fit on a side of about 165 um with room between the spans.
+Both fit on a side of 161.28 um with room between the spans.
 
 Clock tree
 ==========
 
 ``clk`` enters mid-south. Its trunk runs on M6 and M7 to the die centre and
-branches as an H-tree to sixteen taps. About 8,000 to 10,000 sinks at the
-60 ps clock slew limit need several hundred leaf buffers, so every net above
+branches as an H-tree to sixteen taps. About 11,000 sinks (10,939
+flip-flops at synthesis and the eight SRAMs) at the 60 ps clock slew limit
+need several hundred leaf buffers, so every net above
 the leaf level, the tree builder's own included and the nets into clock
 gates, is routed on M6 and M7. Only the nets that drive register and SRAM
 clock pins (a clock gate's output among them) use M4 and below. On M6 and M7
