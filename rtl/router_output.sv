@@ -140,6 +140,11 @@ module router_output
     !pers_send || pers_credit_available
   );
 
+  worm_needs_credit: assert property (
+    @(posedge clk) disable iff (!rst_sync_n)
+    !worm_send || worm_credit != '0
+  );
+
   worm_credit_in_range: assert property (
     @(posedge clk) disable iff (!rst_sync_n)
     !(worm_credit == WORM_COUNT_WIDTH'(WORM_DEPTH) && out_credit[0] && !worm_send)
