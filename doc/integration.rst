@@ -32,7 +32,7 @@ Pins
      - M4
      - ``proc_w_*`` and the ``mesh_w_*`` link.
 
-Mesh pins of opposite edges are mirror images: bit *i* of
+Mesh pins of opposite edges are mirror images. Bit *i* of
 ``mesh_n_out_data`` lies at the x of bit *i* of ``mesh_s_in_data``, and
 ``mesh_e_out_*`` faces ``mesh_w_in_*`` in the same way, credits included.
 An abutted neighbour's link therefore connects by abutment with no wiring.
@@ -40,10 +40,10 @@ Every other span on an edge (the processor ports and the south middle) is
 kept free on the opposite edge, so no two unrelated pins touch in a seam.
 
 The processor ports are reached over the tiles on the reserved tracks. Each
-east and west processor pin sits at a reserved M6 track of its own, so that
-the array can reach it from that track (specification, section Pin plan). The floorplan
-stage writes the pin order for array integration as a table that gives
-every port's edge, layer and position.
+east and west processor pin sits at a reserved M6 track of its own, so
+that the array can reach it from that track (specification, section Pin
+plan). The floorplan stage writes the pin order for array integration as a
+table that gives every port's edge, layer and position.
 
 Unused links and ports
 ======================

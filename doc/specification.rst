@@ -354,7 +354,8 @@ words received, error) into a four-entry status queue, which APB reads and
 pops. A packet whose tail disagrees with its length is written as received
 and flagged. A push to a full queue drops the record and sets the sticky
 overflow flag. Credits for the local output follow the rule of every
-input: six per class once the router is enabled, then one per freed slot.
+input, six per class once the router is enabled and then one per freed
+slot.
 
 APB bridge and register file
 ============================
@@ -438,8 +439,8 @@ least four ``pclk`` cycles with both clocks running.
 is disabled and every route, descriptor and record is gone), every queue
 and buffer, the credit counters and the bridge's ``clk`` side. Memory
 contents survive. A transfer accepted at or before edge *k* whose work is not
-finished by edge *k* + 2 may be lost: a queued write may not be performed
-and a read may get no response. No write is performed in part.
+finished by edge *k* + 2 may be lost. A queued write may then not be
+performed, and a read may get no response. No write is performed in part.
 
 .. list-table::
    :header-rows: 1
@@ -531,7 +532,7 @@ Timing budgets
 ==============
 
 All figures are at the slow corner with 30 ps of setup uncertainty. Cell
-figures are estimates from the kit's slow RVT libraries: about 90 ps from
+figures are estimates from the kit's slow RVT libraries, about 90 ps from
 clock to output and 20 ps of setup for a flip-flop. The SRAM model has only
 a typical view, so its 218 ps access and 50 ps setup carry a 10% derate
 (240 ps and 55 ps) and every figure that uses them is an estimate. The 5%
@@ -670,7 +671,7 @@ The mesh pins of opposite edges are mirror images. Bit *i* of
 and likewise for every link signal in both directions and for east and
 west, so that abutted tiles connect edge to edge. Every other span of an
 edge is kept free on the opposite edge, so that no two unrelated pins meet
-in the seam: ``proc_n`` and ``proc_s`` use disjoint spans, as do ``proc_e``
+in the seam. ``proc_n`` and ``proc_s`` use disjoint spans, as do ``proc_e``
 and ``proc_w``, and the middle of the north edge stays free opposite the
 south edge's clock, reset, APB and scan pins.
 
