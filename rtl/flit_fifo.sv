@@ -83,8 +83,8 @@ module flit_fifo #(
   end
 
   // storage entries
-  // Every push writes the entry at the write pointer, also when the flit goes to the
-  // head register instead, so that the gate enables do not wait for the late pop.
+  // every push writes the entry at the write pointer, also when the flit goes to the
+  // head register instead, so that the gate enables do not wait for the late pop
   for (genvar entry = 0; entry < ENTRIES; entry++) begin : g_entry
     logic write;
 

@@ -176,7 +176,7 @@ module router_input
     end
   end
 
-  // class select: a persistent flit that can leave goes first
+  // class select, persistent first
   assign worm_drop_request = worm_valid && !worm_dropping && |(worm_route & OWN);
   assign worm_drop = worm_drop_grant || (worm_valid && worm_dropping);
   assign worm_pop = worm_grant || worm_drop;
@@ -193,8 +193,8 @@ module router_input
   end
 
   // credit return
-  // The owed counters start at the depth, so the first credits go back once the
-  // router is enabled and a dequeued flit returns its credit at the next edge.
+  // the owed counters start at the depth, so the first credits go back once the
+  // router is enabled, and a dequeued flit returns its credit at the next edge
   assign worm_credit_next = enable && (worm_pop || worm_owed != '0);
   assign pers_credit_next = enable && (pers_pop || pers_owed != '0);
 

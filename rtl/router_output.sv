@@ -40,12 +40,12 @@ module router_output
   logic [FLIT_WIDTH-1:0]       selected;
   logic                        selected_tail;
 
-  // persistent flits win, at most one input can ask
+  // persistent priority
   assign pers_credit_available = enable && pers_credit_any;
   assign pers_grant = pers_request;
   assign pers_send = pers_request != '0;
 
-  // wormhole: the locked input, else round robin among heads
+  // wormhole lock, else round robin among heads
   assign worm_allowed = enable && worm_credit_any && !pers_send;
 
   router_arbiter #(
@@ -111,8 +111,7 @@ module router_output
   end
 
   // credit counters take returned credits at all times
-  // A nonzero flag is kept beside each counter to take its zero test out of the
-  // arbitration path.
+  // a nonzero flag beside each counter keeps its zero test out of the arbitration path
   assign worm_credit_next = worm_credit + WORM_COUNT_WIDTH'(out_credit[0]) - WORM_COUNT_WIDTH'(worm_send);
   assign pers_credit_next = pers_credit + PERS_COUNT_WIDTH'(out_credit[1]) - PERS_COUNT_WIDTH'(pers_send);
 
