@@ -1,5 +1,5 @@
--- Output X takes persistent frames only and always has room. Rules fire one
--- at a time, so the cycle timing is left to the pipeline model.
+-- output X takes persistent frames only and always has room, and rules fire one
+-- at a time, so cycle timing is left to the pipeline model
 
 const
   DEPTH: 1;
@@ -56,7 +56,7 @@ var
   route_en: array [input_t] of boolean;
   route_out: array [input_t] of out_t;
 
-  -- upstream senders and their links
+  -- upstream senders
   sender: array [input_t] of sender_t;
 
   -- router under check

@@ -1,5 +1,5 @@
--- One rule is one clock edge. A wormhole head may be routed back out of its
--- own input port, where it is discarded.
+-- one rule is one clock edge, and a wormhole head may be routed back out of its
+-- own input port, where it is discarded
 
 const
   DEPTH: 2;

@@ -1,6 +1,4 @@
 #!/bin/sh
-# Builds and runs every Murphi model in this folder. Exits non-zero on any
-# error, a time-out or a missing model checker.
 
 set -u
 
