@@ -29,6 +29,7 @@ EQUIV_DIR ?= build/equiv/synth
 EQUIV_HINTS ?= $(SYNTH_DIR)/stages
 EQUIV_THREADS ?= 4
 EQUIV_BUDGET_S ?= 3600
+EQUIV_GOLDEN_X ?= free
 EQUIV_DROPPED_OUTPUTS = scan_out
 comma = ,
 EQUIV_LIBERTY = $(subst $() ,$(comma) ,$(patsubst %,'%',$(ASAP7_SS_LIBS) $(SRAM_LIB)))
@@ -42,9 +43,7 @@ equiv: $(EQUIV_NETLIST)
 	  -o $(EQUIV_DIR)/in/ref.v $(RTL_FILES)
 	python3 tools/drop_ports.py $(EQUIV_NETLIST) $(EQUIV_DIR)/in/net.v dmr_node $(EQUIV_DROPPED_OUTPUTS)
 	cp -r $(EQUIV_HINTS) $(EQUIV_DIR)/in/stages
-	golden_x=free; \
-	if grep -qE '^(x|undriven|full_case|parallel_case) ' $(EQUIV_DIR)/in/ref.findings; then golden_x=dont_care; fi; \
-	sed -e "s|@LIBERTY@|$(EQUIV_LIBERTY)|" -e "s|@GOLDEN_X@|$$golden_x|" \
+	sed -e "s|@LIBERTY@|$(EQUIV_LIBERTY)|" -e "s|@GOLDEN_X@|$(EQUIV_GOLDEN_X)|" \
 	  -e "s|@THREADS@|$(EQUIV_THREADS)|" -e "s|@BUDGET@|$(EQUIV_BUDGET_S)|" \
 	  tools/eqcheck.yaml.in > $(EQUIV_DIR)/job.yaml
 	cd $$(realpath $(EQUIV_DIR)) && $(EQCHECK) --config job.yaml
