@@ -113,12 +113,12 @@ module flit_fifo #(
   end
 
   no_push_when_full: assert property (
-    @(posedge clk) disable iff (!rst_sync_n)
+    @(posedge clk) disable iff (rst_sync_n !== 1'b1)
     !(push && head_valid && stored == COUNT_WIDTH'(ENTRIES))
   );
 
   no_pop_when_empty: assert property (
-    @(posedge clk) disable iff (!rst_sync_n)
+    @(posedge clk) disable iff (rst_sync_n !== 1'b1)
     !pop || head_valid
   );
 

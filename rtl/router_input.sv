@@ -213,12 +213,12 @@ module router_input
   assign in_credit = credit_reg & {2{rst_gate_n}};
 
   dropped_packet_stays_own: assert property (
-    @(posedge clk) disable iff (!rst_sync_n)
+    @(posedge clk) disable iff (rst_sync_n !== 1'b1)
     !(worm_valid && worm_dropping) || (worm_route & OWN) != '0
   );
 
   one_grant_per_input: assert property (
-    @(posedge clk) disable iff (!rst_sync_n)
+    @(posedge clk) disable iff (rst_sync_n !== 1'b1)
     !(worm_grant && pers_grant)
   );
 

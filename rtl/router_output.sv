@@ -130,27 +130,27 @@ module router_output
   end
 
   one_persistent_request: assert property (
-    @(posedge clk) disable iff (!rst_sync_n)
+    @(posedge clk) disable iff (rst_sync_n !== 1'b1)
     (pers_request & (pers_request - 1'b1)) == '0
   );
 
   persistent_needs_credit: assert property (
-    @(posedge clk) disable iff (!rst_sync_n)
+    @(posedge clk) disable iff (rst_sync_n !== 1'b1)
     !pers_send || pers_credit_available
   );
 
   worm_needs_credit: assert property (
-    @(posedge clk) disable iff (!rst_sync_n)
+    @(posedge clk) disable iff (rst_sync_n !== 1'b1)
     !worm_send || worm_credit != '0
   );
 
   worm_credit_in_range: assert property (
-    @(posedge clk) disable iff (!rst_sync_n)
+    @(posedge clk) disable iff (rst_sync_n !== 1'b1)
     !(worm_credit == WORM_COUNT_WIDTH'(WORM_DEPTH) && out_credit[0] && !worm_send)
   );
 
   pers_credit_in_range: assert property (
-    @(posedge clk) disable iff (!rst_sync_n)
+    @(posedge clk) disable iff (rst_sync_n !== 1'b1)
     !(pers_credit == PERS_COUNT_WIDTH'(PERS_DEPTH) && out_credit[1] && !pers_send)
   );
 
