@@ -13,8 +13,8 @@ module dmr_node_tb;
   real period_ns = 1.0;
   logic clk = 1'b0;
   logic pclk = 1'b0;
-  logic rst_n = 1'b0;
-  logic presetn = 1'b0;
+  logic rst_n = 1'b1;
+  logic presetn = 1'b1;
 
   initial begin
     void'($value$plusargs("period_ns=%f", period_ns));
@@ -1823,7 +1823,9 @@ module dmr_node_tb;
       end
     end
 
-    // both clocks run through a reset of at least four pclk cycles
+    // Both resets fall before the first clock edge, so that asynchronous clears see an edge in
+    // every model, and last six pclk cycles with both clocks running.
+    #(0.1);
     rst_n = 1'b0;
     presetn = 1'b0;
     #(60.0);
