@@ -29,6 +29,7 @@ set pair_tracks [expr {($m5_strap_width + $m5_strap_spacing) * $dbu / $m7_step}]
 if {$m5_pitch_tracks % $reserved_track_step != 0 || $pair_tracks != round($pair_tracks) || round($pair_tracks) % $reserved_track_step == 0} {
   stop_flow "M5 strap pitch or pair spacing puts a strap centre on a reserved M7 track"
 }
+
 # grid
 proc build_grid {m5_offset} {
   set half_pitch [expr {$::strap_pitch / 2}]
@@ -131,7 +132,6 @@ set m7 [$tech findLayer M7]
 set m6_width [$m6 getWidth]
 set m7_width [$m7 getWidth]
 set pad_half [expr {int(ceil(double([$m6 getArea]) / $m6_width / 2 / 4)) * 4}]
-set cut_half [expr {[$m7 getWidth] / 2}]
 set enclosure [expr {[[$via78 getBBox] yMax]}]
 set m5_cut_half [expr {[[$via56 getBBox] xMax]}]
 set stack_spacing [expr {2 * [$m6 getPitch]}]
