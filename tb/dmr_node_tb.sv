@@ -1516,10 +1516,12 @@ module dmr_node_tb;
     set_ring(1024, 256);
     apb_check(REG_RING_PTR, 32'd1024, '1, 1'b0);
 
-    // worst processor wait: one-word packets to one word under full load of its bank
+    // worst processor wait: one-word packets to one word, with a frame filling the ring beside
+    // them, under full load of the packets' bank
     for (int index = 0; index < 120; index++) begin
       void'(bench::send_packet(PORT_N, 2'd1, 2'd1, 2'd1, 2'd2, 11'h008, 1, 5'd2));
     end
+    bench::send_frame(PORT_W, 40, 5'd3, 40, 64'd0, 3);
     for (int port = 0; port < 4; port++) begin
       for (int index = 0; index < 60; index++) begin
         bench::proc_load(port, 8 * (2 + (4 * index + port) % 120));
