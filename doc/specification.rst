@@ -172,6 +172,9 @@ therefore set by how densely the DMA write port can hit one bank.
   which writes nothing.
 * The local output delivers at most one flit per cycle, and the receive
   channel writes in arrival order without stalling.
+* RING_BASE and RING_SIZE are written only while no persistent frame is
+  arriving at the local port. A write moves the ring pointer to the base,
+  which can put two ring words for one bank back to back.
 
 The densest stream into one bank is back-to-back one-word packets to one
 word, which write that bank every second cycle. A persistent word for the
@@ -180,10 +183,13 @@ write. The waiting request then sees, at worst, the cycles
 W W R W R W R W R W G, where W is a DMA write to its bank, R a grant to
 another requester and G its own grant.
 
-**A request waits at most 10 cycles for its bank, so a load takes at most
-15 cycles.** The same bound holds for the DMA read port. Without the ring
-rule, a ring of one word would write one bank in every cycle of a frame and
-starve it for as long as the frame lasts.
+**A request at the head of its queue waits at most 10 cycles for its bank,
+so a load into an empty queue takes at most 15 cycles.** A request queued
+behind another also waits for that one's grant, so a load takes at most 5
+cycles plus 10 for each request in or ahead of it in the queue, which is 25
+cycles for the second of two. The same 10-cycle wait holds for the DMA read
+port. Without the ring rule, a ring of one word would write one bank in
+every cycle of a frame and starve it for as long as the frame lasts.
 
 Router
 ======
@@ -191,9 +197,9 @@ Router
 Input units
 -----------
 
-Each input unit holds a wormhole buffer of ``WH_DEPTH`` flits (12 by
-default, legal from 8 to 16) and a persistent buffer of 6 flits, each
-counted with its head register. The write side computes the X-then-Y route
+Each input unit holds a wormhole buffer of ``WH_DEPTH`` flits (16 by
+default, legal from 8 to 16, see section Size) and a persistent buffer of
+6 flits, each counted with its head register. The write side computes the X-then-Y route
 of a packet from its first flit, using the destination in its data and the
 node's coordinates, and stores that route with every flit of the packet.
 The first flit written after a tail, or after reset, is taken as a head
@@ -276,7 +282,7 @@ link the loop is:
      - The next flit is launched on it.
 
 The round trip is 4 cycles, so 4 credits keep one flit per cycle moving.
-A wormhole depth of 12 leaves 8 spare to absorb output contention, and the
+A wormhole depth of 16 leaves 12 spare to absorb output contention, and the
 smallest legal depth of 8 still leaves 4. The persistent depth of 6 leaves
 2 spare.
 
@@ -286,8 +292,8 @@ captures at edge 2, the bank register at edge 3 and the DMA output register
 launches the flit at edge 4. The local input captures it at edge 5, and at
 edge 6 the flit leaves and the credit register is set. The DMA engine
 spends a credit in the cycle it arrives, so the next issue is loaded at
-edge 7. The local loop is 6 cycles. A wormhole depth of 12 covers it with
-6 spare, and the persistent depth of 6 covers it exactly, with no spare.
+edge 7. The local loop is 6 cycles. A wormhole depth of 16 covers it with
+10 spare, and the persistent depth of 6 covers it exactly, with no spare.
 Any register added to this loop lowers the transmit channel's persistent
 rate below one flit per cycle.
 
@@ -361,12 +367,14 @@ APB bridge and register file
 ============================
 
 The bridge carries each APB access into the ``clk`` domain with a toggle
-handshake. On the ``pclk`` side, the first cycle of the access phase
-captures address, direction and write data in holding registers and
-toggles ``req_phase``. The phase
-crosses into ``clk`` through a ``sync_cell``. In the cycle in which the
-synchronized phase differs from ``ack_phase`` the ``clk`` side performs one
-register file access, captures its read data and error in holding
+handshake. On the ``pclk`` side, an access starts only if its setup phase
+(``apb_psel`` high, ``apb_penable`` low) was seen while that side was out of
+reset. The first cycle of its access phase then captures address,
+direction and write data in holding registers and toggles ``req_phase``.
+The phase crosses into ``clk`` through a ``sync_cell``. In the cycle in
+which the synchronized phase differs from ``ack_phase``, and outside either
+reset (see section Reset), the ``clk`` side performs one register file
+access, captures its read data and error in holding
 registers, and ``ack_phase`` follows. The acknowledge crosses back, and
 when it matches ``req_phase`` the ``pclk`` side ends the access with the
 held data and error. An access takes about six ``pclk`` cycles, setup phase
@@ -437,8 +445,7 @@ least four ``pclk`` cycles with both clocks running.
 
 ``rst_n`` resets the whole ``clk`` domain: the register file (so the router
 is disabled and every route, descriptor and record is gone), every queue
-and buffer, the credit counters and the bridge's ``clk`` side. Memory
-contents survive. A transfer accepted at or before edge *k* whose work is not
+and buffer and the credit counters. Memory contents survive. A transfer accepted at or before edge *k* whose work is not
 finished by edge *k* + 2 may be lost. A queued write may then not be
 performed, and a read may get no response. No write is performed in part.
 
@@ -467,18 +474,31 @@ performed, and a read may get no response. No write is performed in part.
      - Accesses whose access phase begins within three ``pclk`` cycles after
        ``rst_n`` rises may still be refused. Later ones are served.
 
-The ``pclk`` side learns of the ``clk`` reset through a ``sync_cell``. An
-access that is waiting for the ``clk`` side when the reset starts ends
-either normally, if it was performed before edge *k*, or with PSLVERR. In
-both cases the reset then clears the register file, so nothing of it
-remains. While the ``clk`` domain is in reset, its side of the bridge
-adopts each new request phase without an access and answers it with an
-error, so no access is replayed after the reset.
+The ``clk`` side of the bridge has no reset. Its ``ack_phase`` follows the
+synchronized request phase in every cycle, also during either reset. An
+access is performed in a cycle in which the two phases differ only while
+the ``clk`` domain is out of reset (``rst_gate_n`` and ``rst_sync_n`` both
+high) and the synchronized ``pclk`` reset shows the ``pclk`` side running.
+A phase adopted in any other cycle performs nothing and sets the held
+error, so the access is answered with an error and never replayed after
+the reset.
 
-The nodes of the mesh share one ``rst_n`` but release it through their own
-synchronizers, so neighbours leave reset up to a cycle apart. Credits are
-returned only after ENABLE is written, which takes far longer, so no credit
-reaches a node still in reset.
+The ``pclk`` side sees the ``clk`` reset through a ``sync_cell``. While
+that view shows reset, a new access is refused at once with PSLVERR, and
+``req_phase`` is not toggled. An access that is waiting for the ``clk``
+side when the reset starts ends either normally, if it was performed before
+edge *k*, or with PSLVERR. In both cases the reset then clears the register
+file, so nothing of it remains.
+
+Every tile of the array receives the same ``rst_n`` and releases it through
+its own synchronizers, so neighbours leave reset up to a cycle apart.
+Credits are returned only after ENABLE is written, which takes far longer,
+so no credit reaches a node still in reset. A tile must never be reset
+alone. Its neighbours would keep the credits they hold for it, and once
+enabled it would return its depth again, so a neighbour could hold twice
+the depth and overrun the buffer. The link from the reset tile would get
+no credits at all, because the neighbour's ENABLE cannot be cleared and its
+initial credits are returned only once per reset.
 
 ``pclk`` reset
 --------------
@@ -497,17 +517,22 @@ register file keeps its contents.
    * - APB
      - ``apb_pready`` low from just after the first ``pclk`` edge after
        ``presetn`` falls.
-     - The first access waits with ``apb_pready`` low until the bridge has
-       left reset, and is then served once.
+     - An access phase held through the reset is refused with PSLVERR in
+       its first cycle after the bridge leaves reset. An access that starts
+       with a setup phase after the reset is served.
    * - all others
      - Unaffected.
      - Unaffected.
 
-``req_phase`` resets to 0. The ``clk`` side sees the ``pclk`` reset through
-a ``sync_cell`` and, while it lasts, adopts every request phase without an
+``presetn`` is expected to reset the APB master as well. ``req_phase``
+resets to 0. The ``clk`` side sees the ``pclk`` reset through a
+``sync_cell`` and, while it lasts, adopts every request phase without an
 access, so the cleared phase is never taken for a new request and nothing
 is replayed. An access whose phase had reached the ``clk`` side before the
-reset is performed once, and its completion is not signalled. The adopted
+reset is performed once, and its completion is not signalled. If the
+master holds that access through the reset, the bridge refuses it as
+described above, because no setup phase was seen out of reset, so the
+PSLVERR does not show whether it was performed before the reset. The adopted
 phase has come back to the ``pclk`` side before its reset synchronizer
 releases it, because the reset lasts at least four ``pclk`` cycles and
 the phase needs about two to return. A new access therefore never meets an
@@ -593,6 +618,13 @@ the 970 ps for the seam and the clock offset between neighbours. This holds
 only when neighbours are built with the same insertion delay, which is why
 the clock tree's targets are fixed.
 
+Hold across the seam has no budget in the block. The mesh ports are
+constrained with a minimum delay of 0, and a neighbour's clock can arrive
+later than this tile's own. Hold at each seam is therefore checked at array
+level with both tiles' clock arrivals. The insertion delay target of at most
+350 ps and the skew target of 80 ps keep neighbours built the same way
+within the seam margin. This check is open until array integration.
+
 Bank cycle 1 is the tightest path that crosses the die. After 90 ps from
 clock to output, 825 ps remain for the wire from a port queue to its bank's
 channel, the arbitration and the select. The grant must also travel back to
@@ -602,6 +634,39 @@ cycle 1, the head registers and stored routes leave only the class select,
 arbitration, crossbar and the widest wire (west band to east output
 register), estimated at 687 ps against 950 ps. Both estimates must be
 confirmed by placed timing at the slow corner.
+
+Size
+====
+
+The node is planned at about 48,000 placed instances plus the eight SRAMs,
+and the wormhole depth moves its size most. Synthesis at 1.0 ns, with every
+flip-flop LVT and the macros excluded, gives:
+
+.. list-table::
+   :header-rows: 1
+   :widths: 25 25 25 25
+
+   * - ``WH_DEPTH``
+     - cells
+     - flip-flops
+     - cell area
+   * - 8
+     - 24,014
+     - 9,394
+     - 4,442 um²
+   * - 12
+     - 26,245
+     - 10,949
+     - 5,015 um²
+   * - 16
+     - 28,966
+     - 12,498
+     - 5,614 um²
+
+Even depth 16 falls short of the planned size, so the default is 16, the
+top of the legal range, which brings the node as near 48,000 instances as
+the range allows. Scan, the clock tree, hold buffers and repair add to
+these counts, and the placed instance count is recorded in the run records.
 
 Floorplan
 =========
@@ -620,18 +685,14 @@ of 1.28 um. That multiple makes the reserved M6 and M7 tracks (every
 0.256 um) and the M8 and M9 pitch (0.08 um) line up across abutted tiles.
 The side is set at RTL freeze from the synthesis area.
 
-The current figure comes from the first synthesis at a wormhole depth of
-12, which has 26,215 instances, 10,939 of them flip-flops, in 5,015 um² of
-cells. Swapping every flip-flop for its scan version and adding the scan
-enable buffers adds 845 um², and the macros take
+The current figure comes from synthesis at the default depth of 16, with
+5,614 um² of cells. Swapping every flip-flop for its scan version and
+adding the scan enable buffers adds about 965 um², scaled by the flip-flop
+count from 845 um² at 10,939 flip-flops, and the macros take
 8 x 16.72 x 42.0 = 5,618 um². The core then needs
-sqrt(11,477 / 0.46) = 158.0 um a side, and with the core margin of 1.35 um
-the die rounds up to 161.28 um. **Estimate until RTL freeze:
-S = 161.28 um (126 x 1.28 um).**
-
-Trial synthesis at the ends of the depth range gives 24,022 instances at
-depth 8 and 28,974 at depth 16. Every depth is well under the planned
-48,000, so the depth stays at 12.
+sqrt(12,197 / 0.46) = 162.8 um a side, and with the core margin of 1.35 um
+the die rounds up to 166.40 um. **Estimate until RTL freeze:
+S = 166.40 um (130 x 1.28 um), a core side of 163.70 um.**
 
 Placement
 ---------
@@ -649,14 +710,14 @@ is about half a side from it. Each edge band holds that side's processor
 port and the router's input buffers and output registers for that side's
 link.
 
-Halos are 4 um or less. Along a horizontal line across the die stand four
-macros, 4 x 16.72 = 66.9 um, with up to eight halos of 4 um. At
-*S* = 161.28 um this leaves 161.28 - 66.9 - 32 = 62 um for two edge bands,
-two pair channels and the centre arm. Vertically two macros take 84 um and
-four halos 16 um, leaving 61 um for the north and south bands and the
-centre arm. With 10 um halos the horizontal share would fall to 14 um. The
-pair channels also keep room for the hold buffers that the SRAM inputs
-need, since the macro asks for 55 ps of hold with the derate.
+Halos are 4 um or less. Along a horizontal line across the core stand four
+macros, 4 x 16.72 = 66.9 um, with up to eight halos of 4 um. On the core
+side of 163.70 um this leaves 163.70 - 66.9 - 32 = 64.8 um for two edge
+bands, two pair channels and the centre arm. Vertically two macros take
+84 um and four halos 16 um, leaving 63.7 um for the north and south bands
+and the centre arm. With 10 um halos the horizontal share would fall to
+16.8 um. The pair channels also keep room for the hold buffers that the
+SRAM inputs need, since the macro asks for 55 ps of hold with the derate.
 
 Pin plan
 --------
@@ -675,12 +736,26 @@ in the seam. ``proc_n`` and ``proc_s`` use disjoint spans, as do ``proc_e``
 and ``proc_w``, and the middle of the north edge stays free opposite the
 south edge's clock, reset, APB and scan pins.
 
-The array reaches the processor ports over the tiles on the reserved tracks.
-A reserved M6 track cannot reach an M4 pin on its own, so each east and
-west processor pin is given its own reserved M6 track and an M5 landing
-shape that joins the pin to that track. The landing is part of the pin in
-the abstract, and the block's own wiring keeps clear of it. These pins
-therefore stand one reserved M6 track apart, at 0.256 um.
+The array reaches the processor ports and the south middle pins over the
+tiles on the reserved tracks. A reserved track cannot reach a pin two
+layers down on its own, so each of these pins is given a reserved track of
+its own and a landing shape that joins it to that track:
+
+* an east or west processor pin (M4) stands at its own reserved M6 track,
+  with a landing on M5,
+* a north or south processor pin or a south middle pin (M5) stands at its
+  own reserved M7 track, with a landing on a non-reserved M6 track.
+
+A landing is part of its pin in the abstract, and the block's own wiring
+keeps clear of it. These pins therefore stand one reserved track apart, at
+0.256 um. The mesh pins connect by abutment and keep a pitch of four tracks.
+
+The current layout falls short of this plan in two ways, and both are open.
+It places each east and west processor pin beside its reserved M6 track but
+draws no M5 landing shapes yet. It also still places the north, south and
+middle pins at 0.192 um, where only about one pin in four lines up with a
+reserved M7 track, so the array cannot reach most of them. The M7 rule applies from
+the next floorplan revision.
 
 .. list-table::
    :header-rows: 1
@@ -699,7 +774,8 @@ therefore stand one reserved M6 track apart, at 0.256 um.
      - 102
      - 4 clock and reset, 81 APB, 17 scan
 
-At four tracks per pin (4 x 0.048 = 0.192 um on M4 or M5) the edges need:
+A mesh pin takes four tracks (4 x 0.048 = 0.192 um on M4 or M5) and every
+other pin one reserved track, so the edges need:
 
 .. list-table::
    :header-rows: 1
@@ -709,21 +785,23 @@ At four tracks per pin (4 x 0.048 = 0.192 um on M4 or M5) the edges need:
      - spans
      - length
    * - north, south
-     - mesh 150, own port 143, opposite port kept free 143, south middle
-       102: 538 slots x 0.192 um
-     - 103.3 um
+     - mesh 150 x 0.192 um, own port 143 x 0.256 um, opposite port kept
+       free 143 x 0.256 um, south middle 102 x 0.256 um
+     - 128.1 um
    * - east, west
      - mesh 150 x 0.192 um, own port 143 x 0.256 um, opposite port kept
        free 143 x 0.256 um
      - 102.0 um
 
-Both fit on a side of 161.28 um with room between the spans.
+Both fit on the core side of 163.70 um with room between the spans. With
+all pins at 0.192 um, as in the current layout, the north and south edges
+take 103.3 um.
 
 Clock tree
 ==========
 
 ``clk`` enters mid-south. Its trunk runs on M6 and M7 to the die centre and
-branches as an H-tree to sixteen taps. About 11,000 sinks (10,939
+branches as an H-tree to sixteen taps. About 12,500 sinks (12,498
 flip-flops at synthesis and the eight SRAMs) at the 60 ps clock slew limit
 need several hundred leaf buffers, so every net above
 the leaf level, the tree builder's own included and the nets into clock
@@ -836,7 +914,7 @@ cycle, and a frame's route is read and latched when its head leaves.
 
 The models leave out the following.
 
-* Buffer depths are 1 and 2, not 12 and 6, and throughput is not checked,
+* Buffer depths are 1 and 2, not 16 and 6, and throughput is not checked,
   although the pipeline model has the 4-cycle round trip.
 * In the pipeline model the downstream frees each entry the cycle after it
   arrives, so only credit stalls occur. It has one route write per round of
@@ -874,8 +952,8 @@ Targets
      - Six bank accesses per cycle with requests spread across banks. One
        flit per cycle on every mesh output, head flits included.
    * - latency
-     - Load 5 cycles without conflict, 15 at most. Persistent flit 3
-       cycles.
+     - Load 5 cycles without conflict, at most 15 into an empty queue and
+       25 behind another request. Persistent flit 3 cycles.
    * - size
      - About 48,000 placed instances plus eight SRAMs.
    * - utilization
