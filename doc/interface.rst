@@ -154,7 +154,7 @@ In mode ``shift`` every port is given 5.0 ns.
      - out
      - 1
      - pclk
-     - The access was refused and had no effect.
+     - The access was refused (see section APB).
      - 4.5 ns
    * - ``clk``
      - in
@@ -218,8 +218,11 @@ A read accepted at edge *t* without a bank conflict returns its data with
 processor captures it at edge *t* + 4. Counted from the processor's launch
 edge (*t* - 1) to its capture edge, a load takes 5 cycles. A bank conflict
 delays the response by the number of cycles that the request waits for its
-bank. The worst wait is 10 cycles, derived in the specification, section
-Bank crossbar, so a load takes at most 15 cycles.
+bank. A request waits at most 10 cycles once it is at the head of the queue
+(the specification, section Bank crossbar), so a load takes at most 5
+cycles plus 10 for each request in or ahead of it in the queue. That is 15
+cycles into an empty queue and 25 behind another request. The bound holds
+only while software keeps the ring rule in section Concurrent requests.
 
 Responses come back in request order, one for each read. Writes have no
 response. A port issues its requests to the banks in order, so a read that
@@ -264,9 +267,11 @@ Credit counters start at zero after a ``clk`` reset. When the router is
 enabled (register CTRL), every input returns its depth, one credit per cycle
 on each bit, and then one credit for each flit that leaves its buffer.
 Returns that are due together are queued and sent on later cycles, never
-lost. The depths are ``WH_DEPTH`` flits for class 0 (12 unless the node is
+lost. The depths are ``WH_DEPTH`` flits for class 0 (16 unless the node is
 built with another value from 8 to 16) and 6 flits for class 1. Between one
 ``clk`` reset and the next the initial credits are returned exactly once.
+The counts stay correct only if both nodes of a link are reset together,
+as the integration notes, section Clocks and resets, require.
 
 Wormhole packets
 ----------------
@@ -363,13 +368,18 @@ which ``apb_pready`` is high. Each access crosses into the ``clk`` domain
 and back, so it takes a few wait states. Their number is not fixed, and
 software must not rely on it. ``apb_pslverr`` is high with ``apb_pready``
 for an access that was refused. A refused access has no effect, and a
-refused read returns 0.
+refused read returns 0. The one exception is an access held through a
+``pclk`` reset, which may have been performed once before the reset took
+effect (section Concurrent requests).
 
 An access is refused in these cases:
 
 * the address is unmapped,
 * a write to a read-only register, or a read of a write-only one,
 * a write that breaks a rule of its register, as given below,
+* the access phase was not preceded by a setup phase seen while the
+  ``pclk`` domain was out of reset, as for an access that the master holds
+  through a ``pclk`` reset,
 * the ``clk`` domain is in reset or has just left it (see the specification,
   section Reset).
 
@@ -401,7 +411,8 @@ after a ``clk`` reset. A ``pclk`` reset leaves every register unchanged.
    * - 0x008
      - NODE
      - RW
-     - [1:0] X, [3:2] Y, reset 0. A write while ENABLE is 1 is refused.
+     - [1:0] X, [3:2] Y, reset 0. A write is refused while ENABLE is 1 or
+       while any PROUTE\_\ *i* has EN = 1.
    * - 0x00C
      - HELD
      - RO
@@ -493,7 +504,8 @@ is refused when any of these hold:
 * output OUT is held by a latched frame of another input *j*.
 
 The off-mesh rule is checked against NODE at the time of the route write,
-so NODE must be written before the routes. A node therefore never loops a
+so NODE must be written before the routes. NODE cannot change while any
+route is enabled, so an enabled route never comes to face off the mesh. A node therefore never loops a
 frame back to its own input, and the local DMA engine cannot send a frame
 to its own receive ring.
 
@@ -583,18 +595,22 @@ as follows.
      - The record is dropped and OVERFLOW is set. A push in the same cycle
        as a pop of the full queue is kept.
    * - Ring register write during a frame
-     - The following words of the frame are written from RING_BASE. Write
-       the ring registers only while no frame is arriving.
+     - The following words of the frame are written from RING_BASE. Two
+       ring words can then fall on one bank back to back, which breaks the
+       10-cycle bank wait. Software must write RING_BASE and RING_SIZE only
+       while no persistent frame is arriving at the local port.
    * - CTRL written 0
      - Refused with PSLVERR while ENABLE is 1. ENABLE is cleared only by a
        ``clk`` reset, so credits are never returned twice.
-   * - NODE written while enabled
+   * - NODE written while the router or any persistent route is enabled
      - Refused with PSLVERR.
    * - APB access during a ``clk`` reset
      - Completes with PSLVERR and no effect.
    * - APB access during a ``pclk`` reset
-     - ``apb_pready`` stays low. The access is abandoned and is never
-       performed after the reset.
+     - ``apb_pready`` stays low while the reset lasts. An access phase held
+       through the reset is refused with PSLVERR in its first cycle after
+       the reset and is not performed after it. It may have been performed
+       once before the reset took effect.
    * - APB access overlapping the start of either reset
      - Performed once or not at all, never twice. See the specification,
        section Reset.
