@@ -39,11 +39,14 @@ An abutted neighbour's link therefore connects by abutment with no wiring.
 Every other span on an edge (the processor ports and the south middle) is
 kept free on the opposite edge, so no two unrelated pins touch in a seam.
 
-The processor ports are reached over the tiles on the reserved tracks. Each
-east and west processor pin sits at a reserved M6 track of its own, so
-that the array can reach it from that track (specification, section Pin
-plan). The floorplan stage writes the pin order for array integration as a
-table that gives every port's edge, layer and position.
+The processor ports and the south middle pins are reached over the tiles on
+the reserved tracks. Each of them is planned at a reserved track of its own
+with a landing shape (specification, section Pin plan). In the current
+layout the east and west processor pins stand at their reserved M6 tracks
+without the landings, and the north, south and middle pins are not yet on
+reserved M7 tracks, so pin access from the array is open. The floorplan
+stage writes the pin order for array integration as a table that gives
+every port's edge, layer and position.
 
 Unused links and ports
 ======================
@@ -64,8 +67,14 @@ Clocks and resets
   and 80 ps of skew at the slow corner, and the mesh link budgets leave
   about 130 ps for the offset between neighbours.
 * ``pclk`` is asynchronous to ``clk`` and runs at 100 MHz.
-* ``rst_n`` may be shared by every tile. Each tile synchronizes it, so
-  neighbours leave reset up to a cycle apart.
+* ``rst_n`` must be driven to all sixteen tiles from one source, and a tile
+  must never be reset alone. A tile reset while its neighbours run leaves
+  the credit counts of its links wrong (specification, section Reset).
+  Each tile synchronizes ``rst_n``, so neighbours leave reset up to a cycle
+  apart.
+* Hold across each seam has no budget in the tile, whose mesh ports are
+  constrained with a minimum delay of 0. It must be checked at array level
+  with both tiles' clock arrivals.
 * Both clocks must run while either reset is asserted, and each reset must
   be held for at least four ``pclk`` cycles.
 * Memory contents survive both resets but not scan. Apply both resets after
@@ -76,9 +85,9 @@ Bring-up
 
 After reset every router is disabled and returns no credits. Software
 writes NODE first, then the persistent routes, then sets CTRL.ENABLE, on
-every tile. ENABLE cannot be cleared except by ``rst_n``. Enable a tile only
-once its neighbours have left reset, which holds whenever ``rst_n`` is
-shared and released together.
+every tile. NODE is refused once a route is enabled, and ENABLE cannot be
+cleared except by ``rst_n``. Enable a tile only once its neighbours have
+left reset, which holds because all tiles share ``rst_n``.
 
 Abstract
 ========
