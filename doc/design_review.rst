@@ -7,6 +7,9 @@ in it, first as a whole (R1 to R31) and again after the first fixes (S1 to
 S6). Each fault they could show is listed with its severity, its fix, and
 the test or run that covers it. No requirement was eased.
 
+Review of the plan
+==================
+
 .. list-table::
    :header-rows: 1
    :widths: 5 33 8 30 24
@@ -95,11 +98,12 @@ the test or run that covers it. No requirement was eased.
    * - R10
      - The credit round trip was stated as 3 cycles, not 4, and the local
        input's loop through the read pipeline is longer still, so a
-       persistent depth of 4 left no margin there.
+       persistent depth of 4 could not keep one flit per cycle there.
      - minor
      - Round trip stated as 4 cycles, credits captured directly in the
-       counter, persistent depth 6. The local loop is 6 cycles, which the
-       DMA engine reaches by spending a credit in the cycle it arrives.
+       counter, persistent depth 6. The local loop is 6 cycles, with the
+       DMA engine spending a credit in the cycle it arrives, so the
+       persistent depth of 6 covers it with no spare.
      - bench run ``test=links`` (all four outputs and the local input at one
        flit per cycle)
    * - R11
@@ -274,7 +278,8 @@ the test or run that covers it. No requirement was eased.
      - serious
      - RING_SIZE must be a non-zero multiple of 8, else PSLVERR. The worst
        wait is 10 cycles and a load takes at most 15, derived in the
-       specification, section Bank crossbar.
+       specification, section Bank crossbar, for a request at the head of
+       an empty queue (see C4).
      - bench run ``test=banks`` (one-word packets to one word against four
        processors loading that bank, wait measured)
    * - S4
@@ -299,5 +304,111 @@ the test or run that covers it. No requirement was eased.
      - Each east and west processor pin gets its own reserved M6 track and
        an M5 landing shape on it, with the block's wiring kept clear
        (specification, section Pin plan).
-     - planned: check of the abstract, one landing on a reserved track per east
-       and west processor pin
+     - open. The layout places each pin beside its reserved M6 track, but
+       the M5 landing shapes are not drawn, because the router's check
+       counted them as unconnected pin pieces. Planned: check of the
+       abstract, one landing on a reserved track per east and west
+       processor pin.
+
+Review of the revised plan
+==========================
+
+The revised plan (the reset scheme, ENABLE and credits, the held-output
+rule, the ring rule and wait bound, the APB bridge's reset handling and the
+east and west pins) was read against the requirements by a reviewer with
+no part in it, who worked concrete cases through it.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 5 33 8 30 24
+
+   * - id
+     - failing case
+     - severity
+     - fix
+     - covered by
+   * - C1
+     - One tile reset alone while its neighbours run. A neighbour's counter
+       keeps its credits and the reset tile returns its depth again, so the
+       neighbour holds twice the depth and can overrun the buffer. The link
+       back to the neighbour gets no credits, because the neighbour's
+       ENABLE cannot be cleared.
+     - serious
+     - One ``rst_n`` is driven to all sixteen tiles, and a tile must never
+       be reset alone (integration notes, section Clocks and resets). No
+       hardware change.
+     - integration notes, and bench run ``test=reset_clk``, which resets
+       the node together with its modelled neighbours
+   * - C2
+     - An APB access that the master held through a ``pclk`` reset was
+       performed twice, once before the reset took effect and again when
+       the bridge left reset.
+     - serious
+     - An access starts only after a setup phase seen out of reset. An
+       access phase held through the reset is refused at once with PSLVERR
+       and has no effect. ``presetn`` is expected to reset the APB master
+       too.
+     - bench run ``test=reset_pclk`` (held access refused, not repeated)
+   * - C3
+     - The array cannot reach the north and south processor pins, nor the
+       clock, reset, APB and scan pins mid-south, from the reserved M6 and
+       M7 tracks. These pins are on M5 at 0.192 um, and only about one in
+       four lines up with a reserved M7 track.
+     - serious
+     - Each such pin gets its own reserved M7 track at 0.256 um and an M6
+       landing on a non-reserved track. The north and south edges then
+       need 150 x 0.192 + 2 x 143 x 0.256 + 102 x 0.256 = 128.1 um, which
+       fits the die. Planned for the next floorplan revision, not yet in
+       the layout.
+     - open. Planned: pin access check of the abstract.
+   * - C4
+     - The 15-cycle load bound holds only for a request at the head of an
+       empty queue. A request queued behind another can take 25 cycles.
+     - minor
+     - Bound stated as 5 cycles plus 10 for each request in or ahead of it
+       in the queue.
+     - bench run ``test=banks`` (``processor_wait_cycles``)
+   * - C5
+     - Writing RING_BASE or RING_SIZE while a persistent frame arrives
+       moves the pointer to the base, which can put two ring words on one
+       bank back to back and break the 10-cycle wait.
+     - minor
+     - Software writes the ring registers only while no persistent frame is
+       arriving at the local port, stated as a condition of the bound.
+     - the interface document, section Concurrent requests
+   * - C6
+     - The bridge's handling of a ``clk`` reset was underspecified. It did
+       not say in which cycles the ``clk`` side may perform an access, nor
+       when the ``pclk`` side refuses without a handshake.
+     - minor
+     - Stated exactly. The acknowledge phase follows the synchronized
+       request phase in every cycle. An access is performed only while the
+       ``clk`` domain is out of reset and no ``pclk`` reset is seen, and a
+       phase adopted otherwise is answered with an error. The ``pclk`` side
+       refuses a new access at once, without toggling the request phase,
+       while it sees the ``clk`` reset.
+     - bench run ``test=reset_clk``
+   * - C7
+     - Hold across the seam between tiles has no budget. The mesh ports'
+       minimum delays are 0, and a neighbour's clock may arrive later.
+     - minor
+     - None in the block. The port limits are the specification's, and hold
+       at each seam is checked at array level with both tiles' clock
+       arrivals. The insertion and skew targets (at most 350 ps and 80 ps)
+       keep neighbours built the same way within the seam margin.
+     - open, for array integration
+   * - C8
+     - The halo arithmetic used the die side instead of the core side.
+       Across the core of 158.58 um four macros and eight halos leave about
+       59.7 um, and vertically about 58.6 um.
+     - minor
+     - Figures corrected, and recomputed for the die estimate of 166.40 um
+       (core 163.70 um): 64.8 um across and 63.7 um vertically.
+     - none needed
+   * - C9
+     - NODE written after the routes could leave an enabled route facing
+       off the mesh, so its frames would wait for ever.
+     - minor
+     - A NODE write is refused with PSLVERR while ENABLE is 1 or any
+       PROUTE\_\ *i* has EN = 1.
+     - bench run ``test=registers``
