@@ -374,8 +374,8 @@ direction and write data in holding registers and toggles ``req_phase``.
 The phase crosses into ``clk`` through a ``sync_cell``. In the cycle in
 which the synchronized phase differs from ``ack_phase``, and outside either
 reset (see section Reset), the ``clk`` side performs one register file
-access, captures its read data and error in holding
-registers, and ``ack_phase`` follows. The acknowledge crosses back, and
+access, captures its read data and error in holding registers, and
+``ack_phase`` follows. The acknowledge crosses back, and
 when it matches ``req_phase`` the ``pclk`` side ends the access with the
 held data and error. An access takes about six ``pclk`` cycles, setup phase
 included.
@@ -445,8 +445,9 @@ least four ``pclk`` cycles with both clocks running.
 
 ``rst_n`` resets the whole ``clk`` domain: the register file (so the router
 is disabled and every route, descriptor and record is gone), every queue
-and buffer and the credit counters. Memory contents survive. A transfer accepted at or before edge *k* whose work is not
-finished by edge *k* + 2 may be lost. A queued write may then not be
+and buffer and the credit counters. Memory contents survive. A transfer
+accepted at or before edge *k* whose work is not finished by edge *k* + 2
+may be lost. A queued write may then not be
 performed, and a read may get no response. No write is performed in part.
 
 .. list-table::
@@ -475,10 +476,10 @@ performed, and a read may get no response. No write is performed in part.
        ``rst_n`` rises may still be refused. Later ones are served.
 
 The ``clk`` side of the bridge has no reset. Its ``ack_phase`` follows the
-synchronized request phase in every cycle, also during either reset. An
-access is performed in a cycle in which the two phases differ only while
-the ``clk`` domain is out of reset (``rst_gate_n`` and ``rst_sync_n`` both
-high) and the synchronized ``pclk`` reset shows the ``pclk`` side running.
+synchronized request phase in every cycle, also during either reset. When
+the two phases differ, an access is performed only while the ``clk`` domain
+is out of reset (``rst_gate_n`` and ``rst_sync_n`` both high) and the
+synchronized ``pclk`` reset shows the ``pclk`` side running.
 A phase adopted in any other cycle performs nothing and sets the held
 error, so the access is answered with an error and never replayed after
 the reset.
@@ -531,9 +532,9 @@ access, so the cleared phase is never taken for a new request and nothing
 is replayed. An access whose phase had reached the ``clk`` side before the
 reset is performed once, and its completion is not signalled. If the
 master holds that access through the reset, the bridge refuses it as
-described above, because no setup phase was seen out of reset, so the
-PSLVERR does not show whether it was performed before the reset. The adopted
-phase has come back to the ``pclk`` side before its reset synchronizer
+described above, because no setup phase was seen out of reset. That
+PSLVERR does not show whether the access was performed before the reset.
+The adopted phase has come back to the ``pclk`` side before its reset synchronizer
 releases it, because the reset lasts at least four ``pclk`` cycles and
 the phase needs about two to return. A new access therefore never meets an
 acknowledge from before the reset.
