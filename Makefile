@@ -32,13 +32,13 @@ model:
 
 # constraints and taps on the placed design
 .PHONY: early
-early: $(PNR_DIR)/6_global_place.odb
-	$(SIGNOFF) run $(SIGNOFF_CONFIG) --early $(PNR_DIR)/6_global_place.def --out build/signoff_early
+early: $(PNR_DIR)/8_detail_place.odb
+	$(SIGNOFF) run $(SIGNOFF_CONFIG) --early $(PNR_DIR)/8_detail_place.def --out build/signoff_early
 
 # equivalence of the last netlist of the placement flow
 .PHONY: equiv_place
-equiv_place: $(PNR_DIR)/6_global_place.odb
-	$(MAKE) equiv EQUIV_NETLIST=$(PNR_DIR)/6_global_place.v EQUIV_DIR=build/equiv/place
+equiv_place: $(PNR_DIR)/8_detail_place.odb
+	$(MAKE) equiv EQUIV_NETLIST=$(PNR_DIR)/8_detail_place.v EQUIV_DIR=build/equiv/place
 
 # what CI runs on every landing
 .PHONY: test
