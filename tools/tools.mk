@@ -51,3 +51,8 @@ equiv: $(EQUIV_NETLIST)
 # place and route
 PNR = laypnr -exit
 LAYOUT_PICTURE = QT_QPA_PLATFORM=offscreen openroad -no_init -exit
+
+# simulation for the check scripts, which fill in {files} and {top}
+POPPY = poppy
+SIM_THREADS ?= 4
+SIMULATE = $(POPPY) sim -nospecify --threads $(SIM_THREADS) -f {files} --top {top}
