@@ -1,0 +1,10 @@
+CHECKS_DIR = build/checks
+
+# scan shift through every chain
+SCAN_NETLIST ?= $(PNR_DIR)/8_detail_place.v
+SCAN_CHAINS ?= $(PNR_DIR)/scan_chains.txt
+
+.PHONY: scan_check
+scan_check: scripts/scan_shift_check.py tests/scan/scan_shift_tb.sv
+	python3 scripts/scan_shift_check.py $(SCAN_NETLIST) --chains $(SCAN_CHAINS) \
+	  --out $(CHECKS_DIR)/scan --simulate '$(SIMULATE)'
