@@ -8,3 +8,11 @@ SCAN_CHAINS ?= $(PNR_DIR)/scan_chains.txt
 scan_check: scripts/scan_shift_check.py tests/scan/scan_shift_tb.sv
 	python3 scripts/scan_shift_check.py $(SCAN_NETLIST) --chains $(SCAN_CHAINS) \
 	  --out $(CHECKS_DIR)/scan --simulate '$(SIMULATE)'
+
+# four-state start, no unknown output after reset, on the RTL and a netlist
+XCHECK_NETLIST ?= $(PNR_DIR)/8_detail_place.v
+
+.PHONY: xcheck
+xcheck: scripts/xcheck.py tests/xcheck/xcheck_tb.sv
+	python3 scripts/xcheck.py --out $(CHECKS_DIR)/xcheck --simulate '$(SIMULATE)'
+	python3 scripts/xcheck.py --netlist $(XCHECK_NETLIST) --out $(CHECKS_DIR)/xcheck --simulate '$(SIMULATE)'
