@@ -16,3 +16,19 @@ XCHECK_NETLIST ?= $(PNR_DIR)/8_detail_place.v
 xcheck: scripts/xcheck.py tests/xcheck/xcheck_tb.sv
 	python3 scripts/xcheck.py --out $(CHECKS_DIR)/xcheck --simulate '$(SIMULATE)'
 	python3 scripts/xcheck.py --netlist $(XCHECK_NETLIST) --out $(CHECKS_DIR)/xcheck --simulate '$(SIMULATE)'
+
+# threshold voltage shares
+VT_DESIGN ?= $(PNR_DIR)/8_detail_place.def
+
+.PHONY: vt_share
+vt_share: scripts/vt_share.py
+	mkdir -p $(CHECKS_DIR)
+	set -o pipefail; python3 scripts/vt_share.py $(VT_DESIGN) | tee $(CHECKS_DIR)/vt_share.txt
+
+# area, utilization and instance count
+PLACED_DEF ?= $(PNR_DIR)/8_detail_place.def
+
+.PHONY: placement_figures
+placement_figures: scripts/placement_figures.py
+	mkdir -p $(CHECKS_DIR)
+	set -o pipefail; python3 scripts/placement_figures.py $(PLACED_DEF) | tee $(CHECKS_DIR)/placement_figures.txt
