@@ -163,7 +163,7 @@ module scan_shift_tb;
     end
   endtask
 
-  // sram chip enables
+  // clk edges in shift
   always @(posedge clk) begin
     if (scan_en) begin
       sram_checks++;
