@@ -16,6 +16,7 @@ endef
 
 include tools/tools.mk
 include flow/flow.mk
+include scripts/checks.mk
 
 # function: design rules, bench on the RTL, mutants
 .PHONY: bench function
