@@ -2,7 +2,7 @@ package dmr_bench_pkg;
 
   import dmr_pkg::*;
 
-  localparam int WH_CREDITS = 12;
+  localparam int WH_CREDITS = 16;
   localparam int PE_CREDITS = 6;
   localparam int LOAD_LATENCY = 5;
   localparam int ROUTE_LATENCY = 3;
@@ -84,6 +84,8 @@ package dmr_bench_pkg;
     static bit       measure_wait = 1'b0;
     static bit       proc_junk = 1'b1;
     static flit_t input_queue [8][$];
+    static int    packet_sources [4][$];
+    static int    response_count [4];
     static int    input_idle [8];
     static int    upstream_credits [4][2];
     static logic [1:0] credit_seen [4];
@@ -308,6 +310,9 @@ package dmr_bench_pkg;
       end
 
       entry = expected_queue[expected_index(port, source, class_bit)].pop_front();
+      if (side[SIDE_HEAD] && lock_source[port][class_bit] < 0 && class_bit == 0) begin
+        packet_sources[port].push_back(source);
+      end
       lock_source[port][class_bit] = side[SIDE_TAIL] ? -1 : source;
 
       // route latency of persistent flits that found a credit

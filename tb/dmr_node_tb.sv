@@ -139,15 +139,16 @@ module dmr_node_tb;
     .scan_out         (scan_out)
   );
 
-  // bench::errors and random numbers
+  // test selection
   string test_name = "workload";
 
-  // bench::cycle count and reset tracking
+  // reset tracking
   int clk_reset_edges = 0;
   int clk_release_edges = 100;
   int clk_reset_start = 0;
   int since_accept [4] = '{0, 0, 0, 0};
   bit ready_watch = 1'b0;
+  bit rr_watch = 1'b0;
   bit clk_judged = 1'b0;
   bit clk_flush_pending = 1'b0;
   int pclk_reset_edges = 0;
@@ -278,6 +279,14 @@ module dmr_node_tb;
             earliest = bench::last_response[port] + 1;
           end
           wait_cycles = bench::negedge_index - earliest;
+          if (rr_watch) begin
+            bench::response_count[port]++;
+            if (bench::response_count[port] > 4
+                && bench::negedge_index - bench::last_response[port] != 4) begin
+              bench::fail($sformatf("proc %0d: responses %0d cycles apart while four ports share a bank",
+                                    port, bench::negedge_index - bench::last_response[port]));
+            end
+          end
           bench::last_response[port] = bench::negedge_index;
           if (wait_cycles < 0) begin
             bench::fail($sformatf("proc %0d: load of 0x%03h answered after %0d cycles, under the %0d-cycle pipeline",
@@ -923,7 +932,7 @@ module dmr_node_tb;
     check_credits_home("workload");
   endtask
 
-  // clk reset alone in mid-traffic, at several phases of a bench::cycle and of an APB access
+  // clk reset alone in mid-traffic, at several phases of a cycle and of an APB access
 
   task automatic test_reset_clk();
     real phases [6] = '{0.05, 0.2, 0.45, 0.5, 0.7, 0.95};
@@ -938,6 +947,19 @@ module dmr_node_tb;
 
     for (int round = 0; round < 6; round++) begin
       set_route(PORT_N, 1'b1, PORT_S);
+
+      // state that the reset must clear
+      if (round % 3 == 0) begin
+        apb_write(REG_TXD_SRC, 32'h155, 1'b0);
+        apb_write(REG_TXD_DST, 32'hA2AA, 1'b0);
+        set_ring(1600, 64);
+        set_route(PORT_W, 1'b1, PORT_LOCAL);
+        bench::send_frame(PORT_W, 5, 5'd1);
+        void'(bench::send_packet(PORT_E, 2'd2, 2'd1, 2'd2, 2'd1, 11'h0, 2, 5'd2));
+        bench::send_frame(PORT_S, 3, 5'd3);
+        wait_done("state before the clk reset");
+        check_counters("state before the clk reset");
+      end
 
       // writes and loads in flight on every port, flits on two links
       for (int port = 0; port < 4; port++) begin
@@ -1008,9 +1030,16 @@ module dmr_node_tb;
       apb_check(REG_CTRL, 32'h0, '1, 1'b0);
       apb_check(REG_RING_BASE, 32'h0, '1, 1'b0);
       apb_check(REG_RING_SIZE, 32'd2048, '1, 1'b0);
-      apb_check(REG_PROUTE + 12'(4 * PORT_N), 32'h0, '1, 1'b0);
+      for (int port = 0; port < 5; port++) begin
+        apb_check(REG_PROUTE + 12'(4 * port), 32'h0, '1, 1'b0);
+      end
+      apb_check(REG_HELD, 32'h0, '1, 1'b0);
+      apb_check(REG_TXD_SRC, 32'h0, '1, 1'b0);
+      apb_check(REG_TXD_DST, 32'h0, '1, 1'b0);
       apb_check(REG_TX_STATUS, 32'h0, '1, 1'b0);
+      apb_check(REG_RX_STATUS, 32'h0, '1, 1'b0);
       apb_check(REG_RX_LEVEL, 32'h0, '1, 1'b0);
+      check_counters("after the clk reset");
       wait_done("first processor access after the clk reset");
 
       // a link after re-enable carries its first packet at once
@@ -1018,6 +1047,8 @@ module dmr_node_tb;
       bench::model_node_y = error ? 2'd0 : 2'd1;
       set_node(2'd1, 2'd1);
       void'(bench::send_packet(PORT_N, 2'd1, 2'd0, 2'd1, 2'd2, 11'h40, 4, 5'd6));
+      void'(bench::send_packet(PORT_E, 2'd0, 2'd1, 2'd2, 2'd1, 11'h40, 4, 5'd7));
+      void'(bench::send_packet(PORT_W, 2'd2, 2'd1, 2'd0, 2'd1, 11'h40, 4, 5'd8));
       enable_router();
       for (int port = 0; port < 4; port++) begin
         bench::neighbour_ready(port);
@@ -1089,7 +1120,7 @@ module dmr_node_tb;
       pclk_reset_pulse(phases[round]);
       apb_sync();
 
-      // first access after the reset, in its first bench::cycle
+      // first access after the reset, in its first cycle
       apb_write(REG_RING_BASE, ring_base, 1'b0);
       bench::model_ring_base = int'(ring_base);
       bench::model_ring_offset = 0;
@@ -1356,7 +1387,7 @@ module dmr_node_tb;
     wait_cycles(30);
     check_credits_home("enable written twice");
 
-    // one flit per bench::cycle on every mesh output
+    // one flit per cycle on every mesh output
     bench::clear_rates();
     for (int port = 0; port < 4; port++) begin
       bench::output_base[port] = bench::output_total(port);
@@ -1368,7 +1399,24 @@ module dmr_node_tb;
     wait_done("one flit per cycle on every output");
     check_link_rates("wormhole");
 
-    // one flit per bench::cycle from the transmit channel into the local input
+    // three inputs sharing one output take turns, packet by packet
+    bench::packet_sources[PORT_W].delete();
+    for (int index = 0; index < 4; index++) begin
+      for (int port = 0; port < 3; port++) begin
+        void'(bench::send_packet(port, 2'd0, 2'd1, 2'(port), 2'd3, 11'h80, 4, 5'(port)));
+      end
+    end
+    wait_done("round robin at one output");
+    for (int index = 1; index < bench::packet_sources[PORT_W].size(); index++) begin
+      if (bench::packet_sources[PORT_W][index]
+          != (bench::packet_sources[PORT_W][index - 1] + 1) % 3) begin
+        bench::fail($sformatf("mesh out 3: packet %0d came from input %0d after input %0d", index,
+                              bench::packet_sources[PORT_W][index],
+                              bench::packet_sources[PORT_W][index - 1]));
+      end
+    end
+
+    // one flit per cycle from the transmit channel into the local input
     set_route(PORT_LOCAL, 1'b1, PORT_N);
     bench::clear_rates();
     bench::output_base[PORT_N] = bench::output_total(PORT_N);
@@ -1481,6 +1529,17 @@ module dmr_node_tb;
     end
     wait_done("bank 0 fill");
 
+    // four ports reading one bank take turns, one grant each in four cycles
+    for (int port = 0; port < 4; port++) begin
+      bench::response_count[port] = 0;
+      for (int index = 0; index < 40; index++) begin
+        bench::proc_load(port, 8 * ((4 * index + port) % 128));
+      end
+    end
+    rr_watch = 1'b1;
+    wait_done("round robin at one bank");
+    rr_watch = 1'b0;
+
     // a persistent stream into the local port while four processors read bank 0
     set_ring(1024, 256);
     set_route(PORT_W, 1'b1, PORT_LOCAL);
@@ -1538,7 +1597,7 @@ module dmr_node_tb;
     check_memory(0, 16, "one-word packets");
     check_status("one-word packets");
 
-    // two ports writing one word in one bench::cycle land in either order
+    // two ports writing one word in one cycle land in either order
     for (int round = 0; round < 4; round++) begin
       logic [63:0] first = bench::random64();
       logic [63:0] second = bench::random64();
