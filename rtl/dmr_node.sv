@@ -1,7 +1,7 @@
 module dmr_node
   import dmr_pkg::*;
 #(
-  parameter int WH_DEPTH = 12
+  parameter int WH_DEPTH = 16
 ) (
   input  logic        clk,
   input  logic        rst_n,
