@@ -6,7 +6,7 @@ ASAP7_SS_LIBS = $(foreach vt,$(ASAP7_VTS),$(wildcard $(ASAP7_LIB_DIR)/asap7sc7p5
 SRAM_LIB = $(ASAP7_LIB_DIR)/fakeram_256x64.lib
 
 RTL_FILES = rtl/dmr_pkg.sv $(filter-out rtl/dmr_pkg.sv,$(sort $(wildcard rtl/*.sv)))
-WH_DEPTH ?= 12
+WH_DEPTH ?= 16
 
 # synthesis
 GATESYN = gatesyn
