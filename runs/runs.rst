@@ -1,0 +1,61 @@
+Runs
+====
+
+One row for each run that decided something. Slack is at the slow corner in
+mode ``func`` with 5% OCV and 30 ps of setup uncertainty, before the clock
+tree (ideal clocks), unless the stage says otherwise. Area is the standard
+cell area without the SRAMs. Each run has a record beside this table.
+
+.. list-table::
+   :header-rows: 1
+
+   * - run
+     - commit
+     - stage reached
+     - WNS (ps)
+     - TNS (ps)
+     - hold WNS (ps)
+     - overflow
+     - DRC
+     - area (um2)
+     - record
+   * - S1
+     - 1fee26e
+     - synthesis at depths 8, 12, 16
+     - 0 (estimate)
+     - n/a
+     - n/a
+     - n/a
+     - n/a
+     - 4,442 / 5,015 / 5,614
+     - ``s1_trial_synthesis.rst``
+   * - P1
+     - 294c1fd
+     - detailed placement, depth 12, die 161.28 um
+     - +54.8
+     - 0
+     - -7.3
+     - 0 (trial global route)
+     - not routed
+     - 6,120
+     - ``p1_first_placement.rst``
+   * - P2
+     - 9e47057
+     - detailed placement, depth 16, die 166.40 um
+     - +53.0
+     - 0
+     - -7.6
+     - not run
+     - not routed
+     - 6,906
+     - ``p2_depth16_placement.rst``
+   * - C1
+     - 618ca1a
+     - landing checks on a clean clone
+     - as P1
+     - 0
+     - n/a
+     - n/a
+     - n/a
+     - n/a
+     - ``c1_first_landing_checks.rst``
