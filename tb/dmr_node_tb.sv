@@ -577,6 +577,13 @@ module dmr_node_tb;
     apb_paddr <= 12'(bench::random32());
     apb_pwdata <= bench::random32();
 
+    // The request and its acknowledge each cross a two-stage synchronizer, so an access served
+    // by the clk side cannot end in fewer than three wait states.
+    if (apb_last_done && waits < 3 && rst_n && clk_release_edges >= 200) begin
+      bench::fail($sformatf("apb: access to 0x%03h ended after %0d wait states, before its acknowledge could return",
+                            request.addr, waits));
+    end
+
     if (apb_last_done && apb_last_error === 1'b1 && apb_last_rdata !== 32'h0) begin
       bench::fail($sformatf("apb: refused access to 0x%03h returned prdata %08h", request.addr,
                             apb_last_rdata));
