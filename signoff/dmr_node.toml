@@ -24,3 +24,33 @@ hold = { scan_en = 0 }
 ports = ["scan_in*", "scan_out*"]
 stage = "layout"
 reason = "scan flops are swapped in after the floorplan and the chains are stitched by location after global placement"
+
+[[allow]]
+what = "unread_input"
+names = ["apb_paddr[0]", "apb_paddr[1]", "apb_pwdata[17]", "apb_pwdata[18]", "apb_pwdata[19]", "apb_pwdata[25]", "apb_pwdata[26]", "apb_pwdata[27]", "apb_pwdata[28]", "apb_pwdata[29]", "apb_pwdata[30]", "apb_pwdata[31]"]
+reason = "registers are word aligned, and no register field sits in write data bits 17 to 19 or 25 to 31"
+
+[[crossing]]
+scheme = "reset"
+from = ["rst_n", "presetn"]
+reason = "each asynchronous reset reaches only the first two stages of its own reset synchronizer"
+
+[[crossing]]
+scheme = "synchroniser"
+from = ["u_apb_bridge.req_phase", "u_apb_bridge.ack_phase"]
+reason = "toggle handshake of the APB bridge: the request phase into clk and the acknowledge phase into pclk"
+
+[[crossing]]
+scheme = "synchroniser"
+from = ["u_clk_reset.logic_reset_n", "u_pclk_reset.logic_reset_n"]
+reason = "the reset state of each domain is synchronized into the other, so that the bridge refuses or adopts accesses while one side is in reset"
+
+[[crossing]]
+scheme = "qualified"
+from = ["u_apb_bridge.hold_addr", "u_apb_bridge.hold_write", "u_apb_bridge.hold_wdata_low", "u_apb_bridge.hold_wdata_high"]
+reason = "request holding registers, loaded by pclk before the request phase toggles and read in clk only after the synchronized phase shows the change"
+
+[[crossing]]
+scheme = "qualified"
+from = ["u_apb_bridge.held_rdata_low", "u_apb_bridge.held_rdata_high", "u_apb_bridge.held_error"]
+reason = "response holding registers, loaded by clk when the access is served and read in pclk only after the synchronized acknowledge phase matches"
