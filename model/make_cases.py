@@ -242,6 +242,7 @@ class Case:
         self.node.overflow = False
         self.read_back(touched)
         self.read_back(range(PROC_AREA, PROC_AREA + 512, 3))
+        self.read_back(range(SOURCE_AREA, SOURCE_AREA + 512, 2))
         self.step(OP_WAIT_DONE)
         self.step(OP_CREDITS_HOME)
         self.write(model.REG_WRONG_WAY, 0)

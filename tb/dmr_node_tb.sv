@@ -933,7 +933,7 @@ module dmr_node_tb;
 
     // everything delivered and written
     wait_done("workload", 3000);
-    check_memory(1280, 768, "workload memory");
+    check_memory(0, 2048, "workload memory");
     check_status("workload");
     check_counters("workload");
     check_credits_home("workload");
@@ -1269,6 +1269,8 @@ module dmr_node_tb;
     push_descriptor(1'b0, 40, 40, 2'd2, 2'd1, 11'h7F0, 5'd2);
     push_descriptor(1'b0, 2040, 16, 2'd3, 2'd1, 11'h010, 5'd3);
     wait_done("blocks of 33 and 40 words");
+    check_memory(0, 128, "transmit sources after reading");
+    check_memory(1984, 64, "transmit sources after reading");
 
     // descriptor pushes that are refused
     push_descriptor(1'b0, 0, 0, 2'd2, 2'd1, 0, 5'd4, 1'b1);
