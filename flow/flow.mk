@@ -1,7 +1,7 @@
 PNR_DIR ?= build/pnr
 PNR_THREADS ?= 4
 PNR_SCRIPTS = flow/settings.tcl flow/procs.tcl
-PNR_ENV = SYNTH_NETLIST=$(SYNTH_NETLIST) FUNC_SDC=constraints/func.sdc PNR_DIR=$(PNR_DIR) PNR_THREADS=$(PNR_THREADS)
+PNR_ENV = SYNTH_NETLIST=$(SYNTH_NETLIST) FUNC_SDC=constraints/func.sdc PNR_DIR=$(PNR_DIR) PNR_THREADS=$(PNR_THREADS) $(PNR_HOOKS)
 
 # Each stage reads the checkpoint before it and writes its own .odb and .def.
 define pnr_stage
@@ -19,8 +19,25 @@ $(eval $(call pnr_stage,5_scan_swap,scan_swap,$(PNR_DIR)/4_power_grid.odb))
 $(eval $(call pnr_stage,6_global_place,global_place,$(PNR_DIR)/5_scan_swap.odb))
 $(eval $(call pnr_stage,7_scan_stitch,scan_stitch,$(PNR_DIR)/6_global_place.odb))
 $(eval $(call pnr_stage,8_detail_place,detail_place,$(PNR_DIR)/7_scan_stitch.odb))
+$(eval $(call pnr_stage,9_cts,cts,$(PNR_DIR)/8_detail_place.odb flow/clock_procs.tcl))
+$(eval $(call pnr_stage,10_timing_repair,timing_repair,$(PNR_DIR)/9_cts.odb flow/corners.tcl))
+$(eval $(call pnr_stage,11_global_route,global_route,$(PNR_DIR)/10_timing_repair.odb flow/corners.tcl flow/clock_procs.tcl $(PNR_HOOK_FILES)))
+$(eval $(call pnr_stage,12_detail_route,detail_route,$(PNR_DIR)/11_global_route.odb flow/corners.tcl $(PNR_HOOK_FILES)))
+$(eval $(call pnr_stage,13_finish,finish,$(PNR_DIR)/12_detail_route.odb flow/corners.tcl))
 
-.PHONY: floorplan global_place place floorplan_check layout_picture
+GDS_MERGE = $(PYTHON_EXE)
+
+# The finish stage also writes final.odb, final.def and final.v.
+$(PNR_DIR)/final.def: $(PNR_DIR)/13_finish.odb
+
+$(PNR_DIR)/final.gds: $(PNR_DIR)/final.def flow/gds.py
+	$(GDS_MERGE) flow/gds.py $(PNR_DIR)/final.def $@ --black-box fakeram_256x64 > $(PNR_DIR)/gds.log 2>&1 \
+	  || { tail -n 20 $(PNR_DIR)/gds.log; exit 1; }
+
+$(PNR_DIR)/final.png: $(PNR_DIR)/final.def scripts/layout_picture.tcl
+	PICTURE_DEF=$(PNR_DIR)/final.def PICTURE_PNG=$@ $(LAYOUT_PICTURE) scripts/layout_picture.tcl
+
+.PHONY: floorplan global_place place floorplan_check layout_picture cts route gds clock_report layer_report
 floorplan: $(PNR_DIR)/4_power_grid.odb
 global_place: $(PNR_DIR)/6_global_place.odb
 place: $(PNR_DIR)/8_detail_place.odb $(PNR_DIR)/8_detail_place.png
@@ -32,3 +49,16 @@ $(PNR_DIR)/8_detail_place.png: $(PNR_DIR)/8_detail_place.odb scripts/layout_pict
 	PICTURE_DEF=$(PNR_DIR)/8_detail_place.def PICTURE_PNG=$@ $(LAYOUT_PICTURE) scripts/layout_picture.tcl
 
 layout_picture: $(PNR_DIR)/8_detail_place.png
+cts: $(PNR_DIR)/10_timing_repair.odb
+route: $(PNR_DIR)/final.def
+gds: $(PNR_DIR)/final.gds $(PNR_DIR)/final.png
+
+# insertion delay and skew at the slow corner, from the tree stage or later
+CLOCK_REPORT_STAGE ?= 13_finish
+clock_report: $(PNR_DIR)/$(CLOCK_REPORT_STAGE).odb scripts/clock_report.tcl
+	set -o pipefail; CLOCK_REPORT_DB=$(PNR_DIR)/$(CLOCK_REPORT_STAGE).odb $(PNR) scripts/clock_report.tcl \
+	  | grep -E '^(clk|pclk|  sram|clock report)' | tee $(PNR_DIR)/clock_report.txt
+
+# clock layers, padding and reserved tracks on the routed design
+layer_report: $(PNR_DIR)/final.def scripts/layer_report.py
+	set -o pipefail; python3 scripts/layer_report.py $(PNR_DIR)/final.def | tee $(PNR_DIR)/layer_report.txt

@@ -1,0 +1,116 @@
+source flow/settings.tcl
+source flow/procs.tcl
+source flow/clock_procs.tcl
+
+open_checkpoint 8_detail_place
+set_dont_use $dont_use_cells
+set block [ord::get_db_block]
+
+# clock wires
+# Upper levels run on M6 and M7 and leaf nets on M2 to M4, so the estimate
+# takes M5, which lies between them, in place of the platform's 51 ohm/um.
+set_wire_rc -clock -layer M5
+set_routing_layers -signal $signal_layers -clock M6-M7
+
+# SRAM clock pins
+# The tree builder would give the macros a tree of their own, balanced
+# apart from the registers, so their clock pins are taken off the clock
+# and hung on the register tree once it is built.
+set sram_clock_pins {}
+foreach inst [macro_instances] {
+  set iterm [$inst findITerm $sram_clock_pin]
+  set net [$iterm getNet]
+  if {$net eq "NULL"} {
+    stop_flow "[$inst getName]/$sram_clock_pin is not connected"
+  }
+  lappend sram_clock_pins $iterm
+  $iterm disconnect
+}
+puts "cts: [llength $sram_clock_pins] SRAM clock pins taken off the tree"
+
+# tree
+# Clock cells are LVT. The skew bound leaves 30 ps of the 80 ps target to
+# routing and the SRAM pins.
+clock_tree_synthesis \
+  -root_buf BUFx16f_ASAP7_75t_L \
+  -buf_list {BUFx12f_ASAP7_75t_L BUFx8_ASAP7_75t_L BUFx6f_ASAP7_75t_L BUFx4f_ASAP7_75t_L} \
+  -max_skew 50 \
+  -max_slew 50 \
+  -apply_ndr none
+
+# SRAM clock buffers
+# The read-data registers beside each macro sit behind clock gates, so the
+# nearest ungated leaf buffer can be 40 um away. Each macro therefore gets a
+# buffer of its own at its clock pin, fed from the first net above the leaf
+# level on the way up from the nearest ungated leaf buffer.
+set clk_nets [clock_nets clk]
+set leaf_drivers [ungated_leaf_drivers clk]
+if {[llength $leaf_drivers] == 0} {
+  stop_flow "no ungated leaf buffer on clk"
+}
+set dbu [$block getDbUnitsPerMicron]
+set sram_buffer_master [[ord::get_db] findMaster BUFx4f_ASAP7_75t_L]
+set buffer_gap [expr {2 * $dbu}]
+foreach iterm $sram_clock_pins {
+  lassign [$iterm getAvgXY] found x y
+  set best ""
+  set best_distance 0
+  foreach inst $leaf_drivers {
+    lassign [$inst getLocation] ix iy
+    set distance [expr {abs($ix - $x) + abs($iy - $y)}]
+    if {$best eq "" || $distance < $best_distance} {
+      set best $inst
+      set best_distance $distance
+    }
+  }
+  set feed [[[$best findITerm A] getNet] getName]
+  while {[lindex [dict get $clk_nets $feed] 1] eq "leaf"} {
+    set driver [[[dict get $clk_nets $feed] 0] getFirstOutput]
+    set feed [[[[$driver getInst] findITerm A] getNet] getName]
+  }
+  set macro [$iterm getInst]
+  set macro_box [$macro getBBox]
+  if {[$macro getOrient] eq "MY"} {
+    set buffer_x [expr {[$macro_box xMax] + $buffer_gap}]
+  } else {
+    set buffer_x [expr {[$macro_box xMin] - $buffer_gap - [$sram_buffer_master getWidth]}]
+  }
+  regexp $bank_pattern [$macro getName] -> bank
+  set name sram_clock_buffer_$bank
+  set buffer [odb::dbInst_create $block $sram_buffer_master $name]
+  set net [odb::dbNet_create $block sram_clock_$bank]
+  $net setSigType CLOCK
+  [$buffer findITerm A] connect [$block findNet $feed]
+  [$buffer findITerm Y] connect $net
+  $iterm connect $net
+  $buffer setLocation $buffer_x $y
+  $buffer setPlacementStatus PLACED
+  puts [format "cts: %s/%s driven by %s from %s" [$macro getName] $sram_clock_pin $name $feed]
+}
+
+# rules on the upper levels
+# Extra spacing, not width, keeps a clock wire on its own track and clear of
+# the reserved tracks beside it.
+set clock_ndr clock_spacing
+create_ndr -name $clock_ndr -spacing {M6 *2 M7 *2}
+set upper [clock_upper_nets]
+foreach net $upper {
+  assign_ndr -ndr $clock_ndr -net [$net getName]
+}
+puts "cts: [llength $upper] clock nets above the leaf level get $clock_ndr"
+
+# timing with the built tree
+set ::clock_tree_built 1
+read_func_sdc
+set_propagated_clock [all_clocks]
+estimate_parasitics -placement
+report_clock_skew
+report_worst_slack -max
+report_worst_slack -min
+report_tns
+
+apply_padding
+detailed_placement
+check_placement -verbose
+global_connect
+save_checkpoint 9_cts

@@ -1,0 +1,24 @@
+source flow/settings.tcl
+source flow/procs.tcl
+source flow/corners.tcl
+
+open_checkpoint_corners 11_global_route
+set_routing_layers -signal $signal_layers -clock M6-M7
+
+# route
+detailed_route -output_drc $pnr_dir/12_detail_route_drc.rpt -bottom_routing_layer M2 -top_routing_layer M7 -verbose 1
+
+# The router's own clean-up and wiring check come from the tool folder.
+if {[info exists ::env(ROUTE_HOOK)]} {
+  source $::env(ROUTE_HOOK)
+}
+
+# antennas
+# The kit has no antenna rules, so this is expected to find nothing.
+check_antennas
+
+# The checkpoint is written before extraction, which drops the router's
+# patches from the database.
+save_checkpoint 12_detail_route
+extract_parasitics -for_timing -ext_model_file $platform_dir/rcx_patterns.rules
+report_corners

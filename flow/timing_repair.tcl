@@ -1,0 +1,32 @@
+source flow/settings.tcl
+source flow/procs.tcl
+
+source flow/corners.tcl
+
+open_checkpoint_corners 9_cts
+
+# repair
+estimate_parasitics -placement
+report_corners
+repair_design
+repair_timing -setup -setup_margin 10
+repair_timing -hold -hold_margin 5
+
+# legalize
+apply_padding
+detailed_placement
+check_placement -verbose
+global_connect
+check_supplies
+
+# timing at both corners
+estimate_parasitics -placement
+set report $pnr_dir/10_timing_repair_timing.rpt
+report_checks -path_delay max -scenes slow -group_path_count 20 -endpoint_path_count 1 -format end > $report
+report_checks -path_delay min -scenes fast -group_path_count 20 -endpoint_path_count 1 -format end >> $report
+report_checks -path_delay max -scenes slow -fields {slew capacitance fanout} -digits 1 >> $report
+report_checks -path_delay min -scenes fast -digits 1 >> $report
+report_corners
+report_design_area
+
+save_checkpoint 10_timing_repair
