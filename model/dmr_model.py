@@ -165,7 +165,7 @@ class Node:
                 return False
             return self.enable
         if addr == REG_NODE:
-            if self.enable:
+            if self.enable or any(self.route_enable):
                 return True
             self.node_x = value & 3
             self.node_y = (value >> 2) & 3

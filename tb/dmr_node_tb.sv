@@ -657,8 +657,12 @@ module dmr_node_tb;
 
   // register operations that keep the model in step
   task automatic set_node(logic [1:0] x, logic [1:0] y);
-    apb_write(REG_NODE, {28'd0, y, x}, bench::model_enable);
-    if (!bench::model_enable) begin
+    bit refused = bench::model_enable;
+    for (int port = 0; port < 5; port++) begin
+      refused |= bench::model_route_enable[port];
+    end
+    apb_write(REG_NODE, {28'd0, y, x}, refused);
+    if (!refused) begin
       bench::model_node_x = x;
       bench::model_node_y = y;
     end
