@@ -38,6 +38,7 @@ module apb_bridge (
   logic [2:0]  hold_clk;
   logic        ack_phase_pclk;
   logic        clk_running;
+  logic        armed;
   logic        access;
   logic        start;
   logic        refuse;
@@ -83,18 +84,23 @@ module apb_bridge (
   // answers every phase that it adopts in reset with an error. After a pclk
   // reset the adopted phase is back before the reset synchronizer releases
   // this side, so a new access never meets a stale acknowledge.
+  // An access starts only after a setup phase seen out of reset. One that a
+  // master held through a pclk reset is refused at once, so it never runs a
+  // second time.
   assign access = apb_psel & apb_penable & ~ready;
-  assign start = access & ~pending & clk_running;
-  assign refuse = access & ~pending & ~clk_running;
+  assign start = access & armed & ~pending & clk_running;
+  assign refuse = access & ~pending & ~(armed & clk_running);
   assign finish = pending & (ack_phase_pclk == req_phase);
 
   always_ff @(posedge pclk) begin
     if (!pclk_rst_sync_n) begin
+      armed <= 1'b0;
       req_phase <= 1'b0;
       pending <= 1'b0;
       ready <= 1'b0;
       slverr <= 1'b0;
     end else begin
+      armed <= (apb_psel & ~apb_penable) | (armed & ~(start | refuse));
       if (start) begin
         req_phase <= ~req_phase;
       end

@@ -194,7 +194,7 @@ module regfile
       end
       WORD_NODE: begin
         read_value = {28'd0, node_y, node_x};
-        write_refused = router_enable;
+        write_refused = router_enable | (|route_enable);
       end
       WORD_HELD: begin
         read_value = {27'd0, held_outputs};
