@@ -29,7 +29,7 @@ function:
 # protocol models, outside CI
 .PHONY: model
 model:
-	bash models/run_models.sh build/model
+	MODEL_BUILD_DIR=build/models sh models/run_models.sh
 
 # constraints and taps on the placed design
 .PHONY: early
