@@ -1,5 +1,3 @@
-"""Merge the final DEF with the kit's cell layouts into one GDS."""
-
 import argparse
 import glob
 import os

@@ -1,5 +1,3 @@
-"""Manufacturability rules on a routed DEF: clock layers, padding, reserved tracks."""
-
 import argparse
 import glob
 import math
