@@ -697,6 +697,12 @@ module dmr_node_tb;
 
   // the neighbour on an output leaves reset and returns its depth
   // traffic built from the specification
+  task automatic push_descriptor_fields(int src, int length, logic [1:0] dst_x, logic [1:0] dst_y,
+                                        int dst_addr);
+    apb_write(REG_TXD_SRC, 32'(src), 1'b0);
+    apb_write(REG_TXD_DST, {16'd0, dst_y, dst_x, 1'b0, 11'(dst_addr)}, 1'b0);
+  endtask
+
   // expected flits of a block sent by the transmit channel
   task automatic push_descriptor(bit class_bit, int src, int length, logic [1:0] dst_x,
                                  logic [1:0] dst_y, int dst_addr, logic [4:0] tag,
@@ -1082,6 +1088,110 @@ module dmr_node_tb;
     apb_count_since_reset = 0;
   endtask
 
+  // the bridge takes a setup phase from the fourth pclk edge after the release
+  task automatic wait_bridge_running();
+    repeat (5) @(posedge pclk);
+  endtask
+
+  // An access held through a pclk reset, with its reset falling before the setup phase or one
+  // cycle into the access phase. It must end with PSLVERR once the bridge runs again.
+  task automatic apb_held_through_reset(bit write, logic [11:0] addr, logic [31:0] wdata,
+                                        bit started, bit discard_in_reset);
+    int edges = 0;
+    apb_sync();
+
+    // setup and access phases, the reset falling before or after the access starts
+    if (!started) begin
+      @(posedge pclk);
+      #(1.0);
+      presetn = 1'b0;
+      repeat (3) @(negedge pclk);
+    end else begin
+      @(negedge pclk);
+    end
+    apb_psel <= 1'b1;
+    apb_penable <= 1'b0;
+    apb_pwrite <= write;
+    apb_paddr <= addr;
+    apb_pwdata <= wdata;
+    @(negedge pclk);
+    apb_penable <= 1'b1;
+    if (started) begin
+      repeat (2) @(posedge pclk);
+      if (apb_pready === 1'b1) begin
+        bench::fail($sformatf("apb: access to 0x%03h ended before its acknowledge returned", addr));
+      end
+      #(1.0);
+      presetn = 1'b0;
+    end
+
+    // a discard during the reset, counted after any clearing write that ran before it
+    if (discard_in_reset) begin
+      void'(bench::send_packet(PORT_E, 2'd2, 2'd1, 2'd2, 2'd1, 11'h0, 2, 5'd20));
+    end
+    repeat (5) @(posedge pclk);
+    #(1.0);
+    presetn = 1'b1;
+    apb_count_since_reset = 0;
+
+    // still held, so refused once the bridge leaves reset
+    while (edges < 12) begin
+      @(posedge pclk);
+      edges++;
+      if (apb_pready === 1'b1) begin
+        break;
+      end
+    end
+    if (apb_pready !== 1'b1) begin
+      bench::fail($sformatf("apb: access to 0x%03h held through the pclk reset never ended", addr));
+    end else if (edges > 6) begin
+      bench::fail($sformatf("apb: access to 0x%03h held through the pclk reset ended %0d edges after the release",
+                            addr, edges));
+    end else if (apb_pslverr !== 1'b1 || apb_prdata !== 32'h0) begin
+      bench::fail($sformatf("apb: access to 0x%03h held through the pclk reset ended with pslverr %b, prdata %08h",
+                            addr, apb_pslverr, apb_prdata));
+    end
+    @(negedge pclk);
+    apb_psel <= 1'b0;
+    apb_penable <= 1'b0;
+    apb_pwrite <= 1'b0;
+  endtask
+
+  // Accesses held through a pclk reset take effect once if they started before it and not at
+  // all otherwise: a push sends its block, a pop removes one record, a clearing write clears once.
+  task automatic held_accesses();
+    for (int started = 0; started < 2; started++) begin
+      push_descriptor_fields(0, 8, 2'd2, 2'd1, 11'h300);
+      if (started) begin
+        bench::expect_block(1'b0, 0, 8, 2'd2, 2'd1, 11'h300, 5'(21 + started));
+      end
+      apb_held_through_reset(1'b1, REG_TXD_PUSH, {7'd0, 5'(21 + started), 3'd0, 1'b0, 4'd0, 12'd8},
+                             started, 1'b0);
+      wait_done("push held through the pclk reset");
+      wait_cycles(100);
+      apb_check(REG_TX_STATUS, 32'h0, '1, 1'b0);
+
+      void'(bench::send_packet(PORT_N, 2'd1, 2'd1, 2'd1, 2'd2, 11'h1C0, 3, 5'd23));
+      void'(bench::send_packet(PORT_N, 2'd1, 2'd1, 2'd1, 2'd2, 11'h1C8, 5, 5'd24));
+      wait_done("records before a held pop");
+      if (started) begin
+        void'(bench::status_queue.pop_front());
+      end
+      apb_held_through_reset(1'b1, REG_RX_POP, 32'h0, started, 1'b0);
+      check_status("pop held through the pclk reset");
+
+      void'(bench::send_packet(PORT_E, 2'd2, 2'd1, 2'd2, 2'd1, 11'h0, 2, 5'd25));
+      wait_done("count before a held clear");
+      if (started) begin
+        bench::model_wrong_way = 0;
+      end
+      apb_held_through_reset(1'b1, REG_WRONG_WAY, 32'h0, started, 1'b1);
+      wait_done("discard during the pclk reset");
+      check_counters("clear held through the pclk reset");
+    end
+    check_memory(11'h1C0, 16, "records before a held pop");
+  endtask
+
   task automatic check_configuration(logic [31:0] ring_base, string what);
     apb_check(REG_CTRL, 32'h1, '1, 1'b0);
     apb_check(REG_NODE, 32'h5, '1, 1'b0);
@@ -1106,8 +1216,7 @@ module dmr_node_tb;
     real phases [6] = '{0.3, 1.7, 2.5, 4.1, 6.6, 9.2};
     logic [31:0] rdata;
     logic error;
-    int waits;
-    bit done;
+    logic [31:0] previous_base = 32'd512;
 
     start_node(2'd1, 2'd1);
     probe_loads(0);
@@ -1131,21 +1240,34 @@ module dmr_node_tb;
       pclk_reset_pulse(phases[round]);
       apb_sync();
 
-      // first access after the reset, in its first cycle
+      // The first access after the reset has its setup phase inside the bridge's reset, so it is
+      // refused and leaves RING_BASE as it was. The cut write may have landed before the reset.
+      apb_write(REG_RING_BASE, ring_base, 1'b1);
+      apb_read(REG_RING_BASE, rdata, error);
+      if (rdata !== previous_base && rdata !== 32'h1F8) begin
+        bench::fail($sformatf("RING_BASE reads %08h after a refused write, expected %08h or %08h",
+                              rdata, previous_base, 32'h1F8));
+      end
+      apb_count_since_reset = 0;
       apb_write(REG_RING_BASE, ring_base, 1'b0);
       bench::model_ring_base = int'(ring_base);
       bench::model_ring_offset = 0;
+      previous_base = ring_base;
       check_configuration(ring_base, "after the pclk reset");
       wait_done("traffic through the pclk reset");
     end
 
+    held_accesses();
+
     // a push that ends an odd, then an even, run of accesses is sent once
     push_after_count(1'b1, 5'd11);
     pclk_reset_pulse(0.4);
+    wait_bridge_running();
     wait_done("descriptor before the pclk reset");
     apb_check(REG_TX_STATUS, 32'h0, '1, 1'b0);
     push_after_count(1'b0, 5'd12);
     pclk_reset_pulse(2.2);
+    wait_bridge_running();
     wait_done("descriptor before the pclk reset");
     apb_check(REG_TX_STATUS, 32'h0, '1, 1'b0);
     wait_cycles(100);
@@ -1705,6 +1827,14 @@ module dmr_node_tb;
     set_route(PORT_E, 1'b0, 0);
     set_route(PORT_N, 1'b1, PORT_S);
     set_route(PORT_N, 1'b0, 0);
+
+    // coordinates stay fixed while any route is enabled
+    for (int port = 0; port < 5; port++) begin
+      set_route(port, 1'b1, port == PORT_LOCAL ? PORT_S : PORT_LOCAL);
+      set_node(2'd1, 2'd2);
+      apb_check(REG_NODE, 32'hF, '1, 1'b0);
+      set_route(port, 1'b0, 0);
+    end
 
     // south-west corner
     set_node(2'd0, 2'd0);
