@@ -1371,9 +1371,87 @@ module dmr_node_tb;
     bench::send_frame(PORT_N, 120, 5'd15, 4);
     wait_done("packet held off by a stream");
 
+    set_route(PORT_N, 1'b0, 0);
+    fill_mesh_buffers('{PORT_S, PORT_W, PORT_N, PORT_E}, 5'd16);
+    fill_mesh_buffers('{PORT_W, PORT_S, PORT_E, PORT_N}, 5'd20);
+    fill_local_buffer(PORT_S, 5'd24);
+    fill_local_buffer(PORT_W, 5'd25);
+
     check_status("persistent");
     check_counters("persistent");
     check_credits_home("persistent");
+  endtask
+
+  // Every mesh input's persistent buffer is filled to its depth behind an output whose neighbour
+  // holds back its credits. The frames stay latched until the credits return, then drain in order.
+  task automatic fill_mesh_buffers(int routes [4], logic [4:0] tag);
+    logic [31:0] held = '0;
+    int sent [4];
+
+    for (int port = 0; port < 4; port++) begin
+      set_route(port, 1'b1, routes[port]);
+      bench::hold_output(routes[port], 1, 1'b1);
+      held[routes[port]] = 1'b1;
+      sent[port] = bench::output_count[routes[port]][1];
+    end
+    // the last flit of a first frame waits alone in the head register, then a second frame fills
+    // the buffer behind it
+    for (int port = 0; port < 4; port++) begin
+      bench::send_frame(port, PE_CREDITS + 1, tag + 5'(port));
+    end
+    wait_cycles(40);
+    for (int port = 0; port < 4; port++) begin
+      bench::send_frame(port, PE_CREDITS + 2, tag + 5'(port));
+    end
+    wait_cycles(40);
+
+    for (int port = 0; port < 4; port++) begin
+      if (bench::output_count[routes[port]][1] - sent[port] != PE_CREDITS
+          || bench::input_queue[2 * port + 1].size() != 3 || bench::upstream_credits[port][1] != 0) begin
+        bench::fail($sformatf("mesh in %0d: a frame stalled at output %0d sent %0d flits and left %0d upstream, expected %0d and 3",
+                              port, routes[port], bench::output_count[routes[port]][1] - sent[port],
+                              bench::input_queue[2 * port + 1].size(), PE_CREDITS));
+      end
+      apb_check(REG_PROUTE + 12'(4 * port),
+                {20'd0, 3'(routes[port]), 1'b1, 4'd0, 3'(routes[port]), 1'b1}, '1, 1'b0);
+    end
+    apb_check(REG_HELD, held, '1, 1'b0);
+
+    // the held rule, and a route rewritten to its own latched output
+    set_route(PORT_E, 1'b0, 0);
+    set_route(PORT_LOCAL, 1'b1, routes[PORT_E], 1'b1);
+    set_route(PORT_E, 1'b1, routes[PORT_E]);
+
+    for (int port = 0; port < 4; port++) begin
+      bench::hold_output(routes[port], 1, 1'b0);
+    end
+    wait_done("persistent buffers filled to their depth");
+    for (int port = 0; port < 4; port++) begin
+      set_route(port, 1'b0, 0);
+    end
+    apb_check(REG_HELD, 32'h0, '1, 1'b0);
+  endtask
+
+  // the local input's persistent buffer filled from a class 1 block
+  task automatic fill_local_buffer(int route, logic [4:0] tag);
+    int sent = bench::output_count[route][1];
+    set_route(PORT_LOCAL, 1'b1, route);
+    bench::hold_output(route, 1, 1'b1);
+    push_descriptor(1'b1, 32, PE_CREDITS + 1, 2'd0, 2'd0, 0, tag);
+    wait_cycles(40);
+    push_descriptor(1'b1, 64, 3 * PE_CREDITS, 2'd0, 2'd0, 0, tag);
+    wait_cycles(40);
+    if (bench::output_count[route][1] - sent != PE_CREDITS) begin
+      bench::fail($sformatf("a transmit frame stalled at output %0d sent %0d flits, expected %0d", route,
+                            bench::output_count[route][1] - sent, PE_CREDITS));
+    end
+    apb_check(REG_TX_STATUS, 32'h100, '1, 1'b0);
+    apb_check(REG_PROUTE + 12'(4 * PORT_LOCAL), {20'd0, 3'(route), 1'b1, 4'd0, 3'(route), 1'b1}, '1, 1'b0);
+    apb_check(REG_HELD, 32'(1 << route), '1, 1'b0);
+    bench::hold_output(route, 1, 1'b0);
+    wait_done("local persistent buffer filled to its depth");
+    apb_check(REG_TX_STATUS, 32'h0, '1, 1'b0);
+    set_route(PORT_LOCAL, 1'b0, 0);
   endtask
 
   // transmit and receive channels
@@ -1550,6 +1628,33 @@ module dmr_node_tb;
                               bench::packet_sources[PORT_W][index - 1]));
       end
     end
+
+    // three inputs sending to the local output take turns too, seen in the order of the records
+    for (int index = 0; index < 2; index++) begin
+      for (int port = 0; port < 3; port++) begin
+        void'(bench::send_packet(port, 2'd1, 2'd1, 2'(port), 2'd0, 11'(1280 + 64 * port + 8 * index), 4,
+                                 5'(8 + port)));
+      end
+    end
+    wait_done("round robin at the local output");
+    for (int index = 0, previous = -1; index < STATUS_QUEUE_DEPTH; index++) begin
+      int source;
+      apb_read(REG_RX_STATUS, rdata, error);
+      source = int'(rdata[3:2]);
+      if (rdata[0] !== 1'b1 || rdata[22:11] != 12'd4 || int'(rdata[10:6]) != 8 + source) begin
+        bench::fail($sformatf("receive status %08h is no record of the six packets", rdata));
+      end else if (index > 0 && source != (previous + 1) % 3) begin
+        bench::fail($sformatf("local output: packet %0d came from input %0d after input %0d", index,
+                              source, previous));
+      end
+      previous = source;
+      apb_write(REG_RX_POP, 32'd0, 1'b0);
+    end
+    apb_check(REG_RX_LEVEL, 32'h100, '1, 1'b0);
+    apb_write(REG_RX_LEVEL, 32'h100, 1'b0);
+    bench::status_queue.delete();
+    bench::model_overflow = 1'b0;
+    check_memory(1280, 192, "packets at the local output");
 
     // one flit per cycle from the transmit channel into the local input
     set_route(PORT_LOCAL, 1'b1, PORT_N);
