@@ -1088,6 +1088,28 @@ module dmr_node_tb;
     apb_count_since_reset = 0;
   endtask
 
+  task automatic apb_without_setup(logic [11:0] addr, logic [31:0] wdata);
+    int edges = 0;
+    apb_sync();
+    @(negedge pclk);
+    apb_psel <= 1'b1;
+    apb_penable <= 1'b1;
+    apb_pwrite <= 1'b1;
+    apb_paddr <= addr;
+    apb_pwdata <= wdata;
+    do begin
+      @(posedge pclk);
+      edges++;
+    end while (apb_pready !== 1'b1 && edges < 60);
+    if (apb_pready !== 1'b1 || apb_pslverr !== 1'b1 || apb_prdata !== 32'h0) begin
+      bench::fail($sformatf("apb: write to 0x%03h without a setup phase ended with pready %b, pslverr %b",
+                            addr, apb_pready, apb_pslverr));
+    end
+    @(negedge pclk);
+    apb_psel <= 1'b0;
+    apb_penable <= 1'b0;
+  endtask
+
   // the bridge takes a setup phase from the fourth pclk edge after the release
   task automatic wait_bridge_running();
     repeat (5) @(posedge pclk);
@@ -1612,20 +1634,32 @@ module dmr_node_tb;
     wait_done("one flit per cycle on every output");
     check_link_rates("wormhole");
 
-    // three inputs sharing one output take turns, packet by packet
-    bench::packet_sources[PORT_W].delete();
-    for (int index = 0; index < 4; index++) begin
-      for (int port = 0; port < 3; port++) begin
-        void'(bench::send_packet(port, 2'd0, 2'd1, 2'(port), 2'd3, 11'h80, 4, 5'(port)));
+    // three inputs sharing one output take turns, packet by packet, at every mesh output
+    for (int out_port = 0; out_port < 4; out_port++) begin
+      int sources [3];
+      logic [1:0] dst_x = out_port == PORT_E ? 2'd2 : out_port == PORT_W ? 2'd0 : 2'd1;
+      logic [1:0] dst_y = out_port == PORT_N ? 2'd2 : out_port == PORT_S ? 2'd0 : 2'd1;
+      for (int port = 0, count = 0; port < 4; port++) begin
+        if (port != out_port) begin
+          sources[count] = port;
+          count++;
+        end
       end
-    end
-    wait_done("round robin at one output");
-    for (int index = 1; index < bench::packet_sources[PORT_W].size(); index++) begin
-      if (bench::packet_sources[PORT_W][index]
-          != (bench::packet_sources[PORT_W][index - 1] + 1) % 3) begin
-        bench::fail($sformatf("mesh out 3: packet %0d came from input %0d after input %0d", index,
-                              bench::packet_sources[PORT_W][index],
-                              bench::packet_sources[PORT_W][index - 1]));
+      bench::packet_sources[out_port].delete();
+      for (int index = 0; index < 4; index++) begin
+        foreach (sources[source]) begin
+          void'(bench::send_packet(sources[source], dst_x, dst_y, 2'(sources[source]), 2'd3, 11'h80, 4,
+                                   5'(sources[source])));
+        end
+      end
+      wait_done("round robin at one output");
+      for (int index = 1; index < bench::packet_sources[out_port].size(); index++) begin
+        int previous = bench::packet_sources[out_port][index - 1];
+        int expected = previous == sources[0] ? sources[1] : previous == sources[1] ? sources[2] : sources[0];
+        if (bench::packet_sources[out_port][index] != expected) begin
+          bench::fail($sformatf("mesh out %0d: packet %0d came from input %0d after input %0d", out_port,
+                                index, bench::packet_sources[out_port][index], previous));
+        end
       end
     end
 
@@ -1906,6 +1940,12 @@ module dmr_node_tb;
     apb_write(REG_TXD_PUSH, 32'h0000_0801, 1'b1);
     apb_write(REG_TXD_PUSH, 32'h01F1_0FFF, 1'b1);
     apb_check(REG_TX_STATUS, 32'h0, '1, 1'b0);
+
+    // an access phase with no setup phase before it is refused, also right after another
+    for (int index = 0; index < 2; index++) begin
+      apb_without_setup(REG_TXD_SRC, 32'h0AA);
+    end
+    apb_check(REG_TXD_SRC, 32'h5A5, '1, 1'b0);
 
     // enable and coordinates while disabled
     apb_write(REG_CTRL, 32'h0, 1'b0);
