@@ -46,7 +46,20 @@ equiv_place: $(PNR_DIR)/8_detail_place.odb
 test:
 	bash scripts/ci_checks.sh
 
-# full sign-off from a clean checkout
+# the project's own checks on the routed design
+.PHONY: own_checks
+own_checks: gds
+	status=0; \
+	for target in clock_report layer_report vt_share placement_figures scan_check xcheck; do \
+	  $(MAKE) --no-print-directory $$target VT_DESIGN=$(PNR_DIR)/final.def \
+	    SCAN_NETLIST=$(PNR_DIR)/final.v XCHECK_NETLIST=$(PNR_DIR)/final.v || status=1; \
+	done; \
+	exit $$status
+
+# full sign-off from a clean checkout, to GDS, then the command and the own checks
 .PHONY: signoff
-signoff: place
-	$(SIGNOFF) run $(SIGNOFF_CONFIG)
+signoff: gds
+	status=0; \
+	$(SIGNOFF) run $(SIGNOFF_CONFIG) || status=1; \
+	$(MAKE) --no-print-directory own_checks || status=1; \
+	exit $$status
