@@ -5,6 +5,11 @@ source flow/corners.tcl
 
 open_checkpoint_corners 9_cts
 
+# port buffers
+# Every switching port gets a buffer of its own, so that a port sees one
+# known cell and not the logic behind it. Clock inputs are left out.
+buffer_ports -inputs -outputs -buffer_cell BUFx4f_ASAP7_75t_R
+
 # repair
 estimate_parasitics -placement
 report_corners
