@@ -1396,8 +1396,22 @@ module dmr_node_tb;
     set_route(PORT_N, 1'b0, 0);
     fill_mesh_buffers('{PORT_S, PORT_W, PORT_N, PORT_E}, 5'd16);
     fill_mesh_buffers('{PORT_W, PORT_S, PORT_E, PORT_N}, 5'd20);
-    fill_local_buffer(PORT_S, 5'd24);
-    fill_local_buffer(PORT_W, 5'd25);
+    fill_mesh_buffers('{PORT_E, PORT_N, PORT_W, PORT_S}, 5'd4);
+    for (int route = 0; route < 4; route++) begin
+      fill_local_buffer(route, 5'(24 + route));
+    end
+
+    // a frame to the local output holds it between its flits
+    for (int port = 0; port < 4; port++) begin
+      set_route(port, 1'b1, PORT_LOCAL);
+      bench::send_frame(port, 24, 5'(28 + port), 0, 64'd0, 8);
+      wait_cycles(20);
+      apb_check(REG_HELD, 32'(1 << PORT_LOCAL), '1, 1'b0);
+      apb_check(REG_PROUTE + 12'(4 * port),
+                {20'd0, 3'(PORT_LOCAL), 1'b1, 4'd0, 3'(PORT_LOCAL), 1'b1}, '1, 1'b0);
+      wait_done("frame holding the local output");
+      set_route(port, 1'b0, 0);
+    end
 
     check_status("persistent");
     check_counters("persistent");
