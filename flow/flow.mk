@@ -27,8 +27,10 @@ $(eval $(call pnr_stage,13_finish,finish,$(PNR_DIR)/12_detail_route.odb flow/cor
 
 GDS_MERGE = $(PYTHON_EXE)
 
-# The finish stage also writes final.odb, final.def and final.v.
+# The finish stage also writes final.odb, final.def and final.v. The recipe
+# only makes make look at the DEF again after that stage has run.
 $(PNR_DIR)/final.def: $(PNR_DIR)/13_finish.odb
+	test -f $@
 
 $(PNR_DIR)/final.gds: $(PNR_DIR)/final.def flow/gds.py
 	$(GDS_MERGE) flow/gds.py $(PNR_DIR)/final.def $@ --black-box fakeram_256x64 > $(PNR_DIR)/gds.log 2>&1 \
