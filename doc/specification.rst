@@ -692,8 +692,12 @@ adding the scan enable buffers adds about 965 um², scaled by the flip-flop
 count from 845 um² at 10,939 flip-flops, and the macros take
 8 x 16.72 x 42.0 = 5,618 um². The core then needs
 sqrt(12,197 / 0.46) = 162.8 um a side, and with the core margin of 1.35 um
-the die rounds up to 166.40 um. **Estimate until RTL freeze:
-S = 166.40 um (130 x 1.28 um), a core side of 163.70 um.**
+the die rounds up to 166.40 um. The floorplan of run P2 computed the same
+side from that run's own synthesis (12,196 um² in all).
+
+The RTL froze at commit ac5c9d8, and the die side is frozen at
+**S = 166.40 um (130 x 1.28 um), a die area of 27,689 um² and a core side
+of 163.70 um.** The floorplan script no longer recomputes it.
 
 Placement
 ---------

@@ -27,7 +27,7 @@ set dont_use_cells {*x1p*_ASAP7* *xp*_ASAP7* DFFHQx4* DFFLQ* SDFL*}
 # floorplan
 set target_utilization 0.46
 set side_step 1.28
-set die_side_frozen 0
+set die_side_frozen 166.40
 set core_margin 1.35
 set site_name asap7sc7p5t
 set sram_master fakeram_256x64
