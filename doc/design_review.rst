@@ -346,8 +346,9 @@ no part in it, who worked concrete cases through it.
      - serious
      - An access starts only after a setup phase seen out of reset. An
        access phase held through the reset is refused at once with PSLVERR
-       and has no effect. ``presetn`` is expected to reset the APB master
-       too.
+       and is not performed again, although it may have been performed once
+       before the reset took effect. ``presetn`` is expected to reset the
+       APB master too.
      - bench run ``test=reset_pclk`` (held access refused, not repeated)
    * - C3
      - The array cannot reach the north and south processor pins, nor the
