@@ -60,3 +60,10 @@ proc report_corners {} {
   report_tns -max
   report_tns -min
 }
+
+# Extraction goes through a SPEF, which the timer then reads for both corners.
+proc extract_for_timing {name} {
+  extract_parasitics -ext_model_file $::platform_dir/rcx_patterns.rules
+  write_spef $::pnr_dir/$name.spef
+  read_spef $::pnr_dir/$name.spef
+}

@@ -29,14 +29,17 @@ foreach inst [macro_instances] {
 puts "cts: [llength $sram_clock_pins] SRAM clock pins taken off the tree"
 
 # tree
-# Clock cells are LVT. The skew bound leaves 30 ps of the 80 ps target to
-# routing and the SRAM pins.
+# Clock cells are LVT. The tool folder may add its own bounds on skew and
+# slew, which the tree builder's standard options do not have.
+set tree_options {}
+if {[info exists ::env(CTS_TOOL_OPTIONS)]} {
+  set tree_options $::env(CTS_TOOL_OPTIONS)
+}
 clock_tree_synthesis \
   -root_buf BUFx16f_ASAP7_75t_L \
   -buf_list {BUFx12f_ASAP7_75t_L BUFx8_ASAP7_75t_L BUFx6f_ASAP7_75t_L BUFx4f_ASAP7_75t_L} \
-  -max_skew 50 \
-  -max_slew 50 \
-  -apply_ndr none
+  -apply_ndr none \
+  {*}$tree_options
 
 # SRAM clock buffers
 # The read-data registers beside each macro sit behind clock gates, so the

@@ -20,5 +20,5 @@ check_antennas
 # The checkpoint is written before extraction, which drops the router's
 # patches from the database.
 save_checkpoint 12_detail_route
-extract_parasitics -for_timing -ext_model_file $platform_dir/rcx_patterns.rules
+extract_for_timing 12_detail_route
 report_corners

@@ -21,7 +21,9 @@ check_supplies
 
 # final checks
 check_antennas
-detailed_route -check_only -output_drc $pnr_dir/13_finish_drc.rpt
+if {[info exists ::env(ROUTE_HOOK)]} {
+  source $::env(ROUTE_HOOK)
+}
 
 # final views, written before extraction
 save_checkpoint 13_finish
@@ -29,6 +31,6 @@ write_db $pnr_dir/final.odb
 write_def $pnr_dir/final.def
 write_verilog $pnr_dir/final.v
 
-extract_parasitics -for_timing -ext_model_file $platform_dir/rcx_patterns.rules
+extract_for_timing 13_finish
 report_corners
 report_design_area

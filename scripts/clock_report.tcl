@@ -16,7 +16,10 @@ foreach net [[ord::get_db_block] getNets] {
   }
 }
 if {$routed} {
-  extract_parasitics -for_timing -ext_model_file $platform_dir/rcx_patterns.rules
+  extract_parasitics -ext_model_file $platform_dir/rcx_patterns.rules
+  set spef [file join [file dirname $::env(CLOCK_REPORT_DB)] clock_report.spef]
+  write_spef $spef
+  read_spef $spef
 } else {
   estimate_parasitics -placement
 }
