@@ -1,4 +1,4 @@
-# Sourced by the detailed-route stage after the route. The router leaves a
+# Sourced by the detailed-route and finish stages. The router leaves a
 # few rings of wire on M1 at leaf clock pins, which finish_route cannot open.
 # A ring is neither an open nor a short, so rings are listed and passed, and
 # any other wiring fault stops the flow.
