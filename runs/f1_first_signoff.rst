@@ -1,7 +1,7 @@
 F1: first full sign-off
 =======================
 
-The whole sign-off ran on the routed design of run B1 in 48 minutes. The
+The whole sign-off ran on the routed design of run B1 in 48 minutes, on a working tree that took the RTL change of commit ac5c9d8 while it ran. The
 verdict was SIGNOFF FAIL, with 23 checks passed.
 
 ::

@@ -59,3 +59,33 @@ cell area without the SRAMs. Each run has a record beside this table.
      - n/a
      - n/a
      - ``c1_first_landing_checks.rst``
+   * - B1
+     - 40a08df
+     - routed and merged to GDS
+     - +17.4 (extracted)
+     - 0
+     - +4.6
+     - 14 edges over the adjusted capacity, all with free tracks
+     - 0
+     - 12,888
+     - ``b1_clock_tree_and_route.rst``
+   * - F1
+     - b647d6f
+     - full sign-off, FAIL
+     - +15.2
+     - 0
+     - +6.5
+     - n/a
+     - 0
+     - 7,100
+     - ``f1_first_signoff.rst``
+   * - F2
+     - 29182a3
+     - full sign-off from a clean checkout, PASS
+     - +33.1
+     - 0
+     - +4.1
+     - n/a
+     - 0
+     - 7,203
+     - ``f2_signoff_pass.rst``
