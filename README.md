@@ -8,43 +8,58 @@ moves blocks between the banks and the router's local port, and an APB slave
 gives software its registers. The block is built flat on ASAP7 for 1.0 GHz
 at the slow corner.
 
-<img src="doc/images/placed.png" width="300" alt="placed layout: four facing SRAM pairs around the centre cross">
+<img src="doc/images/routed.png" width="300" alt="routed layout: four facing SRAM pairs around the centre cross">
 
-The picture shows the placed design of run P2 (made by `make layout_picture`
-and scaled to 600 pixels).
+The picture shows the routed design of run F2 (made by `make gds` and scaled
+to 600 pixels).
 
 ## Status
 
-The design is **not signed off**. The RTL, the testbench, the protocol models
-and the flow through detailed placement are complete at full size. The clock
-tree, routing, GDS and the full sign-off run are the next work. Figures below
-come from commit 9e47057 unless the row names another run.
+Run F2 gave **SIGNOFF PASS** in both modes (`func` and `shift`) at every
+corner, and every project check passed on the same routed design. It was
+built by make from a clean checkout of commit 29182a3, at which the RTL is
+frozen (RTL freeze at commit ac5c9d8, die 166.40 um square, 27,689 um2).
+The figures below come from that run. The layout scripts changed after it
+(commits 9e58a67 and 8325ce9) without changing the routed result as far as a
+rebuild showed (+28.7 ps setup and +6.3 ps hold extracted), and the full
+sign-off was not repeated on them.
 
-| target | limit | measured | run |
-|---|---|---|---|
-| clock | 1.0 ns at SS 0.63 V 100 C | placed WNS +53.0 ps, TNS 0 (ideal clocks) | P2 |
-| bank accesses per cycle | at least 6 | 6.0 | bench `test=workload` |
-| mesh output flits per cycle | at least 1 | 1.0 | bench `test=workload` |
-| load latency | at most 5 cycles | 5 | bench, every run |
-| persistent flit crossing | at most 3 cycles | 3 | bench, every run |
-| size | about 48,000 placed instances | 34,401 without taps (depth 16, the largest allowed) | P2 |
-| utilization | 46% | 47.3% after placement, die 166.40 um (estimate until RTL freeze) | P2 |
-| SLVT share | at most 28% | 1.5% | P2 |
-| hold | no violation | -7.6 ps before the clock tree | P2 |
-| insertion delay, skew | 350 ps, 80 ps | not built yet | |
-| clock on M6 and M7 | at least 90% above the leaf level | not built yet | |
-| static IR drop | 2% per rail | not run | |
+| target | limit | measured (run F2) |
+|---|---|---|
+| clock | 1.0 ns at SS 0.63 V 100 C | setup slack +33.1 ps (`func`, SS), hold +4.1 ps (FF) |
+| setup and hold uncertainty | 30 ps, 8 ps | as set in both modes |
+| insertion delay, skew | at most 350 ps, 80 ps | 255.9 ps, 46.0 ps (own check, SRAMs included); sign-off: 201.7 ps, 18.3 ps |
+| clock wire on M6 and M7 above the leaf level | at least 90% | 97.9% |
+| padding on cells with six or more signal pins | one site each side | 7,629 cells, none short |
+| reserved M6 and M7 tracks | empty | 0 of 87,200 shapes on them |
+| SLVT share | at most 28% | 0.7% |
+| static IR drop | 2% per rail | 0.97% (estimate, 3 mW per SRAM) |
+| bank accesses per cycle | at least 6 | 6.0 |
+| mesh output flits per cycle | at least 1 | 1.0 |
+| load latency | at most 5 cycles | 5 |
+| persistent flit crossing | at most 3 cycles | 3 |
+| size | about 48,000 placed instances | 34,676 without taps and fill (depth 16, the largest allowed) |
+| utilization | 46% at synthesis | 45.6% at synthesis, 48.4% routed |
+| DRC, routing | no marker beyond a stock block's | 0, 0 |
+| coverage, mutants | 90% lines and branches, 85% and 70% | 100%, 100%, 96.7%, 95% |
 
-Closed: the specification, interface and review documents, the two protocol
-models, the whole RTL, the self-checking testbench with ten runs (all pass on
-the RTL), the equivalence proof of the synthesized and the placed netlists,
-the floorplan, manufacturability rules, power grid, scan insertion and
-placement, and the project's own checks of scan shift, unknown outputs, SLVT
-share and placement figures.
+What is closed: the specification, interface and review documents, the two
+protocol models, the RTL (frozen), the self-checking testbench with ten runs,
+the flow from synthesis to GDS with scan, the clock trees and the
+manufacturability rules, the full sign-off and the project's own checks.
 
-Open: see `signoff/pending` and the design review's open rows (the M5
-landings of the east and west processor pins, the reserved-track access to
-the north, south and mid-south pins, hold across the seam between tiles).
+What is open (`signoff/pending` and the design review):
+
+- The M5 landings that let the array reach the east and west processor pins
+  from their reserved M6 tracks are not drawn.
+- The north, south and mid-south pins need a reserved M7 track each before
+  the array can reach them over the tiles.
+- Hold across the seam between tiles is left to array-level timing.
+- The hand-off views are incomplete: the abstract LEF with the reserved
+  tracks as blockages, the block's Liberty views and the hand-off SPEF are
+  not built. GDS, netlist, constraints and the pin order (integration notes)
+  are.
+- The locked limits plan 96,000 cells, twice the specification's 48,000.
 
 ## Use
 
@@ -55,12 +70,13 @@ and the ASAP7 kit as installed.
 
 | command | what it does |
 |---|---|
-| `make test` | the landing checks that CI runs: design rules, bench and mutants, the flow through detailed placement, equivalence of the placed netlist, constraints and taps on it, and the floorplan and scan check |
+| `make test` | the landing checks that CI runs: design rules, bench, coverage and mutants, the flow through detailed placement, equivalence of the placed netlist with the RTL, constraints and taps on it, and the floorplan and scan check |
 | `make bench` | the ten bench runs on the RTL |
 | `make place` | synthesis and the layout stages to detailed placement, with a picture |
+| `make gds` | the whole flow to the routed database and the GDS |
+| `make signoff` | the flow to GDS, the whole sign-off and the project's own checks |
+| `make own_checks` | clock insertion and skew, clock layers, padding and reserved tracks, SLVT share, placement figures, scan shift and unknown outputs |
 | `make model` | the two protocol models (needs the `rumur` package; outside CI) |
-| `make scan_check xcheck vt_share placement_figures` | the project's own checks |
-| `make signoff` | the whole sign-off |
 
-Build outputs go to `build/`. The documents are in `doc/`, the run records in
-`runs/`.
+Build outputs go to `build/`. The documents are in `doc/` (specification,
+interface, integration notes and design review), the run records in `runs/`.
