@@ -12,8 +12,8 @@ level ``dmr_node``, on ASAP7 at 1.0 GHz at the slow corner.
 
 The relay by a header's destination and the descriptor-driven copy between
 memory and link follow the communicator described in "Low-Power and
-High-Performance Communication Mechanism for Dependable Embedded Systems",
-section 5.2. Ports, link format and registers are given in the interface
+High-Performance Communication Mechanism for Dependable Embedded Systems"
+(published in Japanese), section 5.2. Ports, link format and registers are given in the interface
 document, which this specification does not repeat.
 
 Units
