@@ -54,6 +54,9 @@ What is open (`signoff/pending` and the design review):
   from their reserved M6 tracks are not drawn.
 - The north, south and mid-south pins need a reserved M7 track each before
   the array can reach them over the tiles.
+- The clock tree comes from the tree builder, with every net above the leaf
+  level held to M6 and M7, rather than the planned trunk and H-tree to
+  sixteen taps. Its insertion delay, skew and layer share meet their targets.
 - Hold across the seam between tiles is left to array-level timing.
 - The hand-off views are incomplete: the abstract LEF with the reserved
   tracks as blockages, the block's Liberty views and the hand-off SPEF are
