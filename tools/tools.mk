@@ -13,7 +13,7 @@ GATESYN = gatesyn
 SYNTH_DIR ?= build/synth
 SYNTH_NETLIST = $(SYNTH_DIR)/dmr_node.v
 
-$(SYNTH_NETLIST): tools/synth.tcl $(RTL_FILES) constraints/func.sdc constraints/common.sdc
+$(SYNTH_NETLIST): $(call content_stamp,synth,tools/synth.tcl $(RTL_FILES) constraints/func.sdc constraints/common.sdc)
 	mkdir -p $(SYNTH_DIR)
 	$(GATESYN) tools/synth.tcl $(SYNTH_DIR) $(WH_DEPTH) $(RTL_FILES) > $(SYNTH_DIR)/synth.log 2>&1 \
 	  || { tail -n 30 $(SYNTH_DIR)/synth.log; exit 1; }
