@@ -4,8 +4,9 @@ PNR_SCRIPTS = flow/settings.tcl flow/procs.tcl
 PNR_ENV = SYNTH_NETLIST=$(SYNTH_NETLIST) FUNC_SDC=constraints/func.sdc PNR_DIR=$(PNR_DIR) PNR_THREADS=$(PNR_THREADS) $(PNR_HOOKS)
 
 # Each stage reads the checkpoint before it and writes its own .odb and .def.
+# Sources count by content through a stamp, checkpoints and the netlist by date.
 define pnr_stage
-$(PNR_DIR)/$(1).odb: flow/$(2).tcl $(PNR_SCRIPTS) $(3)
+$(PNR_DIR)/$(1).odb: $(call content_stamp,$(1),flow/$(2).tcl $(PNR_SCRIPTS) $(filter-out build/%,$(3))) $(filter build/%,$(3))
 	mkdir -p $(PNR_DIR)
 	$(PNR_ENV) $(PNR) flow/$(2).tcl > $(PNR_DIR)/$(1).log 2>&1 \
 	  || { tail -n 40 $(PNR_DIR)/$(1).log; exit 1; }
@@ -32,7 +33,7 @@ GDS_MERGE = $(PYTHON_EXE)
 $(PNR_DIR)/final.def: $(PNR_DIR)/13_finish.odb
 	test -f $@
 
-$(PNR_DIR)/final.gds: $(PNR_DIR)/final.def flow/gds.py
+$(PNR_DIR)/final.gds: $(PNR_DIR)/final.def $(call content_stamp,gds,flow/gds.py)
 	$(GDS_MERGE) flow/gds.py $(PNR_DIR)/final.def $@ --black-box fakeram_256x64 > $(PNR_DIR)/gds.log 2>&1 \
 	  || { tail -n 20 $(PNR_DIR)/gds.log; exit 1; }
 
