@@ -87,6 +87,7 @@ M6 and M7, no short padding on the 7,615 cells with six or more signal
 pins, and none of 90,257 M6 and M7 shapes on a reserved track. The whole
 flow from the placed design to GDS took about two minutes on 8 threads.
 
-Both reports were seen to fail: the layer report on its first run above and
-on a wire moved onto a reserved track, the clock report on the placed design
-without a tree.
+Both reports were seen to fail: the layer report on its first run above, on
+a wire moved onto a reserved track and on an inverter moved against an
+AO222 cell (two sides short of their site), the clock report on the placed
+design without a tree.

@@ -32,3 +32,9 @@ round robin, in the latched output reported to the register file, and in
 the DMA engine's own check of a descriptor's length, which the register
 file already refuses. Each gets a better test. The lock item reads N/A in a
 clone without the locked files beside it, and CI has them.
+
+After run F2 the same checks ran again on a clean clone with the locked
+files beside it, now with coverage, and every step passed in about eight
+minutes: design rules, bench, coverage (100% of lines and branches) and
+mutants (29 of 30, 19 of 20) in 158 s, the flow in 46 s, the equivalence
+proof in 17 s, the early sign-off in 274 s and the floorplan check in 3 s.

@@ -89,3 +89,13 @@ cell area without the SRAMs. Each run has a record beside this table.
      - 0
      - 7,203
      - ``f2_signoff_pass.rst``
+   * - C2
+     - 9ff14b3
+     - landing checks on a clean clone, all five steps passed
+     - as P2
+     - 0
+     - n/a
+     - n/a
+     - n/a
+     - n/a
+     - ``c1_first_landing_checks.rst``
