@@ -1,6 +1,6 @@
 kind = "block"
 kit = "asap7"
-cells = 96000
+cells = 70000
 
 [limits]
 ir_drop_pct = 2
@@ -85,3 +85,7 @@ max = 5
 [[goal]]
 figure = "bench_max_route_latency_cycles"
 max = 3
+
+[[goal]]
+figure = "die_area_um2"
+max = 27689

@@ -2,10 +2,13 @@ include = "signoff/dmr_node.limits.toml"
 design = "design.json"
 patience = 2
 
+[vars]
+pnr = "build/pnr"
+
 [files]
 synth = "build/synth/dmr_node.v"
-def = "build/pnr/final.def"
-gds = "build/pnr/final.gds"
+def = "$pnr/final.def"
+gds = "$pnr/final.gds"
 
 [[macro]]
 name = "fakeram_256x64"
