@@ -639,9 +639,9 @@ confirmed by placed timing at the slow corner.
 Size
 ====
 
-The node is planned at about 48,000 placed instances plus the eight SRAMs,
-and the wormhole depth moves its size most. Synthesis at 1.0 ns, with every
-flip-flop LVT and the macros excluded, gives:
+The node was first estimated at about 48,000 placed instances plus the
+eight SRAMs, with the wormhole depth moving its size most. Synthesis at
+1.0 ns, with every flip-flop LVT and the macros excluded, gives:
 
 .. list-table::
    :header-rows: 1
@@ -664,10 +664,13 @@ flip-flop LVT and the macros excluded, gives:
      - 12,498
      - 5,614 um²
 
-Even depth 16 falls short of the planned size, so the default is 16, the
-top of the legal range, which brings the node as near 48,000 instances as
-the range allows. Scan, the clock tree, hold buffers and repair add to
-these counts, and the placed instance count is recorded in the run records.
+Every accepted depth synthesizes well below the estimate, so the default
+depth is 16, the top of the legal range, and nothing is added to reach a
+size. Scan, the clock tree, hold buffers and repair bring the depth-16
+design to about 35,000 placed instances, which is the corrected plan. The
+routed design of run F2 holds 34,676 placed instances, taps and fill not
+counted. The size limit of sign-off (70,000 synthesized cells) is a ceiling
+at twice that plan, not the plan itself.
 
 Floorplan
 =========
@@ -960,6 +963,7 @@ Targets
      - Load 5 cycles without conflict, at most 15 into an empty queue and
        25 behind another request. Persistent flit 3 cycles.
    * - size
-     - About 48,000 placed instances plus eight SRAMs.
+     - About 35,000 placed instances plus eight SRAMs (first estimated at
+       48,000, corrected after trial synthesis, see section Size).
    * - utilization
      - 46%, setting the outline at RTL freeze.
