@@ -58,10 +58,22 @@ gds: $(PNR_DIR)/final.gds $(PNR_DIR)/final.png
 
 # insertion delay and skew at the slow corner, from the tree stage or later
 CLOCK_REPORT_STAGE ?= 13_finish
-clock_report: $(PNR_DIR)/$(CLOCK_REPORT_STAGE).odb scripts/clock_report.tcl
+clock_report: $(PNR_DIR)/$(CLOCK_REPORT_STAGE).odb
+	$(MAKE) --no-print-directory clock_check CLOCK_REPORT_STAGE=$(CLOCK_REPORT_STAGE)
+
+# the same on a database as it stands, without building it
+.PHONY: clock_check
+clock_check: scripts/clock_report.tcl
 	set -o pipefail; CLOCK_REPORT_DB=$(PNR_DIR)/$(CLOCK_REPORT_STAGE).odb $(PNR) scripts/clock_report.tcl \
 	  | grep -E '^(clk|pclk|  sram|clock report)' | tee $(PNR_DIR)/clock_report.txt
 
 # clock layers, padding and reserved tracks on the routed design
 layer_report: $(PNR_DIR)/final.def scripts/layer_report.py
 	set -o pipefail; python3 scripts/layer_report.py $(PNR_DIR)/final.def | tee $(PNR_DIR)/layer_report.txt
+
+# a layout script of the project's own on the current databases
+PNR_SCRIPT ?=
+.PHONY: pnr_script
+pnr_script:
+	test -n "$(PNR_SCRIPT)"
+	$(PNR_ENV) $(PNR) $(PNR_SCRIPT)

@@ -57,3 +57,35 @@ reason = "request holding registers, loaded by pclk before the request phase tog
 scheme = "qualified"
 from = ["u_apb_bridge.held_rdata_low", "u_apb_bridge.held_rdata_high", "u_apb_bridge.held_error"]
 reason = "response holding registers, loaded by clk when the access is served and read in pclk only after the synchronized acknowledge phase matches"
+
+[[fault]]
+name = "clock_tree_slowed"
+build = "make pnr_script PNR_SCRIPT=tests/cases/faults/slow_clock_tree.tcl"
+command = "make clock_check CLOCK_REPORT_STAGE=10_timing_repair"
+says = "against 350 ps: missed"
+needs = ["build/pnr/10_timing_repair.odb"]
+release = true
+
+[[fault]]
+name = "wire_on_reserved_track"
+build = "python3 tests/cases/faults/reserved_wire.py build/pnr/final.def build/pnr/final.def"
+command = "python3 scripts/layer_report.py build/pnr/final.def"
+says = "shapes on reserved tracks"
+needs = ["build/pnr/final.def"]
+release = true
+
+[[fault]]
+name = "scan_chain_broken"
+build = "python3 tests/cases/faults/scan_break.py build/pnr/final.v build/pnr/final.v"
+command = "make scan_check SCAN_NETLIST=build/pnr/final.v SCAN_CHAINS=build/pnr/scan_chains.txt"
+says = "scan shift: FAIL"
+needs = ["build/pnr/final.v", "build/pnr/scan_chains.txt"]
+release = true
+
+[[fault]]
+name = "queue_head_not_reset"
+patch = "tests/cases/faults/unreset_queue_head.patch"
+command = "make xcheck XCHECK_NETLIST=build/pnr/final.v"
+says = "unknown outputs (RTL): FAIL"
+needs = ["build/pnr/final.v"]
+release = true
