@@ -706,11 +706,21 @@ Placement
 ---------
 
 The eight banks stand as four pairs, one in each quadrant. The two macros of
-a pair face each other across a channel, which holds both banks' input
-selects and read-data registers and opens towards the centre. The macro's
-pins are all on its left edge, so the left macro of a pair is mirrored
-about the y axis. Macros keep their own orientation or that mirror, so their
-pins stay on a vertical edge.
+a pair face each other across an 11 um channel that opens towards the
+centre. The macro's pins are all on its left edge, so the left macro of a
+pair is mirrored about the y axis. Macros keep their own orientation or that
+mirror, so their pins stay on a vertical edge.
+
+The channel is sized for routing, not for logic. Each macro has 139 signal
+pins on M4 along its facing edge, so 278 nets leave a pair's channel. Its
+vertical tracks on M3, M5 and M7 (the reserved quarter of M7 left out)
+number about 660 across 11 um, so the pin wiring takes under half of them.
+The rows in the channel hold the hold buffers on the SRAM inputs and
+whatever other cells the placer puts there. The input selects and read-data
+registers of both banks are not held in the channel. Each select gathers six
+requesters that stand at the edges and the centre, and each read-data
+register feeds the response select in the centre, so the placer puts them
+between the pair and the centre cross, next to the arbiters.
 
 The centre cross holds the bank arbiters, the response select, the router's
 crossbar and arbiters and the DMA engine, so that every bank and every edge
