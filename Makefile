@@ -4,6 +4,7 @@ SHELL = /bin/bash
 
 SIGNOFF = signoff
 SIGNOFF_CONFIG = signoff/dmr_node.toml
+SIGNOFF_FLAGS ?=
 
 # content stamps
 # A stage is redone when the content of its sources changes, not their dates:
@@ -60,6 +61,6 @@ own_checks: gds
 .PHONY: signoff
 signoff: gds
 	status=0; \
-	$(SIGNOFF) run $(SIGNOFF_CONFIG) || status=1; \
+	$(SIGNOFF) run $(SIGNOFF_CONFIG) $(SIGNOFF_FLAGS) || status=1; \
 	$(MAKE) --no-print-directory own_checks || status=1; \
 	exit $$status
