@@ -32,3 +32,22 @@ PLACED_DEF ?= $(PNR_DIR)/8_detail_place.def
 placement_figures: scripts/placement_figures.py
 	mkdir -p $(CHECKS_DIR)
 	set -o pipefail; python3 scripts/placement_figures.py $(PLACED_DEF) | tee $(CHECKS_DIR)/placement_figures.txt
+
+# timing reports on the routed design
+TIMING_REPORTS_DIR = build/timing_reports
+ROUTED_DB ?= $(PNR_DIR)/13_finish.odb
+ROUTED_SPEF ?= $(PNR_DIR)/13_finish.spef
+EXCEPTION_MODES = func shift
+
+# endpoints matched by each timing exception, every mode at the slow corner
+.PHONY: exception_report
+exception_report: scripts/exception_report.tcl
+	mkdir -p $(TIMING_REPORTS_DIR)
+	for mode in $(EXCEPTION_MODES); do \
+	  EXCEPTION_SDC=constraints/$$mode.sdc EXCEPTION_DB=$(ROUTED_DB) EXCEPTION_SPEF=$(ROUTED_SPEF) \
+	    EXCEPTION_REPORT=$(TIMING_REPORTS_DIR)/exceptions_$$mode.txt \
+	    $(PNR) scripts/exception_report.tcl > $(TIMING_REPORTS_DIR)/exceptions_$$mode.log 2>&1 \
+	    || { tail -n 20 $(TIMING_REPORTS_DIR)/exceptions_$$mode.log; exit 1; }; \
+	  cat $(TIMING_REPORTS_DIR)/exceptions_$$mode.txt; \
+	done
+
