@@ -31,15 +31,20 @@ set_max_delay $clk_period -ignore_clock_latency -from [get_ports {rst_n presetn}
 set_false_path -hold -from [get_ports {rst_n presetn}]
 
 # clk and pclk crossings
+# The crossings start at registers. A port timed against both clocks
+# (scan_en in shift mode) thus keeps its setup and hold checks against each
+# clock at every register, instead of falling under these exceptions.
+set clk_registers [all_registers -clock [get_clocks clk]]
+set pclk_registers [all_registers -clock [get_clocks pclk]]
 # clk to pclk carries the acknowledge toggle and the clk reset state into
 # synchronizers, and the held read data, which is stable for two pclk cycles
 # before it is read. One clk period bounds the skew between these bits.
-set_max_delay $clk_period -ignore_clock_latency -from [get_clocks clk] -to [get_clocks pclk]
+set_max_delay $clk_period -ignore_clock_latency -from $clk_registers -to [get_clocks pclk]
 # pclk to clk carries the request toggle and the pclk reset state into
 # synchronizers, and the held address and write data, which are stable while
 # the toggle passes two clk stages. One clk period bounds their skew.
-set_max_delay $clk_period -ignore_clock_latency -from [get_clocks pclk] -to [get_clocks clk]
+set_max_delay $clk_period -ignore_clock_latency -from $pclk_registers -to [get_clocks clk]
 # clk and pclk are unrelated, so hold from clk to pclk has no meaning.
-set_false_path -hold -from [get_clocks clk] -to [get_clocks pclk]
+set_false_path -hold -from $clk_registers -to [get_clocks pclk]
 # clk and pclk are unrelated, so hold from pclk to clk has no meaning.
-set_false_path -hold -from [get_clocks pclk] -to [get_clocks clk]
+set_false_path -hold -from $pclk_registers -to [get_clocks clk]
