@@ -51,3 +51,11 @@ exception_report: scripts/exception_report.tcl
 	  cat $(TIMING_REPORTS_DIR)/exceptions_$$mode.txt; \
 	done
 
+# hold and setup across the seam between abutted tiles
+.PHONY: seam_report
+seam_report: scripts/seam_report.tcl
+	mkdir -p $(TIMING_REPORTS_DIR)
+	SEAM_DB=$(ROUTED_DB) SEAM_SPEF=$(ROUTED_SPEF) SEAM_REPORT=$(TIMING_REPORTS_DIR)/seam.txt \
+	  $(PNR) scripts/seam_report.tcl > $(TIMING_REPORTS_DIR)/seam.log 2>&1 \
+	  || { tail -n 20 $(TIMING_REPORTS_DIR)/seam.log; exit 1; }
+	cat $(TIMING_REPORTS_DIR)/seam.txt
