@@ -18,6 +18,7 @@ endef
 include tools/tools.mk
 include flow/flow.mk
 include scripts/checks.mk
+include flow/handoff.mk
 
 # function: design rules, bench on the RTL, mutants
 .PHONY: bench function
