@@ -59,3 +59,13 @@ seam_report: scripts/seam_report.tcl
 	  $(PNR) scripts/seam_report.tcl > $(TIMING_REPORTS_DIR)/seam.log 2>&1 \
 	  || { tail -n 20 $(TIMING_REPORTS_DIR)/seam.log; exit 1; }
 	cat $(TIMING_REPORTS_DIR)/seam.txt
+
+# clock tree as built: levels, cells, layers, gates, SRAM buffers, port registers
+.PHONY: clock_structure
+clock_structure: scripts/clock_structure.tcl
+	mkdir -p $(TIMING_REPORTS_DIR)
+	CLOCK_STRUCTURE_DB=$(ROUTED_DB) CLOCK_STRUCTURE_SPEF=$(ROUTED_SPEF) \
+	  CLOCK_STRUCTURE_REPORT=$(TIMING_REPORTS_DIR)/clock_structure.txt \
+	  $(PNR) scripts/clock_structure.tcl > $(TIMING_REPORTS_DIR)/clock_structure.log 2>&1 \
+	  || { tail -n 20 $(TIMING_REPORTS_DIR)/clock_structure.log; exit 1; }
+	cat $(TIMING_REPORTS_DIR)/clock_structure.txt
