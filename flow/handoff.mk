@@ -78,7 +78,8 @@ $(HANDOFF_DIR)/manifest.txt: $(HANDOFF_VIEWS)
 	  done; \
 	  printf '\nThe timing models hold no port budget: their checks and delays count from the clock pins, with the\n'; \
 	  printf 'clock tree inside (min and max clock_tree_path), the derates of the constraints, no uncertainty and no\n'; \
-	  printf 'input driver. Exceptions with -to (the clk and pclk crossings) are left out of them.\n'; \
+	  printf 'input driver. Exceptions with -to (the clk and pclk crossings) are left out of them. Clock latency\n'; \
+	  printf 'runs from the clock port to the register clock pins, with the early and late derates.\n'; \
 	  cat $(foreach corner,$(HANDOFF_CORNERS),$(HANDOFF_DIR)/timing_model_$(corner).log) | grep '^timing model:'; \
 	} > $@
 
@@ -92,7 +93,7 @@ handoff: $(HANDOFF_DIR)/manifest.txt scripts/check_abstract.py
 	status=0; \
 	python3 scripts/check_abstract.py $(HANDOFF_BASE).lef $(PNR_DIR)/final.def || status=1; \
 	diff -u $(PIN_ORDER) $(HANDOFF_DIR)/pin_order.tsv > $(HANDOFF_DIR)/pin_order.diff \
-	  || { echo "pin order: $(PIN_ORDER) differs from the routed design, see $(HANDOFF_DIR)/pin_order.diff"; status=1; }; \
+	  || { echo "pin order: $(PIN_ORDER) is missing or differs from the routed design, see $(HANDOFF_DIR)/pin_order.diff"; status=1; }; \
 	cat $(HANDOFF_DIR)/manifest.txt; \
 	exit $$status
 

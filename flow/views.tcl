@@ -49,7 +49,14 @@ switch $view {
     set corner $::env(HANDOFF_CORNER)
     open_timed $corner $::env(HANDOFF_SDC)
     foreach clock {clk pclk} {
-      puts [format "timing model: %s %s mean clock arrival %.1f ps" $corner $clock [mean_clock_arrival $clock]]
+      utl::redirectStringBegin
+      report_clock_latency -clock $clock -digits 1
+      set report [utl::redirectStringEnd]
+      if {![regexp {rise -> rise.*?\n\s*([0-9.]+)\s+([0-9.]+) latency} $report -> earliest latest]} {
+        stop_flow "no latency of $clock in: $report"
+      }
+      puts [format "timing model: %s %s clock latency %.1f to %.1f ps, mean %.1f ps" \
+        $corner $clock $earliest $latest [mean_clock_arrival $clock]]
     }
     write_timing_model -library_name ${design}_$corner -cell_name $design $handoff_dir/${design}_$corner.lib
   }
