@@ -1,15 +1,53 @@
-# Sourced by the detailed-route and finish stages. The router leaves a
-# few rings of wire on M1 at leaf clock pins, which finish_route cannot open.
-# A ring is neither an open nor a short, so rings are listed and passed, and
-# any other wiring fault stops the flow.
+# Sourced by the detailed-route and finish stages. finish_route closes the
+# route, and check_wiring then stops the flow on any fault but one kind of
+# ring. The wide clock gates (ICGx5p33DC, ICGx6p67DC, ICGx8DC) join the M1
+# islands of their CLK pin with an M2 strap of their own. On a net under a
+# non-default rule the router enters such a pin by a via from an island up
+# to that strap, which closes a ring through the pin's own metal. That ring
+# is neither an open nor a short, and finish_route cannot open it, so it is
+# listed and passed.
 finish_route
 utl::redirectStringBegin
 set total [check_wiring -verbose]
 set wiring_log [utl::redirectStringEnd]
 puts -nonewline $wiring_log
-set rings [regexp -all -line {^Loop } $wiring_log]
+
+proc strapped_clock_pin {iterm} {
+  if {![regexp {^ICGx} [[[$iterm getInst] getMaster] getName]] || [[$iterm getMTerm] getSigType] ne "CLOCK"} {
+    return 0
+  }
+  foreach mpin [[$iterm getMTerm] getMPins] {
+    foreach box [$mpin getGeometry] {
+      set layer [$box getTechLayer]
+      if {$layer ne "NULL" && [$layer getName] eq "M2"} {
+        return 1
+      }
+    }
+  }
+  return 0
+}
+
+set block [ord::get_db_block]
+set dbu [$block getDbUnitsPerMicron]
+set rings 0
+foreach {line net_name layer x y} [regexp -all -inline -line {^Loop (\S+) (M1) \(([-0-9.]+), ([-0-9.]+)\)$} $wiring_log] {
+  set net [$block findNet $net_name]
+  if {$net eq "NULL"} {
+    continue
+  }
+  set px [expr {round($x * $dbu)}]
+  set py [expr {round($y * $dbu)}]
+  foreach iterm [$net getITerms] {
+    set box [$iterm getBBox]
+    if {$px >= [$box xMin] && $px <= [$box xMax] && $py >= [$box yMin] && $py <= [$box yMax]
+        && [strapped_clock_pin $iterm]} {
+      incr rings
+      break
+    }
+  }
+}
 set faults [expr {$total - $rings}]
-puts "wiring: $rings rings of wire, $faults other faults"
+puts "wiring: $rings rings through clock gate pins, $faults other faults"
 if {$faults > 0} {
   stop_flow "$faults wiring faults"
 }
