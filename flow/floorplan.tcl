@@ -171,36 +171,57 @@ set free_middle [lrepeat [llength $south_middle] {}]
 # Mesh pins of opposite edges take the same positions, so that abutted tiles
 # meet link to link, and every other span of an edge stays empty on the
 # opposite edge. A segment is a list of ports (empty names keep a slot free)
-# and a spacing: every fourth pin-layer track, or one pin beside each
-# reserved M6 track, where the array can reach the east and west processor
-# pins from the reserved tracks.
+# and its kind: a mesh pin every fourth track of the edge's pin layer, or an
+# array pin on each reserved track that runs across the edge.
 set free_port [lrepeat [llength [processor_ports n]] {}]
-set north_segments [list [list [link_ports n out] tracks] [list [processor_ports n] tracks] \
-  [list $free_middle tracks] [list $free_port tracks] [list [link_ports n in] tracks]]
-set south_segments [list [list [link_ports s in] tracks] [list $free_port tracks] \
-  [list $south_middle tracks] [list [processor_ports s] tracks] [list [link_ports s out] tracks]]
-set east_segments [list [list [link_ports e out] tracks] [list [processor_ports e] reserved] \
-  [list $free_port reserved] [list [link_ports e in] tracks]]
-set west_segments [list [list [link_ports w in] tracks] [list $free_port reserved] \
-  [list [processor_ports w] reserved] [list [link_ports w out] tracks]]
+set north_segments [list [list [link_ports n out] mesh] [list [processor_ports n] array] \
+  [list $free_middle array] [list $free_port array] [list [link_ports n in] mesh]]
+set south_segments [list [list [link_ports s in] mesh] [list $free_port array] \
+  [list $south_middle array] [list [processor_ports s] array] [list [link_ports s out] mesh]]
+set east_segments [list [list [link_ports e out] mesh] [list [processor_ports e] array] \
+  [list $free_port array] [list [link_ports e in] mesh]]
+set west_segments [list [list [link_ports w in] mesh] [list $free_port array] \
+  [list [processor_ports w] array] [list [link_ports w out] mesh]]
 
-proc edge_positions {segments layer start} {
-  set block [ord::get_db_block]
+proc reserved_layer {edge} {
+  set horizontal [expr {$edge eq "east" || $edge eq "west"}]
+  foreach name $::reserved_layers {
+    set layer [[ord::get_db_tech] findLayer $name]
+    if {([$layer getDirection] eq "HORIZONTAL") == $horizontal} {
+      return $layer
+    }
+  }
+  stop_flow "no reserved layer runs across the $edge edge"
+}
+
+proc track_pattern {layer} {
+  set grid [[ord::get_db_block] findTrackGrid $layer]
+  if {[$layer getDirection] eq "HORIZONTAL"} {
+    return [$grid getGridPatternY 0]
+  }
+  return [$grid getGridPatternX 0]
+}
+
+proc edge_positions {segments edge start} {
   set tech [ord::get_db_tech]
-  set horizontal [expr {[[$tech findLayer $layer] getDirection] eq "HORIZONTAL"}]
-  set grid [$block findTrackGrid [$tech findLayer $layer]]
-  set tracks [expr {$horizontal ? [$grid getGridY] : [$grid getGridX]}]
-  set reserved_grid [$block findTrackGrid [$tech findLayer [lindex $::reserved_layers 0]]]
-  lassign [$reserved_grid getGridPatternY 0] reserved_origin reserved_count reserved_step
-  set reserved_pitch [expr {$::reserved_track_step * $reserved_step}]
+  set layer [$tech findLayer [expr {$edge eq "north" || $edge eq "south" ? $::pin_layer_ns : $::pin_layer_ew}]]
+  set grid [[ord::get_db_block] findTrackGrid $layer]
+  set tracks [expr {[$layer getDirection] eq "HORIZONTAL" ? [$grid getGridY] : [$grid getGridX]}]
   set track_pitch [expr {[lindex $tracks 1] - [lindex $tracks 0]}]
+  lassign [track_pattern [reserved_layer $edge]] reserved_origin reserved_count reserved_step
+  set reserved_pitch [expr {$::reserved_track_step * $reserved_step}]
   set positions {}
   set cursor $start
   foreach segment $segments {
-    lassign $segment names spacing
-    if {$spacing eq "reserved"} {
+    lassign $segment names kind
+    if {$kind eq "array"} {
       set index [expr {int(ceil(double($cursor - $reserved_origin) / $reserved_pitch))}]
       set cursor [expr {$reserved_origin + $index * $reserved_pitch}]
+      foreach name $names {
+        lappend positions [list $name $kind $cursor]
+        incr cursor $reserved_pitch
+      }
+      continue
     }
     foreach name $names {
       set nearest [expr {max(0, [lsearch -sorted -integer -bisect $tracks $cursor])}]
@@ -208,53 +229,112 @@ proc edge_positions {segments layer start} {
       if {[lindex $tracks $next] - $cursor < $cursor - [lindex $tracks $nearest]} {
         set nearest $next
       }
-      lappend positions [list $name [lindex $tracks $nearest]]
-      incr cursor [expr {$spacing eq "reserved" ? $reserved_pitch : $::pin_tracks * $track_pitch}]
+      lappend positions [list $name $kind [lindex $tracks $nearest]]
+      incr cursor [expr {$::pin_tracks * $track_pitch}]
     }
   }
   return $positions
 }
 
-proc place_edge {segments edge layer start} {
+# The pin takes the track nearest the edge on which the metal of a via to
+# either neighbouring layer stays on the die, since the router reaches the
+# pin through such a via.
+proc edge_track {layer edge} {
+  set die [[ord::get_db_block] getDieArea]
+  set across_x [expr {$edge eq "east" || $edge eq "west"}]
+  set reach 0
+  foreach via [[ord::get_db_tech] getVias] {
+    if {![$via isDefault] || [lsearch [list [[$via getTopLayer] getName] [[$via getBottomLayer] getName]] [$layer getName]] < 0} {
+      continue
+    }
+    foreach box [$via getBoxes] {
+      if {[[$box getTechLayer] getType] eq "ROUTING"} {
+        set reach [expr {$across_x ? max($reach, -[$box xMin], [$box xMax]) : max($reach, -[$box yMin], [$box yMax])}]
+      }
+    }
+  }
+  set low [expr {($across_x ? [$die xMin] : [$die yMin]) + $reach}]
+  set high [expr {($across_x ? [$die xMax] : [$die yMax]) - $reach}]
+  lassign [track_pattern $layer] origin count step
+  set reserved [expr {[lsearch $::reserved_layers [$layer getName]] >= 0}]
+  set tracks {}
+  for {set index 0} {$index < $count} {incr index} {
+    set position [expr {$origin + $index * $step}]
+    if {(!$reserved || $index % $::reserved_track_step != 0) && $position >= $low && $position <= $high} {
+      lappend tracks $position
+    }
+  }
+  return [lindex $tracks [expr {$edge eq "south" || $edge eq "west" ? 0 : "end"}]]
+}
+
+# An array pin is drawn on the layer below the reserved layer, across its own
+# reserved track, so that the array's via lands on the pin itself. On M6 it
+# takes a free track, since a pin on a reserved track would block it.
+proc place_edge {segments edge start} {
   set block [ord::get_db_block]
   set dbu [$block getDbUnitsPerMicron]
   set die [$block getDieArea]
   set half [expr {$::pin_length / 2}]
   set far [expr {double([$die xMax]) / $dbu - $half}]
-  foreach entry [edge_positions $segments $layer $start] {
-    lassign $entry name position
+  set north_south [expr {$edge eq "north" || $edge eq "south"}]
+  set mesh_layer [expr {$north_south ? $::pin_layer_ns : $::pin_layer_ew}]
+  set array_layer [[[reserved_layer $edge] getLowerLayer] getLowerLayer]
+  set track [edge_track $array_layer $edge]
+  set half_width [expr {[$array_layer getWidth] / 2}]
+  set half_length [expr {round($::array_pin_length * $dbu / 2)}]
+  if {2 * $half_length * [$array_layer getWidth] < [$array_layer getArea]} {
+    stop_flow "array pins on [$array_layer getName] are below the minimum area"
+  }
+  foreach entry [edge_positions $segments $edge $start] {
+    lassign $entry name kind position
     if {$name eq ""} {
+      continue
+    }
+    if {$kind eq "array"} {
+      set bpin [odb::dbBPin_create [$block findBTerm $name]]
+      if {$north_south} {
+        odb::dbBox_create $bpin $array_layer [expr {$position - $half_length}] [expr {$track - $half_width}] \
+          [expr {$position + $half_length}] [expr {$track + $half_width}]
+      } else {
+        odb::dbBox_create $bpin $array_layer [expr {$track - $half_width}] [expr {$position - $half_length}] \
+          [expr {$track + $half_width}] [expr {$position + $half_length}]
+      }
+      $bpin setPlacementStatus FIRM
       continue
     }
     set along [expr {double($position) / $dbu}]
     switch $edge {
-      north { place_pin -pin_name $name -layer $layer -location [list $along $far] -pin_size [list 0.024 $::pin_length] }
-      south { place_pin -pin_name $name -layer $layer -location [list $along $half] -pin_size [list 0.024 $::pin_length] }
-      east { place_pin -pin_name $name -layer $layer -location [list $far $along] -pin_size [list $::pin_length 0.024] }
-      west { place_pin -pin_name $name -layer $layer -location [list $half $along] -pin_size [list $::pin_length 0.024] }
+      north { place_pin -pin_name $name -layer $mesh_layer -location [list $along $far] -pin_size [list 0.024 $::pin_length] }
+      south { place_pin -pin_name $name -layer $mesh_layer -location [list $along $half] -pin_size [list 0.024 $::pin_length] }
+      east { place_pin -pin_name $name -layer $mesh_layer -location [list $far $along] -pin_size [list $::pin_length 0.024] }
+      west { place_pin -pin_name $name -layer $mesh_layer -location [list $half $along] -pin_size [list $::pin_length 0.024] }
     }
   }
 }
 
-proc edge_start {segments layer anchor centre} {
-  foreach entry [edge_positions $segments $layer 0] {
-    lassign $entry name position
+# The anchor goes to the reserved track nearest the middle of the edge, so
+# the start moves by whole reserved pitches: clk on the south edge, and on
+# the east and west edges the first free slot, where the two processor spans
+# meet.
+proc edge_start {segments edge anchor centre} {
+  set pitch [expr {$::reserved_track_step * [lindex [track_pattern [reserved_layer $edge]] 2]}]
+  foreach entry [edge_positions $segments $edge 0] {
+    lassign $entry name kind position
     if {$name eq $anchor} {
-      return [expr {$centre - $position}]
+      return [expr {round(double($centre - $position) / $pitch) * $pitch}]
     }
   }
-  return [expr {$centre - [lindex [edge_positions $segments $layer 0] end 1] / 2}]
+  stop_flow "no slot $anchor on the $edge edge"
 }
 
-# clk sits in the middle of the south edge, the east and west spans are centred
 set die [$block getDieArea]
 set centre [expr {([$die xMin] + [$die xMax]) / 2}]
-set start [edge_start $south_segments $pin_layer_ns clk $centre]
-place_edge $north_segments north $pin_layer_ns $start
-place_edge $south_segments south $pin_layer_ns $start
-set start [edge_start $east_segments $pin_layer_ew {} $centre]
-place_edge $east_segments east $pin_layer_ew $start
-place_edge $west_segments west $pin_layer_ew $start
+set start [edge_start $south_segments south clk $centre]
+place_edge $north_segments north $start
+place_edge $south_segments south $start
+set start [edge_start $east_segments east {} $centre]
+place_edge $east_segments east $start
+place_edge $west_segments west $start
 
 set unplaced 0
 foreach bterm [$block getBTerms] {
@@ -285,7 +365,9 @@ foreach bterm [$block getBTerms] {
   set box [lindex [$bpin getBoxes] 0]
   set x [expr {([$box xMin] + [$box xMax]) / 2}]
   set y [expr {([$box yMin] + [$box yMax]) / 2}]
-  set edge [expr {[$box yMax] == $die_y2 ? "north" : [$box yMin] == 0 ? "south" : [$box xMax] == $die_x2 ? "east" : "west"}]
+  set gaps [list [list north [expr {$die_y2 - [$box yMax]}]] [list south [$box yMin]] \
+    [list east [expr {$die_x2 - [$box xMax]}]] [list west [$box xMin]]]
+  set edge [lindex [lsort -integer -index 1 $gaps] 0 0]
   set along [expr {$edge eq "north" || $edge eq "south" ? $x : $y}]
   lappend rows [list $edge $along [format "%s\t%s\t%s\t%.3f\t%.3f" [$bterm getName] $edge \
     [[$box getTechLayer] getName] [expr {double($x) / $dbu}] [expr {double($y) / $dbu}]]]

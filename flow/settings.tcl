@@ -39,6 +39,7 @@ set pin_layer_ns M5
 set pin_layer_ew M4
 set pin_tracks 4
 set pin_length 0.48
+set array_pin_length 0.16
 
 # manufacturability rules
 set padding_min_signal_pins 6

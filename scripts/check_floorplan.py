@@ -60,6 +60,28 @@ def read_lef(paths):
     return macros
 
 
+def read_tech(path):
+    text = open(path).read()
+    layers = {}
+    for match in re.finditer(r"^LAYER (\S+)\s*\n(.*?)^END \1", text, re.M | re.S):
+        body = match.group(2)
+        if not re.search(r"^\s*TYPE ROUTING", body, re.M):
+            continue
+        direction = re.search(r"^\s*DIRECTION (\S+)", body, re.M)
+        width = re.search(r"^\s*WIDTH ([0-9.]+)", body, re.M)
+        layers[match.group(1)] = {"direction": direction.group(1), "width": float(width.group(1))}
+
+    # lower metal of each default via, keyed by its two metals
+    vias = {}
+    for match in re.finditer(r"^VIA (\S+) DEFAULT\s*\n(.*?)^END \1", text, re.M | re.S | re.I):
+        shapes = {layer: tuple(float(value) for value in rect.split())
+                  for layer, rect in re.findall(r"LAYER (\S+) ;\s*RECT ([-0-9. ]+);", match.group(2))}
+        metals = sorted((layer for layer in shapes if layer in layers), key=LAYER_ORDER.index)
+        if len(metals) == 2:
+            vias[tuple(metals)] = shapes[metals[0]]
+    return layers, vias
+
+
 def def_statements(text):
     for statement in text.split(";"):
         words = statement.split()
@@ -69,7 +91,7 @@ def def_statements(text):
 
 def read_def(path):
     text = open(path).read()
-    design = {"components": {}, "pins": {}, "nets": {}, "rows": [], "wires": []}
+    design = {"components": {}, "pins": {}, "nets": {}, "rows": [], "wires": [], "tracks": defaultdict(list)}
     design["units"] = int(re.search(r"UNITS DISTANCE MICRONS (\d+)", text).group(1))
     die = re.search(r"DIEAREA \( (-?\d+) (-?\d+) \) \( (-?\d+) (-?\d+) \)", text)
     design["die"] = tuple(int(value) for value in die.groups())
@@ -77,6 +99,10 @@ def read_def(path):
         if words[0] == "ROW":
             x, y, count_x, count_y, step_x = int(words[3]), int(words[4]), int(words[7]), int(words[9]), int(words[11])
             design["rows"].append((x, y, count_x * step_x, count_y))
+        elif words[0] == "TRACKS":
+            start, count, step = int(words[2]), int(words[4]), int(words[6])
+            for layer in words[words.index("LAYER") + 1:]:
+                design["tracks"][(words[1], layer)].append((start, count, step))
 
     def section(name):
         match = re.search(r"^%s \d+ ;(.*?)^END %s" % (name, name), text, re.S | re.M)
@@ -97,15 +123,20 @@ def read_def(path):
         if words[0] != "-":
             continue
         entry = {"net": words[4], "layers": [], "location": None, "special": "SPECIAL" in words,
-                 "direction": None}
+                 "direction": None, "shapes": []}
         for index, word in enumerate(words):
             if word == "LAYER":
                 entry["layers"].append(words[index + 1])
-
+                entry["shapes"].append((words[index + 1], tuple(int(words[index + offset]) for offset in (3, 4, 7, 8))))
             elif word == "DIRECTION":
                 entry["direction"] = words[index + 1]
             elif word in ("PLACED", "FIXED", "COVER"):
                 entry["location"] = (int(words[index + 2]), int(words[index + 3]))
+                if words[index + 5] != "N":
+                    raise ValueError("pin %s has orientation %s, only N is read" % (words[1], words[index + 5]))
+        if entry["location"] is not None:
+            x, y = entry["location"]
+            entry["shapes"] = [(layer, (x + x1, y + y1, x + x2, y + y2)) for layer, (x1, y1, x2, y2) in entry["shapes"]]
         design["pins"][words[1]] = entry
 
     for words in def_statements(section("NETS")):
@@ -154,11 +185,32 @@ def expected_edge(name):
     return None
 
 
+def array_reached(name):
+    return name.startswith("proc_") or bool(SOUTH_MIDDLE.match(name))
+
+
+def crossing_layer(edge, settings, tech):
+    direction = "VERTICAL" if edge in ("north", "south") else "HORIZONTAL"
+    for layer in settings["reserved_layers"].split():
+        if tech[layer]["direction"] == direction:
+            return layer
+    raise ValueError("no reserved layer runs across the %s edge" % edge)
+
+
+def reserved_tracks(design, settings, tech, layer):
+    axis = "X" if tech[layer]["direction"] == "VERTICAL" else "Y"
+    patterns = design["tracks"].get((axis, layer), [])
+    if len(patterns) != 1:
+        raise ValueError("%d %s track patterns of %s in the DEF, expected one" % (len(patterns), axis, layer))
+    start, count, step = patterns[0]
+    return [start + index * step for index in range(0, count, int(settings["reserved_track_step"]))]
+
+
 def span(values):
     return (min(values), max(values)) if values else None
 
 
-def check_pins(design, settings, checker):
+def check_pins(design, settings, tech, checker):
     die = design["die"]
     units = design["units"]
     pins = {name: pin for name, pin in design["pins"].items() if not pin["special"]}
@@ -171,10 +223,18 @@ def check_pins(design, settings, checker):
     wrong_layer = []
     for name, pin in pins.items():
         edge = expected_edge(name)
-        layer = settings["pin_layer_ns"] if edge in ("north", "south") else settings["pin_layer_ew"]
+        if edge is None:
+            wrong_layer.append(name)
+            continue
+        if array_reached(name):
+            reserved = crossing_layer(edge, settings, tech)
+            layer = LAYER_ORDER[LAYER_ORDER.index(reserved) - 1]
+        else:
+            layer = settings["pin_layer_ns"] if edge in ("north", "south") else settings["pin_layer_ew"]
         if pin["layers"] != [layer]:
             wrong_layer.append(name)
-    checker.result("pin layers (M5 north and south, M4 east and west)", not wrong_layer,
+    checker.result("pin layers (mesh %s and %s, array pins below a reserved layer)" % (
+                       settings["pin_layer_ns"], settings["pin_layer_ew"]), not wrong_layer,
                    "%d wrong%s" % (len(wrong_layer), (", e.g. " + wrong_layer[0]) if wrong_layer else ""))
 
     unmirrored = []
@@ -226,6 +286,67 @@ def check_pins(design, settings, checker):
     checker.result("clock, reset, APB and scan pins mid-south, span free on north", centred and intruders == 0,
                    "%s um, %d north pins inside" % (
                        "%.1f-%.1f" % tuple(v / units for v in middle) if middle else "none", intruders))
+
+
+def check_array_pins(design, settings, tech, vias, checker):
+    units = design["units"]
+    reserved = settings["reserved_layers"].split()
+    tracks = {layer: reserved_tracks(design, settings, tech, layer) for layer in reserved}
+
+    # A reserved track above is reached where its via, centred on the track
+    # and on the pin, has its lower metal inside the pin shape.
+    def landings(layer, above, box):
+        if (layer, above) not in vias:
+            raise ValueError("no default via from %s to %s in the technology LEF" % (layer, above))
+        x1, y1, x2, y2 = (round(value * units) for value in vias[(layer, above)])
+        found = []
+        for centre in tracks[above]:
+            if tech[above]["direction"] == "VERTICAL":
+                x, y = centre, (box[1] + box[3]) // 2
+            else:
+                x, y = (box[0] + box[2]) // 2, centre
+            if box[0] <= x + x1 and x + x2 <= box[2] and box[1] <= y + y1 and y + y2 <= box[3]:
+                found.append((above, centre))
+        return found
+
+    def blocks(layer, box):
+        half = round(tech[layer]["width"] * units / 2)
+        low, high = (box[0], box[2]) if tech[layer]["direction"] == "VERTICAL" else (box[1], box[3])
+        return any(low < centre + half and centre - half < high for centre in tracks[layer])
+
+    owners = defaultdict(list)
+    uncrossed = []
+    blocking = []
+    count = 0
+    for name, pin in sorted(design["pins"].items()):
+        if pin["special"]:
+            continue
+        crossed = []
+        for layer, box in pin["shapes"]:
+            above = LAYER_ORDER[LAYER_ORDER.index(layer) + 1]
+            if above in reserved:
+                crossed += landings(layer, above, box)
+            if layer in reserved and blocks(layer, box):
+                blocking.append(name)
+        if not array_reached(name):
+            continue
+        count += 1
+        if not crossed:
+            uncrossed.append(name)
+        for track in set(crossed):
+            owners[track].append(name)
+    shared = sorted((track, names) for track, names in owners.items() if len(names) > 1)
+
+    checker.result("array pins cross a reserved track above, with room for its via", count > 0 and not uncrossed,
+                   "%d pins, %d cross none%s" % (count, len(uncrossed),
+                                                 (", e.g. " + uncrossed[0]) if uncrossed else ""))
+    checker.result("array pins one to a reserved track", count > 0 and not shared,
+                   "%d tracks used, %d shared%s" % (
+                       len(owners), len(shared),
+                       (", e.g. %s at %.3f um by %s" % (shared[0][0][0], shared[0][0][1] / units,
+                                                        " and ".join(shared[0][1]))) if shared else ""))
+    checker.result("no pin on a reserved track of its own layer", not blocking,
+                   "%d pins%s" % (len(blocking), (", e.g. " + blocking[0]) if blocking else ""))
 
 
 def check_macros(design, lef, settings, checker):
@@ -461,12 +582,14 @@ def main():
     lef_files = glob.glob(os.path.join(platform, "asap7sc7p5t_28_*_1x_220121a.lef"))
     lef_files.append(os.path.join(platform, settings["sram_master"] + ".lef"))
     lef = read_lef(lef_files)
+    tech, vias = read_tech(os.path.join(platform, "asap7_tech_1x_201209.lef"))
     design = read_def(arguments.def_file)
 
     checker = Checker()
     check_utilization(design, lef, settings, checker)
     check_macros(design, lef, settings, checker)
-    check_pins(design, settings, checker)
+    check_pins(design, settings, tech, checker)
+    check_array_pins(design, settings, tech, vias, checker)
     check_chains(design, lef, settings, checker)
     check_layers(design, settings, checker)
 
