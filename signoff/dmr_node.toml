@@ -89,3 +89,11 @@ command = "make xcheck XCHECK_NETLIST=build/pnr/final.v"
 says = "unknown outputs (RTL): FAIL"
 needs = ["build/pnr/final.v"]
 release = true
+
+[[fault]]
+name = "array_pin_off_track"
+build = "python3 tests/cases/faults/pin_off_track.py build/pnr/8_detail_place.def build/pnr/8_detail_place.def"
+command = "python3 scripts/check_floorplan.py build/pnr/8_detail_place.def"
+says = "1 cross none"
+needs = ["build/pnr/8_detail_place.def"]
+release = true
