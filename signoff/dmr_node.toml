@@ -97,3 +97,11 @@ command = "python3 scripts/check_floorplan.py build/pnr/8_detail_place.def"
 says = "1 cross none"
 needs = ["build/pnr/8_detail_place.def"]
 release = true
+
+[[fault]]
+name = "reserved_track_obstructed"
+build = "python3 tests/cases/faults/obstruct_track.py build/handoff/dmr_node.lef build/handoff/dmr_node.lef"
+command = "python3 scripts/check_abstract.py build/handoff/dmr_node.lef build/pnr/final.def"
+says = "FAIL reserved track obstructed: 1"
+needs = ["build/handoff/dmr_node.lef", "build/pnr/final.def"]
+release = true
