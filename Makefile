@@ -58,10 +58,11 @@ own_checks: gds
 	done; \
 	exit $$status
 
-# full sign-off from a clean checkout, to GDS, then the command and the own checks
+# full sign-off from a clean checkout: GDS and hand-off views, then the command and the own checks
 .PHONY: signoff
 signoff: gds
 	status=0; \
+	$(MAKE) --no-print-directory handoff || status=1; \
 	$(SIGNOFF) run $(SIGNOFF_CONFIG) $(SIGNOFF_FLAGS) || status=1; \
 	$(MAKE) --no-print-directory own_checks || status=1; \
 	exit $$status
