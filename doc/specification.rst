@@ -740,12 +740,14 @@ SRAM inputs need, since the macro asks for 55 ps of hold with the derate.
 Pin plan
 --------
 
-Each edge carries its processor port and its mesh link, on M4 on the east
-and west edges and on M5 on the north and south edges. ``clk``, ``rst_n``,
-``pclk``, ``presetn``, the APB pins and the scan pins sit in the middle of
-the south edge.
+Each edge carries its processor port and its mesh link. ``clk``,
+``rst_n``, ``pclk``, ``presetn``, the APB pins and the scan pins sit in the
+middle of the south edge, with ``clk`` on the reserved track nearest the
+middle.
 
-The mesh pins of opposite edges are mirror images. Bit *i* of
+The mesh pins connect by abutment. They are on M4 on the east and west
+edges and on M5 on the north and south edges, four tracks apart
+(0.192 um), and the pins of opposite edges are mirror images. Bit *i* of
 ``mesh_n_out_data`` lies at the same x as bit *i* of ``mesh_s_in_data``,
 and likewise for every link signal in both directions and for east and
 west, so that abutted tiles connect edge to edge. Every other span of an
@@ -755,25 +757,25 @@ and ``proc_w``, and the middle of the north edge stays free opposite the
 south edge's clock, reset, APB and scan pins.
 
 The array reaches the processor ports and the south middle pins over the
-tiles on the reserved tracks. A reserved track cannot reach a pin two
-layers down on its own, so each of these pins is given a reserved track of
-its own and a landing shape that joins it to that track:
+tiles on the reserved tracks. Each of these pins has a reserved track of its
+own, and the pin shape lies across that track on the layer just below it,
+so the array's via lands on the pin itself:
 
-* an east or west processor pin (M4) stands at its own reserved M6 track,
-  with a landing on M5,
-* a north or south processor pin or a south middle pin (M5) stands at its
-  own reserved M7 track, with a landing on a non-reserved M6 track.
+* an east or west processor pin is a vertical M5 shape that crosses its own
+  reserved M6 track,
+* a north or south processor pin or a south middle pin is a horizontal M6
+  shape on the free M6 track nearest the edge, crossing its own reserved M7
+  track.
 
-A landing is part of its pin in the abstract, and the block's own wiring
-keeps clear of it. These pins therefore stand one reserved track apart, at
-0.256 um. The mesh pins connect by abutment and keep a pitch of four tracks.
-
-The current layout falls short of this plan in two ways, and both are open.
-It places each east and west processor pin beside its reserved M6 track but
-draws no M5 landing shapes yet. It also still places the north, south and
-middle pins at 0.192 um, where only about one pin in four lines up with a
-reserved M7 track, so the array cannot reach most of them. The M7 rule applies from
-the next floorplan revision.
+These pins are 0.16 um long, which meets the minimum area and leaves
+0.096 um to the next pin on the same track, and they stand one reserved
+track apart (0.256 um). They stop short of the die edge by 0.032 um to
+0.064 um, since the default via's metal must stay inside the die; the
+array's wire reaches them from above, not from the side. The floorplan
+script finds every track by query, and the floorplan check fails when an
+array pin leaves no room for the via from its reserved track, when two
+array pins share a track, or when a pin lies on a reserved track of its own
+layer.
 
 .. list-table::
    :header-rows: 1
@@ -792,8 +794,8 @@ the next floorplan revision.
      - 102
      - 4 clock and reset, 81 APB, 17 scan
 
-A mesh pin takes four tracks (4 x 0.048 = 0.192 um on M4 or M5) and every
-other pin one reserved track, so the edges need:
+A mesh pin takes four tracks and every array pin one reserved track, so the
+edges need:
 
 .. list-table::
    :header-rows: 1
@@ -811,29 +813,67 @@ other pin one reserved track, so the edges need:
        free 143 x 0.256 um
      - 102.0 um
 
-Both fit on the core side of 163.70 um with room between the spans. With
-all pins at 0.192 um, as in the current layout, the north and south edges
-take 103.3 um.
+Both fit on the core side of 163.70 um. The pins of the north and south
+edges run from 19.45 um to 147.61 um and those of the east and west edges
+from 31.98 um to 134.03 um (pin centres, floorplan of run F3).
 
 Clock tree
 ==========
 
-``clk`` enters mid-south. Its trunk runs on M6 and M7 to the die centre and
-branches as an H-tree to sixteen taps. About 12,500 sinks (12,498
-flip-flops at synthesis and the eight SRAMs) at the 60 ps clock slew limit
-need several hundred leaf buffers, so every net above
-the leaf level, the tree builder's own included and the nets into clock
-gates, is routed on M6 and M7. Only the nets that drive register and SRAM
-clock pins (a clock gate's output among them) use M4 and below. On M6 and M7
-the clock's routing rule adds spacing, not width, to keep its wires off the
-reserved tracks. Clock gates sit in the leaf position. A gate on a whole
-72-bit entry was estimated at 406 ps of insertion and 143 ps of slew, which
-is why gates drive at most about 20 registers. Clock cells may be LVT. The
-SRAM clock pins hang on the register tree, not on a tree of their own.
+``clk`` enters mid-south and drives about 12,400 sinks (the flip-flops and
+the eight SRAMs). The tree builder builds the tree from that pin, bounded to
+50 ps of skew and 50 ps of slew, and the layout scripts shape it:
+
+* every net above the leaf level, the tree builder's own and the nets into
+  clock gates, is routed on M6 and M7 under a routing rule that adds
+  spacing, not width, to keep its wires off the reserved tracks,
+* clock gates sit in the leaf position and drive at most about 20
+  registers, since a gate on a whole 72-bit entry was estimated at 406 ps
+  of insertion and 143 ps of slew,
+* the SRAM clock pins are taken off the clock before the tree is built and
+  hung on the register tree afterwards, each behind a buffer of its own, so
+  that the SRAMs are not clocked ahead of the registers on a tree of their
+  own,
+* clock cells may be LVT.
+
+The routed tree of run F3 has four levels below the port on every path:
+
+.. list-table::
+   :header-rows: 1
+   :widths: 15 45 40
+
+   * - level
+     - cells
+     - drives
+   * - 1
+     - 1 BUFx16f
+     - the six level-2 buffers
+   * - 2
+     - 6 BUFx12f
+     - the level-3 buffers
+   * - 3
+     - 42 BUFx12f
+     - leaf buffers, clock gates and SRAM buffers
+   * - 4
+     - 94 leaf buffers (BUFx12f, BUFx6f, BUFx4f, the 8 SRAM buffers among
+       them) and 525 clock gates
+     - registers and SRAM clock pins, 8 to 20 a gate
+
+The 50 nets above the leaf level hold 2,734 um of wire, 97.9% of it on M6
+and M7. The 619 leaf nets run mostly on M2 to M4. The SRAMs are the latest
+sinks, at 218 to 235 ps at the slow corner.
+
+The plan at first called for a trunk to the die centre and an H-tree to
+sixteen taps. The tree builder's tree meets the targets with margin and
+keeps its upper levels on M6 and M7 as the rules require, so it replaces
+that plan. Its fan-out (1, 6, 42, then 619 leaf nets) is not an H-tree, and
+its balance rests on the tree builder, not on equal wire lengths.
 
 The targets are at most 350 ps of insertion delay and 80 ps of skew at the
 slow corner, so that links close edge to edge against neighbours built the
-same way. ``pclk`` has a small tree of its own next to the APB bridge.
+same way. The insertion at the port registers of each edge is given in the
+integration notes. ``pclk`` has a small tree of its own next to the APB
+bridge, three levels to 78 sinks.
 
 Power grid
 ==========
@@ -863,8 +903,9 @@ kit, and they only tighten it.
   padding on each side.
 * Every fourth M6 and M7 track over the whole block stays empty, counted
   from the die origin (track indices 0, 4, 8 and so on). The abstract
-  obstructs M6 and M7 everywhere except on those tracks, so that the
-  array's router uses exactly the reserved tracks over the tile.
+  obstructs M6 and M7 everywhere except on those tracks and on the M6
+  array pins, so that the array's router uses exactly the reserved tracks
+  over the tile.
 * Signals use M1 to M7. M8 and M9 carry power only.
 
 Protocol model
