@@ -3,50 +3,235 @@ Integration notes
 ===================
 
 The array places sixteen ``dmr_node`` tiles as a 4x4 mesh and abuts them
-edge to edge. The tile is square, its side is a multiple of 1.28 um, and
-every tile is placed in the same orientation (R0), so that mirrored pins,
-reserved tracks and power straps line up across every seam.
+edge to edge. The tile is square (166.40 um, a multiple of 1.28 um), and
+every tile is placed in the same orientation (R0), never mirrored, so that
+reserved tracks, power straps and the mesh pins line up across every seam.
+The mesh pins of opposite edges are mirror images of each other, which is
+what lets an unmirrored neighbour meet them.
+
+Figures below come from run F3 unless stated otherwise. Figures that rest
+on the SRAM's abstract, typical-only model are estimates.
+
+Views
+=====
+
+``make handoff`` builds every view from the routed design into
+``build/handoff/`` and writes ``manifest.txt`` there with the size of each.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 30 70
+
+   * - file
+     - contents
+   * - ``dmr_node.gds``
+     - merged GDS of the routed design, as sign-off reads it
+   * - ``dmr_node.lef``
+     - abstract (see section Abstract)
+   * - ``dmr_node.v``, ``dmr_node.pg.v``
+     - routed netlist, without and with supply connections
+   * - ``dmr_node.spef``
+     - parasitics of the routed design. The kit's extraction rules hold one
+       RC model, so the same file serves the slow and the fast corner.
+   * - ``dmr_node_func.sdc``, ``dmr_node_shift.sdc``
+     - constraints of each mode, written flat by the timer after the clock
+       tree, with propagated clocks
+   * - ``dmr_node_slow.lib``, ``dmr_node_fast.lib``
+     - timing models of the functional mode (see section Timing models)
+   * - ``pin_order.tsv``
+     - every pin with its direction, edge, layer and position, and the
+       reserved track that reaches each array pin
+
+The committed pin order, ``doc/pin_order.tsv``, is generated from the
+routed design, and ``make handoff`` fails when it differs from the one just
+built.
 
 Pins
 ====
 
 .. list-table::
    :header-rows: 1
-   :widths: 15 15 70
+   :widths: 12 22 22 44
 
    * - edge
-     - layer
+     - mesh pins
+     - array pins
      - pins
    * - north
      - M5
-     - ``proc_n_*`` and the ``mesh_n_*`` link.
+     - M6
+     - ``proc_n_*`` and the ``mesh_n_*`` link
    * - east
      - M4
-     - ``proc_e_*`` and the ``mesh_e_*`` link.
+     - M5
+     - ``proc_e_*`` and the ``mesh_e_*`` link
    * - south
      - M5
+     - M6
      - ``proc_s_*``, the ``mesh_s_*`` link, and in the middle ``clk``,
        ``rst_n``, ``pclk``, ``presetn``, ``apb_*``, ``scan_en``,
-       ``scan_in`` and ``scan_out``.
+       ``scan_in`` and ``scan_out``
    * - west
      - M4
-     - ``proc_w_*`` and the ``mesh_w_*`` link.
+     - M5
+     - ``proc_w_*`` and the ``mesh_w_*`` link
 
-Mesh pins of opposite edges are mirror images. Bit *i* of
+Mesh pins connect by abutment with no wiring. Bit *i* of
 ``mesh_n_out_data`` lies at the x of bit *i* of ``mesh_s_in_data``, and
 ``mesh_e_out_*`` faces ``mesh_w_in_*`` in the same way, credits included.
-An abutted neighbour's link therefore connects by abutment with no wiring.
 Every other span on an edge (the processor ports and the south middle) is
 kept free on the opposite edge, so no two unrelated pins touch in a seam.
 
-The processor ports and the south middle pins are reached over the tiles on
-the reserved tracks. Each of them is planned at a reserved track of its own
-with a landing shape (specification, section Pin plan). In the current
-layout the east and west processor pins stand at their reserved M6 tracks
-without the landings, and the north, south and middle pins are not yet on
-reserved M7 tracks, so pin access from the array is open. The floorplan
-stage writes the pin order for array integration as a table that gives
-every port's edge, layer and position.
+The processor ports and the south middle pins (the array pins) are reached
+from above on the reserved tracks. Each array pin is a 0.16 um shape on the
+layer just below its own reserved track and crosses it. The array routes on
+the reserved track over the tile and drops one via onto the pin: M6 to M5
+for an east or west processor pin, M7 to M6 for the others. The array pins
+stand one reserved track (0.256 um) apart and stop 0.032 um to 0.064 um
+inside the die edge. ``pin_order.tsv`` names the reserved track of each
+array pin by layer, index and coordinate.
+
+Abstract
+========
+
+The abstract obstructs M1 to M5 and M8 over the whole tile except the pin
+shapes. On M6 and M7 it obstructs each run of three free tracks from the
+low edge of the first to the high edge of the last, so every reserved track
+(every fourth track counted from the tile origin, indices 0, 4, 8 and so
+on, 0.256 um apart) is open with exactly the minimum spacing on both sides,
+and so are the M6 array pins. The array's router can therefore use only the
+reserved tracks over the tile, and the tile leaves them empty. The supply
+pins ``VDD`` and ``VSS`` are the M9 straps. The abstract carries no antenna
+data.
+
+Clocks
+======
+
+``clk`` enters in the middle of the south edge and ``pclk`` next to it. The
+tile's tree has four levels to every ``clk`` sink. The insertion delay from
+the ``clk`` pin to the registers at the ports is:
+
+.. list-table::
+   :header-rows: 1
+   :widths: 28 36 36
+
+   * - registers
+     - slow corner
+     - fast corner
+   * - mesh output, every edge
+     - 197.2 to 206.9 ps
+     - 112.3 to 121.9 ps
+   * - mesh input, every edge
+     - 158.7 to 210.6 ps
+     - 90.0 to 124.3 ps
+   * - processor port, every edge
+     - 196.5 to 207.7 ps
+     - 112.5 to 123.2 ps
+   * - all ``clk`` sinks
+     - 191.8 to 234.6 ps
+     - 110.1 to 133.6 ps
+
+The lowest mesh input figures are the clock gates that enable the input
+buffers. ``clk`` must reach every tile's pin with the same arrival, since
+the links close edge to edge. ``pclk`` is asynchronous to ``clk``, runs at
+100 MHz, and reaches its 78 sinks in 74 to 76 ps (slow corner).
+
+Seam timing
+===========
+
+A link signal leaves one tile's output register and is captured by the
+neighbour's input register, with no common clock path below the two tiles'
+clock pins. Each side is budgeted at 550 ps of the 1,000 ps cycle, so the
+two budgets overlap by 100 ps plus the 30 ps setup uncertainty that each
+side already deducts. The seam's setup margin is the sum of the two sides'
+worst setup slack (slow corner) plus those 130 ps, less any offset by
+which the receiving tile's clock arrives early. Its hold allowance is the
+sum of the two sides' worst hold slack (fast corner), less the offset by
+which the receiving clock arrives late. The minimum delays at the mesh
+ports are 0 ps on both sides.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 28 18 18 18 18
+
+   * - link, data or credit
+     - setup slack sum
+     - tolerated early offset
+     - hold allowance
+     - 5% of both insertions + 8 ps
+   * - north to south, data
+     - 101.0 ps
+     - 231 ps
+     - 47.8 ps
+     - 20.3 ps
+   * - south to north, data
+     - 126.7 ps
+     - 257 ps
+     - 55.8 ps
+     - 20.1 ps
+   * - west to east, data
+     - 97.4 ps
+     - 227 ps
+     - 53.6 ps
+     - 20.1 ps
+   * - east to west, data
+     - 113.5 ps
+     - 244 ps
+     - 47.9 ps
+     - 20.2 ps
+   * - credits, every direction
+     - 141.1 ps or more
+     - 271 ps or more
+     - 62.3 ps or more
+     - 19.9 ps
+
+The last column is the offset that 5% on-chip variation of each tile's own
+insertion delay at the fast corner gives, plus the 8 ps hold uncertainty.
+Every link covers it, the closest with 27.5 ps to spare, so the array can
+allow up to about 47 ps of clock offset between neighbours for hold and
+far more for setup. ``make seam_report`` prints these figures.
+
+Timing models
+=============
+
+The timing models hold no port budget. Their checks and delays count from
+the clock pins, with the clock tree inside, and include the derates of the
+constraints (5% on cells and wires, 10% on the SRAM), but no clock
+uncertainty and no input driver. The models leave out the clk and pclk
+crossing exceptions, which only makes them stricter. The clock latency
+inside them, from the clock pin to the register clock pins, is:
+
+.. list-table::
+   :header-rows: 1
+   :widths: 20 40 40
+
+   * - corner
+     - ``clk``
+     - ``pclk``
+   * - slow
+     - 154.2 to 233.3 ps, mean 185.9 ps
+     - 57.4 to 73.9 ps, mean 64.4 ps
+   * - fast
+     - 99.8 to 142.8 ps, mean 118.0 ps
+     - 35.2 to 46.5 ps, mean 40.1 ps
+
+An array that derates the tile again counts the on-chip variation twice.
+
+Resets
+======
+
+* ``rst_n`` must be driven to all sixteen tiles from one source, and a tile
+  must never be reset alone. A tile reset while its neighbours run leaves
+  the credit counts of its links wrong (specification, section Reset).
+  Each tile synchronizes ``rst_n``, so neighbours leave reset up to a cycle
+  apart.
+* ``presetn`` resets only the APB side of the bridge. Processor, mesh and
+  DMA traffic continues, and the register file keeps its contents. It is
+  expected to reset the APB master as well.
+* Both clocks must run while either reset is asserted, and each reset must
+  be held for at least four ``pclk`` cycles.
+* Memory contents survive both resets but not scan. Apply both resets after
+  scan and before functional use.
 
 Unused links and ports
 ======================
@@ -59,26 +244,14 @@ sends, and the register file refuses any persistent route towards it once
 NODE holds the tile's coordinates. An unused processor port has
 ``proc_X_req_valid`` tied low and its other inputs tied low.
 
-Clocks and resets
-=================
+Supply
+======
 
-* ``clk`` must reach every tile with the same insertion delay, since links
-  close edge to edge. Each tile's own tree has at most 350 ps of insertion
-  and 80 ps of skew at the slow corner, and the mesh link budgets leave
-  about 130 ps for the offset between neighbours.
-* ``pclk`` is asynchronous to ``clk`` and runs at 100 MHz.
-* ``rst_n`` must be driven to all sixteen tiles from one source, and a tile
-  must never be reset alone. A tile reset while its neighbours run leaves
-  the credit counts of its links wrong (specification, section Reset).
-  Each tile synchronizes ``rst_n``, so neighbours leave reset up to a cycle
-  apart.
-* Hold across each seam has no budget in the tile, whose mesh ports are
-  constrained with a minimum delay of 0. It must be checked at array level
-  with both tiles' clock arrivals.
-* Both clocks must run while either reset is asserted, and each reset must
-  be held for at least four ``pclk`` cycles.
-* Memory contents survive both resets but not scan. Apply both resets after
-  scan and before functional use.
+The supply pins are on M9, with M8 and M9 straps at a pitch of 5.12 um or
+less that line up across tiles. Fed at every M9 strap, the tile's own
+static drop is 0.97% of the supply (an estimate, with 3 mW for each SRAM),
+so the array's grid from its bumps to the tiles' M9 straps has about 1.0%
+of the 2% limit left.
 
 Bring-up
 ========
@@ -88,13 +261,3 @@ writes NODE first, then the persistent routes, then sets CTRL.ENABLE, on
 every tile. NODE is refused once a route is enabled, and ENABLE cannot be
 cleared except by ``rst_n``. Enable a tile only once its neighbours have
 left reset, which holds because all tiles share ``rst_n``.
-
-Abstract
-========
-
-The tile's supply pins are on M9, with M8 and M9 straps at a pitch of
-5.12 um or less that line up across tiles. It obstructs M6 and M7
-over the whole tile except on the reserved tracks, which are every fourth
-track counted from the tile origin (indices 0, 4, 8 and so on, 0.256 um
-apart). The array may route only on those tracks over the tile, and the
-tile itself leaves them empty.
