@@ -3,8 +3,9 @@ Design review
 ===============
 
 The plan was reviewed against the requirements by engineers who had no part
-in it, first as a whole (R1 to R31) and again after the first fixes (S1 to
-S6). Each fault they could show is listed with its severity, its fix, and
+in it, first as a whole (R1 to R31), again after the first fixes (S1 to
+S6), after the revised plan (C1 to C9) and after the layout revision (D1 to
+D7). Each fault they could show is listed with its severity, its fix, and
 the test or run that covers it. No requirement was eased.
 
 Review of the plan
@@ -301,14 +302,12 @@ Review of the plan
      - The array cannot reach the east and west processor pins (on M4) from
        the reserved M6 tracks.
      - serious
-     - Each east and west processor pin gets its own reserved M6 track and
-       an M5 landing shape on it, with the block's wiring kept clear
-       (specification, section Pin plan).
-     - open. The layout places each pin beside its reserved M6 track, but
-       the M5 landing shapes are not drawn, because the router's check
-       counted them as unconnected pin pieces. Planned: check of the
-       abstract, one landing on a reserved track per east and west
-       processor pin.
+     - Each east and west processor pin gets its own reserved M6 track. The
+       landing shapes first planned were dropped, because the router's
+       check counted them as unconnected pin pieces. Each pin is now one
+       vertical M5 shape across its reserved track (specification, section
+       Pin plan).
+     - runs P3 and F3, the floorplan check and the check of the abstract
 
 Review of the revised plan
 ==========================
@@ -356,12 +355,11 @@ no part in it, who worked concrete cases through it.
        M7 tracks. These pins are on M5 at 0.192 um, and only about one in
        four lines up with a reserved M7 track.
      - serious
-     - Each such pin gets its own reserved M7 track at 0.256 um and an M6
-       landing on a non-reserved track. The north and south edges then
-       need 150 x 0.192 + 2 x 143 x 0.256 + 102 x 0.256 = 128.1 um, which
-       fits the die. Planned for the next floorplan revision, not yet in
-       the layout.
-     - open. Planned: pin access check of the abstract.
+     - Each such pin gets its own reserved M7 track at 0.256 um. The pin is
+       one horizontal M6 shape on a non-reserved track, across its reserved
+       track. The north and south edges need 150 x 0.192 + 2 x 143 x
+       0.256 + 102 x 0.256 = 128.1 um, which fits the die.
+     - runs P3 and F3, the floorplan check and the check of the abstract
    * - C4
      - The 15-cycle load bound holds only for a request at the head of an
        empty queue. A request queued behind another can take 25 cycles.
@@ -393,11 +391,12 @@ no part in it, who worked concrete cases through it.
      - Hold across the seam between tiles has no budget. The mesh ports'
        minimum delays are 0, and a neighbour's clock may arrive later.
      - minor
-     - None in the block. The port limits are the specification's, and hold
-       at each seam is checked at array level with both tiles' clock
-       arrivals. The insertion and skew targets (at most 350 ps and 80 ps)
-       keep neighbours built the same way within the seam margin.
-     - open, for array integration
+     - The hold slack left at a mesh output and at the neighbour's mesh
+       input is summed for every link and compared with 5% of both tiles'
+       insertion delays plus the 8 ps hold uncertainty. Every link covers
+       it, so the minimum output delay stays 0. The allowance is stated in
+       the integration notes.
+     - ``make seam_report``, run F3
    * - C8
      - The halo arithmetic used the die side instead of the core side.
        Across the core of 158.58 um four macros and eight halos leave about
@@ -413,3 +412,79 @@ no part in it, who worked concrete cases through it.
      - A NODE write is refused with PSLVERR while ENABLE is 1 or any
        PROUTE\_\ *i* has EN = 1.
      - bench run ``test=registers``
+
+Review of the layout revision
+=============================
+
+The revised plan (the corrected size, the pair channel, array pins as
+single shapes across their reserved tracks, the clock tree as built, and
+the abstract) was read against the requirements by another reviewer with no
+part in it.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 5 33 8 30 24
+
+   * - id
+     - failing case
+     - severity
+     - fix
+     - covered by
+   * - D1
+     - The plan specified the abstract only for M6 and M7. With M5 blocked
+       like M6 the 286 east and west processor pins (M5) would have no
+       opening, and with M1 to M5 open the array's router could route
+       through the tile.
+     - serious
+     - The abstract is specified layer by layer: M1 to M5 and M8 obstructed
+       except the pin shapes, M6 and M7 obstructed except the reserved
+       tracks and the M6 array pins, supply pins on M9.
+     - the check of the abstract in ``make handoff``, run F3
+   * - D2
+     - An upper clock wire on a track next to a reserved track keeps its
+       double spacing only while the reserved track is empty. Once the
+       array routes there, its wire runs at minimum spacing over that
+       length, which the block's extraction does not see.
+     - minor
+     - None in the block. The effect is stated in the specification
+       (section Clock tree) and was not measured. The insertion delay has
+       115 ps left below the 350 ps target, and array-level extraction with
+       the array's wires will show the effect.
+     - open, for array integration
+   * - D3
+     - The budget table did not say what port delays count from. Counted
+       from the ``clk`` pin, the insertion delay would come out of the
+       output budget and a tree at the 350 ps target would miss it.
+     - minor
+     - Stated: port delays count from the mean clock arrival at the
+       registers inside the block, as the constraints set them.
+     - the constraints, sign-off of run F3
+   * - D4
+     - The clock layer rule was shown for ``clk`` only. ``pclk`` also has
+       nets above the sink-driving level.
+     - minor
+     - Stated for both trees. The ``pclk`` upper nets have 98.3% of their
+       wire on M6 and M7.
+     - ``make clock_structure`` and ``make layer_report``, run F3
+   * - D5
+     - The floorplan check was said to fail when two array pins share a
+       track, which every correct floorplan does on the free M6 or M5
+       track that holds the pins.
+     - minor
+     - Wording corrected to a shared reserved track, which is what the
+       check tests.
+     - the floorplan check
+   * - D6
+     - The tree's earliest sink was not given, so the 80 ps skew target
+       could not be checked from the plan.
+     - minor
+     - Earliest and latest sink arrival given, SRAMs included.
+     - ``make clock_structure``, run F3
+   * - D7
+     - Text left from the earlier plan: the read-data register "next to the
+       macro", the cycle-1 wire ending at the bank's channel, and the rule
+       text naming a trunk.
+     - minor
+     - Corrected. The cycle-1 estimate now includes the wire along the
+       macro's pin edge and the SRAM input hold buffers.
+     - run F3 (bank paths met at the slow corner)

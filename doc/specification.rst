@@ -84,8 +84,8 @@ Load pipeline
    * - edge 2
      - The SRAM captures address, data and enables.
    * - edge 3
-     - The bank's read-data register, next to the macro, captures the
-       read data.
+     - The bank's read-data register, between the pair and the centre,
+       captures the read data.
    * - cycle 3
      - The response select, driven by the port's record of the bank it was
        granted.
@@ -557,7 +557,10 @@ undefined after scan. Both resets must be applied before functional use.
 Timing budgets
 ==============
 
-All figures are at the slow corner with 30 ps of setup uncertainty. Cell
+All figures are at the slow corner with 30 ps of setup uncertainty. Port
+delays count from the mean clock arrival at the registers inside the
+block, not from the ``clk`` pin, so the insertion delay is not taken out of
+a port budget (section Clock tree gives the spread around that mean). Cell
 figures are estimates from the kit's slow RVT libraries, about 90 ps from
 clock to output and 20 ps of setup for a flip-flop. The SRAM model has only
 a typical view, so its 218 ps access and 50 ps setup carry a 10% derate
@@ -619,16 +622,21 @@ the 970 ps for the seam and the clock offset between neighbours. This holds
 only when neighbours are built with the same insertion delay, which is why
 the clock tree's targets are fixed.
 
-Hold across the seam has no budget in the block. The mesh ports are
-constrained with a minimum delay of 0, and a neighbour's clock can arrive
-later than this tile's own. Hold at each seam is therefore checked at array
-level with both tiles' clock arrivals. The insertion delay target of at most
-350 ps and the skew target of 80 ps keep neighbours built the same way
-within the seam margin. This check is open until array integration.
+Hold across the seam has no budget of its own. The mesh ports are
+constrained with a minimum delay of 0, so the hold slack that the block
+leaves at a mesh output and at the neighbour's mesh input together is what
+the seam tolerates of a neighbour's clock arriving late. The integration
+notes give that allowance for every link from the routed design and compare
+it with the offset that 5% on-chip variation of both tiles' insertion
+delays gives, plus the 8 ps hold uncertainty. Should it fall short, the
+minimum output delay on the mesh outputs is made negative, so that repair
+adds the delay in the sending tile.
 
 Bank cycle 1 is the tightest path that crosses the die. After 90 ps from
-clock to output, 825 ps remain for the wire from a port queue to its bank's
-channel, the arbitration and the select. The grant must also travel back to
+clock to output, 825 ps remain for the wire from a port queue to the
+arbiter, the arbitration, the select, and the wire from the select along
+the macro's pin edge (up to about 46 um) through the SRAM input hold
+buffers. The grant must also travel back to
 the queue within 860 ps. A port queue therefore sits between its edge and
 the centre, as far in as its 550 ps input budget allows. In the router's
 cycle 1, the head registers and stored routes leave only the class select,
@@ -767,15 +775,14 @@ so the array's via lands on the pin itself:
   shape on the free M6 track nearest the edge, crossing its own reserved M7
   track.
 
-These pins are 0.16 um long, which meets the minimum area and leaves
-0.096 um to the next pin on the same track, and they stand one reserved
-track apart (0.256 um). They stop short of the die edge by 0.032 um to
-0.064 um, since the default via's metal must stay inside the die; the
-array's wire reaches them from above, not from the side. The floorplan
-script finds every track by query, and the floorplan check fails when an
-array pin leaves no room for the via from its reserved track, when two
-array pins share a track, or when a pin lies on a reserved track of its own
-layer.
+These pins are 0.16 um long, which meets the minimum area and leaves 0.096
+um to the next pin on the same track, and they stand one reserved track
+apart (0.256 um). They stop short of the die edge by 0.032 um to 0.064 um,
+since the default via's metal must stay inside the die; the array's wire
+reaches them from above, not from the side. The floorplan script finds every
+track by query, and the floorplan check fails when an array pin leaves no
+room for the via from its reserved track, when two array pins share a
+reserved track, or when a pin lies on a reserved track of its own layer.
 
 .. list-table::
    :header-rows: 1
@@ -860,8 +867,14 @@ The routed tree of run F3 has four levels below the port on every path:
      - registers and SRAM clock pins, 8 to 20 a gate
 
 The 50 nets above the leaf level hold 2,734 um of wire, 97.9% of it on M6
-and M7. The 619 leaf nets run mostly on M2 to M4. The SRAMs are the latest
-sinks, at 218 to 235 ps at the slow corner.
+and M7. The 619 leaf nets run mostly on M2 to M4. At the slow corner the
+sinks see 191.8 ps to 234.6 ps, SRAMs included, so the skew is 42.8 ps. The
+SRAMs are the latest sinks, at 218 to 235 ps.
+
+The upper clock wires keep double spacing to their neighbours inside the
+block, but a wire on a track next to a reserved track will have the array's
+wire at minimum spacing once the array routes there. The block's own
+extraction does not see that neighbour.
 
 The plan at first called for a trunk to the die centre and an H-tree to
 sixteen taps. The tree builder's tree meets the targets with margin and
@@ -873,7 +886,8 @@ The targets are at most 350 ps of insertion delay and 80 ps of skew at the
 slow corner, so that links close edge to edge against neighbours built the
 same way. The insertion at the port registers of each edge is given in the
 integration notes. ``pclk`` has a small tree of its own next to the APB
-bridge, three levels to 78 sinks.
+bridge, three levels to 78 sinks, whose upper nets follow the same layer
+rule (98.3% on M6 and M7).
 
 Power grid
 ==========
@@ -898,14 +912,19 @@ kit, and they only tighten it.
 
 * Clock nets above the sink-driving level keep at least 90% of their wire
   length on M6 and M7. This covers the tree builder's upper levels and the
-  nets into clock gates, not only the trunk.
+  nets into clock gates, of both ``clk`` and ``pclk``.
 * Every cell with six or more signal pins gets one site of placement
   padding on each side.
 * Every fourth M6 and M7 track over the whole block stays empty, counted
-  from the die origin (track indices 0, 4, 8 and so on). The abstract
-  obstructs M6 and M7 everywhere except on those tracks and on the M6
-  array pins, so that the array's router uses exactly the reserved tracks
-  over the tile.
+  from the die origin (track indices 0, 4, 8 and so on).
+* The abstract shows the reserved tracks as the only openings over the
+  tile. It obstructs M1 to M5 and M8 everywhere except the pin shapes
+  (the mesh pins and the M5 array pins among them), obstructs M6 and M7
+  everywhere except the reserved tracks and the M6 array pins, and shows
+  the supply pins on M9. The array's router therefore reaches an array pin
+  only by a via from its reserved track, and the check of the abstract
+  fails when a reserved track is obstructed, another track is open, or an
+  array pin has no reserved track of its own above it.
 * Signals use M1 to M7. M8 and M9 carry power only.
 
 Protocol model
