@@ -448,8 +448,9 @@ part in it.
      - minor
      - None in the block. The effect is stated in the specification
        (section Clock tree) and was not measured. The insertion delay has
-       115 ps left below the 350 ps target, and array-level extraction with
-       the array's wires will show the effect.
+       about 79 ps left below the 350 ps target (271.1 ps with the late
+       derate, run F3), and array-level extraction with the array's wires
+       will show the effect.
      - open, for array integration
    * - D3
      - The budget table did not say what port delays count from. Counted

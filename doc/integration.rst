@@ -107,34 +107,58 @@ data.
 Clocks
 ======
 
-``clk`` enters in the middle of the south edge and ``pclk`` next to it. The
-tile's tree has four levels to every ``clk`` sink. The insertion delay from
-the ``clk`` pin to the registers at the ports is:
+``clk`` enters in the middle of the south edge and ``pclk`` next to it.
+Most ``clk`` sinks are five cells below the pin. The insertion delay from
+the ``clk`` pin to the registers at the ports of each edge, midway between
+the early and the late derate, is:
 
 .. list-table::
    :header-rows: 1
-   :widths: 28 36 36
+   :widths: 10 15 15 15 15 15 15
 
-   * - registers
-     - slow corner
-     - fast corner
-   * - mesh output, every edge
-     - 197.2 to 206.9 ps
-     - 112.3 to 121.9 ps
-   * - mesh input, every edge
-     - 158.7 to 210.6 ps
-     - 90.0 to 124.3 ps
-   * - processor port, every edge
-     - 196.5 to 207.7 ps
-     - 112.5 to 123.2 ps
-   * - all ``clk`` sinks
-     - 191.8 to 234.6 ps
-     - 110.1 to 133.6 ps
+   * - edge
+     - mesh output, slow
+     - mesh output, fast
+     - mesh input, slow
+     - mesh input, fast
+     - processor port, slow
+     - processor port, fast
+   * - north
+     - 202.6 to 224.8
+     - 119.4 to 134.8
+     - 183.4 to 228.6
+     - 107.9 to 135.9
+     - 202.8 to 224.9
+     - 119.6 to 134.9
+   * - east
+     - 206.9 to 222.7
+     - 123.3 to 131.7
+     - 179.7 to 230.2
+     - 102.9 to 132.6
+     - 206.2 to 221.3
+     - 122.5 to 129.3
+   * - south
+     - 206.7 to 222.3
+     - 123.2 to 133.8
+     - 183.5 to 226.6
+     - 108.4 to 134.8
+     - 213.4 to 222.9
+     - 124.6 to 133.8
+   * - west
+     - 217.5 to 224.0
+     - 127.1 to 133.9
+     - 184.1 to 229.3
+     - 108.8 to 137.6
+     - 216.0 to 223.1
+     - 126.8 to 133.4
 
-The lowest mesh input figures are the clock gates that enable the input
-buffers. ``clk`` must reach every tile's pin with the same arrival, since
-the links close edge to edge. ``pclk`` is asynchronous to ``clk``, runs at
-100 MHz, and reaches its 78 sinks in 74 to 76 ps (slow corner).
+Figures are in ps. The lowest mesh input figures are the clock gates that
+enable the input buffers. Over all 12,429 ``clk`` sinks, SRAMs included,
+the insertion is 202.6 ps to 251.6 ps at the slow corner and 119.4 ps to
+144.6 ps at the fast corner. ``clk`` must reach every tile's pin with the
+same arrival, since the links close edge to edge. ``pclk`` is asynchronous
+to ``clk``, runs at 100 MHz, and reaches its 78 sinks in 77 to 82 ps (slow
+corner).
 
 Seam timing
 ===========
@@ -160,35 +184,35 @@ ports are 0 ps on both sides.
      - hold allowance
      - 5% of both insertions + 8 ps
    * - north to south, data
-     - 101.0 ps
-     - 231 ps
-     - 47.8 ps
-     - 20.3 ps
+     - 115.1 ps
+     - 245 ps
+     - 46.9 ps
+     - 21.5 ps
    * - south to north, data
-     - 126.7 ps
-     - 257 ps
-     - 55.8 ps
-     - 20.1 ps
+     - 107.1 ps
+     - 237 ps
+     - 65.3 ps
+     - 21.5 ps
    * - west to east, data
-     - 97.4 ps
-     - 227 ps
-     - 53.6 ps
-     - 20.1 ps
+     - 111.6 ps
+     - 242 ps
+     - 62.3 ps
+     - 21.5 ps
    * - east to west, data
-     - 113.5 ps
-     - 244 ps
-     - 47.9 ps
-     - 20.2 ps
+     - 114.9 ps
+     - 245 ps
+     - 73.8 ps
+     - 21.3 ps
    * - credits, every direction
-     - 141.1 ps or more
-     - 271 ps or more
-     - 62.3 ps or more
-     - 19.9 ps
+     - 115.8 ps or more
+     - 246 ps or more
+     - 86.1 ps or more
+     - 21.2 ps or less
 
 The last column is the offset that 5% on-chip variation of each tile's own
 insertion delay at the fast corner gives, plus the 8 ps hold uncertainty.
-Every link covers it, the closest with 27.5 ps to spare, so the array can
-allow up to about 47 ps of clock offset between neighbours for hold and
+Every link covers it, the closest with 25.4 ps to spare, so the array can
+allow up to about 46 ps of clock offset between neighbours for hold and
 far more for setup. ``make seam_report`` prints these figures.
 
 Timing models

@@ -843,33 +843,39 @@ the eight SRAMs). The tree builder builds the tree from that pin, bounded to
   own,
 * clock cells may be LVT.
 
-The routed tree of run F3 has four levels below the port on every path:
+The routed tree of run F3 puts 12,328 sinks five cells below the pin and
+the other 101 four cells below it:
 
 .. list-table::
    :header-rows: 1
-   :widths: 15 45 40
+   :widths: 15 50 35
 
    * - level
      - cells
      - drives
    * - 1
      - 1 BUFx16f
-     - the six level-2 buffers
+     - level 2
    * - 2
-     - 6 BUFx12f
-     - the level-3 buffers
+     - 3 BUFx12f
+     - level 3
    * - 3
-     - 42 BUFx12f
-     - leaf buffers, clock gates and SRAM buffers
+     - 10 BUFx12f, 2 BUFx4f
+     - level 4
    * - 4
-     - 94 leaf buffers (BUFx12f, BUFx6f, BUFx4f, the 8 SRAM buffers among
-       them) and 525 clock gates
+     - 81 BUFx12f, 2 BUFx4f (the buffers of banks 6 and 7)
+     - leaf buffers, clock gates and those two SRAMs
+   * - 5
+     - 93 leaf buffers (58 BUFx12f, 25 BUFx6f, 10 BUFx4f, six of them
+       SRAM buffers) and 525 clock gates
      - registers and SRAM clock pins, 8 to 20 a gate
 
-The 50 nets above the leaf level hold 2,734 um of wire, 97.9% of it on M6
-and M7. The 619 leaf nets run mostly on M2 to M4. At the slow corner the
-sinks see 191.8 ps to 234.6 ps, SRAMs included, so the skew is 42.8 ps. The
-SRAMs are the latest sinks, at 218 to 235 ps.
+The 96 nets above the leaf level hold 3,269 um of wire, 97.9% of it on M6
+and M7. The 622 leaf nets run mostly on M2 to M4. Midway between the early
+and the late derate, the sinks see 202.6 ps to 251.6 ps at the slow corner,
+SRAMs included, so the skew is 49.0 ps. The SRAMs are the latest sinks, at
+226 to 252 ps. With the late derate on every cell, the project's clock
+report gives 271.1 ps of insertion and 53.8 ps of skew.
 
 The upper clock wires keep double spacing to their neighbours inside the
 block, but a wire on a track next to a reserved track will have the array's
@@ -879,15 +885,15 @@ extraction does not see that neighbour.
 The plan at first called for a trunk to the die centre and an H-tree to
 sixteen taps. The tree builder's tree meets the targets with margin and
 keeps its upper levels on M6 and M7 as the rules require, so it replaces
-that plan. Its fan-out (1, 6, 42, then 619 leaf nets) is not an H-tree, and
-its balance rests on the tree builder, not on equal wire lengths.
+that plan. Its fan-out (1, 3, 12, 83, then 622 leaf nets) is not an H-tree,
+and its balance rests on the tree builder, not on equal wire lengths.
 
 The targets are at most 350 ps of insertion delay and 80 ps of skew at the
 slow corner, so that links close edge to edge against neighbours built the
 same way. The insertion at the port registers of each edge is given in the
 integration notes. ``pclk`` has a small tree of its own next to the APB
 bridge, three levels to 78 sinks, whose upper nets follow the same layer
-rule (98.3% on M6 and M7).
+rule (98.3% of their wire on M6 and M7).
 
 Power grid
 ==========
