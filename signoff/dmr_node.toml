@@ -105,3 +105,7 @@ command = "python3 scripts/check_abstract.py build/handoff/dmr_node.lef build/pn
 says = "FAIL reserved track obstructed: 1"
 needs = ["build/handoff/dmr_node.lef", "build/pnr/final.def"]
 release = true
+
+[[rebuilt]]
+committed = "doc/pin_order.tsv"
+built = "build/handoff/pin_order.tsv"
