@@ -59,3 +59,30 @@ LAYOUT_PICTURE = QT_QPA_PLATFORM=offscreen openroad -no_init -exit
 POPPY = poppy
 SIM_THREADS ?= 4
 SIMULATE = $(POPPY) sim -nospecify --threads $(SIM_THREADS) -f {files} --top {top}
+
+# surviving mutants proved equal to the RTL
+# eqcheck ended undecided on both (mutant_equiv_undecided.log), so sby proves a miter of each unit
+# against a mutated copy of the RTL in the build folder.
+SBY = sby
+MUTANT_PROOF_DIR ?= build/mutant_proofs
+MUTANT_PROOFS = length_ok_stuck write_pointer_stuck
+MUTANT_PROOF_TARGETS = $(addprefix mutant_proof_,$(MUTANT_PROOFS))
+MUTANT_PROOF_TIMEOUT_S ?= 1200
+
+.PHONY: mutant_proofs $(MUTANT_PROOF_TARGETS)
+mutant_proofs: $(MUTANT_PROOF_TARGETS)
+
+$(MUTANT_PROOF_TARGETS): mutant_proof_%: tests/mutants/%.patch tests/mutants/%.sby tests/mutants/%_miter.sv \
+    tests/mutants/clock_gate_model.sv $(RTL_FILES)
+	rm -rf $(MUTANT_PROOF_DIR)/$*
+	mkdir -p $(MUTANT_PROOF_DIR)/$*/rtl $(MUTANT_PROOF_DIR)/$*/mutant
+	cp $(RTL_FILES) $(MUTANT_PROOF_DIR)/$*/rtl/
+	for file in $$(sed -n 's|^+++ b/rtl/||p' tests/mutants/$*.patch); do cp rtl/$$file $(MUTANT_PROOF_DIR)/$*/mutant/; done
+	sed 's|^\([-+][-+][-+] [ab]/\)rtl/|\1mutant/|' tests/mutants/$*.patch | patch -s -p1 -d $(MUTANT_PROOF_DIR)/$*
+	cd $(MUTANT_PROOF_DIR)/$*/mutant && \
+	  for module in $$(sed -n 's/^module \([a-z_0-9]*\).*/\1/p' *.sv); do sed -i "s/\b$$module\b/$${module}_mutant/g" *.sv; done && \
+	  for file in *.sv; do mv $$file $${file%.sv}_mutant.sv; done
+	cp tests/mutants/clock_gate_model.sv tests/mutants/$*_miter.sv tests/mutants/$*.sby $(MUTANT_PROOF_DIR)/$*/
+	cd $(MUTANT_PROOF_DIR)/$* && timeout $(MUTANT_PROOF_TIMEOUT_S) $(SBY) -f $*.sby > sby.log 2>&1 \
+	  || { tail -n 20 sby.log; exit 1; }
+	grep -E 'DONE \(PASS, rc=0\)' $(MUTANT_PROOF_DIR)/$*/sby.log
