@@ -675,9 +675,9 @@ eight SRAMs, with the wormhole depth moving its size most. Synthesis at
 Every accepted depth synthesizes well below the estimate, so the default
 depth is 16, the top of the legal range, and nothing is added to reach a
 size. Scan, the clock tree, hold buffers and repair bring the depth-16
-design to about 35,000 placed instances, which is the corrected plan. The
-routed design of run F2 holds 34,676 placed instances, taps and fill not
-counted. The size limit of sign-off (70,000 synthesized cells) is a ceiling
+design to about 35,000 placed instances, which is the corrected plan. Run
+F3 placed 34,436 instances before the clock tree and holds 37,158 in the
+routed design, taps and fill not counted. The size limit of sign-off (70,000 synthesized cells) is a ceiling
 at twice that plan, not the plan itself.
 
 Floorplan

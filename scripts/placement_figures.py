@@ -4,7 +4,7 @@ import os
 import re
 import sys
 
-PLANNED_INSTANCES = 48000
+PLANNED_INSTANCES = 35000
 LEF_FILES = [
     "asap7sc7p5t_28_R_1x_220121a.lef",
     "asap7sc7p5t_28_L_1x_220121a.lef",
