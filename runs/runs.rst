@@ -99,3 +99,43 @@ cell area without the SRAMs. Each run has a record beside this table.
      - n/a
      - n/a
      - ``c1_first_landing_checks.rst``
+   * - X1
+     - 26e4e5e
+     - exception report and partial sign-off on the layout of F2
+     - +33.1 (extracted)
+     - 0
+     - +4.1
+     - n/a
+     - n/a
+     - 7,203
+     - ``x1_exception_narrowing.rst``
+   * - P3
+     - 895857e
+     - array pins across their reserved tracks, routed to GDS
+     - +39.5 (extracted)
+     - 0
+     - +6.4
+     - 9 edges over by one track, interior
+     - 0
+     - 7,277
+     - ``p3_array_pins.rst``
+   * - M1
+     - 9725dba
+     - proofs of the two surviving mutants
+     - n/a
+     - n/a
+     - n/a
+     - n/a
+     - n/a
+     - n/a
+     - ``m1_mutant_proofs.rst``
+   * - F3
+     - 6561983
+     - full sign-off from a clean checkout with hand-off views, PASS
+     - +38.5
+     - 0
+     - +6.5
+     - 9 edges over by one track
+     - 0
+     - 7,277
+     - ``f3_signoff_array_pins.rst``
