@@ -10,74 +10,104 @@ at the slow corner.
 
 <img src="doc/images/routed.png" width="300" alt="routed layout: four facing SRAM pairs around the centre cross">
 
-The picture shows the routed design of run F2 (made by `make gds` and scaled
+The picture shows the routed design of run F3 (made by `make gds` and scaled
 to 600 pixels).
 
 ## Status
 
-Run F2 gave **SIGNOFF PASS** in both modes (`func` and `shift`) at every
-corner, and every project check passed on the same routed design. It was
-built by make from a clean checkout of commit 29182a3, at which the RTL is
-frozen (RTL freeze at commit ac5c9d8, die 166.40 um square, 27,689 um2).
-The figures below come from that run. The layout scripts changed after it
-(commits 9e58a67 and 8325ce9) without changing the routed result as far as a
-rebuild showed (+28.7 ps setup and +6.3 ps hold extracted), and the full
-sign-off was not repeated on them.
+Run F3, a clean checkout of commit 6561983 built with `make signoff`, gave
+**SIGNOFF PASS** in both modes (`func` and `shift`) at every corner, and
+every project check passed on the same routed design, so the exit criteria
+E1 (full sign-off at 1.0 GHz in both modes) and E2 (clock-layer share,
+padding and empty reserved tracks from the routed database) hold on one run.
+The hand-off views of E3 were built and checked in that run. The figures
+below come from F3. RTL freeze is at commit ac5c9d8; the die is 166.40 um
+square (27,689 um2).
 
-| target | limit | measured (run F2) |
+| target | limit | measured (run F3) |
 |---|---|---|
-| clock | 1.0 ns at SS 0.63 V 100 C | setup slack +33.1 ps (`func`, SS), hold +4.1 ps (FF) |
+| clock | 1.0 ns at SS 0.63 V 100 C | setup slack +38.5 ps (`func`, SS), hold +6.5 ps (FF) |
 | setup and hold uncertainty | 30 ps, 8 ps | as set in both modes |
-| insertion delay, skew | at most 350 ps, 80 ps | 255.9 ps, 46.0 ps (own check, SRAMs included); sign-off: 201.7 ps, 18.3 ps |
+| port budgets | processor 400 ps, mesh 550 ps, APB 4.5 ns | met at every corner |
+| insertion delay, skew | at most 350 ps, 80 ps | 271.1 ps, 53.8 ps (own check, late derate, SRAMs included); sign-off: 224.1 ps, 26.5 ps |
 | clock wire on M6 and M7 above the leaf level | at least 90% | 97.9% |
-| padding on cells with six or more signal pins | one site each side | 7,629 cells, none short |
-| reserved M6 and M7 tracks | empty | 0 of 87,200 shapes on them |
-| SLVT share | at most 28% | 0.7% |
-| static IR drop | 2% per rail | 0.97% (estimate, 3 mW per SRAM) |
+| padding on cells with six or more signal pins | one site each side | 7,621 cells, none short |
+| reserved M6 and M7 tracks | empty | 0 of 87,340 shapes on them |
+| SLVT share | at most 28% | 1.7% |
+| static IR drop | 2% per rail | 0.91% (estimate, 3 mW per SRAM) |
 | bank accesses per cycle | at least 6 | 6.0 |
 | mesh output flits per cycle | at least 1 | 1.0 |
 | load latency | at most 5 cycles | 5 |
 | persistent flit crossing | at most 3 cycles | 3 |
-| size | about 35,000 placed instances (estimated at 48,000, corrected after trial synthesis); sign-off ceiling 70,000 cells | 34,676 without taps and fill (run F2, depth 16, the largest allowed) |
-| utilization | 46% at synthesis | 45.6% at synthesis, 48.4% routed |
+| size | about 35,000 placed instances (first estimated at 48,000, corrected after trial synthesis); sign-off ceiling 70,000 cells | 37,158 without taps and fill (depth 16, the largest allowed) |
+| utilization | 46% at synthesis | 45.6% at synthesis, 48.7% routed |
+| die area | at most 27,689 um2 | 27,689 um2 |
 | DRC, routing | no marker beyond a stock block's | 0, 0 |
 | coverage, mutants | 90% lines and branches, 85% and 70% | 100%, 100%, 96.7%, 95% |
+| array pin access | every processor and south-middle pin on a reserved track of its own | 674 of 674 |
+| seam hold allowance | at least 5% of both tiles' insertion plus 8 ps | 46.9 ps against 21.5 ps at the closest link |
 
-What is closed: the specification, interface and review documents, the two
-protocol models, the RTL (frozen), the self-checking testbench with ten runs,
-the flow from synthesis to GDS with scan, the clock trees and the
-manufacturability rules, the full sign-off and the project's own checks.
+What is closed: the specification, interface, integration and review
+documents, the two protocol models, the RTL (frozen), the self-checking
+testbench with ten runs, the flow from synthesis to GDS with scan, the clock
+trees and the manufacturability rules, array pin access from the reserved
+tracks, the seam's hold allowance, the timing exceptions (194 excepted
+endpoints in each mode, none between clk registers), the hand-off views,
+the full sign-off and the project's own checks. `signoff/pending` is empty.
 
-What is open (`signoff/pending` and the design review):
+What remains open or weak, none of it a sign-off miss:
 
-- The M5 landings that let the array reach the east and west processor pins
-  from their reserved M6 tracks are not drawn.
-- The north, south and mid-south pins need a reserved M7 track each before
-  the array can reach them over the tiles.
-- The clock tree comes from the tree builder, with every net above the leaf
-  level held to M6 and M7, rather than the planned trunk and H-tree to
-  sixteen taps. Its insertion delay, skew and layer share meet their targets.
-- Hold across the seam between tiles is left to array-level timing.
-- The hand-off views are incomplete: the abstract LEF with the reserved
-  tracks as blockages, the block's Liberty views and the hand-off SPEF are
-  not built. GDS, netlist, constraints and the pin order (integration notes)
-  are.
+- The upper clock wires next to a reserved track will have the array's wire
+  at minimum spacing once the array routes there, which the block's
+  extraction does not see (design review D2). Insertion has 79 ps left.
+- The two mutants that survive the sign-off's check are proved equivalent
+  at unit level with the open formal tools; the equivalence tool stayed
+  undecided on them (run M1).
+- Counter saturation at 0xFFFF is not tested (65,535 discards is longer
+  than the bench budget).
+- The timing models cover the functional mode only and include the
+  constraints' derates. The kit has one RC model, so one SPEF serves both
+  corners. The abstract carries no antenna data, and no array-level router
+  has reached the pins yet. The south M6 array pins sit at exactly the
+  minimum spacing from reserved M6 track 0.
+- At the fast corner the flow's timer skips a few XOR/XNOR arcs that the FF
+  library lacks; sign-off times them itself.
+
+## Hand-off views
+
+`make handoff` builds these into `build/handoff/` from the routed design
+and lists them with their sizes in `manifest.txt`. The integration notes
+(`doc/integration.rst`) describe each.
+
+| view | file |
+|---|---|
+| GDS, as sign-off reads it | `dmr_node.gds` |
+| abstract LEF, reserved tracks as the only openings on M6 and M7 | `dmr_node.lef` |
+| routed netlist, without and with supplies | `dmr_node.v`, `dmr_node.pg.v` |
+| parasitics (the kit's one RC model) | `dmr_node.spef` |
+| flat constraints per mode | `dmr_node_func.sdc`, `dmr_node_shift.sdc` |
+| timing models, slow and fast corner | `dmr_node_slow.lib`, `dmr_node_fast.lib` |
+| pin order with each array pin's reserved track | `pin_order.tsv`, committed as `doc/pin_order.tsv` |
 
 ## Use
 
 The tools the project needs are the installed `signoff` command, which is the
 project's sign-off, and the synthesis, layout, simulation and equivalence
-tools listed in `tools/README.rst`, together with OpenROAD, KLayout, Verilator
-and the ASAP7 kit as installed.
+tools listed in `tools/README.rst`, together with OpenROAD, KLayout,
+Verilator, the open formal tools (sby, Yosys) and the ASAP7 kit as
+installed.
 
 | command | what it does |
 |---|---|
-| `make test` | the landing checks that CI runs: design rules, bench, coverage and mutants, the flow through detailed placement, equivalence of the placed netlist with the RTL, constraints and taps on it, and the floorplan and scan check |
+| `make test` | the landing checks that CI runs: design rules, bench, coverage and mutants, the flow through detailed placement, equivalence of the placed netlist with the RTL, constraints and taps on it, the floorplan and scan check, and the proofs of the surviving mutants |
 | `make bench` | the ten bench runs on the RTL |
 | `make place` | synthesis and the layout stages to detailed placement, with a picture |
 | `make gds` | the whole flow to the routed database and the GDS |
-| `make signoff` | the flow to GDS, the whole sign-off and the project's own checks |
+| `make handoff` | the hand-off views, the check of the abstract and the pin order compare |
+| `make signoff` | the flow to GDS, the hand-off views, the whole sign-off and the project's own checks (`SIGNOFF_FLAGS=--release` for a release) |
 | `make own_checks` | clock insertion and skew, clock layers, padding and reserved tracks, SLVT share, placement figures, scan shift and unknown outputs |
+| `make seam_report exception_report clock_structure` | seam timing per link, endpoints per timing exception, the clock tree as built |
+| `make mutant_proofs` | unit proofs of the two surviving mutants |
 | `make model` | the two protocol models (needs the `rumur` package; outside CI) |
 
 Build outputs go to `build/`. The documents are in `doc/` (specification,
