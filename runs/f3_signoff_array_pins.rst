@@ -129,6 +129,17 @@ overlap of the two 550 ps budgets adds 130 ps. ``make exception_report``
 gave 194 excepted endpoints in each mode and no clk register-to-register
 path under an exception (see run X1).
 
+Rings of wire
+-------------
+
+The route hook passed 16 rings of wire, all through the CLK pins of wide
+clock gates, and found no other wiring fault. The gate's cell joins the M1
+pieces of that pin with its own M2 strap, and on a net under a non-default
+rule the router lands a via from an M1 piece onto the strap and jogs along
+it, which closes a ring inside the pin's own metal. A detailed route of the
+same design without the clock routing rule left no rings (and 30 ps less
+setup slack), so the rule stays and the hook passes only this case.
+
 Not run
 -------
 
