@@ -136,9 +136,10 @@ The route hook passed 16 rings of wire, all through the CLK pins of wide
 clock gates, and found no other wiring fault. The gate's cell joins the M1
 pieces of that pin with its own M2 strap, and on a net under a non-default
 rule the router lands a via from an M1 piece onto the strap and jogs along
-it, which closes a ring inside the pin's own metal. A detailed route of the
-same design without the clock routing rule left no rings (and 30 ps less
-setup slack), so the rule stays and the hook passes only this case.
+it, which closes a ring inside the pin's own metal. A test build of the layout before the
+array pins, with the clock routing rule removed, left no rings but 30 ps
+less setup slack (+35.3 ps against +66.0 ps), so the rule stays and the
+hook passes only this case.
 
 Not run
 -------
