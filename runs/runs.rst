@@ -139,3 +139,13 @@ cell area without the SRAMs. Each run has a record beside this table.
      - 0
      - 7,277
      - ``f3_signoff_array_pins.rst``
+   * - R1
+     - 6e574cc
+     - release sign-off from a clean checkout, PASS with the planted faults
+     - +38.5
+     - 0
+     - +6.5
+     - 9 edges over by one track
+     - 0
+     - 7,277
+     - ``r1_release.rst``

@@ -15,14 +15,17 @@ to 600 pixels).
 
 ## Status
 
-Run F3, a clean checkout of commit 6561983 built with `make signoff`, gave
-**SIGNOFF PASS** in both modes (`func` and `shift`) at every corner, and
-every project check passed on the same routed design, so the exit criteria
-E1 (full sign-off at 1.0 GHz in both modes) and E2 (clock-layer share,
-padding and empty reserved tracks from the routed database) hold on one run.
-The hand-off views of E3 were built and checked in that run. The figures
-below come from F3. RTL freeze is at commit ac5c9d8; the die is 166.40 um
-square (27,689 um2).
+**Release 1.0** is commit 6e574cc (tag `v1.0`). Run R1, a clean checkout of
+that commit built with `make signoff SIGNOFF_FLAGS=--release`, gave
+**SIGNOFF PASS** at the release bars in both modes (`func` and `shift`) at
+every corner, with all six planted faults caught by their checks, and every
+project check passed on the same routed design. The exit criteria E1 (full
+sign-off at 1.0 GHz in both modes) and E2 (clock-layer share, padding and
+empty reserved tracks from the routed database) hold on that one run, and
+the hand-off views of E3 were built and checked in it. Run R1 reproduced
+the routed design and recorded figures of run F3 (commit 6561983), from
+which the figures below come. RTL freeze is at commit ac5c9d8; the die is
+166.40 um square (27,689 um2).
 
 | target | limit | measured (run F3) |
 |---|---|---|
