@@ -244,6 +244,10 @@ An array that derates the tile again counts the on-chip variation twice.
 Resets
 ======
 
+* ``rst_n`` resets the whole ``clk`` side of a tile: the register file
+  (the router is disabled and every route, descriptor and record is gone),
+  every queue and buffer and the credit counters. Memory contents survive,
+  and APB accesses are refused while it lasts.
 * ``rst_n`` must be driven to all sixteen tiles from one source, and a tile
   must never be reset alone. A tile reset while its neighbours run leaves
   the credit counts of its links wrong (specification, section Reset).

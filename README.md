@@ -10,8 +10,8 @@ at the slow corner.
 
 <img src="doc/images/routed.png" width="300" alt="routed layout: four facing SRAM pairs around the centre cross">
 
-The picture shows the routed design of run F3 (made by `make gds` and scaled
-to 600 pixels).
+The picture shows the routed design of run F3, which the release run R1
+reproduced (made by `make gds` and scaled to 600 pixels).
 
 ## Status
 
