@@ -35,7 +35,7 @@ $(HANDOFF_BASE).v $(HANDOFF_BASE).pg.v $(HANDOFF_BASE).spef &: $(PNR_DIR)/final.
 	$(call run_view,HANDOFF_VIEW=parasitics,parasitics)
 
 # flat constraints of each mode after the tree
-# The helpers that the constraints source must not reach the written file.
+# The arrival procedures that the constraints source must not reach the written file.
 $(HANDOFF_SDC_FILES): $(HANDOFF_BASE)_%.sdc: $(HANDOFF_BASE).spef constraints/%.sdc constraints/common.sdc flow/views.tcl flow/corners.tcl
 	$(call run_view,HANDOFF_VIEW=constraints HANDOFF_MODE=$*,constraints_$*)
 	test -s $@

@@ -93,7 +93,7 @@ begin
   return 1 - i;
 end;
 
--- fifo helpers
+-- fifo functions
 
 procedure push(var f: fifo_t; x: flit_t);
 begin
