@@ -69,3 +69,24 @@ clock_structure: scripts/clock_structure.tcl
 	  $(PNR) scripts/clock_structure.tcl > $(TIMING_REPORTS_DIR)/clock_structure.log 2>&1 \
 	  || { tail -n 20 $(TIMING_REPORTS_DIR)/clock_structure.log; exit 1; }
 	cat $(TIMING_REPORTS_DIR)/clock_structure.txt
+
+# timing with a grounded stand-in wire on every reserved M6 and M7 track
+ARRAY_WIRES_DIR = build/array_wires
+ROUTED_DEF ?= $(PNR_DIR)/final.def
+
+.PHONY: array_wire_report
+array_wire_report: scripts/array_wires.py scripts/array_wire_report.tcl
+	mkdir -p $(ARRAY_WIRES_DIR)
+	set -o pipefail; python3 scripts/array_wires.py wire $(ROUTED_DEF) $(ARRAY_WIRES_DIR)/array_wires.def \
+	  | tee $(ARRAY_WIRES_DIR)/array_wires.txt
+	for design in bare wired; do \
+	  def=$(ROUTED_DEF); \
+	  if [ $$design = wired ]; then def=$(ARRAY_WIRES_DIR)/array_wires.def; fi; \
+	  ARRAY_WIRE_DEF=$$def ARRAY_WIRE_DIR=$(ARRAY_WIRES_DIR)/$$design \
+	    $(PNR) scripts/array_wire_report.tcl > $(ARRAY_WIRES_DIR)/$$design.log 2>&1 \
+	    || { tail -n 20 $(ARRAY_WIRES_DIR)/$$design.log; exit 1; }; \
+	done
+	set -o pipefail; python3 scripts/array_wires.py compare $(ARRAY_WIRES_DIR)/bare $(ARRAY_WIRES_DIR)/wired \
+	  --bare-spef $(ARRAY_WIRES_DIR)/bare/design.spef --wired-spef $(ARRAY_WIRES_DIR)/wired/design.spef \
+	  --routed-def $(ROUTED_DEF) \
+	  | tee $(ARRAY_WIRES_DIR)/array_wire_report.txt
