@@ -446,12 +446,15 @@ part in it.
        array routes there, its wire runs at minimum spacing over that
        length, which the block's extraction does not see.
      - minor
-     - None in the block. The effect is stated in the specification
-       (section Clock tree) and was not measured. The insertion delay has
-       about 79 ps left below the 350 ps target (271.1 ps with the late
-       derate, run F3), and array-level extraction with the array's wires
-       will show the effect.
-     - open, for array integration
+     - Measured with a grounded wire on every reserved track (run A1). The
+       upper clock wires keep two tracks from every reserved track, so they
+       gain capacitance only where array wires cross them. Insertion rises
+       from 271.1 ps to 287.5 ps, skew stays 52 ps. Signal wires beside the
+       reserved tracks lose setup, the worst slack falls from +39.5 ps to
+       +5.0 ps, hold is unchanged. Repair with the array's capacitance was
+       tried and not adopted.
+     - run A1. Switching neighbours are not modelled, so the array closes
+       timing with its wires in the tile's extraction.
    * - D3
      - The budget table did not say what port delays count from. Counted
        from the ``clk`` pin, the insertion delay would come out of the

@@ -215,6 +215,18 @@ Every link covers it, the closest with 25.4 ps to spare, so the array can
 allow up to about 46 ps of clock offset between neighbours for hold and
 far more for setup. ``make seam_report`` prints these figures.
 
+Array wires over the tile
+=========================
+
+The views are extracted with the reserved tracks empty. With a grounded
+wire on every reserved M6 and M7 track (run A1, a fully routed but quiet
+array), the tile's ``clk`` insertion rises by 16.4 ps to 287.5 ps, its worst
+setup slack falls from +39.5 ps to +5.0 ps (router output registers and
+``scan_out[6]`` lose the most, up to 92 ps), and hold does not change.
+Switching array wires add to this. The array should therefore time the
+tiles with its own wires in their extraction, or route the reserved tracks
+over the router's centre sparingly.
+
 Timing models
 =============
 

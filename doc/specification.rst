@@ -877,10 +877,12 @@ SRAMs included, so the skew is 49.0 ps. The SRAMs are the latest sinks, at
 226 to 252 ps. With the late derate on every cell, the project's clock
 report gives 271.1 ps of insertion and 53.8 ps of skew.
 
-The upper clock wires keep double spacing to their neighbours inside the
-block, but a wire on a track next to a reserved track will have the array's
-wire at minimum spacing once the array routes there. The block's own
-extraction does not see that neighbour.
+The upper clock wires keep double spacing to their neighbours, which keeps
+them two tracks from every reserved track, so the array's wires reach them
+only by crossing. With a grounded wire on every reserved track (run A1) the
+insertion rises by 16.4 ps to 287.5 ps and the skew stays within 52 ps.
+Signal wires do run beside the reserved tracks, and the worst setup slack
+then falls from +39.5 ps to +5.0 ps.
 
 The plan at first called for a trunk to the die centre and an H-tree to
 sixteen taps. The tree builder's tree meets the targets with margin and

@@ -149,3 +149,13 @@ cell area without the SRAMs. Each run has a record beside this table.
      - 0
      - 7,277
      - ``r1_release.rst``
+   * - A1
+     - 90ee22b
+     - release layout extracted with a wire on every reserved track
+     - +5.0 (extracted)
+     - 0
+     - +6.1
+     - n/a
+     - n/a
+     - 7,277
+     - ``a1_array_wires.rst``

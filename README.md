@@ -60,9 +60,11 @@ the full sign-off and the project's own checks. `signoff/pending` is empty.
 
 What remains open or weak, none of it a sign-off miss:
 
-- The upper clock wires next to a reserved track will have the array's wire
-  at minimum spacing once the array routes there, which the block's
-  extraction does not see (design review D2). Insertion has 79 ps left.
+- With a grounded wire on every reserved track, as a fully routed array
+  would leave, the worst setup slack falls from +39.5 ps to +5.0 ps and the
+  clk insertion rises to 287.5 ps (run A1, design review D2). Switching
+  neighbours are not modelled. Repair with the array's capacitance gained
+  13 ps there but lost 11 ps on the bare tile and was not adopted.
 - The two mutants that survive the sign-off's check are proved equivalent
   at unit level with the open formal tools; the equivalence tool stayed
   undecided on them (run M1).
