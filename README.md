@@ -113,6 +113,7 @@ installed.
 | `make own_checks` | clock insertion and skew, clock layers, padding and reserved tracks, SLVT share, placement figures, scan shift and unknown outputs |
 | `make seam_report exception_report clock_structure` | seam timing per link, endpoints per timing exception, the clock tree as built |
 | `make mutant_proofs` | unit proofs of the two surviving mutants |
+| `make array_wire_report` | timing of the routed design with a grounded wire on every reserved track, against the bare design |
 | `make model` | the two protocol models (needs the `rumur` package; outside CI) |
 
 Build outputs go to `build/`. The documents are in `doc/` (specification,
