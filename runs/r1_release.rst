@@ -25,6 +25,30 @@ The report marks the run as a release. ``rebuilt`` compared the committed
 pin order with the one built from the routed design, and ``record`` found
 every main figure within 2% of those recorded by run F3.
 
+Worst paths
+-----------
+
+Identical to run F3 at every mode and corner:
+
+.. list-table::
+   :header-rows: 1
+
+   * - mode, corner
+     - setup
+     - hold
+   * - func, SS
+     - +38.5 ps, ``mesh_e_in_data[52]`` to a persistent head register
+     - +17.3 ps, ``mesh_n_in_data[8]`` to a persistent FIFO entry
+   * - func, TT
+     - +159.2 ps, ``mesh_s_in_data[0]`` to a wormhole head register
+     - +10.9 ps, ``apb_pwdata[21]`` to ``hold_wdata_high[5]``
+   * - func, FF
+     - +216.6 ps, ``mesh_s_in_data[0]`` to a wormhole head register
+     - +6.5 ps, ``apb_pwdata[21]`` to ``hold_wdata_high[5]``
+   * - shift, SS / TT / FF
+     - +4.266 / +4.480 / +4.587 ns, ``scan_en`` to a bridge clock gate
+     - +17.3 / +10.9 / +6.5 ps, as in func
+
 Planted faults
 --------------
 
