@@ -159,6 +159,7 @@ say [format "%-18s %-16s %6d endpoints" all "" [dict size $total]]
 proc clk_register_ends {} {
   set found {}
   foreach side {max min} {
+    dict set found $side {}
     foreach end [find_timing_paths -from [all_registers -clock [get_clocks clk] -clock_pins] \
                    -to [get_clocks clk] -path_delay $side -group_path_count 100000000 -endpoint_path_count 1] {
       set check [expr {[$end is_path_delay] ? "path delay" : "check"}]

@@ -109,3 +109,19 @@ release = true
 [[rebuilt]]
 committed = "doc/pin_order.tsv"
 built = "build/handoff/pin_order.tsv"
+
+[[fault]]
+name = "seam_hold_too_large"
+patch = "tests/cases/faults/seam_output_hold.patch"
+command = "make seam_report"
+says = "short at the worst link"
+needs = ["build/pnr/13_finish.odb", "build/pnr/13_finish.spef"]
+release = true
+
+[[fault]]
+name = "clk_hold_false_path"
+patch = "tests/cases/faults/clk_false_path.patch"
+command = "make exception_report"
+says = "clk to clk paths are excepted"
+needs = ["build/pnr/13_finish.odb", "build/pnr/13_finish.spef"]
+release = true

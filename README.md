@@ -110,8 +110,8 @@ installed.
 | `make gds` | the whole flow to the routed database and the GDS |
 | `make handoff` | the hand-off views, the check of the abstract and the pin order compare |
 | `make signoff` | the flow to GDS, the hand-off views, the whole sign-off and the project's own checks (`SIGNOFF_FLAGS=--release` for a release) |
-| `make own_checks` | clock insertion and skew, clock layers, padding and reserved tracks, SLVT share, placement figures, scan shift and unknown outputs |
-| `make seam_report exception_report clock_structure` | seam timing per link, endpoints per timing exception, the clock tree as built |
+| `make own_checks` | clock insertion and skew, clock layers, padding and reserved tracks, SLVT share, placement figures, scan shift, unknown outputs, the seam's hold allowance and the reach of the timing exceptions |
+| `make clock_structure` | the clock tree as built, with insertion at the port registers of each edge |
 | `make mutant_proofs` | unit proofs of the two surviving mutants |
 | `make array_wire_report` | timing of the routed design with a grounded wire on every reserved track, against the bare design |
 | `make model` | the two protocol models (needs the `rumur` package; outside CI) |
