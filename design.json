@@ -73,6 +73,7 @@
       "+test=links",
       "+test=banks",
       "+test=registers",
+      "+test=saturate",
       "+test=random +case=tests/cases/random_1.hex",
       "+test=random +case=tests/cases/random_2.hex"
     ]

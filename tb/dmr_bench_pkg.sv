@@ -9,6 +9,8 @@ package dmr_bench_pkg;
   localparam int WAIT_BOUND = 10;
   localparam int MAX_ERRORS = 20;
   localparam int WATCHDOG_CYCLES = 60000;
+  localparam int SATURATE_WATCHDOG_CYCLES = 100000;
+  localparam int COUNTER_MAX = 16'hFFFF;
 
   // register map
   localparam logic [11:0] REG_ID = 12'h000;
@@ -345,6 +347,10 @@ package dmr_bench_pkg;
       model_frame_drop = 0;
       status_queue.delete();
       model_overflow = 1'b0;
+    endfunction
+
+    static function logic [31:0] counter_reading(int count);
+      return 32'(count > COUNTER_MAX ? COUNTER_MAX : count);
     endfunction
 
     static function bit route_faces_off(logic [2:0] out_port);

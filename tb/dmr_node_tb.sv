@@ -811,8 +811,8 @@ module dmr_node_tb;
   endtask
 
   task automatic check_counters(string what);
-    apb_check(REG_WRONG_WAY, 32'(bench::model_wrong_way), '1, 1'b0);
-    apb_check(REG_FRAME_DROP, 32'(bench::model_frame_drop), '1, 1'b0);
+    apb_check(REG_WRONG_WAY, bench::counter_reading(bench::model_wrong_way), '1, 1'b0);
+    apb_check(REG_FRAME_DROP, bench::counter_reading(bench::model_frame_drop), '1, 1'b0);
     apb_check(REG_RING_PTR, 32'(bench::ring_address()), '1, 1'b0);
   endtask
 
@@ -2052,6 +2052,85 @@ module dmr_node_tb;
     check_memory(1536, 48, "received packets");
   endtask
 
+  // discard counters past saturation
+  task automatic send_discards(int count);
+    for (int index = 0; index < count; index++) begin
+      bench::send_frame(PORT_N, 1, 5'(index));
+      if (index % 2 == 0) begin
+        void'(bench::send_packet(PORT_E, 2'd3, 2'd1, 2'd2, 2'd1, 11'h0, 1, 5'(index)));
+      end else begin
+        void'(bench::send_packet(PORT_W, 2'd0, 2'd1, 2'd0, 2'd1, 11'h0, 1, 5'(index)));
+      end
+    end
+  endtask
+
+  task automatic check_discard_counts(logic [31:0] wrong_way, logic [31:0] frame_drop, string what);
+    apb_check(REG_WRONG_WAY, wrong_way, '1, 1'b0);
+    apb_check(REG_FRAME_DROP, frame_drop, '1, 1'b0);
+    check_counters(what);
+  endtask
+
+  // One-flit frames at the disabled north route and two-flit wrong-way packets on the east and
+  // west inputs, all at one flit per cycle. The packets share two inputs because one input
+  // starts a packet discard only every second cycle.
+  task automatic test_saturate();
+    int count = COUNTER_MAX - 1;
+    int streams [3] = '{PORT_N, PORT_E, PORT_W};
+    int outputs_before [4];
+
+    start_node(2'd1, 2'd1);
+    set_route(PORT_N, 1'b0, 0);
+    for (int port = 0; port < 4; port++) begin
+      outputs_before[port] = bench::output_total(port);
+    end
+
+    // up to one below saturation, at full rate
+    bench::clear_rates();
+    send_discards(count);
+    wait_done("discards below saturation", count + 2000);
+    foreach (streams[index]) begin
+      int port = streams[index];
+      int class_bit = port == PORT_N ? 1 : 0;
+      int span = bench::input_last[port][class_bit] - bench::input_first[port][class_bit] + 1;
+      $display("saturate: mesh in %0d sent %0d flits in %0d cycles", port, count, span);
+      if (real'(count) / real'(span) < 0.999) begin
+        bench::fail($sformatf("saturate: mesh in %0d sent %0d discarded flits in %0d cycles",
+                              port, count, span));
+      end
+    end
+    check_discard_counts(32'hFFFE, 32'hFFFE, "one below saturation");
+
+    // the last count and a few past it
+    send_discards(1);
+    wait_done("discards reaching saturation");
+    check_discard_counts(32'hFFFF, 32'hFFFF, "at saturation");
+    send_discards(4);
+    wait_done("discards past saturation");
+    check_discard_counts(32'hFFFF, 32'hFFFF, "past saturation");
+
+    // each clearing write acts on its own counter
+    apb_write(REG_WRONG_WAY, 32'h0, 1'b0);
+    bench::model_wrong_way = 0;
+    check_discard_counts(32'h0, 32'hFFFF, "wrong-way count cleared");
+    apb_write(REG_FRAME_DROP, 32'hFFFF_FFFF, 1'b0);
+    bench::model_frame_drop = 0;
+    check_discard_counts(32'h0, 32'h0, "both counts cleared");
+    send_discards(2);
+    wait_done("discards after clearing");
+    check_discard_counts(32'h2, 32'h2, "counting again after clearing");
+
+    // nothing left the node and every credit came back
+    for (int port = 0; port < 4; port++) begin
+      if (bench::output_total(port) != outputs_before[port]) begin
+        bench::fail($sformatf("saturate: mesh out %0d sent %0d flits", port,
+                              bench::output_total(port) - outputs_before[port]));
+      end
+    end
+    apb_check(REG_HELD, 32'h0, '1, 1'b0);
+    check_status("saturate");
+    check_credits_home("saturate");
+  endtask
+
   // random traffic from the reference model
   logic [159:0] case_words [32768];
 
@@ -2131,6 +2210,7 @@ module dmr_node_tb;
       "links": test_links();
       "banks": test_banks();
       "registers": test_registers();
+      "saturate": test_saturate();
       "random": test_random();
       default: bench::fail({"unknown test ", name});
     endcase
@@ -2222,9 +2302,15 @@ module dmr_node_tb;
   real watchdog_period = 1.0;
 
   initial begin
+    string watched_test = "workload";
+    int watchdog_cycles = WATCHDOG_CYCLES;
     void'($value$plusargs("period_ns=%f", watchdog_period));
-    #(WATCHDOG_CYCLES * watchdog_period);
-    $display("watchdog: test %s did not finish in %0d ns", test_name, WATCHDOG_CYCLES);
+    void'($value$plusargs("test=%s", watched_test));
+    if (watched_test == "saturate") begin
+      watchdog_cycles = SATURATE_WATCHDOG_CYCLES;
+    end
+    #(watchdog_cycles * watchdog_period);
+    $display("watchdog: test %s did not finish in %0d cycles", watched_test, watchdog_cycles);
     $display("BENCH FAIL");
     $finish;
   end
