@@ -52,7 +52,7 @@ which the figures below come. RTL freeze is at commit ac5c9d8; the die is
 
 What is closed: the specification, interface, integration and review
 documents, the two protocol models, the RTL (frozen), the self-checking
-testbench with ten runs, the flow from synthesis to GDS with scan, the clock
+testbench with eleven runs, the flow from synthesis to GDS with scan, the clock
 trees and the manufacturability rules, array pin access from the reserved
 tracks, the seam's hold allowance, the timing exceptions (194 excepted
 endpoints in each mode, none between clk registers), the hand-off views,
@@ -68,8 +68,6 @@ What remains open or weak, none of it a sign-off miss:
 - The two mutants that survive the sign-off's check are proved equivalent
   at unit level with the open formal tools; the equivalence tool stayed
   undecided on them (run M1).
-- Counter saturation at 0xFFFF is not tested (65,535 discards is longer
-  than the bench budget).
 - The timing models cover the functional mode only and include the
   constraints' derates. The kit has one RC model, so one SPEF serves both
   corners. The abstract carries no antenna data, and no array-level router
@@ -105,7 +103,7 @@ installed.
 | command | what it does |
 |---|---|
 | `make test` | the landing checks that CI runs: design rules, bench, coverage and mutants, the flow through detailed placement, equivalence of the placed netlist with the RTL, constraints and taps on it, the floorplan and scan check, and the proofs of the surviving mutants |
-| `make bench` | the ten bench runs on the RTL |
+| `make bench` | the eleven bench runs on the RTL |
 | `make place` | synthesis and the layout stages to detailed placement, with a picture |
 | `make gds` | the whole flow to the routed database and the GDS |
 | `make handoff` | the hand-off views, the check of the abstract and the pin order compare |
