@@ -1,14 +1,14 @@
-Run R1: release 1.0
-===================
+Run R1: first release sign-off
+==============================
 
-A clean clone of commit 6e574cc (tagged ``v1.0``) was built and signed off
+A clean clone of commit 6e574cc was built and signed off
 with ``make signoff SIGNOFF_FLAGS=--release PNR_THREADS=4`` in 33 minutes:
 synthesis, the thirteen layout stages and the GDS merge, ``make handoff``
 (the views, the check of the abstract and the pin order compare), the
 sign-off command with the release bars, and the project's own checks. The
 pending list was empty. The routed design is the same as in run F3, whose
-record gives the worst paths per mode and corner and the figures against
-run F2.
+record gives the figures against run F2. Run R2 later signed off the
+release again after the bench gained a run (``r2_release.rst``).
 
 Verdict
 -------

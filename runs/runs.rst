@@ -141,7 +141,7 @@ cell area without the SRAMs. Each run has a record beside this table.
      - ``f3_signoff_array_pins.rst``
    * - R1
      - 6e574cc
-     - release sign-off from a clean checkout, PASS with the planted faults
+     - first release sign-off from a clean checkout, PASS with six planted faults
      - +38.5
      - 0
      - +6.5
@@ -159,3 +159,13 @@ cell area without the SRAMs. Each run has a record beside this table.
      - n/a
      - 7,277
      - ``a1_array_wires.rst``
+   * - R2
+     - 256826f
+     - release sign-off from a clean checkout with the saturation run and eight planted faults, PASS
+     - +38.5
+     - 0
+     - +6.5
+     - 9 edges over by one track
+     - 0
+     - 7,277
+     - ``r2_release.rst``

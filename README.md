@@ -10,22 +10,23 @@ at the slow corner.
 
 <img src="doc/images/routed.png" width="300" alt="routed layout: four facing SRAM pairs around the centre cross">
 
-The picture shows the routed design of run F3, which the release run R1
+The picture shows the routed design of run F3, which the release run R2
 reproduced (made by `make gds` and scaled to 600 pixels).
 
 ## Status
 
-**Release 1.0** is commit 6e574cc (tag `v1.0`). Run R1, a clean checkout of
+**Release 1.0** is commit 256826f (tag `v1.0`). Run R2, a clean checkout of
 that commit built with `make signoff SIGNOFF_FLAGS=--release`, gave
 **SIGNOFF PASS** at the release bars in both modes (`func` and `shift`) at
-every corner, with all six planted faults caught by their checks, and every
-project check passed on the same routed design. The exit criteria E1 (full
-sign-off at 1.0 GHz in both modes) and E2 (clock-layer share, padding and
-empty reserved tracks from the routed database) hold on that one run, and
-the hand-off views of E3 were built and checked in it. Run R1 reproduced
-the routed design and recorded figures of run F3 (commit 6561983), from
-which the figures below come. RTL freeze is at commit ac5c9d8; the die is
-166.40 um square (27,689 um2).
+every corner, with all eight planted faults caught by their checks, and
+every project check passed on the same routed design. The exit criteria E1
+(full sign-off at 1.0 GHz in both modes) and E2 (clock-layer share, padding
+and empty reserved tracks from the routed database) hold on that one run,
+and the hand-off views of E3 were built and checked in it. R2's routed
+design is byte for byte that of run F3 (commit 6561983), from which the
+figures below come; an earlier release run, R1 (commit 6e574cc), passed
+before the bench gained its saturation run. RTL freeze is at commit
+ac5c9d8; the die is 166.40 um square (27,689 um2).
 
 | target | limit | measured (run F3) |
 |---|---|---|
