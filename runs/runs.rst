@@ -169,3 +169,13 @@ cell area without the SRAMs. Each run has a record beside this table.
      - 0
      - 7,277
      - ``r2_release.rst``
+   * - C3
+     - 11fb7f0
+     - landing checks on a clean clone with an empty home, all six steps passed in about 8 minutes
+     - as F3
+     - 0
+     - n/a
+     - n/a
+     - n/a
+     - n/a
+     - ``c1_first_landing_checks.rst``
