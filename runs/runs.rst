@@ -172,7 +172,7 @@ cell area without the SRAMs. Each run has a record beside this table.
    * - C3
      - 11fb7f0
      - landing checks on a clean clone with an empty home, all six steps passed in about 8 minutes
-     - as F3
+     - n/a (placement only)
      - 0
      - n/a
      - n/a
