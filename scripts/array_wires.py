@@ -7,9 +7,8 @@ from collections import defaultdict
 from check_abstract import Unreadable, settings
 from layer_report import Fault, def_statements, parse_routing, read_lef
 
-SLACK_CHANGE_PS = 5.0
-CAP_CHANGE = 0.01
 SHOWN = 5
+STANDIN_PREFIX = "array_track_"
 
 
 def reserved_tracks(text, layers, step, widths, directions):
@@ -139,7 +138,7 @@ def wire(args):
 
     die, wires = reserved_tracks(text, layers, step, widths, directions)
     for layer, (horizontal, width, rects) in wires.items():
-        print("array wires: %d on %s, %.3f um wide, %.1f um long, tied to VSS" % (
+        print("array wires: %d on %s, %.3f um wide, %.1f um long, each a net of its own" % (
             len(rects), layer, width / 1000, (die[2] - die[0] if horizontal else die[3] - die[1]) / 1000))
 
     # nothing may touch a stand-in wire
@@ -175,148 +174,274 @@ def wire(args):
             parts = ["%.0f um at %.3f um" % (beside[(layer, clock, gap)] / 1000, gap / 1000) for gap in gaps[:3]]
             print("  %s %s: %s" % (layer, "clock nets under the spacing rule" if clock else "other nets",
                                    ", ".join(parts) if parts else "none"))
-    if touching:
-        print("array wires: FAIL (%d shapes touch a stand-in wire)" % len(touching))
-        return 1
 
-    # copy with the stand-in wires added to VSS
-    match = re.search(r"^(\s*- VSS \(.*?)( ;\s*\n)", text[text.index("\nSPECIALNETS "):], re.M | re.S)
-    if not match:
-        raise Unreadable("no VSS special net")
-    # A special wire path ends half its width past its end points.
-    lines = []
+    # copy with a net of its own on every reserved track
+    # Each stand-in net gets a pin at its lower or left end, because the
+    # extraction skips nets without a terminal.
+    nets = []
+    pins = []
     for layer, (horizontal, width, rects) in wires.items():
-        for x1, y1, x2, y2 in rects:
+        for index, (x1, y1, x2, y2) in enumerate(rects):
+            name = "%s%s_%d" % (STANDIN_PREFIX, layer.lower(), index)
             if horizontal:
-                ends = (x1 + width // 2, (y1 + y2) // 2, x2 - width // 2, (y1 + y2) // 2)
+                start = (x1 + width // 2, (y1 + y2) // 2)
+                route = "( %d %d ) ( %d * )" % (start + (x2 - width // 2,))
             else:
-                ends = ((x1 + x2) // 2, y1 + width // 2, (x1 + x2) // 2, y2 - width // 2)
-            lines.append("\n      NEW %s %d + SHAPE STRIPE ( %d %d ) ( %d %d )" % ((layer, width) + ends))
-    if "+ ROUTED" not in match.group(1):
-        raise Unreadable("VSS has no routed special wiring to add to")
-    start = text.index("\nSPECIALNETS ") + match.end(1)
+                start = ((x1 + x2) // 2, y1 + width // 2)
+                route = "( %d %d ) ( * %d )" % (start + (y2 - width // 2,))
+            nets.append("    - %s\n      + ROUTED %s %s\n      + USE SIGNAL ;\n" % (name, layer, route))
+            pins.append("    - %s + NET %s + DIRECTION INPUT + USE SIGNAL\n      + LAYER %s ( %d %d ) ( %d %d )\n"
+                        "      + PLACED ( %d %d ) N ;\n" % ((name, name, layer) + (-(width // 2),) * 2 +
+                                                         (width // 2,) * 2 + start))
+    if STANDIN_PREFIX in text:
+        raise Unreadable("the routed design already holds nets named %s*" % STANDIN_PREFIX)
+    for section, lines in (("NETS", nets), ("PINS", pins)):
+        header = re.search(r"^%s (\d+) ;\n" % section, text, re.M)
+        if not header:
+            raise Unreadable("no %s section" % section)
+        end = text.index("\nEND %s" % section, header.end()) + 1
+        text = (text[:header.start()] + "%s %d ;\n" % (section, int(header.group(1)) + len(lines)) +
+                text[header.end():end] + "".join(lines) + text[end:])
     with open(args.out_def, "w") as handle:
-        handle.write(text[:start] + "".join(lines) + text[start:])
-    print("array wires: %s written" % args.out_def)
+        handle.write(text)
+
+    # every reserved track holds its stand-in wire in the copy
+    written = re.findall(r"^    - (%s\S+)\n      \+ ROUTED (\S+) \( (-?\d+) (-?\d+) \)" % STANDIN_PREFIX, text, re.M)
+    missing = 0
+    for layer, (horizontal, width, rects) in wires.items():
+        centres = {(rect[1] + rect[3]) // 2 if horizontal else (rect[0] + rect[2]) // 2 for rect in rects}
+        found = {int(y) if horizontal else int(x) for _, wire_layer, x, y in written if wire_layer == layer}
+        missing += len(centres - found)
+    print("array wires: %d stand-in nets written to %s, %d reserved tracks without one" % (
+        len(written), args.out_def, missing))
+    if touching or missing:
+        print("array wire geometry: FAIL (%d shapes touch a stand-in wire, %d reserved tracks without one)" % (
+            len(touching), missing))
+        return 1
+    print("array wire geometry: PASS")
     return 0
 
 
-def read_results(folder):
-    summary = {}
-    with open(os.path.join(folder, "summary.txt")) as handle:
-        for line in handle:
-            key, value = line.split("\t")
-            summary[key] = value.strip()
-    for key in ("die_wires", "insertion", "earliest", "skew", "sinks", "setup", "hold", "setup_endpoint", "hold_endpoint"):
-        if key not in summary:
-            raise Unreadable("%s/summary.txt has no %s" % (folder, key))
-    slacks = {"setup": {}, "hold": {}}
-    with open(os.path.join(folder, "endpoints.tsv")) as handle:
-        for line in handle:
-            check, pin, slack = line.rstrip("\n").split("\t")
-            slacks[check][pin] = float(slack)
-    for check, values in slacks.items():
-        if not values:
-            raise Unreadable("%s/endpoints.tsv has no %s endpoint" % (folder, check))
-    return summary, slacks
+def scale(args):
+    """Copies of the loaded SPEF with the couplings to stand-in nets grounded and scaled by each factor."""
+    factors = [float(value) for value in args.factors.split(",")]
+    outputs = [open("%s_%s.spef" % (args.out_prefix, value), "w") for value in args.factors.split(",")]
+    standin = set()
+    layer_of = {}
+    coupled = defaultdict(float)
+    standin_coupled = defaultdict(float)
+    in_cap = False
+    net = None
+    head = None
+    body = []
+    shifts = []
 
+    def flush():
+        if head is None:
+            return
+        name, total = head
+        for factor, output in zip(factors, outputs):
+            output.write("*D_NET %s %.6g\n" % (name, total + (factor - 1) * shifts[0]))
+            for line, couple in body:
+                if couple is None:
+                    output.write(line)
+                elif factor != 0:
+                    index, node, value = couple
+                    output.write("%s %s %.6g\n" % (index, node, value * factor))
 
-def net_caps(path):
-    """Total capacitance of every net of a SPEF, by net name, in pF."""
-    names = {}
-    caps = {}
-    with open(path) as handle:
+    with open(args.loaded_spef) as handle:
         for line in handle:
             if line.startswith("*D_NET "):
-                _, name, cap = line.split()
-                caps[names.get(name, name)] = float(cap)
-            elif line.startswith("*") and not caps:
+                flush()
+                _, name, total = line.split()
+                net = name
+                in_cap = False
+                body = []
+                shifts = [0.0]
+                head = None if name in standin else (name, float(total))
+                continue
+            if net is None:
                 words = line.split()
-                if len(words) == 2 and words[0][1:].isdigit():
-                    names[words[0]] = words[1]
-    if not caps:
-        raise Unreadable("%s has no *D_NET" % path)
-    return caps
+                if len(words) == 2 and words[1].startswith(STANDIN_PREFIX):
+                    standin.add(words[0])
+                    standin.add(words[1])
+                    layer_of[words[0]] = words[1][len(STANDIN_PREFIX):].split("_")[0].upper()
+                    continue
+                for output in outputs:
+                    output.write(line)
+                continue
+            if head is None:
+                if line.startswith("*CAP"):
+                    in_cap = True
+                elif line.startswith("*RES") or line.startswith("*END"):
+                    in_cap = False
+                elif in_cap:
+                    words = line.split()
+                    if len(words) == 4:
+                        for node in words[1:3]:
+                            if node.split(":")[0] not in standin:
+                                standin_coupled[net] += float(words[3])
+                continue
+            if line.startswith("*CAP"):
+                in_cap = True
+            elif line.startswith("*RES") or line.startswith("*END"):
+                in_cap = False
+            elif in_cap:
+                words = line.split()
+                if len(words) == 4:
+                    first, second = words[1].split(":")[0], words[2].split(":")[0]
+                    if first in standin or second in standin:
+                        node = words[2] if first in standin else words[1]
+                        value = float(words[3])
+                        coupled[net] += value
+                        shifts[0] += value
+                        body.append((None, (words[0], node, value)))
+                        continue
+            body.append((line, None))
+        flush()
+    for output in outputs:
+        output.close()
+
+    # The stand-in nets list their couplings too, which must agree. A
+    # stand-in wire with nothing of the block near it (over a macro or at the
+    # die edge) has no coupling, but each layer's wires must have some.
+    codes = {code for code in standin if code.startswith("*")}
+    total = sum(coupled.values())
+    mirrored = sum(standin_coupled.values())
+    print("loaded parasitics: %d stand-in nets, %d of them coupled to %d block nets, %.3f pF of coupling "
+          "(%.3f pF seen from the stand-in side)" % (len(codes), len(standin_coupled), len(coupled), total, mirrored))
+    layers = defaultdict(float)
+    for code, value in standin_coupled.items():
+        layers[layer_of[code]] += value
+    for layer in sorted(set(layer_of.values())):
+        print("  stand-in wires on %s: %.3f pF" % (layer, layers[layer]))
+    if not codes or total <= 0 or abs(total - mirrored) > 0.01 * total or min(layers.get(layer, 0.0) for layer in set(layer_of.values())) <= 0:
+        print("loaded parasitics: FAIL (no coupling between the block and the stand-in wires kept on every layer)")
+        return 1
+    for factor in args.factors.split(","):
+        print("loaded parasitics: %s_%s.spef, couplings to stand-in nets grounded and counted %s times" % (
+            args.out_prefix, factor, factor))
+    return 0
 
 
-def net_groups(path, before, after):
-    """Capacitance change of the nets grouped by their highest routing layer, and of the upper clock nets."""
+def read_summary(folder):
+    summary = {}
+    with open(os.path.join(folder, "summary.tsv")) as handle:
+        for line in handle:
+            key, value = line.rstrip("\n").split("\t")
+            summary[key] = value
+    return summary
+
+
+def read_arrivals(folder):
+    arrivals = {}
+    with open(os.path.join(folder, "arrivals.tsv")) as handle:
+        for line in handle:
+            pin, value = line.rstrip("\n").split("\t")
+            arrivals[pin] = float(value)
+    if not arrivals:
+        raise Unreadable("%s/arrivals.tsv is empty" % folder)
+    return arrivals
+
+
+def spread(args):
+    """Late clock arrival at every register clock pin with the couplings counted twice, less that with none."""
+    none, twice = read_arrivals(args.none), read_arrivals(args.twice)
+    if set(none) != set(twice):
+        raise Unreadable("the two cases time different clock pins")
+    values = sorted(twice[pin] - none[pin] for pin in none)
+    with open(args.out, "w") as handle:
+        for pin in sorted(none):
+            handle.write("%s\t%.3f\n" % (pin, twice[pin] - none[pin]))
+    print("clock spread: %d clock pins, %.1f to %.1f ps, median %.1f ps" % (
+        len(values), values[0], values[-1], values[len(values) // 2]))
+    return 0
+
+
+def pending_keys(path):
+    keys = set()
+    if os.path.exists(path):
+        with open(path) as handle:
+            for line in handle:
+                words = line.split()
+                if words and not words[0].startswith("#"):
+                    keys.add(words[0])
+    return keys
+
+
+def seam_margin(path):
+    """Least hold margin over the links of a seam report."""
+    margins = []
     with open(path) as handle:
-        text = handle.read()
-    groups = defaultdict(lambda: [0, 0.0, 0.0])
-    for statement in def_statements(text, "NETS"):
-        name = statement.split()[1]
-        spef_name = re.sub(r"([\[\]/.$])", r"\\\1", name)
-        if spef_name not in before and name not in before:
-            continue
-        key = spef_name if spef_name in before else name
-        segments, _, _ = parse_routing(statement)
-        layers = sorted({layer for layer, _, _ in segments}, key=lambda layer: int(layer[1:]))
-        group = "clock nets under the spacing rule" if "NONDEFAULTRULE clock_spacing" in statement else \
-            "highest layer %s" % (layers[-1] if layers else "none")
-        figures = groups[group]
-        figures[0] += 1
-        figures[1] += before[key]
-        figures[2] += after[key]
-    for group in sorted(groups):
-        count, bare, wired = groups[group]
-        print("  %s: %d nets, %.2f to %.2f pF (%+.1f%%)" % (
-            group, count, bare, wired, 100 * (wired - bare) / bare if bare else 0.0))
+        for line in handle:
+            words = line.split()
+            if len(words) == 11 and words[0] != "link":
+                margins.append((float(words[7]), words[0], float(words[3]), float(words[6])))
+    if not margins:
+        raise Unreadable("%s lists no link" % path)
+    return min(margins)
 
 
 def compare(args):
-    bare, bare_slacks = read_results(args.bare)
-    wired, wired_slacks = read_results(args.wired)
-    bare_wires = [int(count) for count in bare["die_wires"].split()]
-    wired_wires = [int(count) for count in wired["die_wires"].split()]
-    print("supply wires across the die on the reserved layers: %s (bare), %s (wired)" % (
-        bare["die_wires"], wired["die_wires"]))
-    if any(bare_wires) or not all(wired_wires):
-        raise Unreadable("the bare design has stand-in wires or the wired one lacks them")
+    """Every figure of the loaded view against its target."""
+    folder = args.folder
+    cases = {name: read_summary(os.path.join(folder, name)) for name in (
+        "slow_func_bare", "fast_func_bare", "fast_shift_bare", "slow_func_quiet", "slow_shift_quiet",
+        "fast_func_quiet", "fast_shift_quiet", "slow_none", "slow_twice", "slow_func_switching",
+        "slow_shift_switching", "fast_func_hold", "fast_shift_hold")}
+    seam_hold = seam_margin(os.path.join(folder, "seam_hold.txt"))
+    seam_setup = os.path.join(folder, "seam_switching.txt")
+    if not os.path.exists(seam_setup):
+        raise Unreadable("no %s" % seam_setup)
 
-    rows = [("clk sinks", "sinks", "%d"), ("clk insertion, slow, late (ps)", "insertion", "%.1f"),
-            ("clk earliest sink, slow, late (ps)", "earliest", "%.1f"), ("clk skew, slow, late (ps)", "skew", "%.1f"),
-            ("worst setup slack, slow (ps)", "setup", "%.1f"), ("worst hold slack, fast (ps)", "hold", "%.1f")]
-    print("%-38s %10s %10s %10s" % ("figure", "bare", "wired", "change"))
-    for label, key, form in rows:
-        before, after = float(bare[key]), float(wired[key])
-        print("%-38s %10s %10s %+10.1f" % (label, form % before, form % after, after - before))
-    print("latest sink: %s (bare), %s (wired)" % (bare["latest_pin"], wired["latest_pin"]))
-    print("worst setup endpoint: %s (bare), %s (wired)" % (bare["setup_endpoint"], wired["setup_endpoint"]))
-    print("worst hold endpoint: %s (bare), %s (wired)" % (bare["hold_endpoint"], wired["hold_endpoint"]))
+    def figure(case, key):
+        if key not in cases[case]:
+            raise Unreadable("%s has no %s" % (case, key))
+        return float(cases[case][key])
 
-    failed = False
-    for check in ("setup", "hold"):
-        before, after = bare_slacks[check], wired_slacks[check]
-        if set(before) != set(after):
-            print("%s endpoints differ: %d only bare, %d only wired" % (
-                check, len(set(before) - set(after)), len(set(after) - set(before))))
-            failed = True
-            continue
-        changes = sorted(((after[pin] - before[pin], pin) for pin in before), key=lambda item: item[0])
-        moved = [item for item in changes if abs(item[0]) > SLACK_CHANGE_PS]
-        print("%s: %d endpoints, %d changed by more than %.0f ps, change %+.1f to %+.1f ps, mean %+.2f ps" % (
-            check, len(changes), len(moved), SLACK_CHANGE_PS, changes[0][0], changes[-1][0],
-            sum(item[0] for item in changes) / len(changes)))
-        for change, pin in changes[:SHOWN]:
-            print("  %+.1f ps %s (%.1f to %.1f ps)" % (change, pin, before[pin], after[pin]))
-
-    # net capacitance
-    if args.bare_spef and args.wired_spef:
-        before, after = net_caps(args.bare_spef), net_caps(args.wired_spef)
-        if set(before) != set(after):
-            print("spef nets differ: %d only bare, %d only wired" % (
-                len(set(before) - set(after)), len(set(after) - set(before))))
-            return 1
-        rises = sorted(((after[net] - before[net], net) for net in before), reverse=True)
-        grown = [net for net in before if after[net] > before[net] * (1 + CAP_CHANGE)]
-        print("net capacitance: %d nets, %d grew by more than %.0f%%, total %.1f to %.1f pF" % (
-            len(before), len(grown), 100 * CAP_CHANGE, sum(before.values()), sum(after.values())))
-        for rise, net in rises[:SHOWN]:
-            print("  %+.2f fF %s (%.2f to %.2f fF)" % (1000 * rise, net, 1000 * before[net], 1000 * after[net]))
-        if args.routed_def:
-            net_groups(args.routed_def, before, after)
-    return 1 if failed else 0
+    rows = [
+        ("clk insertion, slow, couplings twice (ps)", figure("slow_twice", "insertion"), "<=", 350.0, "array_wire_insertion"),
+        ("clk skew, slow, couplings twice (ps)", figure("slow_twice", "skew"), "<=", 80.0, "array_wire_skew"),
+        ("setup, slow, func, switching (ps)", figure("slow_func_switching", "setup"), ">=", 0.0, "array_wire_setup_func"),
+        ("setup, slow, shift, switching (ps)", figure("slow_shift_switching", "setup"), ">=", 0.0, "array_wire_setup_shift"),
+        ("hold, fast, func, bare (ps)", figure("fast_func_bare", "hold"), ">=", 0.0, "array_wire_hold_bare"),
+        ("hold, fast, shift, bare (ps)", figure("fast_shift_bare", "hold"), ">=", 0.0, "array_wire_hold_bare"),
+        ("hold, fast, func, hold case (ps)", figure("fast_func_hold", "hold"), ">=", 0.0, "array_wire_hold_func"),
+        ("hold, fast, shift, hold case (ps)", figure("fast_shift_hold", "hold"), ">=", 0.0, "array_wire_hold_shift"),
+        ("seam hold margin, hold case, %s (ps)" % seam_hold[1], seam_hold[0], ">=", 0.0, "array_wire_seam_hold"),
+    ]
+    shown = [
+        ("clk insertion, slow, bare (ps)", figure("slow_func_bare", "insertion")),
+        ("clk insertion, slow, couplings once (ps)", figure("slow_func_quiet", "insertion")),
+        ("clk insertion, slow, couplings none (ps)", figure("slow_none", "insertion")),
+        ("setup, slow, func, bare (ps)", figure("slow_func_bare", "setup")),
+        ("setup, slow, func, quiet (ps)", figure("slow_func_quiet", "setup")),
+        ("setup, slow, shift, quiet (ps)", figure("slow_shift_quiet", "setup")),
+        ("hold, fast, func, quiet (ps)", figure("fast_func_quiet", "hold")),
+        ("hold, fast, shift, quiet (ps)", figure("fast_shift_quiet", "hold")),
+    ]
+    listed = pending_keys(args.pending)
+    print("%-48s %10s  %s" % ("figure", "value", "target"))
+    for label, value in shown:
+        print("%-48s %10.1f" % (label, value))
+    misses = []
+    expected = []
+    for label, value, sense, target, key in rows:
+        met = value <= target if sense == "<=" else value >= target
+        verdict = "met" if met else ("missed, listed as pending (%s)" % key if key in listed else "MISSED")
+        print("%-48s %10.1f  %s %.0f  %s" % (label, value, sense, target, verdict))
+        if not met:
+            (expected if key in listed else misses).append(label)
+    for case in ("slow_func_switching", "slow_shift_switching", "fast_func_hold", "fast_shift_hold"):
+        check = "setup" if case.startswith("slow") else "hold"
+        print("worst %s, %s: %s from %s" % (check, case, cases[case]["%s_endpoint" % check],
+                                            cases[case]["%s_startpoint" % check]))
+    if misses:
+        print("array wire timing: FAIL (%d targets missed: %s)" % (len(misses), "; ".join(misses)))
+        return 1
+    print("array wire timing: PASS (%d targets met%s)" % (
+        len(rows) - len(expected), ", %d missed and listed as pending" % len(expected) if expected else ""))
+    return 0
 
 
 def main():
@@ -325,14 +450,19 @@ def main():
     wire_parser = commands.add_parser("wire")
     wire_parser.add_argument("def_file")
     wire_parser.add_argument("out_def")
+    scale_parser = commands.add_parser("scale")
+    scale_parser.add_argument("loaded_spef")
+    scale_parser.add_argument("out_prefix")
+    scale_parser.add_argument("--factors", default="0,1,2")
+    spread_parser = commands.add_parser("spread")
+    spread_parser.add_argument("none")
+    spread_parser.add_argument("twice")
+    spread_parser.add_argument("out")
     compare_parser = commands.add_parser("compare")
-    compare_parser.add_argument("bare")
-    compare_parser.add_argument("wired")
-    compare_parser.add_argument("--bare-spef")
-    compare_parser.add_argument("--wired-spef")
-    compare_parser.add_argument("--routed-def")
+    compare_parser.add_argument("folder")
+    compare_parser.add_argument("--pending", default="signoff/pending")
     args = parser.parse_args()
-    return wire(args) if args.command == "wire" else compare(args)
+    return {"wire": wire, "scale": scale, "spread": spread, "compare": compare}[args.command](args)
 
 
 if __name__ == "__main__":

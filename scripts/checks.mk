@@ -70,23 +70,69 @@ clock_structure: scripts/clock_structure.tcl
 	  || { tail -n 20 $(TIMING_REPORTS_DIR)/clock_structure.log; exit 1; }
 	cat $(TIMING_REPORTS_DIR)/clock_structure.txt
 
-# timing with a grounded stand-in wire on every reserved M6 and M7 track
+# the array's wires on the reserved tracks
+# The geometry part puts a stand-in wire on every reserved M6 and M7 track
+# and checks that none touches the block. The timing part extracts that
+# loaded view with its couplings and times the cases of the specification's
+# section on the array's wiring, each in a session of its own.
 ARRAY_WIRES_DIR = build/array_wires
 ROUTED_DEF ?= $(PNR_DIR)/final.def
+ARRAY_CASE_THREADS ?= 2
+ARRAY_CASE = PNR_THREADS=$(ARRAY_CASE_THREADS) CASE_DB=$(ROUTED_DB) $(PNR) scripts/array_wire_report.tcl
+LOADED = $(ARRAY_WIRES_DIR)/loaded
 
-.PHONY: array_wire_report
-array_wire_report: scripts/array_wires.py scripts/array_wire_report.tcl
+.PHONY: array_wire_report array_wire_geometry array_wire_timing
+array_wire_report: array_wire_geometry array_wire_timing
+
+array_wire_geometry: scripts/array_wires.py
 	mkdir -p $(ARRAY_WIRES_DIR)
-	set -o pipefail; python3 scripts/array_wires.py wire $(ROUTED_DEF) $(ARRAY_WIRES_DIR)/array_wires.def \
-	  | tee $(ARRAY_WIRES_DIR)/array_wires.txt
-	for design in bare wired; do \
-	  def=$(ROUTED_DEF); \
-	  if [ $$design = wired ]; then def=$(ARRAY_WIRES_DIR)/array_wires.def; fi; \
-	  ARRAY_WIRE_DEF=$$def ARRAY_WIRE_DIR=$(ARRAY_WIRES_DIR)/$$design \
-	    $(PNR) scripts/array_wire_report.tcl > $(ARRAY_WIRES_DIR)/$$design.log 2>&1 \
-	    || { tail -n 20 $(ARRAY_WIRES_DIR)/$$design.log; exit 1; }; \
-	done
-	set -o pipefail; python3 scripts/array_wires.py compare $(ARRAY_WIRES_DIR)/bare $(ARRAY_WIRES_DIR)/wired \
-	  --bare-spef $(ARRAY_WIRES_DIR)/bare/design.spef --wired-spef $(ARRAY_WIRES_DIR)/wired/design.spef \
-	  --routed-def $(ROUTED_DEF) \
-	  | tee $(ARRAY_WIRES_DIR)/array_wire_report.txt
+	set -o pipefail; python3 scripts/array_wires.py wire $(ROUTED_DEF) $(LOADED).def \
+	  | tee $(ARRAY_WIRES_DIR)/geometry.txt
+
+# cases: name, corner, mode, early parasitics, late parasitics, checks
+ARRAY_CASES_FIRST = \
+  slow_func_bare:slow:func:bare:bare:arrivals,setup fast_func_bare:fast:func:bare:bare:hold \
+  fast_shift_bare:fast:shift:bare:bare:hold slow_func_quiet:slow:func:1:1:arrivals,setup \
+  slow_shift_quiet:slow:shift:1:1:setup fast_func_quiet:fast:func:1:1:hold fast_shift_quiet:fast:shift:1:1:hold \
+  slow_none:slow:func:0:0:arrivals slow_twice:slow:func:2:2:arrivals fast_none:fast:func:0:0:arrivals \
+  fast_twice:fast:func:2:2:arrivals fast_func_hold:fast:func:0:2:hold fast_shift_hold:fast:shift:0:2:hold
+ARRAY_CASES_SWITCHING = slow_func_switching:slow:func:2:2:setup slow_shift_switching:slow:shift:2:2:setup
+
+define array_cases
+	status=0; \
+	for case in $(1); do \
+	  IFS=: read name corner mode early late checks <<< "$$case"; \
+	  spef() { if [ $$1 = bare ]; then echo $(ROUTED_SPEF); else echo $(LOADED)_$$1.spef; fi; }; \
+	  CASE_CORNER=$$corner CASE_SDC=constraints/$$mode.sdc CASE_SPEF_EARLY=$$(spef $$early) \
+	    CASE_SPEF_LATE=$$(spef $$late) CASE_DIR=$(ARRAY_WIRES_DIR)/$$name CASE_CHECKS="$${checks//,/ }" $(2) \
+	    $(ARRAY_CASE) > $(ARRAY_WIRES_DIR)/$$name.log 2>&1 & \
+	  pids="$$pids $$!:$$name"; \
+	done; \
+	for entry in $$pids; do \
+	  wait $${entry%%:*} || { status=1; tail -n 20 $(ARRAY_WIRES_DIR)/$${entry#*:}.log; }; \
+	done; \
+	exit $$status
+endef
+
+array_wire_timing: scripts/array_wires.py scripts/array_wire_report.tcl scripts/loaded_extract.tcl scripts/seam_report.tcl
+	mkdir -p $(ARRAY_WIRES_DIR)
+	python3 scripts/array_wires.py wire $(ROUTED_DEF) $(LOADED).def > $(ARRAY_WIRES_DIR)/timing_geometry.txt \
+	  || grep -q "array wire geometry: FAIL" $(ARRAY_WIRES_DIR)/timing_geometry.txt
+	LOADED_DEF=$(LOADED).def LOADED_SPEF=$(LOADED).spef $(PNR) scripts/loaded_extract.tcl \
+	  > $(ARRAY_WIRES_DIR)/extract.log 2>&1 || { tail -n 20 $(ARRAY_WIRES_DIR)/extract.log; exit 1; }
+	set -o pipefail; python3 scripts/array_wires.py scale $(LOADED).spef $(LOADED) | tee $(ARRAY_WIRES_DIR)/parasitics.txt
+	$(call array_cases,$(ARRAY_CASES_FIRST),)
+	set -o pipefail; python3 scripts/array_wires.py spread $(ARRAY_WIRES_DIR)/slow_none $(ARRAY_WIRES_DIR)/slow_twice \
+	  $(ARRAY_WIRES_DIR)/spread_slow.tsv | tee $(ARRAY_WIRES_DIR)/spread.txt
+	set -o pipefail; python3 scripts/array_wires.py spread $(ARRAY_WIRES_DIR)/fast_none $(ARRAY_WIRES_DIR)/fast_twice \
+	  $(ARRAY_WIRES_DIR)/spread_fast.tsv | tee -a $(ARRAY_WIRES_DIR)/spread.txt
+	$(call array_cases,$(ARRAY_CASES_SWITCHING),CASE_SPREAD=$(ARRAY_WIRES_DIR)/spread_slow.tsv)
+	SEAM_DB=$(ROUTED_DB) SEAM_SPEF_EARLY=$(LOADED)_0.spef SEAM_SPEF=$(LOADED)_2.spef \
+	  SEAM_HOLD_SPREAD=$(ARRAY_WIRES_DIR)/spread_fast.tsv SEAM_REPORT=$(ARRAY_WIRES_DIR)/seam_hold.txt \
+	  $(PNR) scripts/seam_report.tcl > $(ARRAY_WIRES_DIR)/seam_hold.log 2>&1 \
+	  || grep -q "short at the worst link" $(ARRAY_WIRES_DIR)/seam_hold.txt
+	SEAM_DB=$(ROUTED_DB) SEAM_SPEF=$(LOADED)_2.spef SEAM_SPREAD=$(ARRAY_WIRES_DIR)/spread_slow.tsv \
+	  SEAM_REPORT=$(ARRAY_WIRES_DIR)/seam_switching.txt \
+	  $(PNR) scripts/seam_report.tcl > $(ARRAY_WIRES_DIR)/seam_switching.log 2>&1 \
+	  || grep -q "short at the worst link" $(ARRAY_WIRES_DIR)/seam_switching.txt
+	set -o pipefail; python3 scripts/array_wires.py compare $(ARRAY_WIRES_DIR) | tee $(ARRAY_WIRES_DIR)/timing.txt

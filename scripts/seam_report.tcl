@@ -27,9 +27,49 @@ foreach lib [fast_libraries] {
   read_liberty -corner fast $lib
 }
 read_db $::env(SEAM_DB)
-read_spef $::env(SEAM_SPEF)
+if {[info exists ::env(SEAM_SPEF_EARLY)]} {
+  read_spef -min $::env(SEAM_SPEF_EARLY)
+  read_spef -max $::env(SEAM_SPEF)
+} else {
+  read_spef $::env(SEAM_SPEF)
+}
 set ::clock_tree_built 1
 read_func_sdc_corners
+
+# loaded cases
+# Each half is timed against its own reference pin, which stands for the
+# neighbour's clock. Where the array's wires slow the receiving clock, a half
+# would count that against the reference pin too, so the reference pin's
+# own spread is given back once in the sum.
+proc read_spread {path} {
+  set spread {}
+  set file [open $path]
+  while {[gets $file line] >= 0} {
+    dict set spread {*}$line
+  }
+  close $file
+  if {[dict size $spread] == 0} {
+    fail "$path is empty"
+  }
+  return $spread
+}
+set reference [get_full_name [lindex [dict get [lrange [at_mean_arrival clk] 2 end] -reference_pin] 0]]
+set setup_shift 0.0
+set hold_shift 0.0
+if {[info exists ::env(SEAM_SPREAD)]} {
+  set spread [read_spread $::env(SEAM_SPREAD)]
+  foreach pin [all_registers -clock_pins] {
+    set name [get_full_name $pin]
+    if {![dict exists $spread $name]} {
+      fail "no clock spread for $name"
+    }
+    set_clock_uncertainty -setup [expr {30.0 + [dict get $spread $name]}] $pin
+  }
+  set setup_shift [dict get $spread $reference]
+}
+if {[info exists ::env(SEAM_HOLD_SPREAD)]} {
+  set hold_shift [dict get [read_spread $::env(SEAM_HOLD_SPREAD)] $reference]
+}
 
 set ocv_share 0.05
 set hold_uncertainty 8.0
@@ -93,6 +133,9 @@ proc say {line} {
 }
 
 say "seam report: hold at the fast corner and setup at the slow corner, CRPR credit given back, times in ps"
+if {$setup_shift != 0.0 || $hold_shift != 0.0} {
+  say [format "reference pin %s: %.1f ps given back to setup out, %.1f ps to the hold sum" $reference $setup_shift $hold_shift]
+}
 say [format "%-22s %8s %8s %8s %9s %9s %8s %8s %9s %9s %9s" link hold_out hold_in hold_sum \
   insert_out insert_in needed margin setup_out setup_in setup_sum]
 set shortfall 0.0
@@ -130,7 +173,8 @@ foreach link $links {
   set insert_out [tcl::mathfunc::max {*}$launch]
   set insert_in [tcl::mathfunc::max {*}$capture]
 
-  set hold_sum [expr {$hold_out + $hold_in}]
+  set setup_out [expr {$setup_out + $setup_shift}]
+  set hold_sum [expr {$hold_out + $hold_in + $hold_shift}]
   set needed [expr {$ocv_share * ($insert_out + $insert_in) + $hold_uncertainty}]
   set margin [expr {$hold_sum - $needed}]
   if {$least_margin eq "" || $margin < $least_margin} {
