@@ -41,6 +41,31 @@ clock_tree_synthesis \
   -apply_ndr none \
   {*}$tree_options
 
+# clock port buffer
+# The port's own driver sits at the pin and the tree's root near the centre,
+# so the long net between them was driven weakly, and the array's wires over
+# it moved the whole tree by 46 ps. A strong buffer at the pin drives that
+# net instead.
+set clock_port_buffer_master [[ord::get_db] findMaster BUFx16f_ASAP7_75t_L]
+set clk_bterm [$block findBTerm clk]
+set clk_port_net [$clk_bterm getNet]
+set clk_trunk [odb::dbNet_create $block clk_trunk]
+$clk_trunk setSigType CLOCK
+foreach iterm [$clk_port_net getITerms] {
+  $iterm disconnect
+  $iterm connect $clk_trunk
+}
+set clk_port_buffer [odb::dbInst_create $block $clock_port_buffer_master clk_port_buffer]
+[$clk_port_buffer findITerm A] connect $clk_port_net
+[$clk_port_buffer findITerm Y] connect $clk_trunk
+set pin_box [$clk_bterm getBBox]
+set core [$block getCoreArea]
+set dbu [$block getDbUnitsPerMicron]
+$clk_port_buffer setLocation \
+  [expr {([$pin_box xMin] + [$pin_box xMax]) / 2 - [$clock_port_buffer_master getWidth] / 2}] [$core yMin]
+$clk_port_buffer setPlacementStatus PLACED
+puts "cts: clk_port_buffer drives clk_trunk from the clk pin"
+
 # SRAM clock buffers
 # The read-data registers beside each macro sit behind clock gates, so the
 # nearest ungated leaf buffer can be 40 um away. Each macro therefore gets a
@@ -51,7 +76,6 @@ set leaf_drivers [ungated_leaf_drivers clk]
 if {[llength $leaf_drivers] == 0} {
   stop_flow "no ungated leaf buffer on clk"
 }
-set dbu [$block getDbUnitsPerMicron]
 set sram_buffer_master [[ord::get_db] findMaster BUFx4f_ASAP7_75t_L]
 set buffer_gap [expr {2 * $dbu}]
 foreach iterm $sram_clock_pins {
