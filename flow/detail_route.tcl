@@ -13,6 +13,17 @@ if {[info exists ::env(ROUTE_HOOK)]} {
   source $::env(ROUTE_HOOK)
 }
 
+# clock shields
+# On a reserved track beside an upper clock wire, the array's wires moved
+# the tree by up to 63 ps between the two edges of a cycle. Every free track
+# beside a clock wire gets a supply wire, tied by vias to the straps that it
+# crosses, which takes that coupling. Pieces that cross no strap are left out.
+set unshielded_def $pnr_dir/12_unshielded.def
+write_def $unshielded_def
+puts [exec python3 flow/shields.py $unshielded_def $pnr_dir/12_shields.tcl]
+source $pnr_dir/12_shields.tcl
+check_supplies
+
 # antennas
 # The kit has no antenna rules, so this is expected to find nothing.
 check_antennas
