@@ -1,0 +1,26 @@
+source flow/settings.tcl
+source flow/procs.tcl
+source flow/corners.tcl
+
+open_checkpoint_corners 12_detail_route
+
+# repair on extraction
+# The clock shields go in after detailed routing, so the tree's final
+# latencies, and with them hold at the fast corner, are first seen here.
+# Repair works on extracted parasitics and reroutes what it changes. The
+# tool folder holds the call.
+if {![info exists ::env(ROUTED_REPAIR_HOOK)]} {
+  stop_flow "ROUTED_REPAIR_HOOK is not set"
+}
+source $::env(ROUTED_REPAIR_HOOK)
+
+# The router's own clean-up and wiring check come from the tool folder.
+if {[info exists ::env(ROUTE_HOOK)]} {
+  source $::env(ROUTE_HOOK)
+}
+check_supplies
+
+save_checkpoint 12_routed_repair
+extract_for_timing 12_routed_repair
+report_corners
+report_design_area
