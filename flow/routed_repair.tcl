@@ -2,7 +2,46 @@ source flow/settings.tcl
 source flow/procs.tcl
 source flow/corners.tcl
 
-open_checkpoint_corners 12_detail_route
+# corners
+# The array corner has the slow libraries and the parasitics of the loaded
+# view, with a minimum-width wire on every reserved track and its coupling
+# counted twice, as when the array's wires switch against the tile.
+set_thread_count $thread_count
+define_corners slow fast array
+foreach lib $slow_libs {
+  read_liberty -corner slow $lib
+  read_liberty -corner array $lib
+}
+foreach lib [fast_libraries] {
+  read_liberty -corner fast $lib
+}
+read_db $pnr_dir/12_detail_route.odb
+set ::clock_tree_built 1
+read_func_sdc_corners
+set_propagated_clock [all_clocks]
+source $platform_dir/setRC.tcl
+set_wire_rc -clock -layer M5
+set_extraction_rules_file $platform_dir/rcx_patterns.rules
+set_dont_use $dont_use_cells
+
+extract_parasitics -ext_model_file $platform_dir/rcx_patterns.rules
+write_spef $pnr_dir/12_routed_repair_start.spef
+read_spef -corner slow $pnr_dir/12_routed_repair_start.spef
+read_spef -corner fast $pnr_dir/12_routed_repair_start.spef
+read_spef -corner array $pnr_dir/12_detail_route_loaded_2.spef
+foreach corner {slow array} {
+  puts "corner $corner"
+  report_checks -path_delay max -scenes $corner -group_path_count 1 -format end
+}
+
+# setup with the array's wires
+# The margin covers the clock's own spread between the two edges of a
+# cycle, which the loaded view puts at 12 ps at most behind the shields.
+global_route -start_incremental
+repair_timing -setup -setup_margin 12
+detailed_placement
+global_route -end_incremental
+detailed_route -bottom_routing_layer M2 -top_routing_layer M7
 
 # repair on extraction
 # The clock shields go in after detailed routing, so the tree's final
