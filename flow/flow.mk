@@ -24,7 +24,7 @@ $(eval $(call pnr_stage,9_cts,cts,$(PNR_DIR)/8_detail_place.odb flow/clock_procs
 $(eval $(call pnr_stage,10_timing_repair,timing_repair,$(PNR_DIR)/9_cts.odb flow/corners.tcl))
 $(eval $(call pnr_stage,11_global_route,global_route,$(PNR_DIR)/10_timing_repair.odb flow/corners.tcl flow/clock_procs.tcl $(PNR_HOOK_FILES)))
 $(eval $(call pnr_stage,12_detail_route,detail_route,$(PNR_DIR)/11_global_route.odb flow/corners.tcl flow/shields.py scripts/array_wires.py scripts/layer_report.py scripts/check_abstract.py $(PNR_HOOK_FILES)))
-$(eval $(call pnr_stage,12_routed_repair,routed_repair,$(PNR_DIR)/12_detail_route.odb $(PNR_DIR)/12_detail_route_loaded_2.spef flow/corners.tcl constraints/shift.sdc constraints/common.sdc $(PNR_HOOK_FILES)))
+$(eval $(call pnr_stage,12_routed_repair,routed_repair,$(PNR_DIR)/12_detail_route.odb $(PNR_DIR)/12_detail_route_loaded_2.spef flow/corners.tcl flow/clock_procs.tcl constraints/shift.sdc constraints/common.sdc $(PNR_HOOK_FILES)))
 
 # parasitics of the routed design with a stand-in wire on every reserved
 # track and its couplings counted twice, for the routed repair

@@ -34,6 +34,26 @@ foreach corner {slow array} {
   report_checks -path_delay max -scenes $corner -group_path_count 1 -format end
 }
 
+# clock held
+# The shields lie beside the clock wires as they were routed, so no step
+# here may resize, move or reroute a clock cell or net.
+source flow/clock_procs.tcl
+set held_clock_cells 0
+foreach port $clock_ports {
+  dict for {name entry} [clock_nets $port] {
+    set net [lindex $entry 0]
+    set_dont_touch [get_nets [$net getName]]
+    set driver [$net getFirstOutput]
+    if {$driver ne "NULL"} {
+      set inst [$driver getInst]
+      set_dont_touch [get_cells [$inst getName]]
+      $inst setPlacementStatus LOCKED
+      incr held_clock_cells
+    }
+  }
+}
+puts "routed repair: $held_clock_cells clock cells and their nets held"
+
 # setup with the array's wires
 # The margin covers the clock's own spread between the two edges of a
 # cycle, which the loaded view puts at 12 ps at most behind the shields.
@@ -61,6 +81,15 @@ set shift_sdc_file [file join [file dirname $func_sdc_file] shift.sdc]
 read_sdc -mode shift $shift_sdc_file
 set_propagated_clock [all_clocks]
 source $::env(ROUTED_REPAIR_HOOK)
+
+foreach port $clock_ports {
+  dict for {name entry} [clock_nets $port] {
+    set driver [[lindex $entry 0] getFirstOutput]
+    if {$driver ne "NULL"} {
+      [$driver getInst] setPlacementStatus PLACED
+    }
+  }
+}
 
 # The router's own clean-up and wiring check come from the tool folder.
 if {[info exists ::env(ROUTE_HOOK)]} {
