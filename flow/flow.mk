@@ -24,19 +24,20 @@ $(eval $(call pnr_stage,9_cts,cts,$(PNR_DIR)/8_detail_place.odb flow/clock_procs
 $(eval $(call pnr_stage,10_timing_repair,timing_repair,$(PNR_DIR)/9_cts.odb flow/corners.tcl))
 $(eval $(call pnr_stage,11_global_route,global_route,$(PNR_DIR)/10_timing_repair.odb flow/corners.tcl flow/clock_procs.tcl $(PNR_HOOK_FILES)))
 $(eval $(call pnr_stage,12_detail_route,detail_route,$(PNR_DIR)/11_global_route.odb flow/corners.tcl flow/shields.py scripts/array_wires.py scripts/layer_report.py scripts/check_abstract.py $(PNR_HOOK_FILES)))
-$(eval $(call pnr_stage,12_routed_repair,routed_repair,$(PNR_DIR)/12_detail_route.odb $(PNR_DIR)/12_detail_route_loaded_2.spef flow/corners.tcl flow/clock_procs.tcl constraints/shift.sdc constraints/common.sdc $(PNR_HOOK_FILES)))
+$(eval $(call pnr_stage,12_routed_repair,routed_repair,$(PNR_DIR)/12_detail_route.odb flow/corners.tcl constraints/shift.sdc constraints/common.sdc $(PNR_HOOK_FILES)))
+$(eval $(call pnr_stage,12_array_repair,array_repair,$(PNR_DIR)/12_routed_repair.odb $(PNR_DIR)/12_routed_repair_loaded_2.spef flow/corners.tcl flow/clock_procs.tcl flow/shields.py scripts/array_wires.py scripts/layer_report.py scripts/check_abstract.py $(PNR_HOOK_FILES)))
+$(eval $(call pnr_stage,13_finish,finish,$(PNR_DIR)/12_array_repair.odb flow/corners.tcl))
 
 # parasitics of the routed design with a stand-in wire on every reserved
-# track and its couplings counted twice, for the routed repair
-$(PNR_DIR)/12_detail_route_loaded_2.spef: $(PNR_DIR)/12_detail_route.odb scripts/array_wires.py scripts/loaded_extract.tcl
-	python3 scripts/array_wires.py wire $(PNR_DIR)/12_detail_route.def $(PNR_DIR)/12_detail_route_loaded.def \
-	  > $(PNR_DIR)/12_detail_route_loaded.log
-	LOADED_DEF=$(PNR_DIR)/12_detail_route_loaded.def LOADED_SPEF=$(PNR_DIR)/12_detail_route_loaded.spef \
-	  PNR_THREADS=$(PNR_THREADS) $(PNR) scripts/loaded_extract.tcl >> $(PNR_DIR)/12_detail_route_loaded.log 2>&1 \
-	  || { tail -n 20 $(PNR_DIR)/12_detail_route_loaded.log; exit 1; }
-	python3 scripts/array_wires.py scale $(PNR_DIR)/12_detail_route_loaded.spef $(PNR_DIR)/12_detail_route_loaded \
-	  --factors 2 >> $(PNR_DIR)/12_detail_route_loaded.log
-$(eval $(call pnr_stage,13_finish,finish,$(PNR_DIR)/12_routed_repair.odb flow/corners.tcl))
+# track and its couplings counted twice, for the array repair
+$(PNR_DIR)/12_routed_repair_loaded_2.spef: $(PNR_DIR)/12_routed_repair.odb scripts/array_wires.py scripts/loaded_extract.tcl
+	python3 scripts/array_wires.py wire $(PNR_DIR)/12_routed_repair.def $(PNR_DIR)/12_routed_repair_loaded.def \
+	  > $(PNR_DIR)/12_routed_repair_loaded.log
+	LOADED_DEF=$(PNR_DIR)/12_routed_repair_loaded.def LOADED_SPEF=$(PNR_DIR)/12_routed_repair_loaded.spef \
+	  PNR_THREADS=$(PNR_THREADS) $(PNR) scripts/loaded_extract.tcl >> $(PNR_DIR)/12_routed_repair_loaded.log 2>&1 \
+	  || { tail -n 20 $(PNR_DIR)/12_routed_repair_loaded.log; exit 1; }
+	python3 scripts/array_wires.py scale $(PNR_DIR)/12_routed_repair_loaded.spef $(PNR_DIR)/12_routed_repair_loaded \
+	  --factors 2 >> $(PNR_DIR)/12_routed_repair_loaded.log
 
 GDS_MERGE = $(PYTHON_EXE)
 

@@ -1,0 +1,87 @@
+source flow/settings.tcl
+source flow/procs.tcl
+source flow/corners.tcl
+source flow/clock_procs.tcl
+
+# corners
+# The array corner has the slow libraries and the parasitics of the loaded
+# view, with a minimum-width wire on every reserved track and its couplings
+# counted twice, as when the array's wires switch against the tile.
+set_thread_count $thread_count
+define_corners slow fast array
+foreach lib $slow_libs {
+  read_liberty -corner slow $lib
+  read_liberty -corner array $lib
+}
+foreach lib [fast_libraries] {
+  read_liberty -corner fast $lib
+}
+read_db $pnr_dir/12_routed_repair.odb
+set ::clock_tree_built 1
+read_func_sdc_corners
+set_propagated_clock [all_clocks]
+source $platform_dir/setRC.tcl
+set_wire_rc -clock -layer M5
+set_extraction_rules_file $platform_dir/rcx_patterns.rules
+set_dont_use $dont_use_cells
+
+extract_parasitics -ext_model_file $platform_dir/rcx_patterns.rules
+write_spef $pnr_dir/12_array_repair_start.spef
+read_spef -corner slow $pnr_dir/12_array_repair_start.spef
+read_spef -corner fast $pnr_dir/12_array_repair_start.spef
+read_spef -corner array $pnr_dir/12_routed_repair_loaded_2.spef
+foreach corner {slow fast array} {
+  puts "corner $corner"
+  report_checks -path_delay max -scenes $corner -group_path_count 1 -format end
+  report_checks -path_delay min -scenes $corner -group_path_count 1 -format end
+}
+
+# clock held
+# The shields lie beside the clock wires as they were routed, so no step
+# here may resize, move or reroute a clock cell or net.
+set clock_cells {}
+foreach port $clock_ports {
+  dict for {name entry} [clock_nets $port] {
+    set net [lindex $entry 0]
+    set_dont_touch [get_nets [$net getName]]
+    set driver [$net getFirstOutput]
+    if {$driver ne "NULL"} {
+      set inst [$driver getInst]
+      set_dont_touch [get_cells [$inst getName]]
+      $inst setPlacementStatus LOCKED
+      lappend clock_cells $inst
+    }
+  }
+}
+puts "array repair: [llength $clock_cells] clock cells and their nets held"
+
+# setup with the array's wires
+# The margin covers the clock's own spread between the two edges of a
+# cycle, which the loaded view puts at 12 ps at most behind the shields.
+# Hold is checked again at the fast corner on the bare parasitics.
+global_route -start_incremental
+repair_timing -setup -setup_margin 12
+repair_timing -hold -hold_margin 5
+detailed_placement
+global_route -end_incremental
+detailed_route -bottom_routing_layer M2 -top_routing_layer M7
+foreach inst $clock_cells {
+  $inst setPlacementStatus PLACED
+}
+
+# shields for any clock wire that has none beside it
+set reshield_def $pnr_dir/12_array_repair_unshielded.def
+write_def $reshield_def
+puts [exec python3 flow/shields.py $reshield_def $pnr_dir/12_array_repair_shields.tcl]
+source $pnr_dir/12_array_repair_shields.tcl
+
+# The router's own clean-up and wiring check come from the tool folder.
+if {[info exists ::env(ROUTE_HOOK)]} {
+  source $::env(ROUTE_HOOK)
+}
+check_supplies
+
+save_checkpoint 12_array_repair
+extract_for_timing 12_array_repair
+report_corners
+report_design_area
