@@ -50,9 +50,9 @@ equiv: $(EQUIV_NETLIST)
 
 # place and route
 PNR = laypnr -exit
-PNR_HOOK_FILES = tools/route_hook.tcl tools/clock_layer_hook.tcl tools/routed_repair_hook.tcl
+PNR_HOOK_FILES = tools/route_hook.tcl tools/clock_layer_hook.tcl tools/routed_repair_hook.tcl tools/long_net_hook.tcl
 PNR_HOOKS = ROUTE_HOOK=tools/route_hook.tcl CLOCK_LAYER_HOOK=tools/clock_layer_hook.tcl \
-  ROUTED_REPAIR_HOOK=tools/routed_repair_hook.tcl \
+  ROUTED_REPAIR_HOOK=tools/routed_repair_hook.tcl LONG_NET_HOOK=tools/long_net_hook.tcl \
   CTS_TOOL_OPTIONS='-max_skew 50 -max_slew 50'
 LAYOUT_PICTURE = QT_QPA_PLATFORM=offscreen openroad -no_init -exit
 
