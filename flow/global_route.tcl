@@ -29,6 +29,28 @@ proc hold_upper_clock_nets {} {
 }
 hold_upper_clock_nets
 
+# long nets
+# Beside a reserved track a signal wire on M6 or M7 couples to the array's
+# wire there for up to half its capacitance, and the long nets from the
+# centre to the edges lost up to 220 ps of setup when those wires switch.
+# Nets whose pins span more than 60 um therefore stay on M2 to M5, where
+# that coupling is a few percent. The tool folder holds the call.
+set long_net_span [expr {60 * [[ord::get_db_block] getDbUnitsPerMicron]}]
+set long_nets {}
+foreach net [[ord::get_db_block] getNets] {
+  if {[$net getSigType] ne "SIGNAL" || [$net isSpecial]} {
+    continue
+  }
+  set box [$net getTermBBox]
+  if {[$box dx] + [$box dy] > $long_net_span} {
+    lappend long_nets $net
+  }
+}
+if {![info exists ::env(LONG_NET_HOOK)]} {
+  stop_flow "LONG_NET_HOOK is not set"
+}
+source $::env(LONG_NET_HOOK)
+
 # route
 global_route -congestion_report_file $pnr_dir/11_global_route_congestion.rpt -verbose
 
