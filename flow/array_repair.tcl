@@ -57,13 +57,14 @@ puts "array repair: [llength $clock_cells] clock cells and their nets held"
 
 # setup with the array's wires
 # The margin covers the clock's own spread between the two edges of a
-# cycle, which the loaded view puts at 12 ps at most behind the shields.
+# cycle, which the loaded view puts at 14 ps at most behind the shields,
+# and the reconvergence credit that a port path gives back there.
 # Hold was repaired with margin in the stage before. It is checked again
 # for what resizing took away, with a margin just under zero, since any
 # margin has repair pad every end that meets hold narrowly, and a trial with
 # 5 ps put 871 hold buffers on the paths that this stage had just sped up.
 global_route -start_incremental
-repair_timing -setup -setup_margin 12
+repair_timing -setup -setup_margin 20
 repair_timing -hold -hold_margin -0.5
 detailed_placement
 global_route -end_incremental
