@@ -125,3 +125,19 @@ command = "make exception_report"
 says = "clk to clk paths are excepted"
 needs = ["build/pnr/13_finish.odb", "build/pnr/13_finish.spef"]
 release = true
+
+[[fault]]
+name = "array_wire_on_block_metal"
+build = "python3 tests/cases/faults/reserved_wire.py build/pnr/final.def build/pnr/final.def"
+command = "make array_wire_geometry"
+says = "array wire geometry: FAIL"
+needs = ["build/pnr/final.def"]
+release = true
+
+[[fault]]
+name = "array_wire_slow_clock"
+build = "make pnr_script PNR_SCRIPT=tests/cases/faults/slow_routed_clock.tcl"
+command = "make array_wire_timing"
+says = "array wire timing: FAIL"
+needs = ["build/pnr/13_finish.odb", "build/pnr/13_finish.spef", "build/pnr/final.def"]
+release = true
