@@ -71,6 +71,12 @@ global_route -end_incremental
 detailed_route -bottom_routing_layer M2 -top_routing_layer M7
 foreach inst $clock_cells {
   $inst setPlacementStatus PLACED
+  $inst setDoNotTouch 0
+}
+foreach port $clock_ports {
+  dict for {name entry} [clock_nets $port] {
+    [lindex $entry 0] setDoNotTouch 0
+  }
 }
 
 # shields for any clock wire that has none beside it

@@ -7,6 +7,7 @@ set slow [$db findMaster HB4xp67_ASAP7_75t_R]
 set swapped 0
 foreach inst [[ord::get_db_block] getInsts] {
   if {[string match clkbuf* [$inst getName]] && [string match BUF* [[$inst getMaster] getName]]} {
+    $inst setDoNotTouch 0
     $inst swapMaster $slow
     incr swapped
   }
