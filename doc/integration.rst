@@ -108,9 +108,10 @@ Clocks
 ======
 
 ``clk`` enters in the middle of the south edge and ``pclk`` next to it.
-Most ``clk`` sinks are five cells below the pin. The insertion delay from
-the ``clk`` pin to the registers at the ports of each edge, midway between
-the early and the late derate, is:
+A BUFx16f stands at the ``clk`` pin, and most ``clk`` sinks are six cells
+below the pin. The insertion delay from the ``clk`` pin to the registers at
+the ports of each edge, midway between the early and the late derate, is
+(run F4, bare tile):
 
 .. list-table::
    :header-rows: 1
@@ -124,41 +125,74 @@ the early and the late derate, is:
      - processor port, slow
      - processor port, fast
    * - north
-     - 202.6 to 224.8
-     - 119.4 to 134.8
-     - 183.4 to 228.6
-     - 107.9 to 135.9
-     - 202.8 to 224.9
-     - 119.6 to 134.9
+     - 257.0 to 275.1
+     - 159.2 to 173.3
+     - 222.0 to 274.4
+     - 139.5 to 171.3
+     - 256.7 to 275.1
+     - 159.3 to 173.4
    * - east
-     - 206.9 to 222.7
-     - 123.3 to 131.7
-     - 179.7 to 230.2
-     - 102.9 to 132.6
-     - 206.2 to 221.3
-     - 122.5 to 129.3
+     - 254.6 to 269.4
+     - 152.7 to 167.4
+     - 216.1 to 272.3
+     - 131.1 to 168.2
+     - 251.2 to 263.9
+     - 150.8 to 165.8
    * - south
-     - 206.7 to 222.3
-     - 123.2 to 133.8
-     - 183.5 to 226.6
-     - 108.4 to 134.8
-     - 213.4 to 222.9
-     - 124.6 to 133.8
+     - 255.6 to 270.5
+     - 155.9 to 172.2
+     - 222.7 to 267.4
+     - 140.5 to 169.6
+     - 259.2 to 271.0
+     - 157.6 to 172.2
    * - west
-     - 217.5 to 224.0
-     - 127.1 to 133.9
-     - 184.1 to 229.3
-     - 108.8 to 137.6
-     - 216.0 to 223.1
-     - 126.8 to 133.4
+     - 257.8 to 274.4
+     - 159.3 to 172.7
+     - 225.4 to 284.3
+     - 142.4 to 180.6
+     - 258.1 to 265.4
+     - 159.3 to 167.9
 
 Figures are in ps. The lowest mesh input figures are the clock gates that
 enable the input buffers. Over all 12,429 ``clk`` sinks, SRAMs included,
-the insertion is 202.6 ps to 251.6 ps at the slow corner and 119.4 ps to
-144.6 ps at the fast corner. ``clk`` must reach every tile's pin with the
-same arrival, since the links close edge to edge. ``pclk`` is asynchronous
-to ``clk``, runs at 100 MHz, and reaches its 78 sinks in 77 to 82 ps (slow
-corner).
+the insertion is 249.7 ps to 300.2 ps at the slow corner and 149.9 ps to
+182.1 ps at the fast corner. With the array's wires on the reserved tracks
+the clock moves little, since shields stand between them and the upper
+clock wires. At the slow corner the mesh registers see:
+
+.. list-table::
+   :header-rows: 1
+   :widths: 10 22 22 22 22
+
+   * - edge
+     - mesh output, couplings none
+     - mesh output, couplings twice
+     - mesh input, couplings none
+     - mesh input, couplings twice
+   * - north
+     - 263.8 to 283.4
+     - 269.6 to 288.8
+     - 228.0 to 282.4
+     - 232.4 to 286.2
+   * - east
+     - 261.5 to 276.9
+     - 265.9 to 284.9
+     - 221.9 to 279.4
+     - 226.5 to 284.2
+   * - south
+     - 262.1 to 277.9
+     - 266.2 to 282.8
+     - 229.5 to 275.5
+     - 233.0 to 280.4
+   * - west
+     - 264.8 to 282.8
+     - 270.6 to 287.9
+     - 232.0 to 293.2
+     - 235.6 to 296.3
+
+``clk`` must reach every tile's pin with the same arrival, since the links
+close edge to edge. ``pclk`` is asynchronous to ``clk``, runs at 100 MHz,
+and reaches its 78 sinks in 86 to 93 ps (slow corner).
 
 Seam timing
 ===========

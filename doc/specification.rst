@@ -828,12 +828,15 @@ Clock tree
 ==========
 
 ``clk`` enters mid-south and drives about 12,400 sinks (the flip-flops and
-the eight SRAMs). The tree builder builds the tree from that pin, bounded to
-50 ps of skew and 50 ps of slew, and the layout scripts shape it:
+the eight SRAMs). A BUFx16f at the pin drives the net to the tree's root.
+The tree builder builds the tree below that buffer, bounded to 50 ps of
+skew and 50 ps of slew, and the layout scripts shape it:
 
 * every net above the leaf level, the tree builder's own and the nets into
   clock gates, is routed on M6 and M7 under a routing rule that adds
   spacing, not width, to keep its wires off the reserved tracks,
+* every free track beside a clock wire on M6 and M7 carries a shield, a
+  minimum-width supply wire (section Array wiring over the tile),
 * clock gates sit in the leaf position and drive at most about 20
   registers, since a gate on a whole 72-bit entry was estimated at 406 ps
   of insertion and 143 ps of slew,
@@ -843,8 +846,8 @@ the eight SRAMs). The tree builder builds the tree from that pin, bounded to
   own,
 * clock cells may be LVT.
 
-The routed tree of run F3 puts 12,328 sinks five cells below the pin and
-the other 101 four cells below it:
+The routed tree of run F4 puts 12,328 sinks six cells below the pin and
+the other 101 five cells below it:
 
 .. list-table::
    :header-rows: 1
@@ -854,40 +857,39 @@ the other 101 four cells below it:
      - cells
      - drives
    * - 1
-     - 1 BUFx16f
+     - 1 BUFx16f at the pin
      - level 2
    * - 2
-     - 3 BUFx12f
+     - 1 BUFx16f
      - level 3
    * - 3
-     - 10 BUFx12f, 2 BUFx4f
+     - 3 BUFx12f
      - level 4
    * - 4
+     - 10 BUFx12f, 2 BUFx4f
+     - level 5
+   * - 5
      - 81 BUFx12f, 2 BUFx4f (the buffers of banks 6 and 7)
      - leaf buffers, clock gates and those two SRAMs
-   * - 5
+   * - 6
      - 93 leaf buffers (58 BUFx12f, 25 BUFx6f, 10 BUFx4f, six of them
        SRAM buffers) and 525 clock gates
      - registers and SRAM clock pins, 8 to 20 a gate
 
-The 96 nets above the leaf level hold 3,269 um of wire, 97.9% of it on M6
-and M7. The 622 leaf nets run mostly on M2 to M4. Midway between the early
-and the late derate, the sinks see 202.6 ps to 251.6 ps at the slow corner,
-SRAMs included, so the skew is 49.0 ps. The SRAMs are the latest sinks, at
-226 to 252 ps. With the late derate on every cell, the project's clock
-report gives 271.1 ps of insertion and 53.8 ps of skew.
-
-The upper clock wires keep double spacing to their neighbours, which keeps
-them two tracks from every reserved track, so the array's wires reach them
-only by crossing. With a grounded wire on every reserved track (run A1) the
-insertion rises by 16.4 ps to 287.5 ps and the skew stays within 52 ps.
-Signal wires do run beside the reserved tracks, and the worst setup slack
-then falls from +39.5 ps to +5.0 ps.
+The 97 nets above the leaf level hold 3,267 um of wire, 98.1% of it on M6
+and M7, and 86% of it has a shield on a track beside it. The 622 leaf nets
+run mostly on M2 to M4. Midway between the early and the late derate, the
+sinks see 249.7 ps to 300.2 ps at the slow corner, SRAMs included, so the
+skew is 50.5 ps. The shields add ground capacitance to the upper nets
+(0.247 fF/um against 0.140 without them), which costs about 55 ps of
+insertion. With the late derate on every cell, the project's clock report
+gives 322.2 ps of insertion and 53.2 ps of skew on the bare tile, and
+335.2 ps and 53.2 ps with the array's wires counted twice (run F4).
 
 The plan at first called for a trunk to the die centre and an H-tree to
-sixteen taps. The tree builder's tree meets the targets with margin and
+sixteen taps. The tree builder's tree meets the targets and
 keeps its upper levels on M6 and M7 as the rules require, so it replaces
-that plan. Its fan-out (1, 3, 12, 83, then 622 leaf nets) is not an H-tree,
+that plan. Its fan-out (1, 1, 3, 12, 83, then 622 leaf nets) is not an H-tree,
 and its balance rests on the tree builder, not on equal wire lengths.
 
 The targets are at most 350 ps of insertion delay and 80 ps of skew at the
@@ -908,6 +910,11 @@ strap, and any wider M6 or M7 shape needs 0.072 um of spacing and would
 reach into a reserved track once the array routes it. Stacks every
 10.24 um were estimated at 3.4% of static drop and every 5.12 um at under
 2%. The block's supply pins are on M9.
+
+The clock shields are the only other supply metal on M6 and M7. Each is a
+minimum-width wire on a free track beside a clock wire, tied by single vias
+to the M5 straps (on M6) or the M8 straps (on M7) of one supply that it
+crosses, and carries no current.
 
 The static drop target is 2% per rail, with 3 mW assumed for each SRAM.
 The drop rests on the SRAM's abstract model and is an estimate.
@@ -934,6 +941,121 @@ kit, and they only tighten it.
   fails when a reserved track is obstructed, another track is open, or an
   array pin has no reserved track of its own above it.
 * Signals use M1 to M7. M8 and M9 carry power only.
+
+Array wiring over the tile
+==========================
+
+The array routes its global wiring on the reserved tracks once the tiles
+are placed, so the tile is closed with those wires in its extraction. It
+assumes that
+
+* every reserved M6 and M7 track carries one minimum-width wire across the
+  whole die,
+* each such wire is driven with a transition no slower than the block's own
+  maximum transition, so its edges are at least as fast as assumed,
+* no timing window of those wires is known to the tile, so any of them may
+  switch at either clock edge and in either direction.
+
+The loaded view puts a 0.032 um wire on the centre of every reserved track
+of the routed design, 650 on M6 and 650 on M7, each a net of its own with a
+pin at one end so that the extraction keeps it. The design is extracted
+with every coupling kept as a coupling, however small, since each stand-in
+wire crosses thousands of block wires by a little each. Each coupling
+between a block net and a stand-in wire is then turned into a grounded
+capacitance and counted none, once or twice, which stands for a neighbour
+switching with the block net, staying quiet, or switching against it.
+Couplings between block nets are counted once, as in the bare view. A
+loaded view in which no block net couples to the stand-in wires of either
+layer is refused, since a stand-in wire on a supply net would leave nothing
+to scale and a doubled case would equal the quiet one.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 20 16 16 28 20
+
+   * - case
+     - data nets
+     - launch clock
+     - capture clock
+     - timed
+   * - quiet
+     - once
+     - once
+     - once
+     - setup at SS, hold at FF, both modes
+   * - switching
+     - twice
+     - twice
+     - none
+     - setup at SS, both modes
+   * - hold
+     - none
+     - none
+     - twice beyond the common part, the whole clock for port and seam paths
+     - hold at FF, both modes
+   * - clock tree
+     - n/a
+     - twice
+     - twice
+     - insertion and skew at SS
+
+One parasitics file serves a timing session, so the capture clock of the
+switching case is taken as a spread. The late arrival at every register
+clock pin with the couplings counted twice, less that with none, is added
+to that pin's setup uncertainty of 30 ps, and no reconvergence credit is
+taken for it. The array's wires need not do the same thing at two edges a
+cycle apart. A path to an output takes the spread of its output delay's
+reference pin, which stands for the neighbour's clock. The hold case times
+launch and data with the couplings counted none and the capture clock with
+them counted twice, so the reconvergence credit removes the common part of
+the two clock paths. A path from an input or to an output gives back the
+credit that it takes against its reference pin, so the receiving tile's
+whole clock counts twice against the sender's clock with none. The seam is
+timed in both cases as well. Each half counts against its own reference
+pin, so that pin's own spread is given back once in the sum.
+
+The targets of the loaded view come on top of those of section Targets.
+
+* Setup slack at least 0 at SS in the switching case, both modes.
+* Hold slack at least 0 at FF in the bare view and in the hold case, both
+  modes.
+* In the hold case, the seam's hold allowance at least 5% of both tiles'
+  insertion plus 8 ps.
+* ``clk`` insertion at most 350 ps and skew at most 80 ps with the
+  couplings counted twice.
+
+The layout meets the coupling where it arises.
+
+* A BUFx16f at the ``clk`` pin drives the net to the tree's root. Driven by
+  the port alone, that 110 um net and the root buffer's slow input gave
+  46 ps of the 90 ps spread at the latest sink of release 1.0.
+* Every free track beside a clock wire on M6 and M7 carries a
+  minimum-width supply wire, a shield, tied by single vias to the M5 or M8
+  straps of one supply that it crosses. Beside a reserved track at 0.096 um,
+  41% of an upper clock net's capacitance was coupling to the array's wire,
+  and each level of the tree added about 11 ps of spread. Pieces that cross
+  no strap, or would come within 0.032 um of another net (0.048 um where the
+  neighbour is not the clock wire beside it), are left out. The shields add
+  ground capacitance, so the insertion rises by about 55 ps, and the spread
+  falls to a few picoseconds.
+* Nets whose pins lie more than 60 um apart are routed on M2 to M5, where
+  the array's wires couple a few percent, against up to half the
+  capacitance of a wire beside a reserved track on M6 or M7.
+* After detailed routing, repair works on extracted parasitics, first for
+  hold in ``func`` and then for hold in ``shift``, whose paths from
+  ``scan_en`` to the scan enables no earlier stage times. A last repair then
+  works on setup against a third corner with the loaded view's parasitics
+  (couplings twice), next to the bare slow corner, aiming 20 ps above it to
+  cover the clock spread and the credit that port paths give back. The
+  clock cells and nets are held throughout, since the shields lie beside
+  the clock wires as routed, and any clock wire that a repair reroutes gets
+  its shields again.
+
+``make array_wire_report`` checks the loaded view in two parts. The
+geometry part fails when a reserved track has no stand-in wire or a shape
+of the block touches one, and the timing part when a target above is
+missed without a row of its own in the pending list. The figures of the
+released layout are in the integration notes.
 
 Protocol model
 ==============
@@ -1030,6 +1152,13 @@ Targets
      - ``proc_*`` 400 ps, ``mesh_*`` 550 ps, ``apb_*`` 4.5 ns, in and out.
    * - clock tree
      - Insertion at most 350 ps, skew at most 80 ps.
+   * - array wiring
+     - With the array's wires on the reserved tracks: setup at least 0 at
+       SS with them switching, hold at least 0 at FF in the hold case, the
+       seam's hold allowance at least 5% of both tiles' insertion plus
+       8 ps, and ``clk`` insertion at most 350 ps and skew at most 80 ps
+       with their couplings counted twice (section Array wiring over the
+       tile).
    * - threshold voltage
      - SLVT at most 28% of instances.
    * - static IR drop
