@@ -870,7 +870,7 @@ the other 101 five cells below it:
      - level 5
    * - 5
      - 81 BUFx12f, 2 BUFx4f (the buffers of banks 6 and 7)
-     - leaf buffers, clock gates and those two SRAMs
+     - leaf buffers, clock gates, 99 registers and those two SRAMs
    * - 6
      - 93 leaf buffers (58 BUFx12f, 25 BUFx6f, 10 BUFx4f, six of them
        SRAM buffers) and 525 clock gates
@@ -882,9 +882,11 @@ run mostly on M2 to M4. Midway between the early and the late derate, the
 sinks see 249.7 ps to 300.2 ps at the slow corner, SRAMs included, so the
 skew is 50.5 ps. The shields add ground capacitance to the upper nets
 (0.247 fF/um against 0.140 without them), which costs about 55 ps of
-insertion. With the late derate on every cell, the project's clock report
-gives 322.2 ps of insertion and 53.2 ps of skew on the bare tile, and
-335.2 ps and 53.2 ps with the array's wires counted twice (run F4).
+insertion. The project's clock report takes the late arrival, with the
+late derate and the late slews on every cell, and gives 322.2 ps of
+insertion and 53.2 ps of skew on the bare tile. The loaded view, extracted
+with every coupling kept, gives 331.0 ps bare and 335.2 ps and 53.2 ps
+with the array's wires counted twice (run F4).
 
 The plan at first called for a trunk to the die centre and an H-tree to
 sixteen taps. The tree builder's tree meets the targets and
@@ -956,6 +958,11 @@ assumes that
 * no timing window of those wires is known to the tile, so any of them may
   switch at either clock edge and in either direction.
 
+Counting a coupling twice or not at all bounds the delay when an array
+wire's edge is no faster than the tile net's own. A faster edge, and the
+noise that a switching wire puts on a quiet net of the tile, are not
+analysed here.
+
 The loaded view puts a 0.032 um wire on the centre of every reserved track
 of the routed design, 650 on M6 and 650 on M7, each a net of its own with a
 pin at one end so that the extraction keeps it. The design is extracted
@@ -967,7 +974,9 @@ switching with the block net, staying quiet, or switching against it.
 Couplings between block nets are counted once, as in the bare view. A
 loaded view in which no block net couples to the stand-in wires of either
 layer is refused, since a stand-in wire on a supply net would leave nothing
-to scale and a doubled case would equal the quiet one.
+to scale and a doubled case would equal the quiet one, and so is one in
+which either layer's stand-in wires are missing or couple to nothing. The
+bare cases of the loaded view take the same extraction settings.
 
 .. list-table::
    :header-rows: 1
@@ -1007,8 +1016,11 @@ taken for it. The array's wires need not do the same thing at two edges a
 cycle apart. A path to an output takes the spread of its output delay's
 reference pin, which stands for the neighbour's clock. The hold case times
 launch and data with the couplings counted none and the capture clock with
-them counted twice, so the reconvergence credit removes the common part of
-the two clock paths. A path from an input or to an output gives back the
+them counted twice. The reconvergence credit is the late arrival less the
+early arrival at the common pin, so it removes the couplings on the common
+part of the two clock paths together with the derate (on the worst internal
+hold path of run F4, 17.4 ps at the output of a level-4 buffer, 131.5 ps
+late with the couplings twice against 114.1 ps early with none). A path from an input or to an output gives back the
 credit that it takes against its reference pin, so the receiving tile's
 whole clock counts twice against the sender's clock with none. The seam is
 timed in both cases as well. Each half counts against its own reference
@@ -1022,7 +1034,9 @@ The targets of the loaded view come on top of those of section Targets.
 * In the hold case, the seam's hold allowance at least 5% of both tiles'
   insertion plus 8 ps.
 * ``clk`` insertion at most 350 ps and skew at most 80 ps with the
-  couplings counted twice.
+  couplings counted twice. Since the array's wires can switch in either
+  direction at one edge, the skew is also taken from the latest sink with
+  the couplings twice to the earliest sink with them counted none.
 
 The layout meets the coupling where it arises.
 
@@ -1036,20 +1050,32 @@ The layout meets the coupling where it arises.
   and each level of the tree added about 11 ps of spread. Pieces that cross
   no strap, or would come within 0.032 um of another net (0.048 um where the
   neighbour is not the clock wire beside it), are left out. The shields add
-  ground capacitance, so the insertion rises by about 55 ps, and the spread
-  falls to a few picoseconds.
-* Nets whose pins lie more than 60 um apart are routed on M2 to M5, where
+  ground capacitance, so the insertion rises by about 55 ps. The spread
+  falls to 1.9 ps to 14.2 ps at SS (median 4.4 ps, run F4), and with the
+  couplings counted none the insertion equals the bare one. A shield stands
+  0.032 um from the array's wire on the next track, the kit's minimum
+  spacing, and the router's rule check of the loaded view finds no
+  violation between a stand-in wire and any shape of the block.
+* Signal nets whose pins lie more than 60 um apart are routed on M2 to M5,
+  the clock nets excepted, where
   the array's wires couple a few percent, against up to half the
-  capacitance of a wire beside a reserved track on M6 or M7.
+  capacitance of a wire beside a reserved track on M6 or M7. A net on an
+  M6 array pin leaves that range only to enter the pin.
 * After detailed routing, repair works on extracted parasitics, first for
   hold in ``func`` and then for hold in ``shift``, whose paths from
-  ``scan_en`` to the scan enables no earlier stage times. A last repair then
-  works on setup against a third corner with the loaded view's parasitics
-  (couplings twice), next to the bare slow corner, aiming 20 ps above it to
-  cover the clock spread and the credit that port paths give back. The
-  clock cells and nets are held throughout, since the shields lie beside
-  the clock wires as routed, and any clock wire that a repair reroutes gets
-  its shields again.
+  ``scan_en`` to the scan enables no earlier stage times. The loaded view
+  is then extracted again from that result, and a last repair works on
+  setup against a third corner with its parasitics (couplings twice), next
+  to the bare slow corner, aiming 20 ps above it to cover the clock spread.
+  It checks hold again at the fast corner with a margin just under zero,
+  since any margin has repair pad every end that meets hold narrowly. This
+  pass changes no cell on the ``scan_en`` paths, which are constant in
+  ``func``. The clock cells and nets are held in both repairs, since the
+  shields lie beside the clock wires as routed, and a shield is added after
+  the last routing wherever a clock wire has a free track beside it without
+  one. The repair does not see the reconvergence credit that the loaded
+  view gives back on port paths, which is why some of them end below its
+  aim (integration notes, section Array wires over the tile).
 
 ``make array_wire_report`` checks the loaded view in two parts. The
 geometry part fails when a reserved track has no stand-in wire or a shape

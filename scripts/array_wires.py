@@ -218,7 +218,7 @@ def wire(args):
         print("array wire geometry: FAIL (%d shapes touch a stand-in wire, %d reserved tracks without one)" % (
             len(touching), missing))
         return 1
-    print("array wire geometry: PASS")
+    print("array wires: no shape of the block touches a stand-in wire")
     return 0
 
 
@@ -310,13 +310,21 @@ def scale(args):
     mirrored = sum(standin_coupled.values())
     print("loaded parasitics: %d stand-in nets, %d of them coupled to %d block nets, %.3f pF of coupling "
           "(%.3f pF seen from the stand-in side)" % (len(codes), len(standin_coupled), len(coupled), total, mirrored))
+    # Every reserved layer must bring its stand-in wires and their coupling,
+    # so that a layer lost on the way cannot leave its nets at the quiet value.
+    _, reserved_layers, _ = settings("flow/settings.tcl")
     layers = defaultdict(float)
+    counts = defaultdict(int)
     for code, value in standin_coupled.items():
         layers[layer_of[code]] += value
-    for layer in sorted(set(layer_of.values())):
-        print("  stand-in wires on %s: %.3f pF" % (layer, layers[layer]))
-    if not codes or total <= 0 or abs(total - mirrored) > 0.01 * total or min(layers.get(layer, 0.0) for layer in set(layer_of.values())) <= 0:
-        print("loaded parasitics: FAIL (no coupling between the block and the stand-in wires kept on every layer)")
+    for code in codes:
+        counts[layer_of[code]] += 1
+    for layer in reserved_layers:
+        print("  stand-in wires on %s: %d, %.3f pF of coupling" % (layer, counts[layer], layers[layer]))
+    short = [layer for layer in reserved_layers if counts[layer] == 0 or layers[layer] <= 0]
+    if not codes or total <= 0 or abs(total - mirrored) > 0.01 * total or short:
+        print("loaded parasitics: FAIL (no coupling between the block and the stand-in wires kept on %s)" % (
+            " and ".join(short) if short else "either layer"))
         return 1
     for factor in args.factors.split(","):
         print("loaded parasitics: %s_%s.spef, couplings to stand-in nets grounded and counted %s times" % (
@@ -402,6 +410,8 @@ def compare(args):
     rows = [
         ("clk insertion, slow, couplings twice (ps)", figure("slow_twice", "insertion"), "<=", 350.0, "array_wire_insertion"),
         ("clk skew, slow, couplings twice (ps)", figure("slow_twice", "skew"), "<=", 80.0, "array_wire_skew"),
+        ("clk skew, slow, latest twice to earliest none (ps)",
+         figure("slow_twice", "insertion") - figure("slow_none", "earliest"), "<=", 80.0, "array_wire_skew"),
         ("setup, slow, func, switching (ps)", figure("slow_func_switching", "setup"), ">=", 0.0, "array_wire_setup_func"),
         ("setup, slow, shift, switching (ps)", figure("slow_shift_switching", "setup"), ">=", 0.0, "array_wire_setup_shift"),
         ("hold, fast, func, bare (ps)", figure("fast_func_bare", "hold"), ">=", 0.0, "array_wire_hold_bare"),
@@ -444,6 +454,37 @@ def compare(args):
     return 0
 
 
+def drc(args):
+    """Violations of the router's rule check on the loaded view that involve a stand-in wire."""
+    with open(args.report) as handle:
+        text = handle.read()
+    entries = re.findall(r"violation type: (.*?)\n\s*srcs: (.*?)\n\s*bbox = (.*?) on Layer (\S+)", text)
+    if "violation type" in text and len(entries) != text.count("violation type"):
+        raise Unreadable("%s: %d violations, %d understood" % (args.report, text.count("violation type"), len(entries)))
+    own = 0
+    against = []
+    block = 0
+    for kind, sources, box, layer in entries:
+        names = sources.split()
+        standin = [name for name in names if name.startswith("net:" + STANDIN_PREFIX)]
+        others = [name for name in names if not name.startswith("net:" + STANDIN_PREFIX)]
+        if not standin:
+            block += 1
+        elif all(name.startswith("obstruction") for name in others):
+            own += 1
+        else:
+            against.append((kind, sources, box, layer))
+    print("loaded view rule check: %d violations, %d of a stand-in wire with its own reserved-track blockage, "
+          "%d of the block alone, %d of a stand-in wire against the block" % (len(entries), own, block, len(against)))
+    for kind, sources, box, layer in against[:SHOWN]:
+        print("  %s: %s at %s on %s" % (kind, sources, box, layer))
+    if against:
+        print("array wire geometry: FAIL (%d rule violations between a stand-in wire and the block)" % len(against))
+        return 1
+    print("array wire geometry: PASS")
+    return 0
+
+
 def main():
     parser = argparse.ArgumentParser()
     commands = parser.add_subparsers(dest="command", required=True)
@@ -454,6 +495,8 @@ def main():
     scale_parser.add_argument("loaded_spef")
     scale_parser.add_argument("out_prefix")
     scale_parser.add_argument("--factors", default="0,1,2")
+    drc_parser = commands.add_parser("drc")
+    drc_parser.add_argument("report")
     spread_parser = commands.add_parser("spread")
     spread_parser.add_argument("none")
     spread_parser.add_argument("twice")
@@ -462,7 +505,7 @@ def main():
     compare_parser.add_argument("folder")
     compare_parser.add_argument("--pending", default="signoff/pending")
     args = parser.parse_args()
-    return {"wire": wire, "scale": scale, "spread": spread, "compare": compare}[args.command](args)
+    return {"wire": wire, "scale": scale, "drc": drc, "spread": spread, "compare": compare}[args.command](args)
 
 
 if __name__ == "__main__":

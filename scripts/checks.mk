@@ -71,8 +71,9 @@ clock_structure: scripts/clock_structure.tcl
 	cat $(TIMING_REPORTS_DIR)/clock_structure.txt
 
 # the array's wires on the reserved tracks
-# The geometry part puts a stand-in wire on every reserved M6 and M7 track
-# and checks that none touches the block. The timing part extracts that
+# The geometry part puts a stand-in wire on every reserved M6 and M7 track,
+# checks that none touches the block, and runs the router's rule check on
+# that loaded view. The timing part extracts that
 # loaded view with its couplings and times the cases of the specification's
 # section on the array's wiring, each in a session of its own.
 ARRAY_WIRES_DIR = build/array_wires
@@ -84,10 +85,14 @@ LOADED = $(ARRAY_WIRES_DIR)/loaded
 .PHONY: array_wire_report array_wire_geometry array_wire_timing
 array_wire_report: array_wire_geometry array_wire_timing
 
-array_wire_geometry: scripts/array_wires.py
+array_wire_geometry: scripts/array_wires.py scripts/loaded_drc.tcl
 	mkdir -p $(ARRAY_WIRES_DIR)
 	set -o pipefail; python3 scripts/array_wires.py wire $(ROUTED_DEF) $(LOADED).def \
 	  | tee $(ARRAY_WIRES_DIR)/geometry.txt
+	LOADED_DEF=$(LOADED).def LOADED_DRC=$(ARRAY_WIRES_DIR)/loaded_drc.rpt $(PNR) scripts/loaded_drc.tcl \
+	  > $(ARRAY_WIRES_DIR)/loaded_drc.log 2>&1 || { tail -n 20 $(ARRAY_WIRES_DIR)/loaded_drc.log; exit 1; }
+	set -o pipefail; python3 scripts/array_wires.py drc $(ARRAY_WIRES_DIR)/loaded_drc.rpt \
+	  | tee -a $(ARRAY_WIRES_DIR)/geometry.txt
 
 # cases: name, corner, mode, early parasitics, late parasitics, checks
 ARRAY_CASES_FIRST = \
@@ -102,7 +107,7 @@ define array_cases
 	status=0; \
 	for case in $(1); do \
 	  IFS=: read name corner mode early late checks <<< "$$case"; \
-	  spef() { if [ $$1 = bare ]; then echo $(ROUTED_SPEF); else echo $(LOADED)_$$1.spef; fi; }; \
+	  spef() { if [ $$1 = bare ]; then echo $(ARRAY_WIRES_DIR)/bare.spef; else echo $(LOADED)_$$1.spef; fi; }; \
 	  CASE_CORNER=$$corner CASE_SDC=constraints/$$mode.sdc CASE_SPEF_EARLY=$$(spef $$early) \
 	    CASE_SPEF_LATE=$$(spef $$late) CASE_DIR=$(ARRAY_WIRES_DIR)/$$name CASE_CHECKS="$${checks//,/ }" $(2) \
 	    $(ARRAY_CASE) > $(ARRAY_WIRES_DIR)/$$name.log 2>&1 & \
@@ -121,6 +126,9 @@ array_wire_timing: scripts/array_wires.py scripts/array_wire_report.tcl scripts/
 	LOADED_DEF=$(LOADED).def LOADED_SPEF=$(LOADED).spef $(PNR) scripts/loaded_extract.tcl \
 	  > $(ARRAY_WIRES_DIR)/extract.log 2>&1 || { tail -n 20 $(ARRAY_WIRES_DIR)/extract.log; exit 1; }
 	set -o pipefail; python3 scripts/array_wires.py scale $(LOADED).spef $(LOADED) | tee $(ARRAY_WIRES_DIR)/parasitics.txt
+	# The bare cases take the same extraction settings as the loaded view.
+	LOADED_DEF=$(ROUTED_DEF) LOADED_SPEF=$(ARRAY_WIRES_DIR)/bare.spef $(PNR) scripts/loaded_extract.tcl \
+	  > $(ARRAY_WIRES_DIR)/extract_bare.log 2>&1 || { tail -n 20 $(ARRAY_WIRES_DIR)/extract_bare.log; exit 1; }
 	$(call array_cases,$(ARRAY_CASES_FIRST),)
 	set -o pipefail; python3 scripts/array_wires.py spread $(ARRAY_WIRES_DIR)/slow_none $(ARRAY_WIRES_DIR)/slow_twice \
 	  $(ARRAY_WIRES_DIR)/spread_slow.tsv | tee $(ARRAY_WIRES_DIR)/spread.txt
