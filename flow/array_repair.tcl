@@ -66,6 +66,7 @@ puts "array repair: [llength $clock_cells] clock cells and their nets held"
 global_route -start_incremental
 repair_timing -setup -setup_margin 20
 repair_timing -hold -hold_margin -0.5
+apply_padding
 detailed_placement
 global_route -end_incremental
 detailed_route -bottom_routing_layer M2 -top_routing_layer M7

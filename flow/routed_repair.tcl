@@ -3,6 +3,7 @@ source flow/procs.tcl
 source flow/corners.tcl
 
 open_checkpoint_corners 12_detail_route
+apply_padding
 
 # repair on extraction
 # The clock shields go in after detailed routing, so the tree's final
