@@ -4,8 +4,9 @@ Design review
 
 The plan was reviewed against the requirements by engineers who had no part
 in it, first as a whole (R1 to R31), again after the first fixes (S1 to
-S6), after the revised plan (C1 to C9) and after the layout revision (D1 to
-D7). Each fault they could show is listed with its severity, its fix, and
+S6), after the revised plan (C1 to C9), after the layout revision (D1 to
+D7) and for the array's wiring over the tile (W1 to W5, V1 to V9). Each
+fault they could show is listed with its severity, its fix, and
 the test or run that covers it. No requirement was eased.
 
 Review of the plan
@@ -492,3 +493,167 @@ part in it.
      - Corrected. The cycle-1 estimate now includes the wire along the
        macro's pin edge and the SRAM input hold buffers.
      - run F3 (bank paths met at the slow corner)
+
+Review of the array wiring
+==========================
+
+Release 1.1 was reviewed against five cases set for the array's wiring over
+the tile (W1 to W5). The changed plan (the loaded view, the clock port
+buffer and shields, the long-net rule and the repair stages after routing)
+was then read against the requirements by a reviewer with no part in it
+(V1 to V9).
+
+.. list-table::
+   :header-rows: 1
+   :widths: 5 33 8 30 24
+
+   * - id
+     - failing case
+     - severity
+     - fix
+     - covered by
+   * - W1
+     - Doubling run A1's grounded figures predicted about -30 ps of worst
+       setup and about 180 ps lost on the router outputs once the array's
+       wires switch, before any fix.
+     - serious
+     - Measured instead of predicted (run L1): -218.0 ps worst and 314 ps
+       lost on the worst router output, more than predicted, because A1
+       grounded the wires and counting a coupling none takes a net below its
+       bare capacitance. The port buffer, the clock shields, the long nets on
+       M2 to M5 and the two repair stages after routing took it to -3.4 ps on
+       mesh port paths, listed as pending.
+     - runs L1 and T1, ``make array_wire_report`` in run F6
+   * - W2
+     - Stand-in wires on a supply net leave no coupling to scale, so a
+       doubled case would silently equal the quiet one.
+     - serious
+     - Each stand-in wire is a net of its own with a pin, extracted with
+       every coupling kept. The scaling step fails when either reserved layer
+       brings no stand-in wires or no coupling to the block; seen to fail on
+       the flow's own parasitics (no stand-in net) and on a loaded view with
+       its couplings removed.
+     - ``make array_wire_timing``, run F6
+   * - W3
+     - The clock's coupling cancels between launch and capture unless the
+       spread is counted, about 33 ps at SS by A1's figures.
+     - serious
+     - Each clock pin's late arrival with the couplings twice less that with
+       none is added to its setup uncertainty. Measured 77 ps median on
+       release 1.0 (run L1), then cut to 4.4 ps median and 14.2 ps at most by
+       the port buffer and the shields.
+     - switching case of ``make array_wire_timing``, runs L1 and F6
+   * - W4
+     - The seam's hold allowance of 25.4 ps at the closest link shrinks by
+       about 19 ps at FF when the receiving tile's clock is slowed.
+     - serious
+     - The seam report runs in the hold case (early none, late twice). On
+       release 1.0 the margin was -19.9 ps, a shrink of 45 ps (run L1). With
+       the shields it is +15.7 ps at the closest link, and the allowance
+       offered to the array is lowered to that in the integration notes.
+     - seam report in ``make array_wire_timing``, run F6
+   * - W5
+     - An expected miss of the timing part must not hide the geometry part or
+       the planted faults.
+     - moderate
+     - Geometry and timing are separate make targets and own checks, each
+       with its own planted fault and message. The timing part prints every
+       figure, exits 0 only when each miss has its own row in the pending
+       list, and fails on any other.
+     - faults ``array_wire_on_block_metal`` and ``array_wire_slow_clock``,
+       release run R3
+   * - V1
+     - The counts of twice and none bound the delay only for an array edge no
+       faster than the tile net's own. A 15 ps edge against a 50 ps victim
+       gives an effective factor of about 3 and of -1, and a switching wire
+       can put about 0.3 V of noise on a quiet net beside it.
+     - serious
+     - Not fixed. The method and the specification's assumptions stand as set
+       (slew no slower than the block's maximum transition). The
+       specification and the integration notes state that faster edges and
+       noise on quiet nets are not analysed, and the integration notes ask
+       the array to keep its edges no faster than the tile's or to check
+       crosstalk itself.
+     - open, integration notes
+   * - V2
+     - The loaded view was refused only when neither layer coupled; the
+       geometry check found only touching shapes, so a wide pad 0.024 um from
+       a stand-in wire passed; a listed miss lets the timing part pass.
+     - serious
+     - Each reserved layer must now bring its stand-in wires and couplings.
+       The router's rule check runs on the loaded view and fails on any
+       violation between a stand-in wire and the block; seen to fail on a
+       wide wire one track from a reserved track. The listed miss stays: the
+       pending list is the project's record of what is not signed off, and
+       the README says that 1.1 is not signed off on it.
+     - ``make array_wire_geometry``, run F6
+   * - V3
+     - Shields on the tracks beside a reserved track stand 0.032 um from the
+       array's wire, below the 0.048 um that the plan keeps from other nets.
+     - moderate
+     - The 0.048 um is the shields' own clearance at their ends, not a kit
+       rule. 0.032 um is the kit's minimum spacing, and the rule check of the
+       loaded view finds no violation between a stand-in wire and a shield or
+       any other shape.
+     - ``make array_wire_geometry``, run F6
+   * - V4
+     - Since none is at most bare, the spread at the latest sink is at least
+       13 ps (335.2 twice against 322.2 bare), not a few picoseconds, and the
+       20 ps aim does not cover the credit that port paths give back.
+     - moderate
+     - The 322.2 ps came from the flow's extraction and the 335.2 ps from the
+       loaded view's, whose resistance differs. With the same settings the
+       bare insertion is 331.0 ps, equal to none. The spread is measured per
+       pin (1.9 to 14.2 ps, median 4.4 ps). The port paths' credit is not
+       seen by the repair, which is why two mesh output paths end 3.4 ps and 0.4 ps short; stated
+       and listed.
+     - run F6, pending ``array_wire_setup_func``
+   * - V5
+     - Skew with the couplings twice at every sink does not bound skew, since
+       wires may switch in either direction at one edge.
+     - moderate
+     - The skew from the latest sink twice to the earliest sink none is also
+       computed and held to 80 ps: 58.2 ps.
+     - ``make array_wire_timing``, run F6
+   * - V6
+     - The hold case cannot be built with one parasitics file, and the
+       reconvergence credit removes derate differences only.
+     - moderate
+     - The hold case reads early parasitics with the couplings none and late
+       ones with them twice. The credit is the late less the early arrival at
+       the common pin, so it includes the couplings there (17.4 ps on the
+       worst internal hold path, 131.5 ps late against 114.1 ps early).
+       Stated in the specification.
+     - run F6
+   * - V7
+     - The repair passes undo one another: the setup pass comes last with no
+       hold pass after it, the clock is both held and re-shielded, and the
+       loaded view is not extracted between passes.
+     - moderate
+     - Order stated: hold in both modes, then the loaded view extracted
+       again, then setup against it with a hold recheck at the fast corner.
+       The scan_en paths are constant in func, so that pass touches none of
+       them. The clock is held in both repairs; the re-shielding only adds
+       shields where a clock wire has a free track without one, and added
+       none in run F6. Hold in every case is measured afterwards and met.
+     - run F6
+   * - V8
+     - The long-net rule has no exemption for clock nets, and a long net on
+       an M6 array pin would lose access to its pin.
+     - moderate
+     - The rule takes signal nets only (the clock nets are of clock type and
+       none of the 1,233 selected is a clock net), which the specification
+       now says. Pin access may leave the layer range; the router and sign-
+       off's routing check find no fault.
+     - ``make layer_report`` (98.1% of the upper clock wire on M6 and M7),
+       routing check of run F6
+   * - V9
+     - The clock tree figures disagree: 300.2 ps with a 5% late derate is
+       315.2 ps, not 322.2 ps, and level 5 was listed as driving no registers
+       although 101 sinks are five cells below the pin.
+     - minor
+     - The 300.2 ps is midway between the early and late derate, the 322.2 ps
+       the late arrival with the late slews, from the flow's extraction. Both
+       are now named. Level 5 drives 99 registers and two SRAMs, now in the
+       table.
+     - ``make clock_structure``, run F6

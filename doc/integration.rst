@@ -9,7 +9,8 @@ reserved tracks, power straps and the mesh pins line up across every seam.
 The mesh pins of opposite edges are mirror images of each other, which is
 what lets an unmirrored neighbour meet them.
 
-Figures below come from run F3 unless stated otherwise. Figures that rest
+Figures below come from run F6, the layout of release 1.1, unless stated
+otherwise. Figures that rest
 on the SRAM's abstract, typical-only model are estimates.
 
 Views
@@ -111,7 +112,7 @@ Clocks
 A BUFx16f stands at the ``clk`` pin, and most ``clk`` sinks are six cells
 below the pin. The insertion delay from the ``clk`` pin to the registers at
 the ports of each edge, midway between the early and the late derate, is
-(run F4, bare tile):
+(run F6, bare tile):
 
 .. list-table::
    :header-rows: 1
@@ -206,7 +207,7 @@ worst setup slack (slow corner) plus those 130 ps, less any offset by
 which the receiving tile's clock arrives early. Its hold allowance is the
 sum of the two sides' worst hold slack (fast corner), less the offset by
 which the receiving clock arrives late. The minimum delays at the mesh
-ports are 0 ps on both sides.
+ports are 0 ps on both sides. On the bare tile (run F6):
 
 .. list-table::
    :header-rows: 1
@@ -218,53 +219,155 @@ ports are 0 ps on both sides.
      - hold allowance
      - 5% of both insertions + 8 ps
    * - north to south, data
-     - 115.1 ps
-     - 245 ps
-     - 46.9 ps
-     - 21.5 ps
+     - 103.0 ps
+     - 233 ps
+     - 51.9 ps
+     - 25.2 ps
    * - south to north, data
-     - 107.1 ps
-     - 237 ps
-     - 65.3 ps
-     - 21.5 ps
+     - 108.1 ps
+     - 238 ps
+     - 63.4 ps
+     - 25.1 ps
    * - west to east, data
-     - 111.6 ps
-     - 242 ps
-     - 62.3 ps
-     - 21.5 ps
+     - 68.5 ps
+     - 198 ps
+     - 58.9 ps
+     - 25.4 ps
    * - east to west, data
-     - 114.9 ps
-     - 245 ps
-     - 73.8 ps
-     - 21.3 ps
+     - 99.2 ps
+     - 229 ps
+     - 69.3 ps
+     - 24.8 ps
    * - credits, every direction
-     - 115.8 ps or more
-     - 246 ps or more
-     - 86.1 ps or more
-     - 21.2 ps or less
+     - 122.6 ps or more
+     - 252 ps or more
+     - 85.3 ps or more
+     - 24.7 ps or less
 
 The last column is the offset that 5% on-chip variation of each tile's own
 insertion delay at the fast corner gives, plus the 8 ps hold uncertainty.
-Every link covers it, the closest with 25.4 ps to spare, so the array can
-allow up to about 46 ps of clock offset between neighbours for hold and
-far more for setup. ``make seam_report`` prints these figures.
+The array's wires over both tiles use up part of the allowance, so the
+figures that the array may rely on are those of the loaded view below.
+``make seam_report`` prints the bare figures.
 
 Array wires over the tile
 =========================
 
-The views are extracted with the reserved tracks empty. With a grounded
-wire on every reserved M6 and M7 track (run A1, a fully routed but quiet
-array), the tile's ``clk`` insertion rises by 16.4 ps to 287.5 ps, its worst
-setup slack falls from +39.5 ps to +5.0 ps (router output registers and
-``scan_out[6]`` lose the most, up to 92 ps), and hold does not change.
-Switching array wires add to this. The array should therefore time the
-tiles with its own wires in their extraction, or route the reserved tracks
-over the router's centre sparingly.
+The tile is closed with the array's global wiring on its reserved tracks,
+as the specification's section Array wiring over the tile describes: one
+minimum-width wire on every reserved M6 and M7 track across the die, driven
+with a transition no slower than the tile's own maximum transition, and no
+timing window known to the tile. Each coupling between a tile net and an
+array wire is counted twice where the wire may switch against it, none
+where it may switch with it, and once where it is quiet.
+``make array_wire_report`` builds that loaded view from the routed design
+and times it. The figures of release 1.1 (run F6) against the bare tile:
+
+.. list-table::
+   :header-rows: 1
+   :widths: 46 18 18 18
+
+   * - figure
+     - bare
+     - loaded
+     - target
+   * - ``clk`` insertion, slow, couplings twice
+     - 331.0 ps
+     - 335.2 ps
+     - 350 ps at most
+   * - ``clk`` skew, couplings twice
+     - 53.6 ps
+     - 53.2 ps
+     - 80 ps at most
+   * - ``clk`` skew, latest twice to earliest none
+     - n/a
+     - 58.2 ps
+     - 80 ps at most
+   * - clock spread, twice less none, slow
+     - n/a
+     - 1.9 to 14.2 ps, median 4.4 ps
+     - n/a
+   * - setup, slow, ``func``, switching
+     - +20.7 ps
+     - -3.4 ps
+     - 0 at least, missed
+   * - setup, slow, ``shift``, switching
+     - n/a
+     - +3,928 ps
+     - 0 at least
+   * - hold, fast, ``func`` and ``shift``, hold case
+     - +8.1 ps
+     - +5.7 ps
+     - 0 at least
+   * - seam hold margin at the closest link, hold case
+     - +26.7 ps
+     - +15.2 ps
+     - 0 at least
+
+The bare column here comes from the same extraction settings as the loaded
+view, which keep every coupling. The flow's own extraction, and sign-off's,
+give the bare tile 322.2 ps of insertion. On release 1.0 the same view gave
+-218.0 ps of switching setup, -36.9 ps of hold in the hold case and a
+clock spread of 77 ps at the median (run L1).
+
+Setup in the switching case misses by up to 3.4 ps on two paths, both to
+east mesh outputs, against their own 550 ps budget. Every path
+inside the tile meets. Across the seam, with both tiles loaded, the sum of
+the two sides' setup slack is +14.2 ps at the worst link (west to east),
+before the budgets' 130 ps overlap, and the hold allowance is:
+
+.. list-table::
+   :header-rows: 1
+   :widths: 28 18 18 18
+
+   * - link, data or credit
+     - hold allowance, hold case
+     - 5% of both insertions + 8 ps
+     - margin
+   * - north to south, data
+     - 41.4 ps
+     - 26.1 ps
+     - 15.2 ps
+   * - south to north, data
+     - 58.5 ps
+     - 26.1 ps
+     - 32.4 ps
+   * - west to east, data
+     - 51.9 ps
+     - 26.4 ps
+     - 25.5 ps
+   * - east to west, data
+     - 58.1 ps
+     - 25.8 ps
+     - 32.4 ps
+   * - credits, every direction
+     - 82.2 ps or more
+     - 25.7 ps or less
+     - 56.5 ps or more
+
+The array can therefore rely on 15.2 ps of clock offset between
+neighbours for hold beyond the tiles' own variation, against about 27 ps
+on the bare tiles, and must keep its own clock offsets within that.
+
+Release 1.1 is not signed off on the switching case's setup. For the
+tile's figures to hold, the array must
+
+* time the mesh links across the seam as the sum of both tiles' sides, as
+  above, and not hold each tile to its own 550 ps budget while its wires
+  switch against the link's nets, or else keep the reserved-track wires
+  beside the mesh output and input nets from switching against them in
+  the cycle that launches the link,
+* keep the edges of its wires no faster than the tile's own, since the
+  counts of twice and none bound the delay only then, and check the noise
+  that its wires put on quiet tile nets itself, which the tile does not
+  analyse,
+* keep the clock offset between neighbours within the 15.2 ps above.
 
 Timing models
 =============
 
-The timing models hold no port budget. Their checks and delays count from
+The timing models are written from the bare tile, with the flow's own
+extraction and the reserved tracks empty. They hold no port budget. Their checks and delays count from
 the clock pins, with the clock tree inside, and include the derates of the
 constraints (5% on cells and wires, 10% on the SRAM), but no clock
 uncertainty and no input driver. The models leave out the clk and pclk
@@ -279,11 +382,11 @@ inside them, from the clock pin to the register clock pins, is:
      - ``clk``
      - ``pclk``
    * - slow
-     - 154.2 to 233.3 ps, mean 185.9 ps
-     - 57.4 to 73.9 ps, mean 64.4 ps
+     - 221.0 to 311.0 ps, mean 253.1 ps
+     - 61.7 to 80.9 ps, mean 69.8 ps
    * - fast
-     - 99.8 to 142.8 ps, mean 118.0 ps
-     - 35.2 to 46.5 ps, mean 40.1 ps
+     - 134.7 to 189.8 ps, mean 158.0 ps
+     - 37.5 to 50.8 ps, mean 43.0 ps
 
 An array that derates the tile again counts the on-chip variation twice.
 

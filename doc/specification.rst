@@ -846,7 +846,7 @@ skew and 50 ps of slew, and the layout scripts shape it:
   own,
 * clock cells may be LVT.
 
-The routed tree of run F4 puts 12,328 sinks six cells below the pin and
+The routed tree of run F6 puts 12,328 sinks six cells below the pin and
 the other 101 five cells below it:
 
 .. list-table::
@@ -884,9 +884,9 @@ skew is 50.5 ps. The shields add ground capacitance to the upper nets
 (0.247 fF/um against 0.140 without them), which costs about 55 ps of
 insertion. The project's clock report takes the late arrival, with the
 late derate and the late slews on every cell, and gives 322.2 ps of
-insertion and 53.2 ps of skew on the bare tile. The loaded view, extracted
+insertion and 52.2 ps of skew on the bare tile. The loaded view, extracted
 with every coupling kept, gives 331.0 ps bare and 335.2 ps and 53.2 ps
-with the array's wires counted twice (run F4).
+with the array's wires counted twice (run F6).
 
 The plan at first called for a trunk to the die centre and an H-tree to
 sixteen taps. The tree builder's tree meets the targets and
@@ -1019,7 +1019,7 @@ launch and data with the couplings counted none and the capture clock with
 them counted twice. The reconvergence credit is the late arrival less the
 early arrival at the common pin, so it removes the couplings on the common
 part of the two clock paths together with the derate (on the worst internal
-hold path of run F4, 17.4 ps at the output of a level-4 buffer, 131.5 ps
+hold path of run F6, 17.4 ps at the output of a level-4 buffer, 131.5 ps
 late with the couplings twice against 114.1 ps early with none). A path from an input or to an output gives back the
 credit that it takes against its reference pin, so the receiving tile's
 whole clock counts twice against the sender's clock with none. The seam is
@@ -1051,7 +1051,7 @@ The layout meets the coupling where it arises.
   no strap, or would come within 0.032 um of another net (0.048 um where the
   neighbour is not the clock wire beside it), are left out. The shields add
   ground capacitance, so the insertion rises by about 55 ps. The spread
-  falls to 1.9 ps to 14.2 ps at SS (median 4.4 ps, run F4), and with the
+  falls to 1.9 ps to 14.2 ps at SS (median 4.4 ps, run F6), and with the
   couplings counted none the insertion equals the bare one. A shield stands
   0.032 um from the array's wire on the next track, the kit's minimum
   spacing, and the router's rule check of the loaded view finds no
