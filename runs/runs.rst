@@ -179,3 +179,53 @@ cell area without the SRAMs. Each run has a record beside this table.
      - n/a
      - n/a
      - ``c1_first_landing_checks.rst``
+   * - L1
+     - 02aa039
+     - release 1.0 layout in the loaded view (array wires as nets, couplings counted none, once and twice)
+     - -218.0 (switching)
+     - -28,447
+     - -36.9 (hold case)
+     - n/a
+     - n/a
+     - 7,277
+     - ``l1_loaded_view.rst``
+   * - T1
+     - 48f8cbf to 5617d3f
+     - layout trials X1 to X12 against the loaded view: port buffer, shields, repair after routing, long nets
+     - -3.4 (switching, X12)
+     - n/a
+     - +5.7 (hold case)
+     - n/a
+     - 0 (router)
+     - 7,258
+     - ``t1_array_wire_trials.rst``
+   * - F5
+     - f9d922c
+     - full sign-off of the loaded-view layout, PASS; own layer report failed (100 unpadded sides)
+     - +30.4
+     - 0
+     - +7.1
+     - 22 edges over by one track
+     - 0
+     - 7,259
+     - ``f5_loaded_candidate.rst``
+   * - F6
+     - 1ee9b8b
+     - full sign-off with padding kept by the repairs, PASS with every own check, recorded
+     - +29.0
+     - 0
+     - +7.1
+     - 22 edges over by one track
+     - 0
+     - 7,258
+     - ``f6_release_candidate.rst``
+   * - R3
+     - 1f01e8a
+     - release 1.1 sign-off from a clean checkout with ten planted faults, PASS, every own check passed; loaded-view setup miss listed
+     - +29.0
+     - 0
+     - +7.1
+     - 22 edges over by one track
+     - 0
+     - 7,258
+     - ``r3_release.rst``

@@ -1,0 +1,36 @@
+==========
+Releases
+==========
+
+Each release is named by the commit that was signed off. The tags ``v1.0``
+and ``v1.1`` point at the same commits, but a clone without tags can take
+the commits from this table. Every release stays buildable from its commit
+with ``make signoff``.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 10 14 50 26
+
+   * - release
+     - commit
+     - what changed
+     - signed off by
+   * - 1.0
+     - 256826f
+     - First release: the full design with scan, the flow to GDS, the
+       hand-off views and the project's own checks.
+     - run R2, ``make signoff SIGNOFF_FLAGS=--release``: SIGNOFF PASS,
+       eight planted faults caught
+   * - 1.1
+     - 1f01e8a
+     - The tile closed with the array's wiring on its reserved tracks, the
+       RTL unchanged. A BUFx16f at the ``clk`` pin, supply shields beside
+       the clock wires on M6 and M7, signal nets longer than 60 um on M2 to
+       M5, a repair stage on extraction for hold in both modes, and a
+       repair stage against the loaded view's corner. ``make
+       array_wire_report`` joins the own checks in two parts, each with a
+       planted fault. Setup in the switching case misses by 3.4 ps on mesh
+       port paths and is listed as pending, so 1.1 is not signed off on
+       that item.
+     - run R3, ``make signoff SIGNOFF_FLAGS=--release``: SIGNOFF PASS, ten planted faults caught,
+       every own check passed, one listed miss
