@@ -53,7 +53,7 @@ test:
 own_checks: gds
 	status=0; \
 	for target in clock_report layer_report vt_share placement_figures scan_check xcheck seam_report exception_report \
-	    array_wire_geometry array_wire_timing; do \
+	    array_wire_geometry array_wire_timing spare_report; do \
 	  $(MAKE) --no-print-directory $$target VT_DESIGN=$(PNR_DIR)/final.def \
 	    SCAN_NETLIST=$(PNR_DIR)/final.v XCHECK_NETLIST=$(PNR_DIR)/final.v || status=1; \
 	done; \

@@ -19,6 +19,7 @@ foreach lib [fast_libraries] {
 read_db $pnr_dir/12_routed_repair.odb
 set ::clock_tree_built 1
 read_func_sdc_corners
+source $pnr_dir/12_array_ports.sdc
 set_propagated_clock [all_clocks]
 source $platform_dir/setRC.tcl
 set_wire_rc -clock -layer M5
@@ -37,28 +38,13 @@ foreach corner {slow fast array} {
 }
 
 # clock held
-# The shields lie beside the clock wires as they were routed, so no step
-# here may resize, move or reroute a clock cell or net.
-set clock_cells {}
-foreach port $clock_ports {
-  dict for {name entry} [clock_nets $port] {
-    set net [lindex $entry 0]
-    set_dont_touch [get_nets [$net getName]]
-    set driver [$net getFirstOutput]
-    if {$driver ne "NULL"} {
-      set inst [$driver getInst]
-      set_dont_touch [get_cells [$inst getName]]
-      $inst setPlacementStatus LOCKED
-      lappend clock_cells $inst
-    }
-  }
-}
+set clock_cells [hold_clock]
 puts "array repair: [llength $clock_cells] clock cells and their nets held"
 
 # setup with the array's wires
 # The margin covers the clock's own spread between the two edges of a
-# cycle, which the loaded view puts at 14 ps at most behind the shields,
-# and the reconvergence credit that a port path gives back there.
+# cycle, which the loaded view puts at 14 ps at most behind the shields.
+# The port delays above are the loaded view's, with the credit given back.
 # Hold was repaired with margin in the stage before. It is checked again
 # for what resizing took away, with a margin just under zero, since any
 # margin has repair pad every end that meets hold narrowly, and a trial with
@@ -70,21 +56,8 @@ apply_padding
 detailed_placement
 global_route -end_incremental
 detailed_route -bottom_routing_layer M2 -top_routing_layer M7
-foreach inst $clock_cells {
-  $inst setPlacementStatus PLACED
-  $inst setDoNotTouch 0
-}
-foreach port $clock_ports {
-  dict for {name entry} [clock_nets $port] {
-    [lindex $entry 0] setDoNotTouch 0
-  }
-}
-
-# shields for any clock wire that has none beside it
-set reshield_def $pnr_dir/12_array_repair_unshielded.def
-write_def $reshield_def
-puts [exec python3 flow/shields.py $reshield_def $pnr_dir/12_array_repair_shields.tcl]
-source $pnr_dir/12_array_repair_shields.tcl
+release_clock $clock_cells
+reshield 12_array_repair
 
 # The router's own clean-up and wiring check come from the tool folder.
 if {[info exists ::env(ROUTE_HOOK)]} {

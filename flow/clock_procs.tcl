@@ -83,3 +83,43 @@ proc ungated_leaf_drivers {port} {
   }
   return $drivers
 }
+
+# The shields lie beside the clock wires as they were routed, so a repair
+# after routing may not resize, move or reroute a clock cell or net.
+proc hold_clock {} {
+  set cells {}
+  foreach port $::clock_ports {
+    dict for {name entry} [clock_nets $port] {
+      set net [lindex $entry 0]
+      set_dont_touch [get_nets [$net getName]]
+      set driver [$net getFirstOutput]
+      if {$driver ne "NULL"} {
+        set inst [$driver getInst]
+        set_dont_touch [get_cells [$inst getName]]
+        $inst setPlacementStatus LOCKED
+        lappend cells $inst
+      }
+    }
+  }
+  return $cells
+}
+
+proc release_clock {cells} {
+  foreach inst $cells {
+    $inst setPlacementStatus PLACED
+    $inst setDoNotTouch 0
+  }
+  foreach port $::clock_ports {
+    dict for {name entry} [clock_nets $port] {
+      [lindex $entry 0] setDoNotTouch 0
+    }
+  }
+}
+
+# shields for any clock wire that has none beside it
+proc reshield {stage} {
+  set def $::pnr_dir/${stage}_unshielded.def
+  write_def $def
+  puts [exec python3 flow/shields.py $def $::pnr_dir/${stage}_shields.tcl]
+  source $::pnr_dir/${stage}_shields.tcl
+}

@@ -136,6 +136,18 @@ report_worst_slack -max
 report_worst_slack -min
 report_tns
 
+# spare flip-flops
+# They joined the tree as sinks of an ungated clk leaf; from here on no
+# repair may resize, move or remove them.
+set spare_flops 0
+foreach inst [$block getInsts] {
+  if {[string match ${spare_prefix}_g*_sdff_* [$inst getName]]} {
+    $inst setDoNotTouch 1
+    incr spare_flops
+  }
+}
+puts "cts: $spare_flops spare flip-flops marked dont_touch"
+
 apply_padding
 detailed_placement
 check_placement -verbose

@@ -2,7 +2,7 @@ source flow/settings.tcl
 source flow/procs.tcl
 source flow/corners.tcl
 
-open_checkpoint_corners 12_array_repair
+open_checkpoint_corners 12_hold_repair
 
 # fill
 # Each threshold voltage has its own implant, so every row gap is filled

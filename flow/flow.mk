@@ -18,26 +18,37 @@ $(eval $(call pnr_stage,3_taps,taps,$(PNR_DIR)/2_rules.odb))
 $(eval $(call pnr_stage,4_power_grid,power_grid,$(PNR_DIR)/3_taps.odb))
 $(eval $(call pnr_stage,5_scan_swap,scan_swap,$(PNR_DIR)/4_power_grid.odb))
 $(eval $(call pnr_stage,6_global_place,global_place,$(PNR_DIR)/5_scan_swap.odb))
-$(eval $(call pnr_stage,7_scan_stitch,scan_stitch,$(PNR_DIR)/6_global_place.odb))
+$(eval $(call pnr_stage,6_spares,spares,$(PNR_DIR)/6_global_place.odb))
+$(eval $(call pnr_stage,7_scan_stitch,scan_stitch,$(PNR_DIR)/6_spares.odb))
 $(eval $(call pnr_stage,8_detail_place,detail_place,$(PNR_DIR)/7_scan_stitch.odb))
 $(eval $(call pnr_stage,9_cts,cts,$(PNR_DIR)/8_detail_place.odb flow/clock_procs.tcl))
 $(eval $(call pnr_stage,10_timing_repair,timing_repair,$(PNR_DIR)/9_cts.odb flow/corners.tcl))
 $(eval $(call pnr_stage,11_global_route,global_route,$(PNR_DIR)/10_timing_repair.odb flow/corners.tcl flow/clock_procs.tcl $(PNR_HOOK_FILES)))
 $(eval $(call pnr_stage,12_detail_route,detail_route,$(PNR_DIR)/11_global_route.odb flow/corners.tcl flow/shields.py scripts/array_wires.py scripts/layer_report.py scripts/check_abstract.py $(PNR_HOOK_FILES)))
 $(eval $(call pnr_stage,12_routed_repair,routed_repair,$(PNR_DIR)/12_detail_route.odb flow/corners.tcl constraints/shift.sdc constraints/common.sdc $(PNR_HOOK_FILES)))
-$(eval $(call pnr_stage,12_array_repair,array_repair,$(PNR_DIR)/12_routed_repair.odb $(PNR_DIR)/12_routed_repair_loaded_2.spef flow/corners.tcl flow/clock_procs.tcl flow/shields.py scripts/array_wires.py scripts/layer_report.py scripts/check_abstract.py $(PNR_HOOK_FILES)))
-$(eval $(call pnr_stage,13_finish,finish,$(PNR_DIR)/12_array_repair.odb flow/corners.tcl))
+$(eval $(call pnr_stage,12_array_repair,array_repair,$(PNR_DIR)/12_routed_repair.odb $(PNR_DIR)/12_routed_repair_loaded_2.spef $(PNR_DIR)/12_array_ports.sdc flow/corners.tcl flow/clock_procs.tcl flow/shields.py scripts/array_wires.py scripts/layer_report.py scripts/check_abstract.py $(PNR_HOOK_FILES)))
+$(eval $(call pnr_stage,12_hold_repair,hold_repair,$(PNR_DIR)/12_array_repair.odb $(PNR_DIR)/12_array_repair_loaded_2.spef $(PNR_DIR)/12_array_ports.sdc flow/corners.tcl flow/clock_procs.tcl flow/shields.py $(PNR_HOOK_FILES)))
+$(eval $(call pnr_stage,13_finish,finish,$(PNR_DIR)/12_hold_repair.odb flow/corners.tcl))
 
-# parasitics of the routed design with a stand-in wire on every reserved
-# track and its couplings counted twice, for the array repair
-$(PNR_DIR)/12_routed_repair_loaded_2.spef: $(PNR_DIR)/12_routed_repair.odb scripts/array_wires.py scripts/loaded_extract.tcl
-	python3 scripts/array_wires.py wire $(PNR_DIR)/12_routed_repair.def $(PNR_DIR)/12_routed_repair_loaded.def \
-	  > $(PNR_DIR)/12_routed_repair_loaded.log
-	LOADED_DEF=$(PNR_DIR)/12_routed_repair_loaded.def LOADED_SPEF=$(PNR_DIR)/12_routed_repair_loaded.spef \
-	  PNR_THREADS=$(PNR_THREADS) $(PNR) scripts/loaded_extract.tcl >> $(PNR_DIR)/12_routed_repair_loaded.log 2>&1 \
-	  || { tail -n 20 $(PNR_DIR)/12_routed_repair_loaded.log; exit 1; }
-	python3 scripts/array_wires.py scale $(PNR_DIR)/12_routed_repair_loaded.spef $(PNR_DIR)/12_routed_repair_loaded \
-	  --factors 2 >> $(PNR_DIR)/12_routed_repair_loaded.log
+# parasitics of a routed stage with a stand-in wire on every reserved track
+# and its couplings counted twice, for the array and hold repairs
+define loaded_parasitics
+$(PNR_DIR)/$(1)_loaded_2.spef: $(PNR_DIR)/$(1).odb scripts/array_wires.py scripts/loaded_extract.tcl
+	python3 scripts/array_wires.py wire $(PNR_DIR)/$(1).def $(PNR_DIR)/$(1)_loaded.def \
+	  > $(PNR_DIR)/$(1)_loaded.log
+	LOADED_DEF=$(PNR_DIR)/$(1)_loaded.def LOADED_SPEF=$(PNR_DIR)/$(1)_loaded.spef \
+	  PNR_THREADS=$(PNR_THREADS) $(PNR) scripts/loaded_extract.tcl >> $(PNR_DIR)/$(1)_loaded.log 2>&1 \
+	  || { tail -n 20 $(PNR_DIR)/$(1)_loaded.log; exit 1; }
+	python3 scripts/array_wires.py scale $(PNR_DIR)/$(1)_loaded.spef $(PNR_DIR)/$(1)_loaded \
+	  --factors 2 >> $(PNR_DIR)/$(1)_loaded.log
+endef
+$(eval $(call loaded_parasitics,12_routed_repair))
+$(eval $(call loaded_parasitics,12_array_repair))
+
+# output delays of the loaded view for the array repair
+$(PNR_DIR)/12_array_ports.sdc: $(PNR_DIR)/12_routed_repair_loaded_2.spef flow/array_ports.tcl flow/corners.tcl $(PNR_SCRIPTS)
+	$(PNR_ENV) $(PNR) flow/array_ports.tcl > $(PNR_DIR)/12_array_ports.log 2>&1 \
+	  || { tail -n 20 $(PNR_DIR)/12_array_ports.log; exit 1; }
 
 GDS_MERGE = $(PYTHON_EXE)
 
@@ -53,7 +64,9 @@ $(PNR_DIR)/final.gds: $(PNR_DIR)/final.def $(call content_stamp,gds,flow/gds.py)
 $(PNR_DIR)/final.png: $(PNR_DIR)/final.def scripts/layout_picture.tcl
 	PICTURE_DEF=$(PNR_DIR)/final.def PICTURE_PNG=$@ $(LAYOUT_PICTURE) scripts/layout_picture.tcl
 
-.PHONY: floorplan global_place place floorplan_check layout_picture cts route gds clock_report layer_report
+.PHONY: floorplan global_place place floorplan_check layout_picture spare_picture cts route gds clock_report layer_report
+SPARE_PATTERN = spare_g*
+spare_picture: $(PNR_DIR)/spares.png
 floorplan: $(PNR_DIR)/4_power_grid.odb
 global_place: $(PNR_DIR)/6_global_place.odb
 place: $(PNR_DIR)/8_detail_place.odb $(PNR_DIR)/8_detail_place.png
@@ -63,6 +76,11 @@ floorplan_check: $(PNR_DIR)/8_detail_place.odb scripts/check_floorplan.py
 
 $(PNR_DIR)/8_detail_place.png: $(PNR_DIR)/8_detail_place.odb scripts/layout_picture.tcl
 	PICTURE_DEF=$(PNR_DIR)/8_detail_place.def PICTURE_PNG=$@ $(LAYOUT_PICTURE) scripts/layout_picture.tcl
+
+# the spare groups marked over the routed placement
+$(PNR_DIR)/spares.png: $(PNR_DIR)/final.def scripts/layout_picture.tcl
+	PICTURE_DEF=$(PNR_DIR)/final.def PICTURE_PNG=$@ PICTURE_MARK='$(SPARE_PATTERN)' \
+	  $(LAYOUT_PICTURE) -gui scripts/layout_picture.tcl
 
 layout_picture: $(PNR_DIR)/8_detail_place.png
 cts: $(PNR_DIR)/10_timing_repair.odb

@@ -7,7 +7,8 @@ HANDOFF_ENV = PNR_DIR=$(PNR_DIR) PNR_THREADS=$(PNR_THREADS) HANDOFF_DIR=$(HANDOF
 HANDOFF_SDC_FILES = $(foreach mode,$(HANDOFF_MODES),$(HANDOFF_BASE)_$(mode).sdc)
 HANDOFF_LIB_FILES = $(foreach corner,$(HANDOFF_CORNERS),$(HANDOFF_BASE)_$(corner).lib)
 HANDOFF_VIEWS = $(HANDOFF_BASE).gds $(HANDOFF_BASE).lef $(HANDOFF_BASE).v $(HANDOFF_BASE).pg.v \
-  $(HANDOFF_BASE).spef $(HANDOFF_SDC_FILES) $(HANDOFF_LIB_FILES) $(HANDOFF_DIR)/pin_order.tsv
+  $(HANDOFF_BASE).spef $(HANDOFF_SDC_FILES) $(HANDOFF_LIB_FILES) $(HANDOFF_DIR)/pin_order.tsv \
+  $(HANDOFF_DIR)/spares.tsv
 ROUTED_DEF_SCRIPTS = flow/routed_def.py flow/settings.tcl
 PIN_ORDER = doc/pin_order.tsv
 ABSTRACT_LEF ?= $(HANDOFF_BASE).lef
@@ -29,6 +30,10 @@ $(HANDOFF_BASE).lef: $(PNR_DIR)/final.def flow/abstract_lef.py $(ROUTED_DEF_SCRI
 $(HANDOFF_DIR)/pin_order.tsv: $(PNR_DIR)/final.def flow/pin_order.py $(ROUTED_DEF_SCRIPTS)
 	mkdir -p $(HANDOFF_DIR)
 	python3 flow/pin_order.py $< $@
+
+$(HANDOFF_DIR)/spares.tsv: $(PNR_DIR)/final.def flow/spare_list.py $(ROUTED_DEF_SCRIPTS)
+	mkdir -p $(HANDOFF_DIR)
+	python3 flow/spare_list.py $< $@
 
 # netlists and parasitics
 $(HANDOFF_BASE).v $(HANDOFF_BASE).pg.v $(HANDOFF_BASE).spef &: $(PNR_DIR)/final.def flow/views.tcl
@@ -66,6 +71,7 @@ $(HANDOFF_NAME)_shift.sdc	scan shift mode, flat, clocks propagated
 $(HANDOFF_NAME)_slow.lib	timing model, functional mode, slow corner
 $(HANDOFF_NAME)_fast.lib	timing model, functional mode, fast corner
 pin_order.tsv	pins with edge, layer, position and the reserved track that reaches each array pin
+spares.tsv	spare cells with group, lower-left corner and the net on each input
 endef
 export handoff_list
 

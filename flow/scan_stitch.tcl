@@ -1,7 +1,7 @@
 source flow/settings.tcl
 source flow/procs.tcl
 
-open_checkpoint 6_global_place
+open_checkpoint 6_spares
 set block [ord::get_db_block]
 set db [ord::get_db]
 

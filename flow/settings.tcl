@@ -73,3 +73,21 @@ set scan_buffer BUFx4_ASAP7_75t_R
 # placement
 set place_density 0.62
 set utilization_tolerance 0.04
+
+# spare cells
+# Groups stand on the points of a square grid whose two indices sum to an
+# even number, and beside each macro side that faces logic. Each group holds
+# the same cells, in rows from the bottom, and a tie-high and a tie-low cell.
+set spare_pitch 20.0
+set spare_prefix spare
+set spare_rows {
+  {sdff_0 SDFHx1 inv_0 INVx2 inv_1 INVx2}
+  {oai21_0 OAI21x1 xor2_0 XOR2x1 ao22_0 AO22x1 aoi21_0 AOI21x1}
+  {nand2_0 NAND2x1 nand2_1 NAND2x1 tiehi_0 TIEHIx1 tielo_0 TIELOx1 nor2_0 NOR2x1 nor2_1 NOR2x1}
+  {sdff_1 SDFHx1 buf_0 BUFx2 buf_1 BUFx2}
+}
+set spare_flavour R
+set spare_gap_sites 1
+# the inputs that the tie-high cell holds; every other input is held low
+set spare_tied_high {nand2 oai21 aoi21 ao22}
+set spare_search_um 12.0

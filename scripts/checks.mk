@@ -144,3 +144,19 @@ array_wire_timing: scripts/array_wires.py scripts/array_wire_report.tcl scripts/
 	  $(PNR) scripts/seam_report.tcl > $(ARRAY_WIRES_DIR)/seam_switching.log 2>&1 \
 	  || grep -q "short at the worst link" $(ARRAY_WIRES_DIR)/seam_switching.txt
 	set -o pipefail; python3 scripts/array_wires.py compare $(ARRAY_WIRES_DIR) | tee $(ARRAY_WIRES_DIR)/timing.txt
+
+# spare cells of the routed design: groups, ties, chains and reach
+SPARE_DB ?= $(PNR_DIR)/13_finish.odb
+SPARE_CHAINS ?= $(PNR_DIR)/scan_chains.txt
+SPARE_DUMP = $(PNR_DIR)/spare_dump.tsv
+
+.PHONY: spare_report spare_check
+spare_report: $(PNR_DIR)/13_finish.odb
+	$(MAKE) --no-print-directory spare_check
+
+# the same on the database as it stands, without building it
+spare_check: scripts/spare_dump.tcl scripts/spare_report.py
+	rm -f $(SPARE_DUMP) $(PNR_DIR)/spare_report.txt
+	SPARE_DB=$(SPARE_DB) SPARE_DUMP=$(SPARE_DUMP) $(PNR) scripts/spare_dump.tcl > $(PNR_DIR)/spare_dump.log 2>&1 \
+	  || { tail -n 20 $(PNR_DIR)/spare_dump.log; exit 1; }
+	python3 scripts/spare_report.py $(SPARE_DUMP) $(SPARE_CHAINS) --out $(PNR_DIR)/spare_report.txt

@@ -10,9 +10,22 @@ read_def $::env(PICTURE_DEF)
 set block [ord::get_db_block]
 set dbu [$block getDbUnitsPerMicron]
 set die [$block getDieArea]
+set options {
+  {Nets/Power false}
+  {Nets/Ground false}
+  {Misc/Instances/Names false}
+}
+
+# Marked cells are drawn over the placement alone, since the signal wires
+# would hide them.
+if {[info exists ::env(PICTURE_MARK)]} {
+  select -type Inst -name $::env(PICTURE_MARK) -highlight 0
+  lappend options {Nets/Signal false} {Nets/Clock false} {Nets/Reset false}
+}
+set display {}
+foreach option $options {
+  lappend display -display_option $option
+}
 save_image -width 1200 \
   -area [list 0 0 [expr {double([$die xMax]) / $dbu}] [expr {double([$die yMax]) / $dbu}]] \
-  -display_option {Nets/Power false} \
-  -display_option {Nets/Ground false} \
-  -display_option {Misc/Instances/Names false} \
-  $::env(PICTURE_PNG)
+  {*}$display $::env(PICTURE_PNG)

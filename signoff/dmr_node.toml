@@ -110,6 +110,10 @@ release = true
 committed = "doc/pin_order.tsv"
 built = "build/handoff/pin_order.tsv"
 
+[[rebuilt]]
+committed = "doc/spares.tsv"
+built = "build/handoff/spares.tsv"
+
 [[fault]]
 name = "seam_hold_too_large"
 patch = "tests/cases/faults/seam_output_hold.patch"
@@ -140,4 +144,12 @@ build = "make pnr_script PNR_SCRIPT=tests/cases/faults/slow_routed_clock.tcl"
 command = "make array_wire_timing"
 says = "array wire timing: FAIL"
 needs = ["build/pnr/13_finish.odb", "build/pnr/13_finish.spef", "build/pnr/final.def"]
+release = true
+
+[[fault]]
+name = "spare_group_removed"
+build = "make pnr_script PNR_SCRIPT=tests/cases/faults/remove_spare_group.tcl"
+command = "make spare_check"
+says = "spare reach: FAIL"
+needs = ["build/pnr/13_finish.odb", "build/pnr/scan_chains.txt"]
 release = true
