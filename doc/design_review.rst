@@ -5,7 +5,8 @@ Design review
 The plan was reviewed against the requirements by engineers who had no part
 in it, first as a whole (R1 to R31), again after the first fixes (S1 to
 S6), after the revised plan (C1 to C9), after the layout revision (D1 to
-D7) and for the array's wiring over the tile (W1 to W5, V1 to V9). Each
+D7), for the array's wiring over the tile (W1 to W5, V1 to V9) and for the
+spare cells (P1 to P5, Q1 to Q7). Each
 fault they could show is listed with its severity, its fix, and
 the test or run that covers it. No requirement was eased.
 
@@ -657,3 +658,131 @@ was then read against the requirements by a reviewer with no part in it
        are now named. Level 5 drives 99 registers and two SRAMs, now in the
        table.
      - ``make clock_structure``, run F6
+
+Review of the spare cells
+=========================
+
+The plan for release 1.2 (spare cells in the base layers, and the
+switching-case setup item at its cause) was reviewed before it was built
+(P1 to P5). The changed plan (groups beyond the macro ends, the group as
+built, the port delays of the array repair and the hold repair stage) was
+then read against the requirements by a reviewer with no part in it (Q1 to
+Q7). Rows that are not settled say so.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 5 33 8 30 24
+
+   * - id
+     - failing case
+     - severity
+     - fix
+     - covered by
+   * - P1
+     - A dont_touch flip-flop stops the clock tree builder, so spares marked
+       dont_touch at insertion would end the first build at the tree.
+     - serious
+     - Combinational spares and ties are dont_touch at insertion. The spare
+       flip-flops are placed LOCKED, left free until the tree is built and
+       marked before the repair stages.
+     - run T6 (the tree stage marks 106 spare flip-flops), the spare report
+   * - P2
+     - A 25 um square grid gives exactly 25 um in open area before rounding
+       and the group's extent, a macro removes grid points and leaves its
+       sides 37.5 um from a group, and a straight-line measure counts
+       groups on the far side of a macro.
+     - serious
+     - Staggered 20 um grid, a group beside each macro side that faces
+       logic, and the reach measured round the macro footprints.
+     - the spare report's reach and its planted fault (``spare_group_removed``)
+   * - P3
+     - "Every input tied, every output open" cannot hold for a spare
+       flip-flop, whose scan pins and output belong to its chain.
+     - minor
+     - Rules by cell type: a flip-flop has only its data input tied, and its
+       output feeds the next scan input.
+     - the spare report, ``make scan_check`` through every chain
+   * - P4
+     - Clearing and setting ENABLE again would return every input's credits
+       a second time.
+     - serious, answered
+     - No change. The register file refuses a write of 0 to ENABLE, and a
+       tile is never reset alone (specification, section Reset).
+     - interface document, section Register map, and the bench's
+       refused-write test
+   * - P5
+     - A processor was said to wait at most one cycle for a DMA write, but
+       two receive contexts and a ring wrap can put two writes to one bank
+       back to back.
+     - moderate, answered
+     - No change in hardware. RING_SIZE is a non-zero multiple of 8 and the
+       wait is at most 10 cycles for a request at the head of its queue.
+     - specification, section Worst wait for a bank
+   * - Q1
+     - The hold repair stage pads every end to 8 ps at the bare fast corner,
+       although the hold case adds the clock spread only beyond the common
+       part of the clock paths, so most short paths need less. The setup
+       guard can only refuse buffers, and the stage routes after the last
+       loaded extraction.
+     - serious
+     - Open in part. The hold case is not timed inside the repair session.
+       Trials that padded only the ends below the margin, or repaired in two
+       rounds on exact extraction, ended 4.5 ps to 12.8 ps short in the hold
+       case, so the stage keeps the padding (2,353 buffers). Every case is
+       timed again on the finished layout, and a path that cannot meet both
+       setup and hold would show there as a miss.
+     - run T6 (every loaded-view target met, hold case +2.0 ps). Not yet
+       run through sign-off.
+   * - Q2
+     - The port-delay correction could charge the reconvergence credit
+       twice, input paths get only the flat margin, and the output stage
+       from register to pin was not reported as shortened.
+     - serious
+     - Answered. The loaded view takes the credit back from output paths,
+       which the three-corner repair session had given, so the correction
+       charges it once. Input paths take no credit in either session. The
+       output stage is shortened by the repair's own sizing against these
+       delays, not by a separate step. Switching-case setup at least 0 is a
+       target of the loaded view.
+     - run T6 (switching-case setup +2.4 ps). A per-port table of repair
+       against loaded slack was not made.
+   * - Q3
+     - The port delays refer to the register nearest the mean arrival,
+       picked again in every session, so views and sessions may time a
+       port against different registers.
+     - moderate
+     - Open. The constraints of sign-off choose the reference pin, and the
+       array repair now takes the loaded view's choice. Naming one register
+       in the constraints is left for a later revision.
+     - not covered
+   * - Q4
+     - The layers that a metal-only change keeps are not named, and nothing
+       shows that a rebuild of the base layers equals the released ones.
+     - moderate
+     - Open. The integration notes (section Metal changes) say what the base
+       layers fix. A layer-by-layer comparison of a rebuild against the
+       released layout was not run.
+     - not covered
+   * - Q5
+     - The spares are x1 and x2 cells only, with no clock gate and no
+       ``pclk`` flip-flop, so some changes (a new ``pclk`` register, a
+       strong driver, a gated register) cannot be made.
+     - moderate
+     - Open. The group set is the one that the plan fixed. The integration
+       notes list what the spares cannot serve.
+     - not covered
+   * - Q6
+     - The plan's sizing (about 33 groups, 530 cells, under 1% of the area)
+       no longer holds for 53 groups.
+     - minor
+     - The specification (section Spare cells) now gives the built figures:
+       53 groups, 848 cells, 104.3 um².
+     - the spare report of run T6
+   * - Q7
+     - The groups beyond the macro ends depend on where the grid falls, and
+       the boundary rows use most of the reach allowance.
+     - minor
+     - The end groups are derived by the placement script from the dropped
+       grid points, not listed by hand. The worst reach (23.19 um) lies at a
+       site in the bottom row.
+     - the spare report of run T6, its planted fault

@@ -261,7 +261,8 @@ timing window known to the tile. Each coupling between a tile net and an
 array wire is counted twice where the wire may switch against it, none
 where it may switch with it, and once where it is quiet.
 ``make array_wire_report`` builds that loaded view from the routed design
-and times it. The figures of release 1.1 (run F6) against the bare tile:
+and times it. The figures of the release 1.2 candidate (run T6, the layout
+with spare cells) against the bare tile:
 
 .. list-table::
    :header-rows: 1
@@ -272,49 +273,41 @@ and times it. The figures of release 1.1 (run F6) against the bare tile:
      - loaded
      - target
    * - ``clk`` insertion, slow, couplings twice
-     - 331.0 ps
-     - 335.2 ps
+     - 318.1 ps
+     - 325.4 ps
      - 350 ps at most
    * - ``clk`` skew, couplings twice
-     - 53.6 ps
-     - 53.2 ps
+     - n/a
+     - 53.1 ps
      - 80 ps at most
    * - ``clk`` skew, latest twice to earliest none
      - n/a
-     - 58.2 ps
+     - 62.3 ps
      - 80 ps at most
-   * - clock spread, twice less none, slow
-     - n/a
-     - 1.9 to 14.2 ps, median 4.4 ps
-     - n/a
    * - setup, slow, ``func``, switching
-     - +20.7 ps
-     - -3.4 ps
-     - 0 at least, missed
+     - +23.9 ps
+     - +2.4 ps
+     - 0 at least
    * - setup, slow, ``shift``, switching
      - n/a
-     - +3,928 ps
+     - +4,060.8 ps
      - 0 at least
    * - hold, fast, ``func`` and ``shift``, hold case
-     - +8.1 ps
-     - +5.7 ps
+     - +6.1 ps
+     - +2.0 ps
      - 0 at least
    * - seam hold margin at the closest link, hold case
-     - +26.7 ps
-     - +15.2 ps
+     - n/a
+     - +16.6 ps
      - 0 at least
 
 The bare column here comes from the same extraction settings as the loaded
-view, which keep every coupling. The flow's own extraction, and sign-off's,
-give the bare tile 322.2 ps of insertion. On release 1.0 the same view gave
--218.0 ps of switching setup, -36.9 ps of hold in the hold case and a
-clock spread of 77 ps at the median (run L1).
-
-Setup in the switching case misses by up to 3.4 ps on two paths, both to
-east mesh outputs, against their own 550 ps budget. Every path
-inside the tile meets. Across the seam, with both tiles loaded, the sum of
-the two sides' setup slack is +14.2 ps at the worst link (west to east),
-before the budgets' 130 ps overlap, and the hold allowance is:
+view, which keep every coupling. Release 1.1 (run F6) missed setup in the
+switching case by 3.4 ps on two paths to east mesh outputs, and on release
+1.0 the same view gave -218.0 ps of switching setup and -36.9 ps of hold in
+the hold case (run L1). The worst switching path of run T6 runs from
+``mesh_n_in_data[59]`` to the north input's persistent queue. Across the
+seam, with both tiles loaded, the hold allowance in the hold case is:
 
 .. list-table::
    :header-rows: 1
@@ -325,43 +318,38 @@ before the budgets' 130 ps overlap, and the hold allowance is:
      - 5% of both insertions + 8 ps
      - margin
    * - north to south, data
-     - 41.4 ps
-     - 26.1 ps
-     - 15.2 ps
+     - 42.2 ps
+     - 25.6 ps
+     - 16.6 ps
    * - south to north, data
-     - 58.5 ps
-     - 26.1 ps
-     - 32.4 ps
-   * - west to east, data
-     - 51.9 ps
-     - 26.4 ps
+     - 48.3 ps
      - 25.5 ps
+     - 22.8 ps
+   * - west to east, data
+     - 45.1 ps
+     - 25.1 ps
+     - 20.0 ps
    * - east to west, data
-     - 58.1 ps
-     - 25.8 ps
-     - 32.4 ps
+     - 50.2 ps
+     - 25.4 ps
+     - 24.7 ps
    * - credits, every direction
-     - 82.2 ps or more
-     - 25.7 ps or less
-     - 56.5 ps or more
+     - 61.7 ps or more
+     - 25.0 ps or less
+     - 36.7 ps or more
 
-The array can therefore rely on 15.2 ps of clock offset between
-neighbours for hold beyond the tiles' own variation, against about 27 ps
-on the bare tiles, and must keep its own clock offsets within that.
+The array can therefore rely on 16.6 ps of clock offset between
+neighbours for hold beyond the tiles' own variation, and must keep its own
+clock offsets within that. For the tile's figures to hold, the array must
 
-Release 1.1 is not signed off on the switching case's setup. For the
-tile's figures to hold, the array must
-
-* time the mesh links across the seam as the sum of both tiles' sides, as
-  above, and not hold each tile to its own 550 ps budget while its wires
-  switch against the link's nets, or else keep the reserved-track wires
-  beside the mesh output and input nets from switching against them in
-  the cycle that launches the link,
 * keep the edges of its wires no faster than the tile's own, since the
   counts of twice and none bound the delay only then, and check the noise
   that its wires put on quiet tile nets itself, which the tile does not
   analyse,
-* keep the clock offset between neighbours within the 15.2 ps above.
+* keep the clock offset between neighbours within the 16.6 ps above.
+
+These figures are of run T6, which was not run through sign-off. Release
+1.1's figures (run F6) stand for its own commit.
 
 Timing models
 =============
@@ -420,6 +408,65 @@ low as well to avoid floating inputs. Leave ``mesh_X_out_*`` and
 sends, and the register file refuses any persistent route towards it once
 NODE holds the tile's coordinates. An unused processor port has
 ``proc_X_req_valid`` tied low and its other inputs tied low.
+
+Metal changes
+=============
+
+Release 1.2 carries spare cells in the base layers, so that a logic change
+found after the base masks are cut can be made in metal alone. The
+specification (section Spare cells) gives their content, placement and
+reach. The hand-off view ``spares.tsv`` lists every spare with its cell,
+group, lower-left corner in tile coordinates and the net on each input.
+
+Where the groups stand
+----------------------
+
+There are 53 groups of sixteen cells, each 2.16 um wide and four rows
+(1.08 um) tall. 33 stand on a staggered 20 um grid over the standard-cell
+area, 12 at mid-height beside the long macro sides that face logic (one in
+each pair channel), and 8 beyond the macros' ends. Every standard-cell site
+is within 23.19 um of a complete group along a path round the macros (run T6).
+Each group holds two INVx2, two BUFx2, two NAND2x1, two NOR2x1, one
+AOI21x1, one OAI21x1, one XOR2x1, one AO22x1 (with an inverter on one
+select, the group's two-input multiplexer), two SDFHx1 scan flip-flops, a
+TIEHIx1 and a TIELOx1. All are RVT.
+
+Taking a spare into use
+-----------------------
+
+Every spare is placed LOCKED and marked dont_touch, so that the tile's own
+repair never used it. An ECO that takes a spare into use must
+
+1. clear the spare's dont_touch (and that of the tie nets that it edits),
+2. disconnect the inputs that the change drives from the group's
+   ``spare_gNN_tiehi`` or ``spare_gNN_tielo`` net, leaving the tie cell in
+   place for the inputs that stay tied,
+3. connect the spare's inputs and output to the changed nets, and route
+   them on the metal layers only, leaving every cell in its place.
+
+The ECO keeps its own sign-off configuration with the base layers frozen,
+and times the changed nets with the array's wires as in section Array
+wires over the tile.
+
+A spare flip-flop taken into use is already on a ``clk`` scan chain, with
+its clock on an ungated leaf of the tree and its scan enable on
+``scan_en``, so it shifts without new scan wiring and the chain lengths do
+not change. It has only an inverted output (QN) and no reset, so a register
+that needs a reset value needs it from logic on its data input, and a true
+output needs one of the group's inverters. Its QN already drives the next
+scan input of its chain, so a functional load is added to that net, not
+put in its place.
+
+What the base layers fix
+------------------------
+
+The base layers fix the cells and their places, the taps and the power
+rails, so an ECO can change only the connections between cells. A change
+that needs more cells of one kind than the nearest groups hold, a
+stronger drive than the spares offer, a new clock gate, a new reset
+flip-flop or a new port, or a path faster than the spares' place allows,
+cannot be made in metal. The spare flip-flops' clock arrival is fixed by
+the tree, which balanced them with the design's own sinks.
 
 Supply
 ======

@@ -3,8 +3,8 @@ Releases
 ==========
 
 Each release is named by the commit that was signed off. The tags ``v1.0``
-and ``v1.1`` point at the same commits, but a clone without tags can take
-the commits from this table. Every release stays buildable from its commit
+and ``v1.1`` exist only in the repository where they were made, so a clone
+takes the commits from this table. Every release stays buildable from its commit
 with ``make signoff``.
 
 .. list-table::
@@ -34,3 +34,11 @@ with ``make signoff``.
        that item.
      - run R3, ``make signoff SIGNOFF_FLAGS=--release``: SIGNOFF PASS, ten planted faults caught,
        every own check passed, one listed miss
+   * - 1.2
+     - candidate, not signed off
+     - 848 spare cells in 53 groups in the base layers, the array repair
+       timing port paths as the loaded view does, and a hold repair stage
+       guarded by the loaded corner. Run T6 (commit 808a03e) passed every
+       project check and met every target of the loaded view.
+     - not yet: the record and release runs of ``make signoff`` were not
+       made

@@ -1073,15 +1073,209 @@ The layout meets the coupling where it arises.
   ``func``. The clock cells and nets are held in both repairs, since the
   shields lie beside the clock wires as routed, and a shield is added after
   the last routing wherever a clock wire has a free track beside it without
-  one. The repair does not see the reconvergence credit that the loaded
-  view gives back on port paths, which is why some of them end below its
-  aim (integration notes, section Array wires over the tile).
+  one.
+* The setup repair against the loaded view takes its port delays from a
+  session of its own at the slow corner with the loaded parasitics, so that
+  they refer to the same reference pin as the loaded view. With three
+  corners loaded, the repair picked another register as the reference pin.
+  The loaded view takes back from a path to an output the reconvergence
+  credit that it gets against the reference pin, so each output delay is
+  raised by that credit (at most 24.3 ps), and a path from an input gets
+  none in either session. Every port delay then gets 10 ps for what changes
+  after the stage: the clock arrivals rise by about 3 ps, the reference pin
+  moves by about 1 ps, and the rerouted nets have no loaded parasitics.
+  Release 1.1 missed setup in the switching case by 3.4 ps on paths whose
+  credit the repair did not see.
+* A last repair stage works on hold at the fast corner in ``func`` and then
+  in ``shift``, since the rerouting of the setup repair moves short paths
+  (scan hops among them) by several picoseconds. Its margin is 8 ps, the
+  largest spread of a capture clock at the fast corner in the loaded view.
+  The session holds the loaded corner as well, so that a hold buffer never
+  goes where the switching case has no setup slack for it. Repaired against
+  the bare corners only, the stage put hold buffers behind slow mesh input
+  buffers and the switching case fell to -25.4 ps. Ends that meet the margin
+  narrowly are padded too, since trials that left them ended 4.5 ps to
+  12.8 ps short in the hold case (run T6).
 
 ``make array_wire_report`` checks the loaded view in two parts. The
 geometry part fails when a reserved track has no stand-in wire or a shape
 of the block touches one, and the timing part when a target above is
 missed without a row of its own in the pending list. The figures of the
 released layout are in the integration notes.
+
+Spare cells
+===========
+
+The tile goes into the SoC's base layers sixteen times, so a logic change
+found after the base masks are cut can only be made in metal. Spare cells
+placed in the base layers make that possible. They are added by the layout
+flow after global placement and are never part of the RTL, so the function
+and the netlist that equivalence compares are those of the design without
+them.
+
+Group content
+-------------
+
+Every group holds the same sixteen cells, in four rows of 0.27 um and
+2.16 um wide, with one free site between cells. The set covers the small
+changes that metal ECOs usually make. Every cell is RVT, and the drive
+strengths can drive a net of 25 um, the longest that the reach below
+allows.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 18 22 10 50
+
+   * - label
+     - cell
+     - count
+     - inputs
+   * - ``inv``
+     - INVx2
+     - 2
+     - tied low
+   * - ``buf``
+     - BUFx2
+     - 2
+     - tied low
+   * - ``nand2``
+     - NAND2x1
+     - 2
+     - tied high
+   * - ``nor2``
+     - NOR2x1
+     - 2
+     - tied low
+   * - ``aoi21``
+     - AOI21x1
+     - 1
+     - tied high
+   * - ``oai21``
+     - OAI21x1
+     - 1
+     - tied high
+   * - ``xor2``
+     - XOR2x1
+     - 1
+     - tied low
+   * - ``ao22``
+     - AO22x1
+     - 1
+     - tied high
+   * - ``sdff``
+     - SDFHx1
+     - 2
+     - D tied low, SI and SE from the scan chain and ``scan_en``
+   * - ``tiehi``
+     - TIEHIx1
+     - 1
+     - drives the group's ``tiehi`` net
+   * - ``tielo``
+     - TIELOx1
+     - 1
+     - drives the group's ``tielo`` net
+
+The kit has no two-input multiplexer. AO22x1 with one of the group's
+inverters on the select makes one. Every input of a combinational spare is
+held by the group's own tie-high or tie-low cell, and its output is left
+open. The tie nets reach only their own group. The spare flip-flops are the
+kit's scan flip-flop, which has only an inverted output (QN) and no reset.
+Each has its data input tied low, its scan enable on ``scan_en`` and its
+clock on an ungated ``clk`` leaf of the tree. Its scan input and output are
+stitched by location into ``clk`` chains 0 to 6 with the design's own
+flip-flops, so a flip-flop taken into use is scanned without new scan
+wiring, and the scan shift check shifts through every spare flip-flop.
+Instances are named ``spare_gNN_<label>_<index>`` and the tie nets
+``spare_gNN_tiehi`` and ``spare_gNN_tielo``.
+
+Placement
+---------
+
+Groups stand on a staggered grid over the standard-cell area: the points of
+a 20 um square grid whose two indices sum to an even number. Every point of
+open area then lies within 20 um (Manhattan) of a grid point, which leaves
+5 um of the 25 um reach for rounding to rows and sites and for the group's
+own extent. The grid is centred on the 163.70 um core, 1.85 um in from its
+lower-left corner, and has 41 points. The 8 that fall on a macro or its
+halo are dropped, which leaves 33.
+
+A macro with its halo removes grid points and leaves its sides far from the
+rest, so more groups are placed round the macros.
+
+* One group at mid-height beside each long macro side that faces logic, 12
+  in all: 4 on the outer sides, 4 on the inner sides and one in each of the
+  4 pair channels, which serves both facing sides.
+* One group beyond each macro's end, at the macro's mid-width, just outside
+  the halo, 8 in all. A dropped grid point lies 11.4 um to 13.6 um from its
+  macro's nearer end, so without these groups the rows beyond that end were
+  up to 29.7 um from a complete group.
+
+This gives 53 groups and 848 cells. Each group is placed at the free
+position nearest its point, searched outward by Manhattan distance up to
+12 um, with its rows on the core's rows and clear of taps, macros and
+blockages.
+
+The reach is measured from every standard-cell site to the farthest cell of
+the nearest complete group, along a path on a 0.27 um grid that goes round
+the macro footprints, since M1 to M4 are blocked over a macro and a metal
+change cannot cross it. The worst reach of the routed design is 23.19 um (run
+T6), against the target of 25 um, at a site in the bottom row.
+
+Order in the flow
+-----------------
+
+The spares are placed at LOCKED status after global placement, before the
+scan chains are stitched, so that detailed placement builds the design round
+them. The combinational spares, the tie cells and the tie nets are marked
+dont_touch at once, so that no repair resizes, moves, removes or uses them.
+The spare flip-flops stay free of dont_touch until the clock tree is built,
+since the tree builder does not take a dont_touch register as a sink, and
+are marked before the repair stages. The padding rule, the reserved tracks,
+the clock's layer share and the clock shields apply to the design with the
+spares as to the rest.
+
+``make spare_report`` checks the routed design: every group complete, every
+spare LOCKED and dont_touch, its inputs on its group's tie nets and its
+output open by cell type as above, every spare flip-flop on a chain with its
+data input tied low, and the reach. It ends with ``spare report: PASS`` or
+``FAIL``. The hand-off view ``spares.tsv`` lists every spare with its cell,
+group, lower-left corner and the net on each input.
+
+Cost
+----
+
+.. list-table::
+   :header-rows: 1
+   :widths: 40 30 30
+
+   * - figure
+     - release 1.1 (run R3)
+     - release 1.2 candidate (run T6)
+   * - placed cells, spares, taps and fill excluded
+     - 37,015
+     - 38,822
+   * - spare cells
+     - none
+     - 848
+   * - spare cell area
+     - none
+     - 104.3 um²
+   * - utilization, macros included
+     - 48.6%
+     - 50.0%
+   * - ``clk`` sinks
+     - 12,429
+     - 12,535 (106 spare flip-flops)
+   * - ``clk`` insertion at SS, own clock report
+     - 322.2 ps
+     - 308.7 ps
+   * - ``clk`` skew at SS, own clock report
+     - 52.2 ps
+     - 50.7 ps
+
+Most of the added placed cells are hold buffers of the hold repair stage
+(2,353 in run T6), not spares. The spares are not counted in the size
+figure of about 35,000 placed instances (section Size).
 
 Protocol model
 ==============
@@ -1185,6 +1379,9 @@ Targets
        8 ps, and ``clk`` insertion at most 350 ps and skew at most 80 ps
        with their couplings counted twice (section Array wiring over the
        tile).
+   * - spare cells
+     - Every standard-cell site within 25 um of a complete spare group,
+       measured round the macros (section Spare cells).
    * - threshold voltage
      - SLVT at most 28% of instances.
    * - static IR drop

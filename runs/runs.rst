@@ -229,3 +229,13 @@ cell area without the SRAMs. Each run has a record beside this table.
      - 0
      - 7,258
      - ``r3_release.rst``
+   * - T6
+     - 808a03e
+     - release 1.2 candidate with 848 spare cells, routed, every own check passed; sign-off not run
+     - +32.9
+     - 0
+     - +8.6
+     - n/a
+     - 0 (router)
+     - n/a
+     - ``t6_spares_candidate.rst``

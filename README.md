@@ -8,14 +8,32 @@ moves blocks between the banks and the router's local port, and an APB slave
 gives software its registers. The block is built flat on ASAP7 for 1.0 GHz
 at the slow corner.
 
-<img src="doc/images/routed.png" width="300" alt="routed layout: four facing SRAM pairs around the centre cross">
+<img src="doc/images/spares.png" width="300" alt="routed layout of the release 1.2 candidate with the 53 spare groups marked">
 
-The picture shows the routed design of release 1.1 from run F6, which the
-release run R3 rebuilt (made by `make gds` and scaled to 600 pixels).
+The picture shows the routed design of the release 1.2 candidate from run
+T6 (commit 808a03e), with the 53 spare groups marked (`make spare_picture`,
+scaled to 600 pixels). `doc/images/routed.png` is the routed design of
+release 1.1 from run F6.
 
 ## Status
 
-**Release 1.1** is commit 1f01e8a (tag `v1.1`). It closes the tile with the
+**Release 1.2 is a candidate, not signed off.** It adds 848 spare cells in
+53 groups to the base layers for metal-only changes, and closes the
+switching case of the array's wiring, with the RTL unchanged (frozen at
+ac5c9d8). Run T6 (commit 808a03e) built it to GDS and passed every project
+check, the new spare report among them, and the loaded view met all ten of
+its targets: setup in the switching case +2.4 ps (1.1: -3.4 ps), hold at FF
++6.1 ps bare and +2.0 ps in the hold case, seam margin +16.6 ps, `clk`
+insertion 325.4 ps and skew 53.1 ps with the couplings twice. The spare
+report gives every site within 23.19 um of a complete group (limit 25 um).
+The design has 38,822 placed cells without spares, taps and fill, and the
+848 spares beside them (104.3 um2). **Not yet run on this candidate**:
+`make signoff` (record and release runs), so none of its figures are
+sign-off's, and the planted fault of the spare report was seen to fail only
+on an earlier layout of the series. The pending list is empty, since the
+switching case is met. Run record: `runs/t6_spares_candidate.rst`.
+
+**Release 1.1** is commit 1f01e8a, the latest signed-off release. It closes the tile with the
 array's global wiring on its reserved tracks, with the RTL unchanged (frozen
 at commit ac5c9d8). Run R3, a clean checkout of that commit built with
 `make signoff SIGNOFF_FLAGS=--release`, gave **SIGNOFF PASS** at the release
@@ -28,13 +46,15 @@ figures are those below.
 **1.1 is not signed off on one item**: with the array's wires switching
 against the tile, setup at SS in `func` misses by 3.4 ps on two east mesh
 output paths against their own 550 ps budget (`array_wire_setup_func` in
-`signoff/pending`). Every path inside the tile meets, and across the seam
+`signoff/pending` of its commit). Every path inside the tile meets, and across the seam
 the sum of both tiles' sides stays at +14.2 ps or more. The integration
 notes say what the array must then guarantee.
 
-**Release 1.0** is commit 256826f (tag `v1.0`), signed off by run R2 on the
-bare tile, and stays buildable from its commit. `doc/releases.rst` lists
-the releases by commit.
+**Release 1.0** is commit 256826f, signed off by run R2 on the
+bare tile. Both stay buildable from their commits with `make signoff`.
+The tags `v1.0` and `v1.1` exist only in the repository where they were
+made, so `doc/releases.rst` names each release by commit. The table below
+holds release 1.1's figures.
 
 | target | limit | measured (run F6) |
 |---|---|---|
@@ -135,9 +155,10 @@ installed.
 | `make gds` | the whole flow to the routed database and the GDS |
 | `make handoff` | the hand-off views, the check of the abstract and the pin order compare |
 | `make signoff` | the flow to GDS, the hand-off views, the whole sign-off and the project's own checks (`SIGNOFF_FLAGS=--release` for a release) |
-| `make own_checks` | clock insertion and skew, clock layers, padding and reserved tracks, SLVT share, placement figures, scan shift, unknown outputs, the seam's hold allowance, the reach of the timing exceptions, and both parts of the loaded view |
+| `make own_checks` | clock insertion and skew, clock layers, padding and reserved tracks, SLVT share, placement figures, scan shift, unknown outputs, the seam's hold allowance, the reach of the timing exceptions, both parts of the loaded view, and the spare report |
 | `make clock_structure` | the clock tree as built, with insertion at the port registers of each edge |
 | `make mutant_proofs` | unit proofs of the two surviving mutants |
+| `make spare_report` | the spare cells of the routed design: groups, LOCKED and dont_touch, ties and open outputs by cell type, spare flip-flops on their chains, and the reach round the macros (at most 25 um) |
 | `make array_wire_report` | the loaded view: a stand-in wire as a net of its own on every reserved track, its geometry and rule check (`array_wire_geometry`), and every timing case with the couplings counted none, once and twice against the targets (`array_wire_timing`) |
 | `make model` | the two protocol models (needs the `rumur` package; outside CI) |
 
