@@ -10,16 +10,16 @@ dmr_node,bench_receive_flits_per_cycle,1
 dmr_node,bench_route_latency_cycles,3
 dmr_node,bench_window_end_ns,2718
 dmr_node,bench_window_start_ns,1718
-dmr_node,cell_area_um2,7258.29
+dmr_node,cell_area_um2,7622.32
 dmr_node,core_area_um2,26780.3
 dmr_node,die_area_um2,27689
 dmr_node,excepted_endpoints,776
 dmr_node,exceptions,7
-dmr_node,hold_slack_ns,0.007072
+dmr_node,hold_slack_ns,0.00845
 dmr_node,max_delays_ns,11
 dmr_node,period_ns,1
-dmr_node,power_mw,63.6136
-dmr_node,setup_slack_ns,0.029021
+dmr_node,power_mw,64.6333
+dmr_node,setup_slack_ns,0.036735
 dmr_node,synth_cells,29255
-dmr_node,timed_endpoints,66455
-dmr_node,wire_length_um,465362
+dmr_node,timed_endpoints,66773
+dmr_node,wire_length_um,471389
