@@ -239,3 +239,23 @@ cell area without the SRAMs. Each run has a record beside this table.
      - 0 (router)
      - n/a
      - ``t6_spares_candidate.rst``
+   * - F7
+     - baf09b3
+     - release 1.2 candidate, full sign-off from a clean checkout, PASS with every own check and every loaded-view target met, recorded
+     - +36.7
+     - 0
+     - +8.5
+     - 18 edges over by one track (run R5, same layout)
+     - 0
+     - 7,622
+     - ``f7_release_candidate.rst``
+   * - R5
+     - bff1fd1
+     - release 1.2 sign-off from a clean checkout with eleven planted faults, PASS, every own check passed, nothing pending
+     - +36.7
+     - 0
+     - +8.5
+     - 18 edges over by one track
+     - 0
+     - 7,622
+     - ``r5_release.rst``
