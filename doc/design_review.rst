@@ -6,7 +6,8 @@ The plan was reviewed against the requirements by engineers who had no part
 in it, first as a whole (R1 to R31), again after the first fixes (S1 to
 S6), after the revised plan (C1 to C9), after the layout revision (D1 to
 D7), for the array's wiring over the tile (W1 to W5, V1 to V9) and for the
-spare cells (P1 to P5, Q1 to Q7). Each
+spare cells (P1 to P5, Q1 to Q7). Row K1 was found on the recorded layout
+of release 1.2. Each
 fault they could show is listed with its severity, its fix, and
 the test or run that covers it. No requirement was eased.
 
@@ -637,7 +638,9 @@ was then read against the requirements by a reviewer with no part in it
        them. The clock is held in both repairs; the re-shielding only adds
        shields where a clock wire has a free track without one, and added
        none in run F6. Hold in every case is measured afterwards and met.
-     - run F6
+       The first repair on extraction does not hold the clock; in release
+       1.2 that let the clock spread double (row K1).
+     - run F6; run F7 for release 1.2
    * - V8
      - The long-net rule has no exemption for clock nets, and a long net on
        an M6 array pin would lose access to its pin.
@@ -667,7 +670,8 @@ switching-case setup item at its cause) was reviewed before it was built
 (P1 to P5). The changed plan (groups beyond the macro ends, the group as
 built, the port delays of the array repair and the hold repair stage) was
 then read against the requirements by a reviewer with no part in it (Q1 to
-Q7). Rows that are not settled say so.
+Q7). Row K1 was found afterwards on the recorded layout. Rows that are not
+settled say so.
 
 .. list-table::
    :header-rows: 1
@@ -686,6 +690,7 @@ Q7). Rows that are not settled say so.
        flip-flops are placed LOCKED, left free until the tree is built and
        marked before the repair stages.
      - run T6 (the tree stage marks 106 spare flip-flops), the spare report
+       of runs F7 and R5
    * - P2
      - A 25 um square grid gives exactly 25 um in open area before rounding
        and the group's extent, a macro removes grid points and leaves its
@@ -731,8 +736,8 @@ Q7). Rows that are not settled say so.
        case, so the stage keeps the padding (2,353 buffers). Every case is
        timed again on the finished layout, and a path that cannot meet both
        setup and hold would show there as a miss.
-     - run T6 (every loaded-view target met, hold case +2.0 ps). Not yet
-       run through sign-off.
+     - runs T6 and F7 (every loaded-view target met, hold case +2.0 ps),
+       release run R5
    * - Q2
      - The port-delay correction could charge the reconvergence credit
        twice, input paths get only the flat margin, and the output stage
@@ -744,8 +749,8 @@ Q7). Rows that are not settled say so.
        output stage is shortened by the repair's own sizing against these
        delays, not by a separate step. Switching-case setup at least 0 is a
        target of the loaded view.
-     - run T6 (switching-case setup +2.4 ps). A per-port table of repair
-       against loaded slack was not made.
+     - runs T6 and F7 (switching-case setup +2.4 ps). A per-port table of
+       repair against loaded slack was not made.
    * - Q3
      - The port delays refer to the register nearest the mean arrival,
        picked again in every session, so views and sessions may time a
@@ -777,7 +782,7 @@ Q7). Rows that are not settled say so.
      - minor
      - The specification (section Spare cells) now gives the built figures:
        53 groups, 848 cells, 104.3 um².
-     - the spare report of run T6
+     - the spare report of runs T6, F7 and R5
    * - Q7
      - The groups beyond the macro ends depend on where the grid falls, and
        the boundary rows use most of the reach allowance.
@@ -785,4 +790,20 @@ Q7). Rows that are not settled say so.
      - The end groups are derived by the placement script from the dropped
        grid points, not listed by hand. The worst reach (23.19 um) lies at a
        site in the bottom row.
-     - the spare report of run T6, its planted fault
+     - the spare report of runs T6, F7 and R5, its planted fault in run R5
+   * - K1
+     - Found on the recorded layout, not by the reviewer: the loaded view's
+       clock spread (couplings twice less none, SS) doubled against 1.1, a
+       median of 9.2 ps and at most 26.9 ps against 4.4 ps and 14.2 ps. The
+       first repair on extraction does not hold the clock and reroutes the
+       upper wires of 114 clock nets (1.1: 79); the later re-shielding added
+       1,994 pieces and left 799 out for want of a strap (1.1: 418), and the
+       first round's shields stay beside tracks that the clock has left.
+     - moderate
+     - Open. Every clock target of the loaded view is still met (skew from
+       latest twice to earliest none 62.3 ps against 80 ps), but the hold
+       case lost 3.7 ps against 1.1. The fix, holding the clock in that
+       repair as in the later ones, changes the base layers and was not
+       made in release 1.2.
+     - run F7, loaded view, and a rebuild of release 1.1's commit compared
+       stage by stage

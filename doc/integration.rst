@@ -9,8 +9,8 @@ reserved tracks, power straps and the mesh pins line up across every seam.
 The mesh pins of opposite edges are mirror images of each other, which is
 what lets an unmirrored neighbour meet them.
 
-Figures below come from run F6, the layout of release 1.1, unless stated
-otherwise. Figures that rest
+Figures below come from runs F7 and R5, the layout of release 1.2, unless
+stated otherwise; where a figure is release 1.1's (run F6), it says so. Figures that rest
 on the SRAM's abstract, typical-only model are estimates.
 
 Views
@@ -112,7 +112,9 @@ Clocks
 A BUFx16f stands at the ``clk`` pin, and most ``clk`` sinks are six cells
 below the pin. The insertion delay from the ``clk`` pin to the registers at
 the ports of each edge, midway between the early and the late derate, is
-(run F6, bare tile):
+(``make clock_structure`` on the routed design of release 1.2, run R5,
+bare tile; outputs count the registers in their fan-in, inputs the
+registers that capture them, and the processor port both):
 
 .. list-table::
    :header-rows: 1
@@ -126,40 +128,41 @@ the ports of each edge, midway between the early and the late derate, is
      - processor port, slow
      - processor port, fast
    * - north
-     - 257.0 to 275.1
-     - 159.2 to 173.3
-     - 222.0 to 274.4
-     - 139.5 to 171.3
-     - 256.7 to 275.1
-     - 159.3 to 173.4
+     - 242.3 to 264.5
+     - 136.7 to 160.7
+     - 205.5 to 262.0
+     - 123.8 to 161.6
+     - 242.3 to 264.6
+     - 136.7 to 161.0
    * - east
-     - 254.6 to 269.4
-     - 152.7 to 167.4
-     - 216.1 to 272.3
-     - 131.1 to 168.2
-     - 251.2 to 263.9
-     - 150.8 to 165.8
+     - 242.3 to 261.9
+     - 136.7 to 161.5
+     - 213.4 to 259.6
+     - 130.8 to 159.1
+     - 242.3 to 261.0
+     - 136.7 to 159.6
    * - south
-     - 255.6 to 270.5
-     - 155.9 to 172.2
-     - 222.7 to 267.4
-     - 140.5 to 169.6
-     - 259.2 to 271.0
-     - 157.6 to 172.2
+     - 242.3 to 263.8
+     - 136.7 to 161.6
+     - 210.3 to 258.6
+     - 126.4 to 159.0
+     - 242.2 to 263.5
+     - 136.5 to 157.7
    * - west
-     - 257.8 to 274.4
-     - 159.3 to 172.7
-     - 225.4 to 284.3
-     - 142.4 to 180.6
-     - 258.1 to 265.4
-     - 159.3 to 167.9
+     - 242.3 to 263.5
+     - 136.7 to 159.8
+     - 208.7 to 263.6
+     - 124.5 to 158.6
+     - 242.3 to 263.3
+     - 136.7 to 159.7
 
 Figures are in ps. The lowest mesh input figures are the clock gates that
-enable the input buffers. Over all 12,429 ``clk`` sinks, SRAMs included,
-the insertion is 249.7 ps to 300.2 ps at the slow corner and 149.9 ps to
-182.1 ps at the fast corner. With the array's wires on the reserved tracks
-the clock moves little, since shields stand between them and the upper
-clock wires. At the slow corner the mesh registers see:
+enable the input buffers. Over all 12,535 ``clk`` sinks, SRAMs and the 106
+spare flip-flops included, the insertion is 235.8 ps to 287.4 ps at the
+slow corner and 135.3 ps to 170.3 ps at the fast corner (run R5). With the
+array's wires on the reserved tracks the clock moves little, since shields
+stand between them and the upper clock wires. In release 1.1 (run F6) the
+mesh registers saw at the slow corner:
 
 .. list-table::
    :header-rows: 1
@@ -191,9 +194,16 @@ clock wires. At the slow corner the mesh registers see:
      - 232.0 to 293.2
      - 235.6 to 296.3
 
+In release 1.2 the clock moves more with the array's wires: per clock pin,
+the late arrival with the couplings twice less that with none is 9.2 ps at
+the median and at most 26.9 ps, against 4.4 ps and 14.2 ps in 1.1 (run F7),
+since a repair after routing moved clock wires away from their shields
+(specification, section Array wiring over the tile). The loaded view's
+clock targets below are still met.
+
 ``clk`` must reach every tile's pin with the same arrival, since the links
 close edge to edge. ``pclk`` is asynchronous to ``clk``, runs at 100 MHz,
-and reaches its 78 sinks in 86 to 93 ps (slow corner).
+and reaches its 78 sinks in 88.1 to 95.4 ps (slow corner, run R5).
 
 Seam timing
 ===========
@@ -207,7 +217,8 @@ worst setup slack (slow corner) plus those 130 ps, less any offset by
 which the receiving tile's clock arrives early. Its hold allowance is the
 sum of the two sides' worst hold slack (fast corner), less the offset by
 which the receiving clock arrives late. The minimum delays at the mesh
-ports are 0 ps on both sides. On the bare tile (run F6):
+ports are 0 ps on both sides. On the bare tile (``make seam_report``,
+release 1.2, run R5):
 
 .. list-table::
    :header-rows: 1
@@ -219,30 +230,30 @@ ports are 0 ps on both sides. On the bare tile (run F6):
      - hold allowance
      - 5% of both insertions + 8 ps
    * - north to south, data
-     - 103.0 ps
-     - 233 ps
-     - 51.9 ps
-     - 25.2 ps
+     - 90.8 ps
+     - 220 ps
+     - 59.3 ps
+     - 24.2 ps
    * - south to north, data
-     - 108.1 ps
-     - 238 ps
-     - 63.4 ps
-     - 25.1 ps
+     - 127.1 ps
+     - 257 ps
+     - 63.9 ps
+     - 24.0 ps
    * - west to east, data
-     - 68.5 ps
-     - 198 ps
-     - 58.9 ps
-     - 25.4 ps
+     - 90.3 ps
+     - 220 ps
+     - 55.6 ps
+     - 23.7 ps
    * - east to west, data
-     - 99.2 ps
-     - 229 ps
-     - 69.3 ps
-     - 24.8 ps
+     - 105.8 ps
+     - 235 ps
+     - 60.1 ps
+     - 23.9 ps
    * - credits, every direction
-     - 122.6 ps or more
-     - 252 ps or more
-     - 85.3 ps or more
-     - 24.7 ps or less
+     - 171.8 ps or more
+     - 301 ps or more
+     - 78.5 ps or more
+     - 23.7 ps or less
 
 The last column is the offset that 5% on-chip variation of each tile's own
 insertion delay at the fast corner gives, plus the 8 ps hold uncertainty.
@@ -261,8 +272,8 @@ timing window known to the tile. Each coupling between a tile net and an
 array wire is counted twice where the wire may switch against it, none
 where it may switch with it, and once where it is quiet.
 ``make array_wire_report`` builds that loaded view from the routed design
-and times it. The figures of the release 1.2 candidate (run T6, the layout
-with spare cells) against the bare tile:
+and times it. The figures of release 1.2 (run F7, the layout with spare
+cells) against the bare tile:
 
 .. list-table::
    :header-rows: 1
@@ -305,7 +316,7 @@ The bare column here comes from the same extraction settings as the loaded
 view, which keep every coupling. Release 1.1 (run F6) missed setup in the
 switching case by 3.4 ps on two paths to east mesh outputs, and on release
 1.0 the same view gave -218.0 ps of switching setup and -36.9 ps of hold in
-the hold case (run L1). The worst switching path of run T6 runs from
+the hold case (run L1). The worst switching path of run F7 runs from
 ``mesh_n_in_data[59]`` to the north input's persistent queue. Across the
 seam, with both tiles loaded, the hold allowance in the hold case is:
 
@@ -348,8 +359,9 @@ clock offsets within that. For the tile's figures to hold, the array must
   analyse,
 * keep the clock offset between neighbours within the 16.6 ps above.
 
-These figures are of run T6, which was not run through sign-off. Release
-1.1's figures (run F6) stand for its own commit.
+These figures are of run F7, the recorded sign-off of release 1.2, whose
+routed design the release run R5 rebuilt byte for byte. Release 1.1's
+figures (run F6) stand for its own commit.
 
 Timing models
 =============
@@ -360,7 +372,8 @@ the clock pins, with the clock tree inside, and include the derates of the
 constraints (5% on cells and wires, 10% on the SRAM), but no clock
 uncertainty and no input driver. The models leave out the clk and pclk
 crossing exceptions, which only makes them stricter. The clock latency
-inside them, from the clock pin to the register clock pins, is:
+inside them, from the clock pin to the register clock pins, is (the
+manifest of ``make handoff``, run R5):
 
 .. list-table::
    :header-rows: 1
@@ -370,11 +383,11 @@ inside them, from the clock pin to the register clock pins, is:
      - ``clk``
      - ``pclk``
    * - slow
-     - 221.0 to 311.0 ps, mean 253.1 ps
-     - 61.7 to 80.9 ps, mean 69.8 ps
+     - 205.0 to 297.5 ps, mean 240.0 ps
+     - 62.2 to 81.5 ps, mean 70.4 ps
    * - fast
-     - 134.7 to 189.8 ps, mean 158.0 ps
-     - 37.5 to 50.8 ps, mean 43.0 ps
+     - 120.9 to 177.2 ps, mean 145.0 ps
+     - 37.9 to 51.1 ps, mean 43.4 ps
 
 An array that derates the tile again counts the on-chip variation twice.
 
@@ -425,7 +438,7 @@ There are 53 groups of sixteen cells, each 2.16 um wide and four rows
 (1.08 um) tall. 33 stand on a staggered 20 um grid over the standard-cell
 area, 12 at mid-height beside the long macro sides that face logic (one in
 each pair channel), and 8 beyond the macros' ends. Every standard-cell site
-is within 23.19 um of a complete group along a path round the macros (run T6).
+is within 23.19 um of a complete group along a path round the macros (run F7).
 Each group holds two INVx2, two BUFx2, two NAND2x1, two NOR2x1, one
 AOI21x1, one OAI21x1, one XOR2x1, one AO22x1 (with an inverter on one
 select, the group's two-input multiplexer), two SDFHx1 scan flip-flops, a
@@ -473,9 +486,9 @@ Supply
 
 The supply pins are on M9, with M8 and M9 straps at a pitch of 5.12 um or
 less that line up across tiles. Fed at every M9 strap, the tile's own
-static drop is 0.97% of the supply (an estimate, with 3 mW for each SRAM),
-so the array's grid from its bumps to the tiles' M9 straps has about 1.0%
-of the 2% limit left.
+static drop is 0.91% of the supply on VDD and 0.87% on VSS (sign-off's
+estimate, with 3 mW for each SRAM, run R5), so the array's grid from its
+bumps to the tiles' M9 straps has about 1.1% of the 2% limit left.
 
 Bring-up
 ========

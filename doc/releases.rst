@@ -2,8 +2,8 @@
 Releases
 ==========
 
-Each release is named by the commit that was signed off. The tags ``v1.0``
-and ``v1.1`` exist only in the repository where they were made, so a clone
+Each release is named by the commit that was signed off. The tags ``v1.0``,
+``v1.1`` and ``v1.2`` exist only in the repository where they were made, so a clone
 takes the commits from this table. Every release stays buildable from its commit
 with ``make signoff``.
 
@@ -35,10 +35,14 @@ with ``make signoff``.
      - run R3, ``make signoff SIGNOFF_FLAGS=--release``: SIGNOFF PASS, ten planted faults caught,
        every own check passed, one listed miss
    * - 1.2
-     - candidate, not signed off
-     - 848 spare cells in 53 groups in the base layers, the array repair
-       timing port paths as the loaded view does, and a hold repair stage
-       guarded by the loaded corner. Run T6 (commit 808a03e) passed every
-       project check and met every target of the loaded view.
-     - not yet: the record and release runs of ``make signoff`` were not
-       made
+     - bff1fd1
+     - A base-layer revision with the function unchanged: 848 spare cells
+       in 53 groups (LOCKED, dont_touch, spare flip-flops on chains 0 to 6)
+       for metal-only changes, with ``make spare_report`` in the own checks
+       and the hand-off view ``spares.tsv``; the array repair times port
+       paths as the loaded view does; a hold repair stage guarded by the
+       loaded corner. Setup in the switching case is met (+2.4 ps). The
+       loaded view's clock spread doubled against 1.1, within its targets.
+     - run R5, ``make signoff SIGNOFF_FLAGS=--release``: SIGNOFF PASS,
+       eleven planted faults caught, every own check passed, nothing
+       pending; recorded by run F7

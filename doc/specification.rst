@@ -1051,8 +1051,11 @@ The layout meets the coupling where it arises.
   no strap, or would come within 0.032 um of another net (0.048 um where the
   neighbour is not the clock wire beside it), are left out. The shields add
   ground capacitance, so the insertion rises by about 55 ps. The spread
-  falls to 1.9 ps to 14.2 ps at SS (median 4.4 ps, run F6), and with the
-  couplings counted none the insertion equals the bare one. A shield stands
+  falls to 1.9 ps to 14.2 ps at SS (median 4.4 ps, release 1.1, run F6),
+  and with the couplings counted none the insertion equals the bare one.
+  In release 1.2 the spread is larger again, a median of 9.2 ps and at most
+  26.9 ps (run F7), since the first repair on extraction moves clock wires
+  away from their shields (next bullets). A shield stands
   0.032 um from the array's wire on the next track, the kit's minimum
   spacing, and the router's rule check of the loaded view finds no
   violation between a stand-in wire and any shape of the block.
@@ -1070,10 +1073,17 @@ The layout meets the coupling where it arises.
   It checks hold again at the fast corner with a margin just under zero,
   since any margin has repair pad every end that meets hold narrowly. This
   pass changes no cell on the ``scan_en`` paths, which are constant in
-  ``func``. The clock cells and nets are held in both repairs, since the
-  shields lie beside the clock wires as routed, and a shield is added after
-  the last routing wherever a clock wire has a free track beside it without
-  one.
+  ``func``. The clock cells and nets are held in this repair and in the
+  hold repair stage below, since the shields lie beside the clock wires as
+  routed, and a shield is added after each of them wherever a clock wire has
+  a free track beside it without one. The first repair on extraction (hold
+  in both modes) does not hold the clock, and its rerouting moves the upper
+  wires of some clock nets: 79 in release 1.1 and 114 in release 1.2, where
+  the later re-shielding then added 1,994 pieces (9,506 um) and left 799
+  pieces out for want of a strap (1.1: 418), while the first round's shields
+  stay beside the tracks that the clock has left (run F7, against a rebuild
+  of release 1.1). Holding the clock in that repair too is the fix; it
+  changes the base layers and is not made in release 1.2.
 * The setup repair against the loaded view takes its port delays from a
   session of its own at the slow corner with the loaded parasitics, so that
   they refer to the same reference pin as the loaded view. With three
@@ -1218,8 +1228,8 @@ blockages.
 The reach is measured from every standard-cell site to the farthest cell of
 the nearest complete group, along a path on a 0.27 um grid that goes round
 the macro footprints, since M1 to M4 are blocked over a macro and a metal
-change cannot cross it. The worst reach of the routed design is 23.19 um (run
-T6), against the target of 25 um, at a site in the bottom row.
+change cannot cross it. The worst reach of the routed design is 23.19 um (runs
+T6 and F7), against the target of 25 um, at a site in the bottom row.
 
 Order in the flow
 -----------------
@@ -1249,8 +1259,8 @@ Cost
    :widths: 40 30 30
 
    * - figure
-     - release 1.1 (run R3)
-     - release 1.2 candidate (run T6)
+     - release 1.1 (run F6)
+     - release 1.2 (run F7)
    * - placed cells, spares, taps and fill excluded
      - 37,015
      - 38,822
@@ -1274,7 +1284,7 @@ Cost
      - 50.7 ps
 
 Most of the added placed cells are hold buffers of the hold repair stage
-(2,353 in run T6), not spares. The spares are not counted in the size
+(2,353 in run T6, whose routed design run F7 rebuilt byte for byte), not spares. The spares are not counted in the size
 figure of about 35,000 placed instances (section Size).
 
 Protocol model

@@ -10,8 +10,9 @@ the GDS are byte for byte those of a first release run of the same commit
 made in a folder where no lock could be found (there sign-off's lock check
 was not applicable, so that run is not counted), and every one of the 24
 figures in the record equals run F7's. The spare picture made from this
-DEF equals the committed one of run T6. The worst paths and the loaded
-view's figures are therefore those of F7. A release run of the same commit
+DEF equals the committed one of run T6. The loaded view's targets that R5
+printed (below) equal F7's; the worst path of each case is quoted in F7's
+record and was not listed again here. A release run of the same commit
 on an earlier machine also ended in SIGNOFF PASS, but its reports were
 lost with that machine, so this run is the one of record.
 
