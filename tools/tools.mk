@@ -87,3 +87,7 @@ $(MUTANT_PROOF_TARGETS): mutant_proof_%: tests/mutants/%.patch tests/mutants/%.s
 	cd $(MUTANT_PROOF_DIR)/$* && timeout $(MUTANT_PROOF_TIMEOUT_S) $(SBY) -f $*.sby > sby.log 2>&1 \
 	  || { tail -n 20 sby.log; exit 1; }
 	grep -E 'DONE \(PASS, rc=0\)' $(MUTANT_PROOF_DIR)/$*/sby.log
+
+# an ECO patch mapped onto the spare cells' masters alone
+ECO_MAP = $(GATESYN) --top {top} --lib {lib} -o {out} {source}
+ECO_WIRING_HOOK = tools/eco_wiring_hook.tcl
