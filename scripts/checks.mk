@@ -160,3 +160,80 @@ spare_check: scripts/spare_dump.tcl scripts/spare_report.py
 	SPARE_DB=$(SPARE_DB) SPARE_DUMP=$(SPARE_DUMP) $(PNR) scripts/spare_dump.tcl > $(PNR_DIR)/spare_dump.log 2>&1 \
 	  || { tail -n 20 $(PNR_DIR)/spare_dump.log; exit 1; }
 	python3 scripts/spare_report.py $(SPARE_DUMP) $(SPARE_CHAINS) --out $(PNR_DIR)/spare_report.txt
+
+# checks of a metal-only change on the base layers of release 1.2
+ECO_PNR_DIR ?= build/eco/pnr
+ECO_LIST ?= $(ECO_PNR_DIR)/eco_list.tsv
+ECO_CHECKS_DIR ?= $(CHECKS_DIR)/eco
+GDS_LAYERS = $(PYTHON_EXE) scripts/gds_layers.py
+RELEASED_GDS_LAYERS = doc/gds_layers_1.2.tsv
+ECO_LAYERS = M1-M5
+
+.PHONY: gds_layers eco_gds_layers eco_spare_check changed_paths
+
+# the rebuilt base layers against the released ones, layer by layer
+gds_layers: scripts/gds_layers.py
+	mkdir -p $(ECO_CHECKS_DIR)
+	set -o pipefail; $(GDS_LAYERS) compare $(RELEASED_GDS_LAYERS) $(PNR_DIR)/final.gds \
+	  | tee $(ECO_CHECKS_DIR)/gds_layers.txt
+
+# layers that the change touched, metal and vias from M1 to M5 only
+eco_gds_layers: scripts/gds_layers.py
+	mkdir -p $(ECO_CHECKS_DIR)
+	set -o pipefail; $(GDS_LAYERS) changes $(RELEASED_GDS_LAYERS) $(ECO_PNR_DIR)/final.gds --allow $(ECO_LAYERS) \
+	  | tee $(ECO_CHECKS_DIR)/gds_layer_changes.txt
+
+# spares of the change: used ones against its list, unused ones as in release 1.2
+eco_spare_check: scripts/spare_dump.tcl scripts/spare_report.py
+	mkdir -p $(ECO_CHECKS_DIR)
+	rm -f $(ECO_CHECKS_DIR)/spare_dump.tsv $(ECO_CHECKS_DIR)/spare_report.txt
+	SPARE_DB=$(ECO_PNR_DIR)/13_finish.odb SPARE_DUMP=$(ECO_CHECKS_DIR)/spare_dump.tsv $(PNR) scripts/spare_dump.tcl \
+	  > $(ECO_CHECKS_DIR)/spare_dump.log 2>&1 || { tail -n 20 $(ECO_CHECKS_DIR)/spare_dump.log; exit 1; }
+	python3 scripts/spare_report.py $(ECO_CHECKS_DIR)/spare_dump.tsv $(ECO_PNR_DIR)/scan_chains.txt \
+	  --eco-list $(ECO_LIST) --out $(ECO_CHECKS_DIR)/spare_report.txt
+
+# worst setup and hold through the nets of the change's list
+# Routed cases take the change's own extraction. The loaded cases are those
+# of the array wire check that time setup or hold on the loaded view, with
+# its port credit and, in the switching cases, its clock spread.
+CHANGED_PATHS_DIR = $(ECO_CHECKS_DIR)/changed_paths
+CHANGED_DB ?= $(ECO_PNR_DIR)/13_finish.odb
+CHANGED_SPEF ?= $(ECO_PNR_DIR)/13_finish.spef
+CHANGED_THREADS ?= 4
+CHANGED_ROUTED_ONLY ?= 0
+case_checks = $(subst $(comma), ,$(lastword $(subst :, ,$(1))))
+loaded_case = $(if $(filter bare,$(subst :, ,$(1))),,$(if $(filter setup hold,$(call case_checks,$(1))),$(1)))
+CHANGED_CASES = slow_func_routed:slow:func:routed:routed:setup fast_func_routed:fast:func:routed:routed:hold \
+  fast_shift_routed:fast:shift:routed:routed:hold
+CHANGED_LOADED_CASES = $(foreach case,$(ARRAY_CASES_FIRST),$(call loaded_case,$(case))) \
+  $(foreach case,$(ARRAY_CASES_SWITCHING),$(addsuffix :spread,$(call loaded_case,$(case))))
+
+changed_paths: scripts/changed_paths.tcl
+	rm -rf $(CHANGED_PATHS_DIR)
+	mkdir -p $(CHANGED_PATHS_DIR)
+	status=0; \
+	cases="$(CHANGED_CASES)"; \
+	if ls $(LOADED)_[0-9].spef > /dev/null 2>&1; then \
+	  cases="$$cases $(CHANGED_LOADED_CASES)"; \
+	else \
+	  echo "changed paths: no loaded view in $(ARRAY_WIRES_DIR), routed cases only"; \
+	  [ "$(CHANGED_ROUTED_ONLY)" = 1 ] || status=1; \
+	fi; \
+	for case in $$cases; do \
+	  IFS=: read name corner mode early late checks spread <<< "$$case"; \
+	  spef() { if [ $$1 = routed ]; then echo $(CHANGED_SPEF); else echo $(LOADED)_$$1.spef; fi; }; \
+	  checks=$${checks//arrivals/}; \
+	  extra=""; \
+	  if [ $$early != routed ]; then extra="CHANGED_PORT_CREDIT=1"; fi; \
+	  if [ -n "$$spread" ]; then extra="$$extra CHANGED_SPREAD=$(ARRAY_WIRES_DIR)/spread_slow.tsv"; fi; \
+	  env $$extra CHANGED_DB=$(CHANGED_DB) CHANGED_LIST=$(ECO_LIST) CHANGED_CASE=$$name CHANGED_CORNER=$$corner \
+	    CHANGED_SDC=constraints/$$mode.sdc CHANGED_SPEF_EARLY=$$(spef $$early) CHANGED_SPEF_LATE=$$(spef $$late) \
+	    CHANGED_CHECKS="$${checks//,/ }" CHANGED_REPORT=$(CHANGED_PATHS_DIR)/$$name.tsv \
+	    PNR_THREADS=$(CHANGED_THREADS) $(PNR) scripts/changed_paths.tcl > $(CHANGED_PATHS_DIR)/$$name.log 2>&1 \
+	    || status=1; \
+	  grep '^changed paths:' $(CHANGED_PATHS_DIR)/$$name.log | grep -v ' endpoints$$' \
+	    || tail -n 20 $(CHANGED_PATHS_DIR)/$$name.log; \
+	done; \
+	cat $(CHANGED_PATHS_DIR)/*.tsv > $(ECO_CHECKS_DIR)/changed_paths.tsv 2> /dev/null; \
+	if [ $$status = 0 ]; then echo "changed paths: PASS"; else echo "changed paths: FAIL"; fi; \
+	exit $$status

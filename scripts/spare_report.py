@@ -32,6 +32,9 @@ REACH_LIMIT_UM = 25.0
 REACH_WINDOW_UM = 60.0
 SHOWN = 5
 
+ECO_LIST_HEADER = ["kind", "name", "detail"]
+ECO_NET_CHANGES = ("rewired", "created")
+
 RECORD_FIELDS = {"units": 1, "prefix": 1, "die": 4, "row": 8, "macro": 6, "spare": 8, "pin": 4, "net": 2,
                  "connection": 3, "end": 1}
 
@@ -125,6 +128,129 @@ def read_chains(path):
     return chains, position
 
 
+def read_eco_list(path):
+    spares = {}
+    nets = {}
+    header = None
+    with open(path) as handle:
+        for number, line in enumerate(handle, 1):
+            line = line.rstrip("\n")
+            if not line.strip() or line.startswith("#"):
+                continue
+            fields = line.split("\t")
+            where = f"{path} line {number}"
+            if header is None:
+                if fields != ECO_LIST_HEADER:
+                    raise ReportError(f"{where}: expected the header {' '.join(ECO_LIST_HEADER)}")
+                header = fields
+                continue
+            if len(fields) != 3 or not fields[1]:
+                raise ReportError(f"{where}: expected 'kind name detail'")
+            kind, name, detail = fields
+            if kind == "spare":
+                if name in spares:
+                    raise ReportError(f"{where}: spare {name} twice")
+                spares[name] = detail
+            elif kind == "net":
+                if detail not in ECO_NET_CHANGES:
+                    raise ReportError(f"{where}: net {name} is '{detail}', not {' or '.join(ECO_NET_CHANGES)}")
+                if name in nets:
+                    raise ReportError(f"{where}: net {name} twice")
+                nets[name] = detail
+            else:
+                raise ReportError(f"{where}: unknown kind '{kind}'")
+    if header is None:
+        raise ReportError(f"{path} has no header")
+    return spares, nets
+
+
+def plural(count, noun):
+    return f"{count} {noun}{'' if count == 1 else 's'}"
+
+
+def find_used(design, groups):
+    """Spares that a change took into use, by the state of their pins."""
+    used = {}
+    for group, cells in sorted(groups.items()):
+        tie_nets = {f"{group}_{polarity}" for polarity in TIE_PINS}
+        for label, name in sorted(cells.items()):
+            cell_type = label_type(label)
+            pins = design["pins"].get(name, {})
+            if cell_type == FLOP:
+                net = pins.get("D", ("", "-"))[1]
+                if net != f"{group}_tielo":
+                    used[name] = f"D on {net}"
+            elif cell_type in TIE_PINS:
+                net = pins.get(TIE_PINS[cell_type], ("", "-"))[1]
+                outside = [end for end, io in design["connections"].get(net, [])
+                           if io == "INPUT" and not end.startswith(f"{group}_")]
+                if net != f"{group}_{cell_type}":
+                    used[name] = f"drives {net}"
+                elif outside:
+                    used[name] = f"{net} reaches {' '.join(outside)}"
+            else:
+                inputs = sorted(f"{pin} on {net}" for pin, (io, net) in pins.items()
+                                if io != "OUTPUT" and net not in tie_nets)
+                outputs = sorted(f"{pin} drives {net}" for pin, (io, net) in pins.items()
+                                 if io == "OUTPUT" and net != "-")
+                if inputs or outputs:
+                    used[name] = ", ".join(inputs + outputs)
+    return used
+
+
+def check_use(design, groups, in_use, eco_spares, eco_nets, findings):
+    findings.say(f"{'type':8} {'cells':>6} {'used':>6} {'unused':>6}")
+    counts = {label_type(label): [0, 0] for label in GROUP_CELLS}
+    for cells in groups.values():
+        for label, name in cells.items():
+            counts[label_type(label)][0] += 1
+            counts[label_type(label)][1] += name in in_use
+    for cell_type, (count, taken) in counts.items():
+        findings.say(f"{cell_type:8} {count:6d} {taken:6d} {count - taken:6d}")
+    findings.say(f"{'total':8} {sum(entry[0] for entry in counts.values()):6d} {len(in_use):6d} "
+                 f"{sum(entry[0] for entry in counts.values()) - len(in_use):6d}")
+    for group, cells in sorted(groups.items()):
+        taken = sorted(label for label, name in cells.items() if name in in_use)
+        if taken:
+            findings.say(f"  {group} used: {' '.join(taken)}")
+    for name, how in sorted(in_use.items()):
+        findings.say(f"    {name}: {how}")
+
+    problems = []
+    for name in sorted(in_use):
+        spare = design["spares"][name]
+        if name not in eco_spares:
+            problems.append(f"{name} ({spare['master']}) is used but not named by the ECO list")
+        elif eco_spares[name] != spare["master"]:
+            problems.append(f"{name} is a {spare['master']}, the ECO list says {eco_spares[name]}")
+    for name in sorted(set(eco_spares) - set(in_use)):
+        if name in design["spares"]:
+            problems.append(f"{name} is named by the ECO list but not used")
+        else:
+            problems.append(f"{name} is named by the ECO list but is no spare of the database")
+
+    # A used spare's own nets changed, so the list must name them too. Its
+    # group's tie nets and a flop's scan and clock pins are left out, and so
+    # is a flop output that still reaches only its chain.
+    unlisted = set()
+    for name in in_use:
+        group = name[:name.index("_", len(design["prefix"]))]
+        for pin, (io, net) in design["pins"].get(name, {}).items():
+            kept = net == "-" or net in (f"{group}_tiehi", f"{group}_tielo")
+            if label_type(name[len(group) + 1:]) == FLOP:
+                kept = kept or pin in ("SI", "SE", "CLK") or (
+                    pin == "QN" and len(design["fanouts"].get(f"{name}/QN", [])) <= 1)
+            if not kept and net not in eco_nets:
+                unlisted.add(f"{name}/{pin} is on {net}, which the ECO list does not name")
+    problems += sorted(unlisted)
+
+    cleared = sum(not design["spares"][name]["dont_touch"] for name in in_use)
+    findings.verdict("use", problems,
+                     f"{len(in_use)} used, each named by the ECO list with its master, dont_touch "
+                     f"cleared on {cleared}; the list names {plural(len(eco_spares), 'spare')} and "
+                     f"{plural(len(eco_nets), 'net')}")
+
+
 class Findings:
     def __init__(self):
         self.lines = []
@@ -194,18 +320,22 @@ def check_groups(design, findings):
     return groups, complete
 
 
-def check_placement(design, findings):
+def check_placement(design, findings, in_use=()):
     problems = []
     for name, spare in sorted(design["spares"].items()):
         if spare["status"] != "LOCKED":
             problems.append(f"{name} is {spare['status']}, not LOCKED")
-        if not spare["dont_touch"]:
+        if not spare["dont_touch"] and name not in in_use:
             problems.append(f"{name} is not dont_touch")
     count = len(design["spares"])
-    findings.verdict("placement", problems, f"{count} of {count} LOCKED and dont_touch")
+    if in_use:
+        findings.verdict("placement", problems, f"{count} of {count} LOCKED, the {count - len(in_use)} unused "
+                                                f"ones dont_touch")
+    else:
+        findings.verdict("placement", problems, f"{count} of {count} LOCKED and dont_touch")
 
 
-def check_ties(design, groups, findings):
+def check_ties(design, groups, findings, in_use=()):
     prefix = design["prefix"]
     problems = []
     outputs = 0
@@ -214,7 +344,7 @@ def check_ties(design, groups, findings):
         for label, name in sorted(cells.items()):
             cell_type = label_type(label)
             pins = design["pins"].get(name, {})
-            if cell_type == FLOP:
+            if cell_type == FLOP or name in in_use:
                 continue
             if cell_type in TIE_PINS:
                 pin = TIE_PINS[cell_type]
@@ -241,6 +371,8 @@ def check_ties(design, groups, findings):
     for group in sorted(groups):
         for polarity, pin in TIE_PINS.items():
             net = f"{group}_{polarity}"
+            if groups[group].get(f"{polarity}_0") in in_use:
+                continue
             if net not in design["nets"]:
                 problems.append(f"tie net {net} is missing")
                 continue
@@ -257,9 +389,10 @@ def check_ties(design, groups, findings):
         if re.match(rf"^{re.escape(prefix)}\d+_(tiehi|tielo)$", net) and net.rsplit("_", 1)[0] not in groups:
             problems.append(f"tie net {net} belongs to no group")
 
+    unused = " of unused spares" if in_use else ""
     findings.verdict("ties", problems,
-                     f"{inputs} inputs on their group's tie net, {nets} tie nets driven by their own tie cell "
-                     f"and reaching only their group, {outputs} combinational outputs open")
+                     f"{inputs} inputs{unused} on their group's tie net, {nets} tie nets driven by their own tie cell "
+                     f"and reaching only their group, {outputs} combinational outputs{unused} open")
 
 
 def stages(pin, cells):
@@ -272,7 +405,7 @@ def stages(pin, cells):
     return problems
 
 
-def check_flops(design, groups, chains_path, findings):
+def check_flops(design, groups, chains_path, findings, in_use=()):
     prefix = design["prefix"]
     flops = sorted(name for cells in groups.values() for label, name in cells.items() if label_type(label) == FLOP)
     problems = []
@@ -280,7 +413,7 @@ def check_flops(design, groups, chains_path, findings):
         group = name[:name.index("_", len(prefix))]
         pins = design["pins"].get(name, {})
         net = pins.get("D", ("", "-"))[1]
-        if net != f"{group}_tielo":
+        if net != f"{group}_tielo" and name not in in_use:
             problems.append(f"{name}/D is on {net}, not {group}_tielo")
 
         source, _, cells = design["traces"].get(f"{name}/SE", ("no trace", "-", []))
@@ -293,8 +426,10 @@ def check_flops(design, groups, chains_path, findings):
             gate = ", a clock gate" if CLOCK_GATE.match(master) else ""
             problems.append(f"{name}/CLK comes from {source} ({master}{gate}), not the clk port")
         problems += stages(f"{name}/CLK", cells)
+    taken = len([name for name in flops if name in in_use])
+    tied = f"{len(flops) - taken} unused ones" if in_use else f"{len(flops)}"
     findings.verdict("flops", problems,
-                     f"{len(flops)} with D on their group's tie-low net, SE from scan_en and CLK from clk "
+                     f"{tied} with D on their group's tie-low net, SE from scan_en and CLK from clk "
                      f"through buffers and inverter pairs, no clock gate")
 
     chains, position = read_chains(chains_path)
@@ -315,8 +450,14 @@ def check_flops(design, groups, chains_path, findings):
             problems.append(f"{name}/SI comes from {source} ({master}), expected {previous}")
         problems += stages(f"{name}/SI", cells)
 
+        # The output of a used flop also feeds the change's logic. Only its walk to the next element is checked.
         leaves = design["fanouts"].get(f"{name}/QN", [])
-        if [leaf for leaf, _, _ in leaves] != [following]:
+        if name in in_use:
+            if following not in [leaf for leaf, _, _ in leaves]:
+                problems.append(f"{name}/QN reaches {' '.join(leaf for leaf, _, _ in leaves) or 'nothing'}, "
+                                f"not {following}")
+            leaves = [leaf for leaf in leaves if leaf[0] == following]
+        elif [leaf for leaf, _, _ in leaves] != [following]:
             problems.append(f"{name}/QN reaches {' '.join(leaf for leaf, _, _ in leaves) or 'nothing'}, "
                             f"expected only {following}")
         for _, _, cells in leaves:
@@ -326,9 +467,15 @@ def check_flops(design, groups, chains_path, findings):
             if name.startswith(prefix) and name not in design["spares"]:
                 problems.append(f"chain {chain} lists {name}, which is not in the database")
     chain_list = " ".join(str(chain) for chain in sorted(used)) or "none"
-    findings.verdict("chains", problems,
-                     f"{len(flops)} flops on chains {chain_list}, SI from the previous element and QN to the next "
-                     f"through buffers and inverter pairs only")
+    if taken:
+        findings.verdict("chains", problems,
+                         f"{len(flops)} flops on chains {chain_list}, SI from the previous element and QN to the "
+                         f"next through buffers and inverter pairs, only to the next on the {len(flops) - taken} "
+                         f"unused ones")
+    else:
+        findings.verdict("chains", problems,
+                         f"{len(flops)} flops on chains {chain_list}, SI from the previous element and QN to the next "
+                         f"through buffers and inverter pairs only")
 
 
 def passes(blocked, big):
@@ -368,7 +515,7 @@ def distances(sources, blocked, infinity):
         total = new_total
 
 
-def check_reach(design, complete, groups, findings):
+def check_reach(design, complete, groups, findings, limited=True):
     dbu = design["units"]
     heights = {row[5] for row in design["rows"]}
     if len(heights) != 1:
@@ -441,19 +588,23 @@ def check_reach(design, complete, groups, findings):
     grid_note = (f"every site of {len(design['rows'])} rows ({len(site_x)} sites), grid {pitch / dbu:.2f} um, "
                  f"up to {(site_error.max() + cell_error) / dbu:.3f} um of rounding added")
     problems = []
-    if not complete:
-        problems.append("no complete group")
-    elif unreached.any():
-        problems.append(f"{int(unreached.sum())} sites have no complete group within {REACH_WINDOW_UM:.0f} um")
-    elif (figure > REACH_LIMIT_UM).any():
-        problems.append(f"{int((figure > REACH_LIMIT_UM).sum())} sites over {REACH_LIMIT_UM:.0f} um, "
-                        f"worst {figure[worst]:.2f} um")
+    if limited:
+        if not complete:
+            problems.append("no complete group")
+        elif unreached.any():
+            problems.append(f"{int(unreached.sum())} sites have no complete group within {REACH_WINDOW_UM:.0f} um")
+        elif (figure > REACH_LIMIT_UM).any():
+            problems.append(f"{int((figure > REACH_LIMIT_UM).sum())} sites over {REACH_LIMIT_UM:.0f} um, "
+                            f"worst {figure[worst]:.2f} um")
     where = f"site ({site_x[worst] / dbu:.3f}, {site_y[worst] / dbu:.3f})"
+    limit = f"limit {REACH_LIMIT_UM:.0f} um" if limited else "no limit"
+    if not limited and unreached.any():
+        findings.say(f"reach: {int(unreached.sum())} sites have no complete group within {REACH_WINDOW_UM:.0f} um")
     if unreached[worst]:
         findings.say(f"reach: no complete group within {REACH_WINDOW_UM:.0f} um of {where} ({grid_note})")
     else:
         findings.say(f"reach: worst {figure[worst]:.2f} um at {where} to {complete[site_owner[worst]]}, "
-                     f"limit {REACH_LIMIT_UM:.0f} um ({grid_note})")
+                     f"{limit} ({grid_note})")
         worst_by_group = np.zeros(len(complete))
         reached = ~unreached
         np.maximum.at(worst_by_group, site_owner[reached], figure[reached])
@@ -461,7 +612,14 @@ def check_reach(design, complete, groups, findings):
         entries = [f"{group} {value:6.2f}" for group, value in zip(complete, worst_by_group)]
         for start in range(0, len(entries), 4):
             findings.say("  " + "   ".join(entries[start:start + 4]))
-    findings.verdict("reach", problems, f"worst {figure[worst]:.2f} um, limit {REACH_LIMIT_UM:.0f} um")
+    if limited:
+        findings.verdict("reach", problems, f"worst {figure[worst]:.2f} um, {limit}")
+    else:
+        worst_figure = "none reached" if unreached[worst] else f"{figure[worst]:.2f} um"
+        findings.verdict("reach", problems, f"worst {worst_figure} over the {len(complete)} complete groups "
+                                            f"that the change left unused, {limit}")
+        findings.say(f"note: the reach limit of {REACH_LIMIT_UM:.0f} um applies to the unused grid of release 1.2 "
+                     f"only, so after a change the reach of the groups left complete is reported without a limit")
 
 
 def main():
@@ -469,16 +627,27 @@ def main():
     parser.add_argument("dump", help="records written by scripts/spare_dump.tcl")
     parser.add_argument("chains", help="scan chains, one 'chain instance' line per element in shift order")
     parser.add_argument("--out", help="copy of the report")
+    parser.add_argument("--eco-list", help="list of a metal-only change: the spares it uses and the nets it rewires")
     args = parser.parse_args()
 
     findings = Findings()
     try:
         design = read_dump(args.dump)
         groups, complete = check_groups(design, findings)
-        check_placement(design, findings)
-        check_ties(design, groups, findings)
-        check_flops(design, groups, args.chains, findings)
-        check_reach(design, complete, groups, findings)
+        if args.eco_list:
+            eco_spares, eco_nets = read_eco_list(args.eco_list)
+            in_use = find_used(design, groups)
+            check_use(design, groups, in_use, eco_spares, eco_nets, findings)
+            check_placement(design, findings, in_use)
+            check_ties(design, groups, findings, in_use)
+            check_flops(design, groups, args.chains, findings, in_use)
+            remaining = [group for group in complete if not any(name in in_use for name in groups[group].values())]
+            check_reach(design, remaining, groups, findings, limited=False)
+        else:
+            check_placement(design, findings)
+            check_ties(design, groups, findings)
+            check_flops(design, groups, args.chains, findings)
+            check_reach(design, complete, groups, findings)
     except (ReportError, OSError, ValueError, KeyError, IndexError) as error:
         findings.failed.append(f"cannot run: {error}")
     if findings.failed:
