@@ -4,6 +4,7 @@ SHELL = /bin/bash
 
 SIGNOFF = signoff
 SIGNOFF_CONFIG = signoff/dmr_node.toml
+ECO_SIGNOFF_CONFIG = signoff/dmr_node_eco1.toml
 SIGNOFF_FLAGS ?=
 
 # content stamps
@@ -19,6 +20,7 @@ include tools/tools.mk
 include flow/flow.mk
 include scripts/checks.mk
 include flow/handoff.mk
+include flow/eco.mk
 
 # function: design rules, bench on the RTL, mutants
 .PHONY: bench function
@@ -53,17 +55,22 @@ test:
 own_checks: gds
 	status=0; \
 	for target in clock_report layer_report vt_share placement_figures scan_check xcheck seam_report exception_report \
-	    array_wire_geometry array_wire_timing spare_report; do \
+	    array_wire_geometry array_wire_timing spare_report gds_layers; do \
 	  $(MAKE) --no-print-directory $$target VT_DESIGN=$(PNR_DIR)/final.def \
 	    SCAN_NETLIST=$(PNR_DIR)/final.v XCHECK_NETLIST=$(PNR_DIR)/final.v || status=1; \
 	done; \
 	exit $$status
 
-# full sign-off from a clean checkout: GDS and hand-off views, then the command and the own checks
+# full sign-off from a clean checkout: release 1.2's layout and views, the
+# command and the own checks on it, then the ECO of release 1.3 on that
+# layout, its views, the command and the own checks on it
 .PHONY: signoff
 signoff: gds
 	status=0; \
 	$(MAKE) --no-print-directory handoff || status=1; \
 	$(SIGNOFF) run $(SIGNOFF_CONFIG) $(SIGNOFF_FLAGS) || status=1; \
 	$(MAKE) --no-print-directory own_checks || status=1; \
+	$(MAKE) --no-print-directory eco_handoff || status=1; \
+	$(SIGNOFF) run $(ECO_SIGNOFF_CONFIG) $(SIGNOFF_FLAGS) || status=1; \
+	$(MAKE) --no-print-directory eco_own_checks || status=1; \
 	exit $$status

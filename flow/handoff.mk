@@ -33,7 +33,7 @@ $(HANDOFF_DIR)/pin_order.tsv: $(PNR_DIR)/final.def flow/pin_order.py $(ROUTED_DE
 
 $(HANDOFF_DIR)/spares.tsv: $(PNR_DIR)/final.def flow/spare_list.py $(ROUTED_DEF_SCRIPTS)
 	mkdir -p $(HANDOFF_DIR)
-	python3 flow/spare_list.py $< $@
+	python3 flow/spare_list.py $< $@ $(SPARE_LIST_OPTIONS)
 
 # netlists and parasitics
 $(HANDOFF_BASE).v $(HANDOFF_BASE).pg.v $(HANDOFF_BASE).spef &: $(PNR_DIR)/final.def flow/views.tcl
