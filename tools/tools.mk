@@ -22,6 +22,16 @@ $(SYNTH_NETLIST): $(call content_stamp,synth,tools/synth.tcl $(RTL_FILES) constr
 .PHONY: synth
 synth: $(SYNTH_NETLIST)
 
+# the patched copy of release 1.3, by the same script
+ECO_SYNTH_DIR = build/eco/synth
+ECO_SYNTH_NETLIST = $(ECO_SYNTH_DIR)/dmr_node.v
+
+$(ECO_SYNTH_NETLIST): build/eco/src/design.json $(call content_stamp,eco_synth,tools/synth.tcl constraints/func.sdc constraints/common.sdc)
+	mkdir -p $(ECO_SYNTH_DIR)
+	$(GATESYN) tools/synth.tcl $(ECO_SYNTH_DIR) $(WH_DEPTH) $(ECO_RTL_FILES) > $(ECO_SYNTH_DIR)/synth.log 2>&1 \
+	  || { tail -n 30 $(ECO_SYNTH_DIR)/synth.log; exit 1; }
+	grep -E '\[FLOW-04[0-2]\]' $(ECO_SYNTH_DIR)/synth.log
+
 # equivalence of a netlist with the RTL
 EQCHECK = eqcheck
 EQUIV_NETLIST ?= $(SYNTH_NETLIST)
