@@ -23,16 +23,7 @@ $(ECO_SRC)/design.json: $(call content_stamp,eco_src,$(ECO_PATCHES) design.json 
 .PHONY: eco_src
 eco_src: $(ECO_SRC)/design.json
 
-# the patched copy through the same synthesis script
-ECO_SYNTH_DIR = $(ECO_DIR)/synth
-ECO_SYNTH_NETLIST = $(ECO_SYNTH_DIR)/dmr_node.v
-
-$(ECO_SYNTH_NETLIST): $(ECO_SRC)/design.json $(call content_stamp,eco_synth,tools/synth.tcl constraints/func.sdc constraints/common.sdc)
-	mkdir -p $(ECO_SYNTH_DIR)
-	$(GATESYN) tools/synth.tcl $(ECO_SYNTH_DIR) $(WH_DEPTH) $(ECO_RTL_FILES) > $(ECO_SYNTH_DIR)/synth.log 2>&1 \
-	  || { tail -n 30 $(ECO_SYNTH_DIR)/synth.log; exit 1; }
-	grep -E '\[FLOW-04[0-2]\]' $(ECO_SYNTH_DIR)/synth.log
-
+# the patched copy through the same synthesis script (tools/tools.mk)
 .PHONY: eco_synth
 eco_synth: $(ECO_SYNTH_NETLIST)
 
