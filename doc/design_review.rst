@@ -5,11 +5,13 @@ Design review
 The plan was reviewed against the requirements by engineers who had no part
 in it, first as a whole (R1 to R31), again after the first fixes (S1 to
 S6), after the revised plan (C1 to C9), after the layout revision (D1 to
-D7), for the array's wiring over the tile (W1 to W5, V1 to V9) and for the
-spare cells (P1 to P5, Q1 to Q7). Row K1 was found on the recorded layout
-of release 1.2. Each
-fault they could show is listed with its severity, its fix, and
-the test or run that covers it. No requirement was eased.
+D7), for the array's wiring over the tile (W1 to W5, V1 to V9), for the
+spare cells (P1 to P5, Q1 to Q7), for the metal-only change of release
+1.3 (E1 to E5) and for the fourth term of its window (F1 to F8). Row K1
+was found on the recorded layout of release 1.2, and row E6 by the bench
+on the patched RTL of release 1.3. Each fault they could show is listed
+with its severity, its fix, and the test or run that covers it. No
+requirement was eased.
 
 Review of the plan
 ==================
@@ -375,9 +377,14 @@ no part in it, who worked concrete cases through it.
        moves the pointer to the base, which can put two ring words on one
        bank back to back and break the 10-cycle wait.
      - minor
-     - Software writes the ring registers only while no persistent frame is
-       arriving at the local port, stated as a condition of the bound.
-     - the interface document, section Concurrent requests
+     - In release 1.2 and earlier software writes the ring registers only
+       while no persistent frame is arriving at the local port, stated as a
+       condition of the bound. From release 1.3 the register file refuses a
+       ring write while a route into the local port is enabled or a frame
+       is still arriving there (rows E1 to E6 and F1 to F8), and the bound
+       holds without the rule.
+     - the interface document, section Concurrent requests, and from
+       release 1.3 bench run ``test=ring_window``
    * - C6
      - The bridge's handling of a ``clk`` reset was underspecified. It did
        not say in which cycles the ``clk`` side may perform an access, nor
@@ -807,3 +814,251 @@ settled say so.
        made in release 1.2.
      - run F7, loaded view, and a rebuild of release 1.1's commit compared
        stage by stage
+
+Review of the metal-only change
+===============================
+
+The plan for release 1.3 (a write to RING_BASE or RING_SIZE refused while
+a persistent frame is arriving at the local port, made in metal only on the
+base layers of release 1.2) was read against the requirements by a
+reviewer with no part in it (E1 to E5). Row E6 was found afterwards by the
+bench on the patched RTL, and its fix, a fourth term of the window, was
+reviewed in turn (F1 to F8, below). Rows that are not settled say so. No
+run of the ECO's sign-off, timing or loaded view is recorded yet, so rows
+covered by those runs are not settled.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 5 33 8 30 24
+
+   * - id
+     - failing case
+     - severity
+     - fix
+     - covered by
+   * - E1
+     - A one-word frame has its head and tail on one flit and never sets
+       HELD[4]. With a window of HELD[4] alone, ring base 0, size 64 and the
+       pointer at word 8 (bank 0), a one-word frame in cycle *c* and an
+       eight-word frame in *c* + 1, a RING_BASE write in *c* + 1 is
+       accepted. The first frame's word goes to word 8 and the second
+       frame's first word to word 0 in the next cycle, so bank 0 takes two
+       ring writes back to back.
+     - serious
+     - The window is the OR of an enabled route into the local port,
+       HELD[4], a persistent flit in the local output register and a
+       non-empty persistent receive buffer. Every cycle up to the frame's
+       head and after it is refused while the route is enabled, and the
+       output register term also refuses *c* + 1.
+     - bench run ``test=ring_window`` (writes from *c* - 1 to *c* + 3
+       beside a one-word frame, and beside one-word frames back to back
+       and a one-word frame ahead of an eight-word one), and on the ECO's
+       netlist by the gate simulation of the ECO sign-off configuration
+   * - E2
+     - RING_BASE and RING_SIZE are two writes. The base is written with no
+       frame arriving, a 128-word frame starts, and the size write is
+       refused, so the frame runs over 128 words of a ring meant to hold 64
+       and overwrites coefficients. No use of PSLVERR makes the pair safe.
+     - serious
+     - The refusal protects the bank wait only. The interface document
+       gives the steps for moving the ring: disable the persistent routes
+       into the local port, wait for HELD[4] clear and the last record,
+       write both registers and check PSLVERR on both, enable the routes
+       again. With the routes disabled no frame can start between the two
+       writes, and a route enabled between them refuses the second.
+     - the interface document, sections Register map, Moving the receive
+       ring and Concurrent requests, and bench run ``test=ring_window``
+       (the ring move with frames still arriving, and the pair with a
+       route enabled between the writes)
+   * - E3
+     - A registered window refuses in cycle *t* on the window of *t* - 1.
+       Its first refusal is in *c* + 2, so the write in *c* + 1, the first
+       that can split a frame, is accepted.
+     - serious
+     - No registered window. The window is combinational from registers,
+       and a setup miss on its path is met by the choice of spares, a
+       spare buffer and the wire's layer, or listed.
+     - the ECO's timing runs, with the changed paths in every view, and
+       the bench's writes at each end of the window
+       (``test=ring_window``)
+   * - E4
+     - Clock nets at the leaf level run on M4 and below without shields.
+       An ECO wire routed beside the register file's leaf net at minimum
+       spacing delays its capture clock, where the hold case has little
+       margin. The plan also took insertion, skew and IR drop as unmoved,
+       which a correct ECO may not meet exactly.
+     - serious
+     - ECO wires keep one free track beside every clock net on M1 to M5.
+       Every path is timed again by sign-off and the loaded view, and
+       insertion, skew and IR drop are reported against their limits and
+       against release 1.2, with any change explained.
+     - the ECO's sign-off and loaded-view runs
+   * - E5
+     - If the mapping gated RING_BASE, RING_SIZE and PSLVERR but not the
+       restart register, a refused write would still move the pointer,
+       and checks on the resynthesized netlist alone would pass.
+     - serious, answered
+     - The final netlist is written from the ECO's layout. Equivalence
+       proves it against the resynthesized patched RTL register by
+       register, and the gate simulation runs every bench run on it. The
+       configuration takes its layout files from the ECO's layout.
+     - ECO sign-off configuration, equiv, rtl and gatesim on the ECO's
+       netlist
+   * - E6
+     - With the window of three frame terms, a write accepted between two
+       frames still moves the pointer next to both. An eight-word frame's
+       last word falls on bank 0, the write comes in the cycle after that
+       word is written, and a one-word frame's head leaves its buffer in
+       the same cycle, so its word goes to the base, also on bank 0, four
+       cycles later. With one-word packets to bank 0 around them, a
+       processor sees W W R W W R W R W R W G and waits 11 cycles.
+     - serious
+     - Answered by a fourth term, ``route_into_local``, which refuses a
+       ring write while any route of inputs 0 to 3 into the local port is
+       enabled. A write between frames is then accepted only with every
+       such route disabled, the next frame's head leaves only after a
+       later route write, and its first word comes at least 63 cycles
+       after the last word at the old pointer (specification, section
+       Worst wait for a bank). The 10-cycle bound holds without a software
+       rule from release 1.3.
+     - bench run ``test=ring_window``: the case of this row, now refused
+       (figure ``ring_between_wait_cycles``), and the write accepted with
+       the route disabled and enabled again at the fastest APB rate
+       (``ring_enable_wait_cycles``), both at most 10
+
+Review of the fourth term
+=========================
+
+A reviewer who saw only the requirements and the plan read the fourth
+term of the window (an enabled route of inputs 0 to 3 whose OUT has bit 2
+set, beside HELD[4], the local output register and the persistent receive
+buffer) and made the findings below. Each is answered in the plan.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 5 33 8 30 24
+
+   * - id
+     - failing case
+     - severity
+     - what the plan now says
+     - covered by
+   * - F1
+     - The plan did not say where a route is latched. A head that waited
+       at its input with a route to port 4 latched while the route is
+       disabled would be neither in the route term nor in the frame terms,
+       and would reopen row E6.
+     - serious
+     - A route is latched when the head leaves its input, in cycle *c*, at
+       edge *c* + 1, and a latched route to port 4 is exactly HELD[4]. A
+       head that waits in its buffer holds no latched route, takes the
+       route in force when it leaves, and is discarded if that route is
+       disabled. The rest of a latched frame leaves for the local port
+       after its route is disabled, and HELD[4] covers it up to its tail
+       (specification, section Refused ring writes).
+     - bench run ``test=ring_window``: a frame latched into the local
+       port, the rest of it held upstream, its route disabled, HELD and
+       PROUTE read, and ring writes refused 40 cycles before its tail and
+       in the cycle of its tail, then accepted three cycles after it
+   * - F2
+     - The claim that no software rule is needed rests on how close two
+       register writes can come through the APB bridge. The route is
+       disabled before the ring write and enabled again after it, and the
+       first new word comes about 2 cycles after the enable, so the claim
+       needs about 8 cycles between the accesses, which the plan did not
+       derive.
+     - serious
+     - From the toggle handshake, two accesses start at least six ``pclk``
+       periods apart and are performed in ``clk`` at least 59 cycles apart
+       at 1.0 GHz and 100 MHz, which gives at least 63 cycles between the
+       last word before a restart and the first after it. A gap of 8 needs
+       the accesses only 4 cycles apart, which holds for any ``clk`` at
+       least as fast as ``pclk`` (specification, section Worst wait for a
+       bank).
+     - bench run ``test=ring_window``: the ring write in the first cycle
+       that accepts it after a frame whose last word falls on bank 0, the
+       route enabled at the fastest APB rate, a frame that waited upstream
+       leaving in the first cycle it can with its word on bank 0 at the new
+       base, one-word packets to bank 0, figure ``ring_enable_wait_cycles``
+       at most 10 and ``ring_access_spacing_cycles`` at least 59
+   * - F3
+     - A change seen by software: with a route into the local port enabled
+       and no traffic, a ring write was legal under the rule of release
+       1.2 and is now refused with PSLVERR, has no effect and leaves the
+       pointer unchanged, every time it is tried. Moving the ring during a
+       live stream needs the routes disabled, and with an enable between
+       the two writes of a move the second is refused.
+     - serious
+     - The interface document states the refusal as a change from release
+       1.2 in section Register map, section Moving the receive ring and
+       section Concurrent requests, and the ring move checks PSLVERR on
+       both writes.
+     - bench run ``test=ring_window``: for inputs 0 to 3 each, ring writes
+       with the route into the local port enabled (refused, RING_PTR
+       unchanged), turned to a mesh output and disabled (accepted), and
+       the pair with a route enabled between the writes. The random runs
+       use cases written from the patched reference model, which refuses
+       these writes.
+   * - F4
+     - The plan gave the window's start by a write at *c* and *c* + 1 and
+       did not derive it from the gap between the last word at the old
+       pointer and the first at the new one.
+     - minor
+     - The specification derives both ends with cycle numbers: the last
+       word before an accepted write in *t* is written in *t* - 1 at the
+       latest, a head that reaches its buffer's front in *t* - 1 to *t* + 2
+       or later finds no route into the local port, and the first word
+       after the restart is written in *e* + 3 for a route enabled in
+       access cycle *e*.
+     - bench run ``test=ring_window``: heads on the west and north inputs
+       in *t* - 1, *t*, *t* + 1 and *t* + 2 around a write accepted three
+       cycles after a latched frame's tail, discarded or sent east, and the
+       ring at the new base
+   * - F5
+     - A less restrictive alternative would refuse ring writes for a few
+       cycles after each ring word with a counter, with no effect on
+       software.
+     - note
+     - Not adopted. The counter needs state on spare scan flip-flops,
+       which have no reset and are unknown after reset in the four-state
+       check, and more cells. The route term needs no state.
+     - none needed
+   * - F6
+     - The route term reads only bit 2 of OUT, which marks the local port
+       only if larger values cannot be enabled.
+     - minor
+     - A route write with EN = 1 and OUT above 4 is refused, so an enabled
+       route has bit 2 set only for the local port. A disabled route may
+       hold any OUT and counts for nothing.
+     - bench run ``test=ring_window``: routes with OUT 5 to 7 refused, a
+       disabled route with OUT 7 and one with OUT 4, with ring writes
+       accepted beside them
+   * - F7
+     - The plan did not list the orderings on which the term relies.
+     - note
+     - The DMA engine's frames cannot reach the local output, and its
+       wormhole packets to its own node are discarded. ``rst_n`` clears
+       PROUTE. Both resets are applied after scan. A ring write cut by
+       ``presetn`` may lose its PSLVERR, and with a route into the local
+       port enabled it was refused either way.
+     - bench run ``test=ring_window``: ring writes beside a transmit frame
+       and packets to the node itself, ``presetn`` cutting a ring write
+       with and without a route into the local port, and ``rst_n`` in
+       mid-traffic with the first ring write placed 6, 18, 26 and 38
+       cycles after the release
+   * - F8
+     - The plan gave no edge of each term: the route term alone, a
+       disabled route with a frame still latched, a route's OUT changed
+       from 4 to another port, a route moved from one input to another
+       with a ring write between, and no test that only one term refuses.
+     - minor
+     - The specification gives the cycle in which each term is alone in
+       the window. A route turned to a mesh output counts as disabled. A
+       route moved between inputs waits for the latched frame, and so does
+       the ring write between.
+     - bench run ``test=ring_window``: each term alone refuses a write
+       (route enabled with no traffic, HELD[4] before the tail, the output
+       register in *d* + 1, the buffer in *d* + 2), a route turned east,
+       the route moved from the north to the east input. A copy of the RTL
+       without each term in turn fails the run at the write that only
+       that term refuses.

@@ -221,8 +221,9 @@ delays the response by the number of cycles that the request waits for its
 bank. A request waits at most 10 cycles once it is at the head of the queue
 (the specification, section Bank crossbar), so a load takes at most 5
 cycles plus 10 for each request in or ahead of it in the queue. That is 15
-cycles into an empty queue and 25 behind another request. The bound holds
-only while software keeps the ring rule in section Concurrent requests.
+cycles into an empty queue and 25 behind another request. In release 1.2
+and earlier the bound holds only while software keeps the ring rule in
+section Concurrent requests. From release 1.3 it holds without a rule.
 
 Responses come back in request order, one for each read. Writes have no
 response. A port issues its requests to the banks in order, so a read that
@@ -461,12 +462,16 @@ after a ``clk`` reset. A ``pclk`` reset leaves every register unchanged.
      - RING_BASE
      - RW
      - [10:0] first word of the receive ring, reset 0. A write also moves
-       the ring pointer to the base.
+       the ring pointer to the base. From release 1.3 a write is refused
+       while any PROUTE\_\ *i* of inputs 0 to 3 has EN = 1 and OUT = 4, and
+       while a frame is still arriving at the local port (section Moving
+       the receive ring). Release 1.2 refuses neither.
    * - 0x054
      - RING_SIZE
      - RW
      - [11:0] ring size in words, reset 2048. Refused unless the value is a
-       non-zero multiple of 8 and at most 2048. A write also moves the ring
+       non-zero multiple of 8 and at most 2048, and from release 1.3 also
+       in the cases given for RING_BASE. A write also moves the ring
        pointer to the base.
    * - 0x058
      - RING_PTR
@@ -551,6 +556,39 @@ pushed into a four-entry queue:
 
 A record pushed into a full queue is dropped and sets OVERFLOW.
 
+Moving the receive ring
+-----------------------
+
+RING_BASE and RING_SIZE are two writes. From release 1.3 each of them is
+refused with PSLVERR, has no effect and leaves RING_PTR as it was, while any
+PROUTE\_\ *i* of inputs 0 to 3 has EN = 1 and OUT = 4, or while a frame is
+still arriving at the local port, which lasts while HELD[4] is set and
+until two cycles after the frame's tail has left its input buffer. This is
+a change from release 1.2. There a ring write with such a route enabled and
+no frame arriving was legal, and from release 1.3 it is refused, again on
+every retry, until the route is disabled or turned to a mesh output. The
+specification, section Refused ring writes, gives the window cycle by
+cycle.
+
+The ring is moved in these steps, in every release:
+
+#. Write PROUTE\_\ *i* with EN = 0 for every input *i* whose route has
+   OUT = 4. A frame already latched runs on to its tail.
+#. Read HELD until bit 4 is 0.
+#. Read and pop the receive records until the last frame's record has been
+   taken. The record is pushed as the tail's word is written, so nothing of
+   the frame is left in the node once it can be read.
+#. Write RING_BASE and RING_SIZE, and check PSLVERR on both. From release
+   1.3 a route into the local port enabled between the two writes makes the
+   second one refused, and the steps are then repeated from the first.
+#. Write the routes back with EN = 1.
+
+A frame whose head arrives while its route is disabled is discarded and
+counted in FRAME_DROP, so the senders must be held off for the move if no
+frame may be lost. In release 1.2 and earlier no frame arrives while the
+registers are written, so the move also keeps the ring rule of section
+Concurrent requests.
+
 Concurrent requests
 ===================
 
@@ -594,11 +632,41 @@ as follows.
    * - Status push to a full queue
      - The record is dropped and OVERFLOW is set. A push in the same cycle
        as a pop of the full queue is kept.
+   * - Ring register write while a route into the local port is enabled
+     - From release 1.3 refused with PSLVERR and no effect, whether or not a
+       frame is arriving, for as long as the route stays enabled with
+       OUT = 4. Release 1.2 and earlier accept it when no frame is
+       arriving.
    * - Ring register write during a frame
-     - The following words of the frame are written from RING_BASE. Two
-       ring words can then fall on one bank back to back, which breaks the
-       10-cycle bank wait. Software must write RING_BASE and RING_SIZE only
-       while no persistent frame is arriving at the local port.
+     - From release 1.3 refused while the route is enabled, and after it is
+       disabled until the cycle in which the tail's word is written, two
+       cycles after the tail leaves its input buffer. Release 1.2 and
+       earlier accept it, and the following words of the frame are written
+       from RING_BASE. Two ring words can then fall on one bank back to
+       back, which breaks the 10-cycle bank wait.
+   * - Ring register write between two frames
+     - From release 1.3 accepted only with every route into the local port
+       disabled and the earlier frame's last word written. The next frame's
+       head can leave only after a route is
+       enabled again, so its first word comes at least 63 cycles after the
+       last word at the old pointer, and the 10-cycle bank wait holds.
+       Release 1.2 and earlier accept the write with the routes enabled. A
+       head that follows within a few cycles can then put its word on the
+       bank of the earlier frame's last word four cycles later, and a
+       processor can wait 11 cycles for that bank. For those releases
+       software writes RING_BASE and RING_SIZE only while no persistent
+       frame is arriving at the local port, as the steps in section Moving
+       the receive ring ensure.
+   * - A route into the local port enabled between the RING_BASE and
+       RING_SIZE writes
+     - From release 1.3 the second write is refused, so software checks
+       PSLVERR on both. In release 1.2 and earlier both are accepted. A
+       frame that starts between them is written with one new and one old
+       value, and its words can land outside the intended ring.
+   * - Ring register write cut by a ``pclk`` reset
+     - As for any access held through the reset, it may have been performed
+       once and its PSLVERR is lost. With a route into the local port
+       enabled it had no effect either way.
    * - CTRL written 0
      - Refused with PSLVERR while ENABLE is 1. ENABLE is cleared only by a
        ``clk`` reset, so credits are never returned twice.

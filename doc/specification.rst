@@ -172,9 +172,9 @@ therefore set by how densely the DMA write port can hit one bank.
   which writes nothing.
 * The local output delivers at most one flit per cycle, and the receive
   channel writes in arrival order without stalling.
-* RING_BASE and RING_SIZE are written only while no persistent frame is
-  arriving at the local port. A write moves the ring pointer to the base,
-  which can put two ring words for one bank back to back.
+* A write to RING_BASE or RING_SIZE moves the ring pointer to the base.
+  The last ring word before the restart and the first after it are at
+  least 8 cycles apart, as derived below.
 
 The densest stream into one bank is back-to-back one-word packets to one
 word, which write that bank every second cycle. A persistent word for the
@@ -188,8 +188,47 @@ so a load into an empty queue takes at most 15 cycles.** A request queued
 behind another also waits for that one's grant, so a load takes at most 5
 cycles plus 10 for each request in or ahead of it in the queue, which is 25
 cycles for the second of two. The same 10-cycle wait holds for the DMA read
-port. Without the ring rule, a ring of one word would write one bank in
-every cycle of a frame and starve it for as long as the frame lasts.
+port. Without the rule on RING_SIZE, a ring of one word would write one
+bank in every cycle of a frame and starve it for as long as the frame
+lasts.
+
+In release 1.2 and earlier the spacing at a restart rests on a software
+rule, that RING_BASE and RING_SIZE are written only while no persistent
+frame is arriving at the local port. A write during a frame moves the pointer
+between two of its words and can put two ring words for one bank back to
+back. A write between two frames can put the next frame's first word on
+the bank of the last one four cycles later, and a request then waits 11
+cycles (design review, row E6).
+
+From release 1.3 the hardware keeps the spacing, and the 10-cycle bound
+holds without a software rule. A ring write is accepted only in an access
+cycle *t* in which no route of inputs 0 to 3 into the local port is enabled
+and nothing of a frame is left on its way into the ring (section Refused
+ring writes). The last word before the restart is written in cycle *t* - 1
+at the latest. After *t* a head can leave for the local port only once a
+register write has enabled such a route again, in some access cycle *e*.
+The route is in force from edge *e* + 1, the head leaves in cycle *e* + 1
+at the earliest, and its word is written in *e* + 3. Two accesses through
+the APB bridge are at least 59 ``clk`` cycles apart, so *e* is at least
+*t* + 59 and the words on either side of the restart are at least 63
+cycles apart. The bench run ``test=ring_window`` makes the ring write in
+the first cycle that accepts it after a frame whose last word falls on
+bank 0, enables the route at the fastest APB rate, and lets a frame that
+waited upstream write its first word on bank 0 at the new base (figure
+``ring_enable_wait_cycles``).
+
+The spacing of two accesses follows from the toggle handshake (section APB
+bridge and register file). Let an access start at ``pclk`` edge *P*, where
+``req_phase`` toggles. The acknowledge comes back through the two stages of
+its ``sync_cell`` at *P* + 1 and *P* + 2, the ready is registered at
+*P* + 3, and the master ends the access at *P* + 4. The next setup phase is
+seen at *P* + 5 and the next access starts at *P* + 6, 60 ns later at
+100 MHz. The ``clk`` side performs an access in the cycle that begins at
+the second ``clk`` edge after its start edge, or at the third when the
+first synchronizer stage resolves late, so two accesses performed in
+``clk`` are at least 60 - 1 = 59 cycles apart at 1.0 GHz. The 8-cycle gap
+at a restart needs the accesses only 4 cycles apart, so the bound holds for
+any ``clk`` at least as fast as ``pclk``.
 
 Router
 ======
@@ -362,6 +401,134 @@ and flagged. A push to a full queue drops the record and sets the sticky
 overflow flag. Credits for the local output follow the rule of every
 input, six per class once the router is enabled and then one per freed
 slot.
+
+Refused ring writes
+-------------------
+
+From release 1.3 a write to RING_BASE or RING_SIZE is refused with PSLVERR
+in every cycle in which a persistent frame can be on its way into the ring.
+Both registers, the ring pointer and the restart pulse are then left as
+they were. The register file forms the window as the OR of four terms, each
+a register or decoded from registers:
+
+* an enabled route of inputs 0 to 3 into the local port
+  (``route_into_local``),
+* HELD[4], set while the local output is held by a latched frame,
+* a persistent flit in the local output register,
+* a word in the receive channel's persistent buffer.
+
+A route write with EN = 1 and OUT above 4 is refused, so an enabled route
+has bit 2 of OUT set only when it leads into the local port, and the first
+term is the OR over inputs 0 to 3 of EN and OUT[2]. A disabled route may
+hold any OUT and counts for nothing. The local input is left out, because
+PROUTE_4 cannot name its own port, and the DMA engine's packets to its own
+node are discarded at the local input, so the transmit channel never
+writes the ring. The first term depends only on the routes. A ring write
+with such a route enabled is refused whether or not a frame is arriving,
+and again on every retry, until the route is disabled or turned to a mesh
+output. Release 1.2 and earlier accept the write in every one of these
+cycles.
+
+A frame's head reads its input's route in the cycle *c* in which it leaves
+the input buffer, and the route is latched at edge *c* + 1 (section Input
+units). The input holds no latched route before the head, so the head
+leaves only on an enabled route, and one that meets a disabled route is
+discarded. A latched route into the local port is exactly HELD[4]. After
+its route is disabled, the rest of a latched frame still leaves for the
+local port, from the input buffer or later from upstream, and HELD[4]
+covers it until the tail leaves. A head that still waits in its buffer
+takes whatever route is in force when it leaves, so the route term covers
+it while it waits, and it is discarded if the route is disabled first.
+
+The cycles below are those of the RTL as built, for a frame into the local
+port whose head leaves its input buffer in cycle *c* and whose tail leaves
+in cycle *d*, with *d* = *c* for a one-word frame.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 16 54 30
+
+   * - cycle
+     - frame
+     - window term
+   * - up to *c*
+     - The route is enabled, and the head wins the local output in *c*.
+     - route
+   * - *c* + 1
+     - The output register holds the head.
+     - output register
+   * - *c* + 2
+     - The persistent buffer holds the head, and its word is written at
+       the ring pointer.
+     - buffer
+   * - *c* + 1 to *d*
+     - The route is latched at edge *c* + 1 and held until the tail leaves.
+       A one-word frame latches nothing.
+     - HELD[4]
+   * - *d* + 1
+     - The output register holds the tail.
+     - output register
+   * - *d* + 2
+     - The tail's word is written.
+     - buffer
+   * - *d* + 3
+     - Nothing of the frame is left.
+     - none
+
+A write accepted in access cycle *t* raises ``ring_restart`` in cycle
+*t* + 1, and the pointer moves to RING_BASE at edge *t* + 2. The restart
+wins over a word taken in cycle *t* + 1, which is still written at the old
+pointer, so the first word written from the new base is taken in cycle
+*t* + 2 at the earliest.
+
+The start of the window lies under the route term. The head needs its
+route enabled in cycle *c*, so every write up to *c*, and after it until
+the route is disabled, is refused. The route is disabled in some access
+cycle *u* no earlier than *c*, and the next write comes 59 cycles later at
+the earliest (section Worst wait for a bank). A write in *c* + 1, the first
+that could split a frame, is therefore always refused. So are writes
+beside a one-word frame, whose head is its tail and never sets HELD[4],
+and beside frames back to back or with no gap between them (design review,
+rows E1 and E3).
+
+The end of the window lies under the frame terms, once the route has been
+disabled, or turned to a mesh output, after the head has left. Each of
+them can be alone in the window:
+
+* Up to *d*, HELD[4] refuses the write. It is alone while the earlier
+  flits have been written and the tail waits, in the buffer or upstream.
+* In *d* + 1 the output register holds the tail. It is alone when no flit
+  left in *d* - 1.
+* In *d* + 2 the buffer holds the tail's word, and no other term is set.
+* In *d* + 3 the write is accepted, with the whole frame at the old
+  pointer.
+
+Cycle *d* + 2 is one more than the frame needs, because a restart from a
+write in that cycle would come after its last word. A head that reaches
+the front of its buffer after the tail, in *t* - 1, *t*, *t* + 1 or
+*t* + 2 around a write accepted in *t* = *d* + 3, or later before a route
+into the local port is enabled again, finds no such route and is
+discarded, or leaves for a mesh output. The last word before the restart
+is thus written in *t* - 1 at the latest, and the first after it belongs
+to a head that leaves after a later route write. Section Worst wait for a
+bank takes the bank wait from that gap.
+
+The refusal keeps frames whole but not the two registers together.
+RING_BASE and RING_SIZE are separate writes. With every route into the
+local port disabled and the last frame written both are accepted, and a
+route enabled between them makes the second one refused, so software
+checks PSLVERR on both
+(interface document, section Moving the receive ring, and design review,
+row E2).
+
+``rst_n`` clears every PROUTE register, HELD, the output register and the
+receive buffers, so after a ``clk`` reset the window is empty and the first
+ring write that the bridge serves is accepted. ``presetn`` leaves the
+``clk`` domain and its routes as they are. A ring write cut by a ``pclk``
+reset may have been performed before it, and its PSLVERR is then lost
+(section ``pclk`` reset), but with a route into the local port enabled it
+was refused either way. Both resets are applied after scan (section Scan),
+so no route survives from the shifted state.
 
 APB bridge and register file
 ============================
