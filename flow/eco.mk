@@ -119,3 +119,8 @@ eco_handoff: $(ECO_PNR_DIR)/final.gds
 	$(MAKE) --no-print-directory handoff PNR_DIR=$(ECO_PNR_DIR) HANDOFF_DIR=$(ECO_HANDOFF_DIR) \
 	  SPARE_LIST_OPTIONS='--eco-list $(ECO_PNR_DIR)/eco_list.tsv' \
 	  -o $(ECO_PNR_DIR)/final.def -o $(ECO_PNR_DIR)/final.gds -o $(ECO_PNR_DIR)/13_finish.odb
+
+# function of the patched copy: design rules, bench, coverage and mutants
+.PHONY: eco_function
+eco_function: $(ECO_SRC)/design.json
+	$(SIGNOFF) run $(ECO_SIGNOFF_CONFIG) --only lock,design,bench,coverage,mutants --out build/signoff_eco_function
