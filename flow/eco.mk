@@ -116,6 +116,7 @@ eco_own_checks: $(ECO_PNR_DIR)/final.gds
 ECO_HANDOFF_DIR = $(ECO_DIR)/handoff
 .PHONY: eco_handoff
 eco_handoff: $(ECO_PNR_DIR)/final.gds
+	rm -f $(ECO_HANDOFF_DIR)/spares.tsv
 	$(MAKE) --no-print-directory handoff PNR_DIR=$(ECO_PNR_DIR) HANDOFF_DIR=$(ECO_HANDOFF_DIR) \
 	  SPARE_LIST_OPTIONS='--eco-list $(ECO_PNR_DIR)/eco_list.tsv' \
 	  -o $(ECO_PNR_DIR)/final.def -o $(ECO_PNR_DIR)/final.gds -o $(ECO_PNR_DIR)/13_finish.odb
