@@ -771,10 +771,14 @@ settled say so.
      - The layers that a metal-only change keeps are not named, and nothing
        shows that a rebuild of the base layers equals the released ones.
      - moderate
-     - Open. The integration notes (section Metal changes) say what the base
-       layers fix. A layer-by-layer comparison of a rebuild against the
-       released layout was not run.
-     - not covered
+     - Closed in release 1.3. A digest of every GDS layer of release 1.2 is
+       committed with its generator. ``make signoff`` compares the rebuilt
+       layout with it layer by layer, and lists the layers that the ECO
+       changed, which must be metal and vias from M1 to M5. The integration
+       notes (section Metal changes) name the nine layers that release 1.3
+       changed.
+     - own checks ``gds_layers`` and ``eco_gds_layers``, each with a planted
+       fault; runs F8 and R6 (44 of 44 layers equal, nine changed)
    * - Q5
      - The spares are x1 and x2 cells only, with no clock gate and no
        ``pclk`` flip-flop, so some changes (a new ``pclk`` register, a
@@ -823,9 +827,8 @@ a persistent frame is arriving at the local port, made in metal only on the
 base layers of release 1.2) was read against the requirements by a
 reviewer with no part in it (E1 to E5). Row E6 was found afterwards by the
 bench on the patched RTL, and its fix, a fourth term of the window, was
-reviewed in turn (F1 to F8, below). Rows that are not settled say so. No
-run of the ECO's sign-off, timing or loaded view is recorded yet, so rows
-covered by those runs are not settled.
+reviewed in turn (F1 to F8, below). The ECO's sign-off, timing and loaded
+view are those of the recorded run F8 and the release run R6.
 
 .. list-table::
    :header-rows: 1
@@ -877,10 +880,14 @@ covered by those runs are not settled.
      - serious
      - No registered window. The window is combinational from registers,
        and a setup miss on its path is met by the choice of spares, a
-       spare buffer and the wire's layer, or listed.
-     - the ECO's timing runs, with the changed paths in every view, and
-       the bench's writes at each end of the window
-       (``test=ring_window``)
+       spare buffer and the wire's layer, or listed. A miss of 4.3 ps in
+       the switching case (trial T7c, through a tapped x1 inverter on the
+       router's select paths) was met by tapping the same function
+       elsewhere.
+     - runs F8 and R6: the changed paths met in every routed and loaded
+       case (worst setup +8.4 ps in the switching case, worst hold
+       +21.2 ps in the hold case), and the bench's writes at each end of
+       the window (``test=ring_window``)
    * - E4
      - Clock nets at the leaf level run on M4 and below without shields.
        An ECO wire routed beside the register file's leaf net at minimum
@@ -888,11 +895,16 @@ covered by those runs are not settled.
        margin. The plan also took insertion, skew and IR drop as unmoved,
        which a correct ECO may not meet exactly.
      - serious
-     - ECO wires keep one free track beside every clock net on M1 to M5.
-       Every path is timed again by sign-off and the loaded view, and
-       insertion, skew and IR drop are reported against their limits and
-       against release 1.2, with any change explained.
-     - the ECO's sign-off and loaded-view runs
+     - ECO wires keep one free track beside every clock wire on M1 to M5,
+       but within 0.3 um of a pin that the patch connects and beside clock
+       shapes under 0.5 um (pin stubs), where the kept track closed a
+       register's data pin in trial T7b. Every path is timed again by
+       sign-off and the loaded view, and insertion, skew and IR drop are
+       reported against their limits and against release 1.2.
+     - runs F8 and R6: clock insertion 247.92 ps and skew 31.33 ps against
+       247.94 ps and 31.33 ps in release 1.2, own report 308.7 ps and
+       50.7 ps as in 1.2, IR drop 0.91% as in 1.2, hold case +2.0 ps as in
+       1.2, and the changed paths met in every routed and loaded case
    * - E5
      - If the mapping gated RING_BASE, RING_SIZE and PSLVERR but not the
        restart register, a refused write would still move the pointer,
@@ -902,8 +914,9 @@ covered by those runs are not settled.
        proves it against the resynthesized patched RTL register by
        register, and the gate simulation runs every bench run on it. The
        configuration takes its layout files from the ECO's layout.
-     - ECO sign-off configuration, equiv, rtl and gatesim on the ECO's
-       netlist
+     - runs F8 and R6, the ECO's configuration: equiv, rtl and gatesim
+       (24 of 24, every bench run) on the netlist written from the ECO's
+       layout
    * - E6
      - With the window of three frame terms, a write accepted between two
        frames still moves the pointer next to both. An eight-word frame's

@@ -481,6 +481,44 @@ flip-flop or a new port, or a path faster than the spares' place allows,
 cannot be made in metal. The spare flip-flops' clock arrival is fixed by
 the tree, which balanced them with the design's own sinks.
 
+Release 1.3
+-----------
+
+Release 1.3 used 21 spares of four groups near the register file for its
+change (ring register writes refused while a route into the local port is
+enabled or a frame still arrives, specification section Refused ring
+writes). ``spares.tsv`` of release 1.3 marks them ``used`` and every other
+spare ``free``.
+
+.. list-table::
+   :header-rows: 1
+
+   * - group
+     - spares used
+   * - spare_g08
+     - 7 of 14
+   * - spare_g11
+     - 7 of 14
+   * - spare_g41
+     - 2 of 14
+   * - spare_g52
+     - 5 of 14
+
+By cell: 2 AO22x1, 7 INVx2, 6 NAND2x1, 5 NOR2x1 and 1 OAI21x1. No spare
+flip-flop and no buffer was used. 48 nets changed their connections (the
+patch's own nets, the old nets that it taps or cuts, and the tie nets of
+the four groups), and only those were routed again, on M1 to M5. The
+change touched nine GDS layers, M1, V1, M2, V2, M3, V3, M4, V4 and M5, so
+a metal change of release 1.3 needs those nine masks and no other. M6 to
+M9 and every cell are those of release 1.2.
+
+Left for a later change: 827 spares, 49 complete groups with every site
+within 41.28 um of one along a path round the macros (run F8). The four
+used groups still hold 35 spares between them, among them all their
+buffers and flip-flops. The register file's neighbourhood has the fewest
+left, and a change there of more than a few cells would take groups 30 to
+40 um away.
+
 Supply
 ======
 

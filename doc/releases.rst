@@ -3,7 +3,7 @@ Releases
 ==========
 
 Each release is named by the commit that was signed off. The tags ``v1.0``,
-``v1.1`` and ``v1.2`` exist only in the repository where they were made, so a clone
+``v1.1``, ``v1.2`` and ``v1.3`` exist only in the repository where they were made, so a clone
 takes the commits from this table. Every release stays buildable from its commit
 with ``make signoff``.
 
@@ -46,3 +46,16 @@ with ``make signoff``.
      - run R5, ``make signoff SIGNOFF_FLAGS=--release``: SIGNOFF PASS,
        eleven planted faults caught, every own check passed, nothing
        pending; recorded by run F7
+   * - 1.3
+     - c297948
+     - A metal-only change on release 1.2's base layers: a write to
+       RING_BASE or RING_SIZE is refused with PSLVERR while a route into
+       the local port is enabled or a frame still arrives there, so that
+       the bank-wait bound of 10 cycles needs no software rule. The RTL,
+       bench and model changes are patches in ``eco/``; the ECO uses 21
+       spares, reroutes 48 nets on M1 to M5 and changes the layers M1 to M5
+       and V1 to V4 only. Its own sign-off configuration freezes ports,
+       clock tree, placement, base layers, pins, pin order and outline.
+       ``make signoff`` builds and signs off 1.2 and then 1.3.
+     - run R6, ``make signoff SIGNOFF_FLAGS=--release``: SIGNOFF PASS on both configurations, thirteen planted faults caught, every own check passed on both layouts, nothing pending;
+       recorded by run F8

@@ -408,8 +408,9 @@ Refused ring writes
 From release 1.3 a write to RING_BASE or RING_SIZE is refused with PSLVERR
 in every cycle in which a persistent frame can be on its way into the ring.
 Both registers, the ring pointer and the restart pulse are then left as
-they were. The register file forms the window as the OR of four terms, each
-a register or decoded from registers:
+they were. The window (``ring_window``, formed at the top level and read by
+the register file) is the OR of four terms, each a register or decoded
+from registers:
 
 * an enabled route of inputs 0 to 3 into the local port
   (``route_into_local``),
@@ -1289,6 +1290,11 @@ placed in the base layers make that possible. They are added by the layout
 flow after global placement and are never part of the RTL, so the function
 and the netlist that equivalence compares are those of the design without
 them.
+
+Release 1.3 takes 21 of the 848 spares for the refusal of ring writes
+(section Refused ring writes), in metal only. The integration notes,
+section Metal changes, list the spares it used, the layers it changed and
+what is left.
 
 Group content
 -------------

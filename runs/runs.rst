@@ -259,3 +259,33 @@ cell area without the SRAMs. Each run has a record beside this table.
      - 0
      - 7,622
      - ``r5_release.rst``
+   * - T7
+     - 9ebca2a
+     - release 1.3 ECO trials on release 1.2's rebuilt layout: patch, routing on M1 to M5, sign-off of the ECO (30 passed, not recorded) and every own check on its layout
+     - +35.6
+     - 0
+     - +8.5
+     - n/a (ECO routed with every other wire held)
+     - 0
+     - 7,622
+     - ``t7_eco_trials.rst``
+   * - F8
+     - 9ebca2a
+     - releases 1.2 and 1.3 from a clean checkout, both recorded; 1.2 PASS, 1.3 every check but the committed spare list (stale, replaced in c297948), every own check passed on both layouts
+     - +35.6 (1.3), +36.7 (1.2)
+     - 0
+     - +8.5
+     - n/a
+     - 0
+     - 7,622
+     - ``f8_release_candidate.rst``
+   * - R6
+     - c297948
+     - releases 1.2 and 1.3 from a clean checkout at the release bars, both PASS, thirteen planted faults caught, every own check passed on both layouts, nothing pending
+     - +35.6 (1.3), +36.7 (1.2)
+     - 0
+     - +8.5
+     - n/a
+     - 0
+     - 7,622
+     - ``r6_release.rst``
