@@ -74,6 +74,7 @@
       "+test=banks",
       "+test=registers",
       "+test=saturate",
+      "+test=ring_window",
       "+test=random +case=tests/cases/random_1.hex",
       "+test=random +case=tests/cases/random_2.hex"
     ]

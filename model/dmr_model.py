@@ -110,6 +110,10 @@ class Node:
         return any(self.route_enable[j] and self.route_out[j] == out
                    for j in range(5) if j != in_port)
 
+    def route_into_local(self):
+        return any(self.route_enable[port] and self.route_out[port] == PORT_LOCAL
+                   for port in range(PORT_LOCAL))
+
     # registers
 
     def ring_pointer(self):
@@ -154,9 +158,13 @@ class Node:
         raise AssertionError(hex(addr))
 
     def apb_write(self, addr, value):
-        """Applies a write and returns pslverr. Pushes return their flits through push()."""
+        """Applies a write with no frame in flight and returns pslverr. Pushes return their flits
+        through push()."""
         addr &= 0xFFC
         value &= 0xFFFFFFFF
+        # from release 1.3, no ring move while a route into the local port is enabled
+        if addr in (REG_RING_BASE, REG_RING_SIZE) and self.route_into_local():
+            return True
         if addr not in MAPPED or addr in READ_ONLY:
             return True
         if addr == REG_CTRL:

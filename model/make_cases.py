@@ -136,6 +136,14 @@ class Case:
         rng = self.rng
         for port in range(5):
             self.write(model.REG_PROUTE + 4 * port, 0)
+
+        # the ring moves while no route leads into the local port, and a second try after the
+        # routes is refused whenever one does
+        size = 8 * rng.randrange(1, 33)
+        base = RING_AREA + rng.randrange(0, (512 - size) // 8 + 1) * 8
+        self.write(model.REG_RING_BASE, base)
+        self.write(model.REG_RING_SIZE, size)
+
         free = [out for out in range(5) if not self.node.faces_off(out)]
         for port in rng.sample(range(5), 5):
             choices = [out for out in free if out != port]
@@ -145,10 +153,10 @@ class Case:
                     free.remove(out)
             elif rng.random() < 0.3:
                 self.write(model.REG_PROUTE + 4 * port, 1 | rng.randrange(8) << 1)
-        size = 8 * rng.randrange(1, 33)
-        base = RING_AREA + rng.randrange(0, (512 - size) // 8 + 1) * 8
-        self.write(model.REG_RING_BASE, base)
-        self.write(model.REG_RING_SIZE, size)
+        if rng.random() < 0.5:
+            self.write(model.REG_RING_BASE, base)
+        if rng.random() < 0.5:
+            self.write(model.REG_RING_SIZE, size)
 
     def traffic(self):
         rng = self.rng

@@ -32,6 +32,7 @@ module dma_engine
   input  logic                  status_overflow_clear,
 
   output logic [ADDR_WIDTH-1:0] ring_pointer,
+  output logic                  rx_frame_pending,
 
   output logic                  rd_valid,
   output logic [NUM_BANKS-1:0]  rd_bank,
@@ -138,6 +139,7 @@ module dma_engine
     .ring_size    (ring_size),
     .ring_restart (ring_restart),
     .ring_pointer (ring_pointer),
+    .frame_pending(rx_frame_pending),
     .rx_valid     (rx_valid),
     .rx_data      (rx_data),
     .rx_side      (rx_side),

@@ -9,6 +9,7 @@ module dma_rx
   input  logic [11:0]           ring_size,
   input  logic                  ring_restart,
   output logic [ADDR_WIDTH-1:0] ring_pointer,
+  output logic                  frame_pending,
 
   input  logic                  rx_valid,
   input  logic [DATA_WIDTH-1:0] rx_data,
@@ -115,6 +116,9 @@ module dma_rx
   assign take_persistent = persistent_valid;
   assign take_wormhole = wormhole_valid & ~persistent_valid;
   assign write_word = take_persistent | (take_wormhole & in_packet);
+
+  // the persistent buffer is not empty: a frame word waits to be written to the ring
+  assign frame_pending = persistent_valid;
 
   // wormhole context
   // Outside a packet every flit is taken as a head, so the head bit is never read. Its own fields

@@ -239,6 +239,9 @@ module dmr_node
   logic [11:0]                            ring_size;
   logic                                   ring_restart;
   logic [10:0]                            ring_pointer;
+  logic                                   rx_frame_pending;
+  logic                                   route_into_local;
+  (* keep *) logic                        ring_window;
   logic                                   desc_push;
   logic                                   desc_class;
   logic [10:0]                            desc_src;
@@ -358,6 +361,7 @@ module dmr_node
     .status_overflow       (status_overflow),
     .status_overflow_clear (status_overflow_clear),
     .ring_pointer          (ring_pointer),
+    .rx_frame_pending      (rx_frame_pending),
     .rd_valid              (bank_req_valid[REQ_DMA_READ]),
     .rd_bank               (bank_req_bank[REQ_DMA_READ]),
     .rd_row                (bank_req_row[REQ_DMA_READ]),
@@ -416,6 +420,23 @@ module dmr_node
     .acc_error       (acc_error)
   );
 
+  // ring register writes are refused while a persistent route into the local port is enabled,
+  // and while a frame is still arriving there: the local output is held, the local output
+  // register holds a persistent flit, or the receive channel's persistent buffer is not empty
+  // Port values above the local port are refused on write, so bit 2 of a route's port marks the
+  // local port. The local input cannot route to its own port.
+  always_comb begin
+    route_into_local = 1'b0;
+    for (int i = 0; i < PORT_LOCAL; i++) begin
+      route_into_local = route_into_local | (route_enable[i] & route_port[i][2]);
+    end
+  end
+
+  assign ring_window = route_into_local
+                     | held_outputs[PORT_LOCAL]
+                     | (link_out_valid[PORT_LOCAL] & link_out_side[PORT_LOCAL][SIDE_PERSISTENT])
+                     | rx_frame_pending;
+
   regfile u_regfile (
     .clk                   (clk),
     .rst_sync_n            (clk_rst_sync_n),
@@ -440,6 +461,7 @@ module dmr_node
     .ring_size             (ring_size),
     .ring_restart          (ring_restart),
     .ring_pointer          (ring_pointer),
+    .ring_window           (ring_window),
     .desc_push             (desc_push),
     .desc_class            (desc_class),
     .desc_src              (desc_src),

@@ -46,7 +46,8 @@ module regfile
   input  logic [2:0]      status_level,
   input  logic            status_overflow,
   output logic            status_overflow_clear,
-  input  logic [10:0]     ring_pointer
+  input  logic [10:0]     ring_pointer,
+  input  logic            ring_window
 );
 
   localparam logic [31:0] ID_VALUE = 32'h444D_5201;
@@ -226,10 +227,11 @@ module regfile
       end
       WORD_RING_BASE: begin
         read_value = {21'd0, ring_base};
+        write_refused = ring_window;
       end
       WORD_RING_SIZE: begin
         read_value = {20'd0, ring_size};
-        write_refused = size_refused;
+        write_refused = size_refused | ring_window;
       end
       WORD_RING_PTR: begin
         read_value = {21'd0, ring_pointer};

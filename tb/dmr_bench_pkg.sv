@@ -10,6 +10,7 @@ package dmr_bench_pkg;
   localparam int MAX_ERRORS = 20;
   localparam int WATCHDOG_CYCLES = 60000;
   localparam int SATURATE_WATCHDOG_CYCLES = 100000;
+  localparam int RING_WATCHDOG_CYCLES = 150000;
   localparam int COUNTER_MAX = 16'hFFFF;
 
   // register map
@@ -347,6 +348,16 @@ package dmr_bench_pkg;
       model_frame_drop = 0;
       status_queue.delete();
       model_overflow = 1'b0;
+    endfunction
+
+    // from release 1.3 a ring register write is refused while any such route is enabled
+    static function bit route_into_local();
+      for (int port = 0; port < PORT_LOCAL; port++) begin
+        if (model_route_enable[port] && model_route_out[port] == 3'(PORT_LOCAL)) begin
+          return 1'b1;
+        end
+      end
+      return 1'b0;
     endfunction
 
     static function logic [31:0] counter_reading(int count);
