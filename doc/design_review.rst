@@ -828,7 +828,9 @@ base layers of release 1.2) was read against the requirements by a
 reviewer with no part in it (E1 to E5). Row E6 was found afterwards by the
 bench on the patched RTL, and its fix, a fourth term of the window, was
 reviewed in turn (F1 to F8, below). The ECO's sign-off, timing and loaded
-view are those of the recorded run F8 and the release run R6.
+view are those of the recorded run F8 and the release run R6. From release
+2.0 the window is in the RTL, and the bench and the random cases that test
+it are those of release 1.3.
 
 .. list-table::
    :header-rows: 1
@@ -911,7 +913,7 @@ view are those of the recorded run F8 and the release run R6.
        and checks on the resynthesized netlist alone would pass.
      - serious, answered
      - The final netlist is written from the ECO's layout. Equivalence
-       proves it against the resynthesized patched RTL register by
+       proves it against the resynthesized RTL of release 1.3 register by
        register, and the gate simulation runs every bench run on it. The
        configuration takes its layout files from the ECO's layout.
      - runs F8 and R6, the ECO's configuration: equiv, rtl and gatesim
@@ -1010,8 +1012,8 @@ buffer) and made the findings below. Each is answered in the plan.
        with the route into the local port enabled (refused, RING_PTR
        unchanged), turned to a mesh output and disabled (accepted), and
        the pair with a route enabled between the writes. The random runs
-       use cases written from the patched reference model, which refuses
-       these writes.
+       use cases written by the reference model, which refuses these
+       writes.
    * - F4
      - The plan gave the window's start by a write at *c* and *c* + 1 and
        did not derive it from the gap between the last word at the old

@@ -568,7 +568,9 @@ a change from release 1.2. There a ring write with such a route enabled and
 no frame arriving was legal, and from release 1.3 it is refused, again on
 every retry, until the route is disabled or turned to a mesh output. The
 specification, section Refused ring writes, gives the window cycle by
-cycle.
+cycle. Release 1.3 made this refusal as a metal change on release 1.2's
+layout, and from release 2.0 it is part of the RTL, with the same behaviour
+at the ports.
 
 The ring is moved in these steps, in every release:
 

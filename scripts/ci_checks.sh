@@ -25,7 +25,6 @@ step() {
 }
 
 step function make function
-step eco_function make eco_function
 step placement make place PNR_THREADS="$threads"
 step equivalence make equiv_place
 step early make early

@@ -19,6 +19,7 @@ module length_ok_stuck_miter
   input logic [2:0]      status_level,
   input logic            status_overflow,
   input logic [10:0]     ring_pointer,
+  input logic            ring_window,
   input logic            head_pop
 );
 
@@ -76,7 +77,8 @@ module length_ok_stuck_miter
     .status_level         (status_level),
     .status_overflow      (status_overflow),
     .status_overflow_clear(),
-    .ring_pointer         (ring_pointer)
+    .ring_pointer         (ring_pointer),
+    .ring_window          (ring_window)
   );
 
   dma_desc_queue u_original (

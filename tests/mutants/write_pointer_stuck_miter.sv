@@ -17,7 +17,7 @@ module write_pointer_stuck_miter
 );
 
   localparam int WRITE_WIDTH = NUM_BANKS + ROW_WIDTH + DATA_WIDTH;
-  localparam int OTHER_WIDTH = ADDR_WIDTH + 2 + 1 + 1 + 32 + 3 + 1;
+  localparam int OTHER_WIDTH = ADDR_WIDTH + 2 + 1 + 1 + 32 + 3 + 1 + 1;
 
   logic [WRITE_WIDTH-1:0] original_write;
   logic [WRITE_WIDTH-1:0] mutant_write;
@@ -47,6 +47,7 @@ module write_pointer_stuck_miter
         .ring_size    (ring_size),
         .ring_restart (ring_restart),
         .ring_pointer (other[0 +: ADDR_WIDTH]),
+        .frame_pending(other[ADDR_WIDTH + 40]),
         .rx_valid     (rx_valid),
         .rx_data      (rx_data),
         .rx_side      (rx_side),
@@ -74,6 +75,7 @@ module write_pointer_stuck_miter
         .ring_size    (ring_size),
         .ring_restart (ring_restart),
         .ring_pointer (other[0 +: ADDR_WIDTH]),
+        .frame_pending(other[ADDR_WIDTH + 40]),
         .rx_valid     (rx_valid),
         .rx_data      (rx_data),
         .rx_side      (rx_side),
