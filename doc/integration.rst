@@ -425,7 +425,7 @@ NODE holds the tile's coordinates. An unused processor port has
 Metal changes
 =============
 
-Release 1.2 carries spare cells in the base layers, so that a logic change
+The tile carries spare cells in the base layers, so that a logic change
 found after the base masks are cut can be made in metal alone. The
 specification (section Spare cells) gives their content, placement and
 reach. The hand-off view ``spares.tsv`` lists every spare with its cell,
@@ -434,15 +434,25 @@ group, lower-left corner in tile coordinates and the net on each input.
 Where the groups stand
 ----------------------
 
-There are 53 groups of sixteen cells, each 2.16 um wide and four rows
-(1.08 um) tall. 33 stand on a staggered 20 um grid over the standard-cell
-area, 12 at mid-height beside the long macro sides that face logic (one in
-each pair channel), and 8 beyond the macros' ends. Every standard-cell site
-is within 23.19 um of a complete group along a path round the macros (run F7).
-Each group holds two INVx2, two BUFx2, two NAND2x1, two NOR2x1, one
-AOI21x1, one OAI21x1, one XOR2x1, one AO22x1 (with an inverter on one
-select, the group's two-input multiplexer), two SDFHx1 scan flip-flops, a
-TIEHIx1 and a TIELOx1. All are RVT.
+There are 53 groups, each 2.322 um wide and four rows (1.08 um) tall. 33
+stand on a staggered 20 um grid over the standard-cell area, 12 at
+mid-height beside the long macro sides that face logic (one in each pair
+channel), and 8 beyond the macros' ends. Each group holds eighteen cells:
+two INVx2 and one INVx4, two BUFx2 and one BUFx4, two NAND2x1, two
+NOR2x1, one AOI21x1, one OAI21x1, one XOR2x1, one AO22x1 (with an inverter
+on one select, the group's two-input multiplexer), two SDFHx1 scan
+flip-flops on ``clk``, a TIEHIx1 and a TIELOx1. The two groups nearest the
+APB bridge hold two more SDFHx1 on ``pclk`` (labels ``sdff_p0`` and
+``sdff_p1``) in a fifth row, which makes them 2.754 um wide and 1.35 um
+tall. That gives 958 cells, all RVT.
+
+On the routed design of release 2.0 (spare report) every standard-cell
+site is within 22.92 um of a spare of each type along a path round the
+macros. The ``pclk`` flip-flops stand in groups ``spare_g02`` and
+``spare_g05``, beside the bridge. 75 of the 78 ``pclk`` registers are
+within 25 um of one of them. The other three, bits 3 to 5 of the bridge's
+address holding register ``u_apb_bridge.hold_addr``, are 26.16 um to
+36.05 um away.
 
 Taking a spare into use
 -----------------------
@@ -461,11 +471,14 @@ The ECO keeps its own sign-off configuration with the base layers frozen,
 and times the changed nets with the array's wires as in section Array
 wires over the tile.
 
-A spare flip-flop taken into use is already on a ``clk`` scan chain, with
-its clock on an ungated leaf of the tree and its scan enable on
+A spare flip-flop taken into use is already on a scan chain of its own
+clock (a ``clk`` chain, or chain 7 for the ``pclk`` ones), with its clock
+on an ungated leaf of that clock's tree and its scan enable on
 ``scan_en``, so it shifts without new scan wiring and the chain lengths do
-not change. It has only an inverted output (QN) and no reset, so a register
-that needs a reset value needs it from logic on its data input, and a true
+not change. A ``clk`` spare flip-flop can therefore take the place of a
+``clk`` register only, and a ``pclk`` one that of a ``pclk`` register
+only. It has only an inverted output (QN) and no reset, so a register that
+needs a reset value needs it from logic on its data input, and a true
 output needs one of the group's inverters. Its QN already drives the next
 scan input of its chain, so a functional load is added to that net, not
 put in its place.
@@ -474,21 +487,31 @@ What the base layers fix
 ------------------------
 
 The base layers fix the cells and their places, the taps and the power
-rails, so an ECO can change only the connections between cells. A change
-that needs more cells of one kind than the nearest groups hold, a
-stronger drive than the spares offer, a new clock gate, a new reset
-flip-flop or a new port, or a path faster than the spares' place allows,
-cannot be made in metal. The spare flip-flops' clock arrival is fixed by
-the tree, which balanced them with the design's own sinks.
+rails, so an ECO can change only the connections between cells. The
+spares cannot serve a change that needs
+
+* a new clock gate,
+* more ``pclk`` registers than the four ``pclk`` spare flip-flops, or a
+  register on any other clock,
+* a flip-flop with an asynchronous reset, or a new port,
+* more cells of one kind than the nearest groups hold, or a stronger drive
+  than the x4 inverter and buffer,
+* a path faster than the spares' place allows.
+
+No group holds a clock gate. A gate taken into use would cut a branch of
+the clock tree and move the arrival of every sink behind it, and a metal
+change keeps the clock tree frozen as it was signed off. The spare
+flip-flops' clock arrival is fixed by the same tree, which balanced them
+with the design's own sinks.
 
 Release 1.3
 -----------
 
-Release 1.3 used 21 spares of four groups near the register file for its
-change (ring register writes refused while a route into the local port is
-enabled or a frame still arrives, specification section Refused ring
-writes). ``spares.tsv`` of release 1.3 marks them ``used`` and every other
-spare ``free``.
+Release 1.3 used 21 spares of release 1.2's base layers, in four groups
+near the register file, for its change (ring register writes refused
+while a route into the local port is enabled or a frame still arrives,
+specification section Refused ring writes). ``spares.tsv`` of release 1.3
+marks them ``used`` and every other spare ``free``.
 
 .. list-table::
    :header-rows: 1
@@ -512,12 +535,8 @@ change touched nine GDS layers, M1, V1, M2, V2, M3, V3, M4, V4 and M5, so
 a metal change of release 1.3 needs those nine masks and no other. M6 to
 M9 and every cell are those of release 1.2.
 
-Left for a later change: 827 spares, 49 complete groups with every site
-within 41.28 um of one along a path round the macros (run F8). The four
-used groups still hold 35 spares between them, among them all their
-buffers and flip-flops. The register file's neighbourhood has the fewest
-left, and a change there of more than a few cells would take groups 30 to
-40 um away.
+Release 2.0 carries that change in its RTL and rebuilds every layer, so
+every spare of release 2.0 is free.
 
 Supply
 ======

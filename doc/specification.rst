@@ -418,6 +418,11 @@ from registers:
 * a persistent flit in the local output register,
 * a word in the receive channel's persistent buffer.
 
+The window and its four terms are in the RTL from release 2.0. Release 1.3
+made the same refusal as a metal change on the layout of release 1.2, with
+its RTL change kept as a patch on that of 1.2. Release 1.3 can still be
+built from its own commit.
+
 A route write with EN = 1 and OUT above 4 is refused, so an enabled route
 has bit 2 of OUT set only when it leads into the local port, and the first
 term is the OR over inputs 0 to 3 of EN and OUT[2]. A disabled route may
@@ -1291,19 +1296,21 @@ flow after global placement and are never part of the RTL, so the function
 and the netlist that equivalence compares are those of the design without
 them.
 
-Release 1.3 takes 21 of the 848 spares for the refusal of ring writes
-(section Refused ring writes), in metal only. The integration notes,
-section Metal changes, list the spares it used, the layers it changed and
-what is left.
+Release 1.3 made the refusal of ring writes (section Refused ring writes)
+in metal, on 21 spares of release 1.2. From release 2.0 that change is in
+the RTL, so every spare of the base layers is free. The integration notes,
+section Metal changes, say how a spare is taken into use and what the
+spares cannot serve.
 
 Group content
 -------------
 
-Every group holds the same sixteen cells, in four rows of 0.27 um and
-2.16 um wide, with one free site between cells. The set covers the small
-changes that metal ECOs usually make. Every cell is RVT, and the drive
-strengths can drive a net of 25 um, the longest that the reach below
-allows.
+Every group holds the same eighteen cells, in four rows of 0.27 um and
+2.322 um wide, with one free site between cells. The set covers the small
+changes that metal ECOs usually make. Every cell is RVT. The x1 and x2
+cells can drive a net of 25 um, the longest that the reach below allows,
+and the x4 inverter and buffer are there for a longer wire or a larger
+load.
 
 .. list-table::
    :header-rows: 1
@@ -1317,9 +1324,17 @@ allows.
      - INVx2
      - 2
      - tied low
+   * - ``inv``
+     - INVx4
+     - 1
+     - tied low
    * - ``buf``
      - BUFx2
      - 2
+     - tied low
+   * - ``buf``
+     - BUFx4
+     - 1
      - tied low
    * - ``nand2``
      - NAND2x1
@@ -1368,8 +1383,18 @@ clock on an ungated ``clk`` leaf of the tree. Its scan input and output are
 stitched by location into ``clk`` chains 0 to 6 with the design's own
 flip-flops, so a flip-flop taken into use is scanned without new scan
 wiring, and the scan shift check shifts through every spare flip-flop.
-Instances are named ``spare_gNN_<label>_<index>`` and the tie nets
-``spare_gNN_tiehi`` and ``spare_gNN_tielo``.
+
+No ``clk`` spare can take the place of a ``pclk`` register, so the two
+groups nearest the APB bridge's ``pclk`` registers carry a fifth row with
+two more SDFHx1. These are built like the ``clk`` spare flip-flops, but
+their clock is on an ungated leaf of the ``pclk`` tree, of which they are
+sinks, and they are stitched into chain 7, the ``pclk`` chain, with the
+bridge's own flip-flops. The two groups are 2.754 um wide and five rows
+(1.35 um) tall.
+
+Instances are named ``spare_gNN_<label>_<index>``, with the index ``p0``
+or ``p1`` for a ``pclk`` flip-flop, and the tie nets ``spare_gNN_tiehi``
+and ``spare_gNN_tielo``.
 
 Placement
 ---------
@@ -1393,16 +1418,24 @@ rest, so more groups are placed round the macros.
   macro's nearer end, so without these groups the rows beyond that end were
   up to 29.7 um from a complete group.
 
-This gives 53 groups and 848 cells. Each group is placed at the free
-position nearest its point, searched outward by Manhattan distance up to
-12 um, with its rows on the core's rows and clear of taps, macros and
-blockages.
+This gives 53 groups and 958 cells. The two groups with ``pclk``
+flip-flops are those whose points lie nearest, by Manhattan distance, to
+the mean position of the ``pclk`` registers after global placement. Each
+group is placed at the free position nearest its point, searched outward
+by Manhattan distance up to 12 um, with its rows on the core's rows and
+clear of taps, macros and blockages.
 
-The reach is measured from every standard-cell site to the farthest cell of
-the nearest complete group, along a path on a 0.27 um grid that goes round
+The reach of a cell type is the distance from a standard-cell site to the
+nearest spare of that type, along a path on a 0.27 um grid that goes round
 the macro footprints, since M1 to M4 are blocked over a macro and a metal
-change cannot cross it. The worst reach of the routed design is 23.19 um (runs
-T6 and F7), against the target of 25 um, at a site in the bottom row.
+change cannot cross it. Each type is counted apart, so a site close to an
+inverter but far from every x4 buffer is short of reach. Every type that
+each group carries, the x4 pair and the tie cells included, must reach
+every site within 25 um. The ``pclk`` flip-flops stand in two groups only,
+so a reach from every site means nothing for them. Their reach is measured
+from every ``pclk`` register to the nearest ``pclk`` spare flip-flop along
+the same paths, and is reported without a limit. The figures of the
+released layout are in the integration notes.
 
 Order in the flow
 -----------------
@@ -1417,12 +1450,17 @@ are marked before the repair stages. The padding rule, the reserved tracks,
 the clock's layer share and the clock shields apply to the design with the
 spares as to the rest.
 
-``make spare_report`` checks the routed design: every group complete, every
-spare LOCKED and dont_touch, its inputs on its group's tie nets and its
-output open by cell type as above, every spare flip-flop on a chain with its
-data input tied low, and the reach. It ends with ``spare report: PASS`` or
-``FAIL``. The hand-off view ``spares.tsv`` lists every spare with its cell,
-group, lower-left corner and the net on each input.
+``make spare_report`` checks the routed design against the group content
+of the flow's settings: every group complete and the ``pclk`` row in
+exactly two, every spare LOCKED and dont_touch, its inputs on its group's
+tie nets and its output open by cell type as above, and every spare
+flip-flop with its data input tied low and its clock from its own clock
+pin through buffers and inverter pairs, on a ``clk`` chain or, for a
+``pclk`` flip-flop, on chain 7 among ``pclk`` registers only. It prints the
+reach of every type and that of the ``pclk`` flip-flops, and ends with
+``spare report: PASS`` or ``FAIL``. The hand-off view ``spares.tsv`` lists
+every spare with its cell, group, lower-left corner and the net on each
+input.
 
 Cost
 ----

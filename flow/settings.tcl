@@ -80,12 +80,19 @@ set utilization_tolerance 0.04
 # the same cells, in rows from the bottom, and a tie-high and a tie-low cell.
 set spare_pitch 20.0
 set spare_prefix spare
+# The x4 inverter and buffer drive a long wire or a large load; the rows
+# keep the group 2.322 um wide.
 set spare_rows {
-  {sdff_0 SDFHx1 inv_0 INVx2 inv_1 INVx2}
+  {sdff_0 SDFHx1 inv_0 INVx2 inv_1 INVx2 inv_2 INVx4}
   {oai21_0 OAI21x1 xor2_0 XOR2x1 ao22_0 AO22x1 aoi21_0 AOI21x1}
-  {nand2_0 NAND2x1 nand2_1 NAND2x1 tiehi_0 TIEHIx1 tielo_0 TIELOx1 nor2_0 NOR2x1 nor2_1 NOR2x1}
+  {nand2_0 NAND2x1 nand2_1 NAND2x1 tiehi_0 TIEHIx1 tielo_0 TIELOx1 nor2_0 NOR2x1 nor2_1 NOR2x1 buf_2 BUFx4}
   {sdff_1 SDFHx1 buf_0 BUFx2 buf_1 BUFx2}
 }
+# No clk spare can take a pclk register, so the groups nearest the pclk
+# registers' centre get a row of pclk scan flip-flops as well, which the
+# stitching puts on the pclk chain.
+set spare_pclk_groups 2
+set spare_pclk_row {sdff_p0 SDFHx1 sdff_p1 SDFHx1}
 set spare_flavour R
 set spare_gap_sites 1
 # the inputs that the tie-high cell holds; every other input is held low

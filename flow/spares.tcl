@@ -45,24 +45,40 @@ foreach blockage [$block getBlockages] {
 }
 
 # group rows: the masters in each row and the row's width with gaps
-set group_rows {}
-set group_width 0
-foreach row $spare_rows {
-  set cells {}
+proc row_layout {rows} {
+  set layout {}
   set width 0
-  foreach {label base} $row {
-    set master [$db findMaster ${base}_ASAP7_75t_$spare_flavour]
-    if {$master eq "NULL"} {
-      stop_flow "no master ${base}_ASAP7_75t_$spare_flavour"
+  foreach row $rows {
+    set cells {}
+    set row_width 0
+    foreach {label base} $row {
+      set master [$::db findMaster ${base}_ASAP7_75t_$::spare_flavour]
+      if {$master eq "NULL"} {
+        stop_flow "no master ${base}_ASAP7_75t_$::spare_flavour"
+      }
+      lappend cells [list $label $master]
+      incr row_width [expr {[$master getWidth] + $::spare_gap_sites * $::site_width}]
     }
-    lappend cells [list $label $master]
-    incr width [expr {[$master getWidth] + $spare_gap_sites * $site_width}]
+    incr row_width [expr {-$::spare_gap_sites * $::site_width}]
+    lappend layout $cells
+    set width [expr {max($width, $row_width)}]
   }
-  incr width [expr {-$spare_gap_sites * $site_width}]
-  lappend group_rows $cells
-  set group_width [expr {max($group_width, $width)}]
+  return [list $layout $width [expr {[llength $layout] * $::row_height}]]
 }
-set group_height [expr {[llength $group_rows] * $row_height}]
+lassign [row_layout $spare_rows] plain_rows plain_width plain_height
+lassign [row_layout [concat $spare_rows [list $spare_pclk_row]]] pclk_rows pclk_width pclk_height
+proc use_layout {kind} {
+  if {$kind eq "pclk"} {
+    set ::group_rows $::pclk_rows
+    set ::group_width $::pclk_width
+    set ::group_height $::pclk_height
+  } else {
+    set ::group_rows $::plain_rows
+    set ::group_width $::plain_width
+    set ::group_height $::plain_height
+  }
+}
+use_layout plain
 
 # Is the box from x, with its bottom on row y_index, inside rows and clear?
 proc box_free {x y_index} {
@@ -241,16 +257,47 @@ for {set a 0} {$a < [llength $sides]} {incr a} {
 }
 puts [format "spares: %d groups beside macro sides" [llength $side_points]]
 
+# groups with pclk flip-flops: the points nearest the centre of the pclk
+# registers
+set pclk_x 0.0
+set pclk_y 0.0
+set pclk_count 0
+foreach cell [all_registers -clock pclk -cells] {
+  set box [[sta::sta_to_db_inst $cell] getBBox]
+  set pclk_x [expr {$pclk_x + ([$box xMin] + [$box xMax]) / 2.0 / $dbu}]
+  set pclk_y [expr {$pclk_y + ([$box yMin] + [$box yMax]) / 2.0 / $dbu}]
+  incr pclk_count
+}
+if {$pclk_count == 0} {
+  stop_flow "no pclk register"
+}
+set pclk_x [expr {$pclk_x / $pclk_count}]
+set pclk_y [expr {$pclk_y / $pclk_count}]
+set all_points [concat $points $side_points $end_points]
+set ranked {}
+for {set i 0} {$i < [llength $all_points]} {incr i} {
+  lassign [lindex $all_points $i] kind px py
+  lappend ranked [list [expr {abs($px - $pclk_x) + abs($py - $pclk_y)}] $i]
+}
+set pclk_points {}
+foreach entry [lrange [lsort -real -index 0 $ranked] 0 [expr {$spare_pclk_groups - 1}]] {
+  lappend pclk_points [lindex $entry 1]
+}
+puts [format "spares: %d pclk registers centred at (%.2f %.2f), pclk flip-flops in %d groups" \
+  $pclk_count $pclk_x $pclk_y [llength $pclk_points]]
+
 # insertion
 set clk_net [[$block findBTerm clk] getNet]
+set pclk_net [[$block findBTerm pclk] getNet]
 set scan_enable [[$block findBTerm scan_en] getNet]
 $scan_enable setDoNotTouch 0
 set group 0
 set cells 0
 set group_file [open $pnr_dir/spare_groups.tsv w]
 puts $group_file "group\tkind\tpoint_x\tpoint_y\tx\ty"
-foreach point [concat $points $side_points $end_points] {
-  lassign $point kind px py
+for {set point_index 0} {$point_index < [llength $all_points]} {incr point_index} {
+  lassign [lindex $all_points $point_index] kind px py
+  use_layout [expr {$point_index in $pclk_points ? "pclk" : "plain"}]
   set spot [place_group [expr {round($px * $dbu)}] [expr {round($py * $dbu)}]]
   if {$spot eq ""} {
     stop_flow [format "no room for a spare group near (%.2f %.2f)" $px $py]
@@ -286,7 +333,7 @@ foreach point [concat $points $side_points $end_points] {
     } elseif {$type eq "sdff"} {
       [$inst findITerm D] connect $tie_low
       [$inst findITerm SE] connect $scan_enable
-      [$inst findITerm CLK] connect $clk_net
+      [$inst findITerm CLK] connect [expr {[string match sdff_p* $label] ? $pclk_net : $clk_net}]
       set output [odb::dbNet_create $block [$inst getName]_qn]
       [$inst findITerm QN] connect $output
 
@@ -313,8 +360,9 @@ foreach point [concat $points $side_points $end_points] {
 }
 close $group_file
 $scan_enable setDoNotTouch 1
-puts [format "spares: %d groups, %d cells, group %.3f x %.3f um" $group $cells \
-  [expr {$group_width / double($dbu)}] [expr {$group_height / double($dbu)}]]
+puts [format "spares: %d groups, %d cells, group %.3f x %.3f um, with pclk flip-flops %.3f x %.3f um" \
+  $group $cells [expr {$plain_width / double($dbu)}] [expr {$plain_height / double($dbu)}] \
+  [expr {$pclk_width / double($dbu)}] [expr {$pclk_height / double($dbu)}]]
 
 global_connect
 check_constraints

@@ -172,6 +172,47 @@ foreach inst [$block getInsts] {
   }
 }
 
+# group content and the settings that the report checks against
+foreach row $spare_rows {
+  foreach {label base} $row {
+    record content plain $label ${base}_ASAP7_75t_$spare_flavour
+  }
+}
+foreach {label base} $spare_pclk_row {
+  record content pclk $label ${base}_ASAP7_75t_$spare_flavour
+}
+record setting pclk_groups $spare_pclk_groups
+record setting clk_chains $clk_chains
+record setting tied_high $spare_tied_high
+
+# pclk registers, through buffers, inverters and clock gates
+proc clock_sinks {clock net depth} {
+  if {$depth > 200} {
+    fail "the $clock tree is deeper than 200 cells"
+  }
+  foreach iterm [$net getITerms] {
+    if {![$iterm isInputSignal]} {
+      continue
+    }
+    set inst [$iterm getInst]
+    set master [$inst getMaster]
+    set output NULL
+    if {[single_stage $master] || [regexp $::clock_gate_pattern [$master getName]]} {
+      set output [[single_output $inst] getNet]
+    }
+    if {$output ne "NULL"} {
+      clock_sinks $clock $output [expr {$depth + 1}]
+    } else {
+      record sink $clock [pin_name $iterm] [$master getName] {*}[box $inst]
+    }
+  }
+}
+set pclk_port [$block findBTerm pclk]
+if {$pclk_port eq "NULL" || [$pclk_port getNet] eq "NULL"} {
+  fail "no pclk port or net"
+}
+clock_sinks pclk [$pclk_port getNet] 0
+
 # spare cells and their pins
 set spares {}
 foreach inst [$block getInsts] {

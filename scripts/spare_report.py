@@ -5,38 +5,23 @@ from collections import defaultdict
 
 import numpy as np
 
-# cells of every group by label, and their masters
-GROUP_CELLS = {
-    "inv_0": "INVx2", "inv_1": "INVx2",
-    "buf_0": "BUFx2", "buf_1": "BUFx2",
-    "nand2_0": "NAND2x1", "nand2_1": "NAND2x1",
-    "nor2_0": "NOR2x1", "nor2_1": "NOR2x1",
-    "aoi21_0": "AOI21x1",
-    "oai21_0": "OAI21x1",
-    "xor2_0": "XOR2x1",
-    "ao22_0": "AO22x1",
-    "sdff_0": "SDFHx1", "sdff_1": "SDFHx1",
-    "tiehi_0": "TIEHIx1",
-    "tielo_0": "TIELOx1",
-}
-MASTER_SUFFIX = "_ASAP7_75t_R"
-TIED_HIGH = {"nand2", "oai21", "aoi21", "ao22"}
 TIE_PINS = {"tiehi": "H", "tielo": "L"}
 FLOP = "sdff"
+FLOP_CLOCKS = {"plain": "clk", "pclk": "pclk"}
 
 BUFFER = re.compile(r"^(BUF|HB)")
 INVERTER = re.compile(r"^INV")
 CLOCK_GATE = re.compile(r"^ICG")
 
 REACH_LIMIT_UM = 25.0
-REACH_WINDOW_UM = 60.0
 SHOWN = 5
 
 ECO_LIST_HEADER = ["kind", "name", "detail"]
 ECO_NET_CHANGES = ("rewired", "created")
 
-RECORD_FIELDS = {"units": 1, "prefix": 1, "die": 4, "row": 8, "macro": 6, "spare": 8, "pin": 4, "net": 2,
-                 "connection": 3, "end": 1}
+RECORD_FIELDS = {"units": 1, "prefix": 1, "die": 4, "row": 8, "macro": 6, "content": 3, "setting": 2, "sink": 7,
+                 "spare": 8, "pin": 4, "net": 2, "connection": 3, "end": 1}
+SETTINGS = ("pclk_groups", "clk_chains", "tied_high")
 
 
 class ReportError(Exception):
@@ -44,12 +29,22 @@ class ReportError(Exception):
 
 
 def label_type(label):
-    return label.rsplit("_", 1)[0]
+    return label.split("_", 1)[0]
+
+
+def cell_types(design):
+    """Type of each label: its cell, and for the pclk row its clock too, since those flops serve pclk registers only."""
+    types = {}
+    for kind, labels in design["content"].items():
+        for label, master in labels.items():
+            types[label] = master.split("_", 1)[0] + (f" {kind}" if kind != "plain" else "")
+    return types
 
 
 def read_dump(path):
-    design = {"rows": [], "macros": [], "spares": {}, "pins": defaultdict(dict), "nets": {},
-              "connections": defaultdict(list), "traces": {}, "fanouts": defaultdict(list)}
+    design = {"rows": [], "macros": [], "content": {"plain": {}, "pclk": {}}, "settings": {}, "sinks": defaultdict(dict),
+              "spares": {}, "pins": defaultdict(dict), "nets": {}, "connections": defaultdict(list), "traces": {},
+              "fanouts": defaultdict(list)}
     with open(path) as handle:
         lines = handle.read().split("\n")
     if lines and lines[-1] == "":
@@ -85,6 +80,17 @@ def read_dump(path):
             design["rows"].append((x, y, count, spacing, width, height))
         elif kind == "macro":
             design["macros"].append(tuple(int(value) for value in values[2:]))
+        elif kind == "content":
+            if values[0] not in design["content"]:
+                raise ReportError(f"{where}: content of unknown kind '{values[0]}'")
+            if any(values[1] in labels for labels in design["content"].values()):
+                raise ReportError(f"{where}: label {values[1]} twice")
+            design["content"][values[0]][values[1]] = values[2]
+        elif kind == "setting":
+            design["settings"][values[0]] = values[1]
+        elif kind == "sink":
+            inst = values[1].rsplit("/", 1)[0]
+            design["sinks"][values[0]][inst] = (values[2], tuple(int(value) for value in values[3:]))
         elif kind == "spare":
             if values[0] in design["spares"]:
                 raise ReportError(f"{where}: spare {values[0]} twice")
@@ -106,6 +112,15 @@ def read_dump(path):
             raise ReportError(f"{path} has no {key} record")
     if not design["rows"]:
         raise ReportError(f"{path} has no rows")
+    if not design["content"]["plain"]:
+        raise ReportError(f"{path} has no group content")
+    missing = [name for name in SETTINGS if name not in design["settings"]]
+    if missing:
+        raise ReportError(f"{path} has no setting {' '.join(missing)}")
+    if bool(design["content"]["pclk"]) != (int(design["settings"]["pclk_groups"]) > 0):
+        raise ReportError(f"{path}: a pclk row with no group to carry it, or the reverse")
+    if design["content"]["pclk"] and not design["sinks"]["pclk"]:
+        raise ReportError(f"{path} has no pclk register")
     return design
 
 
@@ -199,15 +214,16 @@ def find_used(design, groups):
 
 
 def check_use(design, groups, in_use, eco_spares, eco_nets, findings):
-    findings.say(f"{'type':8} {'cells':>6} {'used':>6} {'unused':>6}")
-    counts = {label_type(label): [0, 0] for label in GROUP_CELLS}
+    findings.say(f"{'type':12} {'cells':>6} {'used':>6} {'unused':>6}")
+    types = cell_types(design)
+    counts = {cell_type: [0, 0] for cell_type in types.values()}
     for cells in groups.values():
         for label, name in cells.items():
-            counts[label_type(label)][0] += 1
-            counts[label_type(label)][1] += name in in_use
+            counts[types[label]][0] += 1
+            counts[types[label]][1] += name in in_use
     for cell_type, (count, taken) in counts.items():
-        findings.say(f"{cell_type:8} {count:6d} {taken:6d} {count - taken:6d}")
-    findings.say(f"{'total':8} {sum(entry[0] for entry in counts.values()):6d} {len(in_use):6d} "
+        findings.say(f"{cell_type:12} {count:6d} {taken:6d} {count - taken:6d}")
+    findings.say(f"{'total':12} {sum(entry[0] for entry in counts.values()):6d} {len(in_use):6d} "
                  f"{sum(entry[0] for entry in counts.values()) - len(in_use):6d}")
     for group, cells in sorted(groups.items()):
         taken = sorted(label for label, name in cells.items() if name in in_use)
@@ -274,25 +290,38 @@ class Findings:
 
 def check_groups(design, findings):
     prefix = design["prefix"]
+    plain = design["content"]["plain"]
+    pclk = design["content"]["pclk"]
+    content = {**plain, **pclk}
     name_pattern = re.compile(rf"^{re.escape(prefix)}(\d+)_(.+)$")
     groups = defaultdict(dict)
     problems = []
     for name, spare in design["spares"].items():
         match = name_pattern.match(name)
-        if not match or match.group(2) not in GROUP_CELLS:
+        if not match or match.group(2) not in content:
             problems.append(f"{name} is no cell of the group set")
             continue
         group = f"{prefix}{match.group(1)}"
         label = match.group(2)
-        expected = GROUP_CELLS[label] + MASTER_SUFFIX
-        if spare["master"] != expected:
-            problems.append(f"{name} is a {spare['master']}, expected {expected}")
+        if spare["master"] != content[label]:
+            problems.append(f"{name} is a {spare['master']}, expected {content[label]}")
             continue
         groups[group][label] = name
-    complete = sorted(group for group, cells in groups.items() if len(cells) == len(GROUP_CELLS))
-    for group in sorted(set(groups) - set(complete)):
-        missing = sorted(set(GROUP_CELLS) - set(groups[group]))
-        problems.append(f"{group} lacks {' '.join(missing)}")
+
+    # Every group holds the plain rows, and the pclk groups the pclk row as well.
+    complete = []
+    pclk_groups = sorted(group for group, cells in groups.items() if set(cells) & set(pclk))
+    for group in sorted(groups):
+        missing = sorted(set(plain) - set(groups[group]))
+        if group in pclk_groups:
+            missing += sorted(set(pclk) - set(groups[group]))
+        if missing:
+            problems.append(f"{group} lacks {' '.join(missing)}")
+        else:
+            complete.append(group)
+    expected_pclk = int(design["settings"]["pclk_groups"])
+    if len(pclk_groups) != expected_pclk:
+        problems.append(f"{plural(len(pclk_groups), 'group')} with pclk flip-flops, expected {expected_pclk}")
     numbers = sorted(int(group[len(prefix):]) for group in groups)
     width = max((len(group) - len(prefix) for group in groups), default=2)
     if not numbers:
@@ -301,23 +330,26 @@ def check_groups(design, findings):
         for number in sorted(set(range(numbers[-1] + 1)) - set(numbers)):
             problems.append(f"{prefix}{number:0{width}d} is missing from the numbering")
 
-    findings.say(f"{'type':8} {'master':22} {'per group':>9} {'cells':>6}")
-    types = {}
-    for label, master in GROUP_CELLS.items():
-        entry = types.setdefault(label_type(label), [master + MASTER_SUFFIX, 0, 0])
-        entry[1] += 1
+    types = cell_types(design)
+    table = {}
+    for label, master in content.items():
+        entry = table.setdefault(types[label], [master, [], 0])
+        entry[1].append(label)
     for cells in groups.values():
         for label in cells:
-            types[label_type(label)][2] += 1
-    for cell_type, (master, per_group, count) in types.items():
-        findings.say(f"{cell_type:8} {master:22} {per_group:9d} {count:6d}")
+            table[types[label]][2] += 1
+    findings.say(f"{'type':12} {'cell':22} {'labels':18} {'groups':>6} {'cells':>6}")
+    for cell_type, (master, labels, count) in table.items():
+        holders = len(pclk_groups) if set(labels) & set(pclk) else len(groups)
+        findings.say(f"{cell_type:12} {master:22} {' '.join(labels):18} {holders:6d} {count:6d}")
     total = sum(len(cells) for cells in groups.values())
-    findings.say(f"{'total':8} {'':22} {len(GROUP_CELLS):9d} {total:6d}")
+    findings.say(f"{'total':12} {'':22} {'':18} {len(groups):6d} {total:6d}")
 
     span = f"{min(groups)} to {max(groups)}" if groups else "none"
+    pclk_note = f", pclk flip-flops in {' '.join(pclk_groups)}" if pclk_groups else ""
     findings.verdict("groups", problems,
-                     f"{len(groups)} groups ({span}), {len(complete)} complete, {total} cells")
-    return groups, complete
+                     f"{len(groups)} groups ({span}), {len(complete)} complete, {total} cells{pclk_note}")
+    return groups
 
 
 def check_placement(design, findings, in_use=()):
@@ -337,6 +369,7 @@ def check_placement(design, findings, in_use=()):
 
 def check_ties(design, groups, findings, in_use=()):
     prefix = design["prefix"]
+    tied_high = design["settings"]["tied_high"].split()
     problems = []
     outputs = 0
     inputs = 0
@@ -352,7 +385,7 @@ def check_ties(design, groups, findings, in_use=()):
                 if net != f"{group}_{cell_type}":
                     problems.append(f"{name}/{pin} drives {net}, not {group}_{cell_type}")
                 continue
-            tie = f"{group}_{'tiehi' if cell_type in TIED_HIGH else 'tielo'}"
+            tie = f"{group}_{'tiehi' if cell_type in tied_high else 'tielo'}"
             if not any(io == "INPUT" for io, _ in pins.values()) or not any(io == "OUTPUT" for io, _ in pins.values()):
                 problems.append(f"{name} has no input or no output in the dump")
             for pin, (io, net) in sorted(pins.items()):
@@ -407,9 +440,11 @@ def stages(pin, cells):
 
 def check_flops(design, groups, chains_path, findings, in_use=()):
     prefix = design["prefix"]
-    flops = sorted(name for cells in groups.values() for label, name in cells.items() if label_type(label) == FLOP)
+    clock_of = {label: FLOP_CLOCKS[kind] for kind, labels in design["content"].items() for label in labels}
+    flops = sorted((name, clock_of[label]) for cells in groups.values() for label, name in cells.items()
+                   if label_type(label) == FLOP)
     problems = []
-    for name in flops:
+    for name, clock in flops:
         group = name[:name.index("_", len(prefix))]
         pins = design["pins"].get(name, {})
         net = pins.get("D", ("", "-"))[1]
@@ -422,25 +457,33 @@ def check_flops(design, groups, chains_path, findings, in_use=()):
         problems += stages(f"{name}/SE", cells)
 
         source, master, cells = design["traces"].get(f"{name}/CLK", ("no trace", "-", []))
-        if source != "port:clk":
+        if source != f"port:{clock}":
             gate = ", a clock gate" if CLOCK_GATE.match(master) else ""
-            problems.append(f"{name}/CLK comes from {source} ({master}{gate}), not the clk port")
+            problems.append(f"{name}/CLK comes from {source} ({master}{gate}), not the {clock} port")
         problems += stages(f"{name}/CLK", cells)
-    taken = len([name for name in flops if name in in_use])
+    taken = len([name for name, _ in flops if name in in_use])
     tied = f"{len(flops) - taken} unused ones" if in_use else f"{len(flops)}"
+    by_clock = ", ".join(f"{len([1 for _, clock in flops if clock == each])} from {each}"
+                         for each in sorted({clock for _, clock in flops}))
     findings.verdict("flops", problems,
-                     f"{tied} with D on their group's tie-low net, SE from scan_en and CLK from clk "
-                     f"through buffers and inverter pairs, no clock gate")
+                     f"{tied} with D on their group's tie-low net, SE from scan_en and CLK from its clock port "
+                     f"({by_clock}) through buffers and inverter pairs, no clock gate")
 
+    # Chains 0 to clk_chains - 1 are the clk chains and the next one is the
+    # pclk chain, as the stitching numbers them.
     chains, position = read_chains(chains_path)
+    pclk_chain = int(design["settings"]["clk_chains"])
     problems = []
     used = set()
-    for name in flops:
+    for name, clock in flops:
         if name not in position:
             problems.append(f"{name} is on no chain")
             continue
         chain, index = position[name]
         used.add(chain)
+        if (chain == pclk_chain) != (clock == "pclk"):
+            problems.append(f"{name} is clocked by {clock} but on chain {chain}, the "
+                            f"{'pclk' if chain == pclk_chain else 'clk'} chain")
         members = chains[chain]
         previous = f"pin:{members[index - 1]}/QN" if index > 0 else f"port:scan_in[{chain}]"
         following = f"pin:{members[index + 1]}/SI" if index + 1 < len(members) else f"port:scan_out[{chain}]"
@@ -466,16 +509,24 @@ def check_flops(design, groups, chains_path, findings, in_use=()):
         for name in members:
             if name.startswith(prefix) and name not in design["spares"]:
                 problems.append(f"chain {chain} lists {name}, which is not in the database")
+    pclk_sinks = design["sinks"]["pclk"]
+    if any(clock == "pclk" for _, clock in flops):
+        outside = [name for name in chains.get(pclk_chain, []) if name not in pclk_sinks]
+        if outside:
+            problems.append(f"chain {pclk_chain} holds {plural(len(outside), 'register')} that pclk does not clock, "
+                            f"{' '.join(outside[:SHOWN])}")
     chain_list = " ".join(str(chain) for chain in sorted(used)) or "none"
+    pclk_note = (f", the {len([1 for _, clock in flops if clock == 'pclk'])} pclk ones on chain {pclk_chain} "
+                 f"with only pclk registers" if any(clock == "pclk" for _, clock in flops) else "")
     if taken:
         findings.verdict("chains", problems,
-                         f"{len(flops)} flops on chains {chain_list}, SI from the previous element and QN to the "
-                         f"next through buffers and inverter pairs, only to the next on the {len(flops) - taken} "
-                         f"unused ones")
+                         f"{len(flops)} flops on chains {chain_list}{pclk_note}, SI from the previous element and QN "
+                         f"to the next through buffers and inverter pairs, only to the next on the "
+                         f"{len(flops) - taken} unused ones")
     else:
         findings.verdict("chains", problems,
-                         f"{len(flops)} flops on chains {chain_list}, SI from the previous element and QN to the next "
-                         f"through buffers and inverter pairs only")
+                         f"{len(flops)} flops on chains {chain_list}{pclk_note}, SI from the previous element and QN "
+                         f"to the next through buffers and inverter pairs only")
 
 
 def passes(blocked, big):
@@ -496,11 +547,11 @@ def passes(blocked, big):
     return result
 
 
-def distances(sources, blocked, infinity):
-    """Grid steps from each source node to every node, four-connected, round the blocked nodes."""
-    field = np.full((len(sources),) + blocked.shape, infinity, dtype=np.int64)
-    for index, (row, column) in enumerate(sources):
-        field[index, row, column] = 0
+def distances(source_sets, blocked, infinity):
+    """Grid steps from the nearest node of each source set to every node, four-connected, round the blocked nodes."""
+    field = np.full((len(source_sets),) + blocked.shape, infinity, dtype=np.int64)
+    for index, (rows, columns) in enumerate(source_sets):
+        field[index, rows, columns] = 0
     sweeps = passes(blocked, 4 * infinity)
     total = field.sum()
     while True:
@@ -515,111 +566,163 @@ def distances(sources, blocked, infinity):
         total = new_total
 
 
-def check_reach(design, complete, groups, findings, limited=True):
-    dbu = design["units"]
-    heights = {row[5] for row in design["rows"]}
-    if len(heights) != 1:
-        raise ReportError(f"rows of {len(heights)} heights")
-    pitch = heights.pop()
+class Grid:
+    """Paths on a grid of the row pitch that go round the macro footprints."""
 
-    # site centres
-    xs = []
-    ys = []
-    for x, y, count, spacing, width, height in design["rows"]:
-        xs.append(x + width // 2 + spacing * np.arange(count, dtype=np.int64))
-        ys.append(np.full(count, y + height // 2, dtype=np.int64))
-    site_x = np.concatenate(xs)
-    site_y = np.concatenate(ys)
+    def __init__(self, design):
+        self.dbu = design["units"]
+        heights = {row[5] for row in design["rows"]}
+        if len(heights) != 1:
+            raise ReportError(f"rows of {len(heights)} heights")
+        self.pitch = heights.pop()
+        if not design["macros"]:
+            raise ReportError("no macro in the dump")
 
-    # Nodes are set on the row pitch in both directions, on a line of site
-    # centres, so that rounding a site or a cell to its node is short.
-    die_x1, die_y1, die_x2, die_y2 = design["die"]
-    origin_x = int(site_x.min()) - (int(site_x.min()) - die_x1) // pitch * pitch
-    origin_y = int(site_y.min()) - (int(site_y.min()) - die_y1) // pitch * pitch
-    columns = (die_x2 - origin_x) // pitch + 1
-    rows = (die_y2 - origin_y) // pitch + 1
-    node_x = origin_x + pitch * np.arange(columns, dtype=np.int64)
-    node_y = origin_y + pitch * np.arange(rows, dtype=np.int64)
-    blocked = np.zeros((rows, columns), dtype=bool)
-    for x1, y1, x2, y2 in design["macros"]:
-        inside_x = (node_x > x1) & (node_x < x2)
-        inside_y = (node_y > y1) & (node_y < y2)
-        blocked |= inside_y[:, None] & inside_x[None, :]
-    if not design["macros"]:
-        raise ReportError("no macro in the dump")
+        # site centres
+        xs = []
+        ys = []
+        for x, y, count, spacing, width, height in design["rows"]:
+            xs.append(x + width // 2 + spacing * np.arange(count, dtype=np.int64))
+            ys.append(np.full(count, y + height // 2, dtype=np.int64))
+        self.site_x = np.concatenate(xs)
+        self.site_y = np.concatenate(ys)
+        self.row_count = len(design["rows"])
 
-    def node(x, y):
-        column = np.clip(np.rint((x - origin_x) / pitch).astype(np.int64), 0, columns - 1)
-        row = np.clip(np.rint((y - origin_y) / pitch).astype(np.int64), 0, rows - 1)
-        return row, column, np.abs(x - node_x[column]) + np.abs(y - node_y[row])
+        # Nodes are set on the row pitch in both directions, on a line of site
+        # centres, so that rounding a site or a cell to its node is short.
+        pitch = self.pitch
+        die_x1, die_y1, die_x2, die_y2 = design["die"]
+        self.origin_x = int(self.site_x.min()) - (int(self.site_x.min()) - die_x1) // pitch * pitch
+        self.origin_y = int(self.site_y.min()) - (int(self.site_y.min()) - die_y1) // pitch * pitch
+        self.columns = (die_x2 - self.origin_x) // pitch + 1
+        self.rows = (die_y2 - self.origin_y) // pitch + 1
+        self.node_x = self.origin_x + pitch * np.arange(self.columns, dtype=np.int64)
+        self.node_y = self.origin_y + pitch * np.arange(self.rows, dtype=np.int64)
+        self.blocked = np.zeros((self.rows, self.columns), dtype=bool)
+        for x1, y1, x2, y2 in design["macros"]:
+            inside_x = (self.node_x > x1) & (self.node_x < x2)
+            inside_y = (self.node_y > y1) & (self.node_y < y2)
+            self.blocked |= inside_y[:, None] & inside_x[None, :]
+        self.infinity = 10 * (self.rows + self.columns)
+        self.sites = self.node(self.site_x, self.site_y)
 
-    site_row, site_column, site_error = node(site_x, site_y)
+    def node(self, x, y):
+        """Nearest node of each point, and the Manhattan distance to it."""
+        column = np.clip(np.rint((x - self.origin_x) / self.pitch).astype(np.int64), 0, self.columns - 1)
+        row = np.clip(np.rint((y - self.origin_y) / self.pitch).astype(np.int64), 0, self.rows - 1)
+        return row, column, np.abs(x - self.node_x[column]) + np.abs(y - self.node_y[row])
 
-    infinity = 10 * (rows + columns)
-    window = int(np.ceil(REACH_WINDOW_UM * dbu / pitch))
-    reach = np.full((rows, columns), infinity, dtype=np.int64)
-    owner = np.full((rows, columns), -1, dtype=np.int64)
-    cell_error = 0
-    for number, group in enumerate(complete):
-        centres = [((box[0] + box[2]) // 2, (box[1] + box[3]) // 2)
-                   for box in (design["spares"][name]["box"] for name in groups[group].values())]
-        cell_row, cell_column, error = node(np.array([c[0] for c in centres]), np.array([c[1] for c in centres]))
-        cell_error = max(cell_error, int(error.max()))
-        if blocked[cell_row, cell_column].any():
-            raise ReportError(f"{group} has a cell on a macro")
-        row1 = max(0, int(cell_row.min()) - window)
-        row2 = min(rows, int(cell_row.max()) + window + 1)
-        column1 = max(0, int(cell_column.min()) - window)
-        column2 = min(columns, int(cell_column.max()) + window + 1)
-        field = distances(list(zip(cell_row - row1, cell_column - column1)), blocked[row1:row2, column1:column2],
-                          infinity).max(axis=0)
-        area = (slice(row1, row2), slice(column1, column2))
-        nearer = field < reach[area]
-        reach[area][nearer] = field[nearer]
-        owner[area][nearer] = number
+    def centres(self, boxes):
+        x = np.array([(box[0] + box[2]) // 2 for box in boxes], dtype=np.int64)
+        y = np.array([(box[1] + box[3]) // 2 for box in boxes], dtype=np.int64)
+        return self.node(x, y)
+
+    def fields(self, source_sets):
+        return distances([(row, column) for row, column, _ in source_sets], self.blocked, self.infinity)
+
+    def um(self, value):
+        return value / self.dbu
+
+
+def nearest(grid, point, names, nodes):
+    """The name whose node a path from the point reaches first."""
+    row, column, _ = point
+    field = grid.fields([(np.array([row]), np.array([column]), None)])[0]
+    steps = field[nodes[0], nodes[1]] * grid.pitch + nodes[2]
+    return names[int(np.argmin(steps))]
+
+
+def check_reach(design, grid, cells_by_type, findings, limited=True):
+    """From every site to the nearest cell of each type."""
+    site_row, site_column, site_error = grid.sites
+    types = [cell_type for cell_type, names in cells_by_type.items() if names]
+    problems = []
+    for cell_type in [cell_type for cell_type, names in cells_by_type.items() if not names]:
+        if limited:
+            problems.append(f"no {cell_type} in the groups")
+        else:
+            findings.say(f"reach: no {cell_type} left unused")
+    nodes = {}
+    for cell_type in types:
+        nodes[cell_type] = grid.centres([design["spares"][name]["box"] for name in cells_by_type[cell_type]])
+        on_macro = grid.blocked[nodes[cell_type][0], nodes[cell_type][1]]
+        if on_macro.any():
+            raise ReportError(f"{cells_by_type[cell_type][int(np.argmax(on_macro))]} is on a macro")
+    fields = grid.fields([nodes[cell_type] for cell_type in types])
 
     # Each site adds its own and the worst cell's rounding to the grid, so
-    # the figure is an upper bound of the distance along the path.
-    steps = reach[site_row, site_column]
-    figure = (steps * pitch + site_error + cell_error) / dbu
-    unreached = steps >= infinity
-    worst = int(np.argmax(np.where(unreached, np.inf, figure)))
-    site_owner = owner[site_row, site_column]
-    grid_note = (f"every site of {len(design['rows'])} rows ({len(site_x)} sites), grid {pitch / dbu:.2f} um, "
-                 f"up to {(site_error.max() + cell_error) / dbu:.3f} um of rounding added")
+    # each figure is an upper bound of the distance along the path.
+    findings.say(f"reach by type{' of the unused spares' if not limited else ''}: every site of {grid.row_count} "
+                 f"rows ({len(grid.site_x)} sites) to the nearest cell of the type, grid {grid.um(grid.pitch):.2f} "
+                 f"um, up to {grid.um(site_error.max() + max((nodes[t][2].max() for t in types), default=0)):.3f} "
+                 f"um of rounding added")
+    findings.say(f"{'type':12} {'cells':>6} {'worst um':>9}  {'site':22} nearest")
+    worst_type = None
+    worst_figure = -1.0
+    for index, cell_type in enumerate(types):
+        steps = fields[index][site_row, site_column]
+        figure = (steps * grid.pitch + site_error + nodes[cell_type][2].max()) / grid.dbu
+        unreached = steps >= grid.infinity
+        if unreached.any():
+            if limited:
+                problems.append(f"{cell_type}: {int(unreached.sum())} sites reach none")
+            findings.say(f"{cell_type:12} {len(cells_by_type[cell_type]):6d} {'none':>9}  "
+                         f"{int(unreached.sum())} sites reach none")
+            continue
+        worst = int(np.argmax(figure))
+        site = (site_row[worst], site_column[worst], site_error[worst])
+        closest = nearest(grid, site, cells_by_type[cell_type], nodes[cell_type])
+        where = f"({grid.um(grid.site_x[worst]):.3f}, {grid.um(grid.site_y[worst]):.3f})"
+        findings.say(f"{cell_type:12} {len(cells_by_type[cell_type]):6d} {figure[worst]:9.2f}  {where:22} {closest}")
+        over = int((figure > REACH_LIMIT_UM).sum())
+        if limited and over:
+            problems.append(f"{cell_type}: {over} sites over {REACH_LIMIT_UM:.0f} um, worst {figure[worst]:.2f} um "
+                            f"at {where}")
+        if figure[worst] > worst_figure:
+            worst_type = cell_type
+            worst_figure = float(figure[worst])
+
+    summary = f"worst {worst_figure:.2f} um ({worst_type})" if worst_type else "nothing reached"
+    if limited:
+        findings.verdict("reach", problems, f"{summary}, every one of the {len(types)} types within "
+                                            f"{REACH_LIMIT_UM:.0f} um of every site")
+    else:
+        findings.verdict("reach", problems, f"{summary} over the spares that the change left unused, no limit")
+        findings.say(f"note: the reach limit of {REACH_LIMIT_UM:.0f} um applies to the unused spares of the base "
+                     f"layers only, so after a change the reach of the spares left is reported without a limit")
+
+
+def check_pclk_reach(design, grid, flops, findings, limited=True):
+    """From every pclk register to the nearest pclk spare flip-flop, reported without a limit."""
+    registers = sorted(name for name in design["sinks"]["pclk"] if name not in design["spares"])
+    if not registers:
+        findings.verdict("pclk reach", ["no pclk register"], "")
+        return
+    if not flops:
+        if limited:
+            findings.verdict("pclk reach", ["no pclk spare flip-flop in the groups"], "")
+        else:
+            findings.verdict("pclk reach", [], "no pclk spare flip-flop left unused")
+        return
     problems = []
-    if limited:
-        if not complete:
-            problems.append("no complete group")
-        elif unreached.any():
-            problems.append(f"{int(unreached.sum())} sites have no complete group within {REACH_WINDOW_UM:.0f} um")
-        elif (figure > REACH_LIMIT_UM).any():
-            problems.append(f"{int((figure > REACH_LIMIT_UM).sum())} sites over {REACH_LIMIT_UM:.0f} um, "
-                            f"worst {figure[worst]:.2f} um")
-    where = f"site ({site_x[worst] / dbu:.3f}, {site_y[worst] / dbu:.3f})"
-    limit = f"limit {REACH_LIMIT_UM:.0f} um" if limited else "no limit"
-    if not limited and unreached.any():
-        findings.say(f"reach: {int(unreached.sum())} sites have no complete group within {REACH_WINDOW_UM:.0f} um")
-    if unreached[worst]:
-        findings.say(f"reach: no complete group within {REACH_WINDOW_UM:.0f} um of {where} ({grid_note})")
-    else:
-        findings.say(f"reach: worst {figure[worst]:.2f} um at {where} to {complete[site_owner[worst]]}, "
-                     f"{limit} ({grid_note})")
-        worst_by_group = np.zeros(len(complete))
-        reached = ~unreached
-        np.maximum.at(worst_by_group, site_owner[reached], figure[reached])
-        findings.say("worst reach by group (um):")
-        entries = [f"{group} {value:6.2f}" for group, value in zip(complete, worst_by_group)]
-        for start in range(0, len(entries), 4):
-            findings.say("  " + "   ".join(entries[start:start + 4]))
-    if limited:
-        findings.verdict("reach", problems, f"worst {figure[worst]:.2f} um, {limit}")
-    else:
-        worst_figure = "none reached" if unreached[worst] else f"{figure[worst]:.2f} um"
-        findings.verdict("reach", problems, f"worst {worst_figure} over the {len(complete)} complete groups "
-                                            f"that the change left unused, {limit}")
-        findings.say(f"note: the reach limit of {REACH_LIMIT_UM:.0f} um applies to the unused grid of release 1.2 "
-                     f"only, so after a change the reach of the groups left complete is reported without a limit")
+    flop_nodes = grid.centres([design["spares"][name]["box"] for name in flops])
+    register_nodes = grid.centres([design["sinks"]["pclk"][name][1] for name in registers])
+    field = grid.fields([flop_nodes])[0]
+    steps = field[register_nodes[0], register_nodes[1]]
+    figure = (steps * grid.pitch + register_nodes[2] + flop_nodes[2].max()) / grid.dbu
+    if (steps >= grid.infinity).any():
+        problems.append(f"{int((steps >= grid.infinity).sum())} pclk registers reach no pclk spare flip-flop")
+        findings.verdict("pclk reach", problems, "")
+        return
+    worst = int(np.argmax(figure))
+    register = (register_nodes[0][worst], register_nodes[1][worst], register_nodes[2][worst])
+    closest = nearest(grid, register, flops, flop_nodes)
+    within = int((figure <= REACH_LIMIT_UM).sum())
+    findings.say(f"pclk reach: {len(registers)} pclk registers to the nearest of {len(flops)} pclk spare "
+                 f"flip-flops, median {float(np.median(figure)):.2f} um, {within} within {REACH_LIMIT_UM:.0f} um, "
+                 f"worst {figure[worst]:.2f} um from {registers[worst]} to {closest}")
+    findings.verdict("pclk reach", problems, f"worst {figure[worst]:.2f} um over {len(registers)} pclk registers, "
+                                             f"reported without a limit")
 
 
 def main():
@@ -633,21 +736,33 @@ def main():
     findings = Findings()
     try:
         design = read_dump(args.dump)
-        groups, complete = check_groups(design, findings)
+        groups = check_groups(design, findings)
+        in_use = {}
         if args.eco_list:
             eco_spares, eco_nets = read_eco_list(args.eco_list)
             in_use = find_used(design, groups)
             check_use(design, groups, in_use, eco_spares, eco_nets, findings)
-            check_placement(design, findings, in_use)
-            check_ties(design, groups, findings, in_use)
-            check_flops(design, groups, args.chains, findings, in_use)
-            remaining = [group for group in complete if not any(name in in_use for name in groups[group].values())]
-            check_reach(design, remaining, groups, findings, limited=False)
-        else:
-            check_placement(design, findings)
-            check_ties(design, groups, findings)
-            check_flops(design, groups, args.chains, findings)
-            check_reach(design, complete, groups, findings)
+        check_placement(design, findings, in_use)
+        check_ties(design, groups, findings, in_use)
+        check_flops(design, groups, args.chains, findings, in_use)
+
+        # reach of each type, of the unused spares after a change
+        types = cell_types(design)
+        plain = {label: types[label] for label in design["content"]["plain"]}
+        cells_by_type = {cell_type: [] for cell_type in plain.values()}
+        pclk_flops = []
+        for cells in groups.values():
+            for label, name in sorted(cells.items()):
+                if name in in_use:
+                    continue
+                if label in plain:
+                    cells_by_type[plain[label]].append(name)
+                else:
+                    pclk_flops.append(name)
+        grid = Grid(design)
+        check_reach(design, grid, cells_by_type, findings, limited=not args.eco_list)
+        if design["content"]["pclk"]:
+            check_pclk_reach(design, grid, pclk_flops, findings, limited=not args.eco_list)
     except (ReportError, OSError, ValueError, KeyError, IndexError) as error:
         findings.failed.append(f"cannot run: {error}")
     if findings.failed:
