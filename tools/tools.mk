@@ -22,7 +22,7 @@ $(SYNTH_NETLIST): $(call content_stamp,synth,tools/synth.tcl $(RTL_FILES) constr
 .PHONY: synth
 synth: $(SYNTH_NETLIST)
 
-# the patched copy of release 1.3, by the same script
+# the ECO's copy of the sources, by the same script
 ECO_SYNTH_DIR = build/eco/synth
 ECO_SYNTH_NETLIST = $(ECO_SYNTH_DIR)/dmr_node.v
 
@@ -60,9 +60,9 @@ equiv: $(EQUIV_NETLIST)
 
 # place and route
 PNR = laypnr -exit
-PNR_HOOK_FILES = tools/route_hook.tcl tools/clock_layer_hook.tcl tools/routed_repair_hook.tcl tools/long_net_hook.tcl
+PNR_HOOK_FILES = tools/route_hook.tcl tools/clock_layer_hook.tcl tools/long_net_hook.tcl tools/eco_wiring_hook.tcl
 PNR_HOOKS = ROUTE_HOOK=tools/route_hook.tcl CLOCK_LAYER_HOOK=tools/clock_layer_hook.tcl \
-  ROUTED_REPAIR_HOOK=tools/routed_repair_hook.tcl LONG_NET_HOOK=tools/long_net_hook.tcl \
+  LONG_NET_HOOK=tools/long_net_hook.tcl \
   CTS_TOOL_OPTIONS='-max_skew 50 -max_slew 50'
 LAYOUT_PICTURE = QT_QPA_PLATFORM=offscreen openroad -no_init -exit
 
