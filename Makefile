@@ -4,7 +4,6 @@ SHELL = /bin/bash
 
 SIGNOFF = signoff
 SIGNOFF_CONFIG = signoff/dmr_node.toml
-ECO_SIGNOFF_CONFIG = signoff/dmr_node_eco1.toml
 SIGNOFF_FLAGS ?=
 
 # content stamps
@@ -54,23 +53,25 @@ test:
 .PHONY: own_checks
 own_checks: gds
 	status=0; \
-	for target in clock_report layer_report vt_share placement_figures scan_check xcheck seam_report exception_report \
-	    array_wire_geometry array_wire_timing spare_report gds_layers; do \
+	for target in clock_report clock_shapes clock_shields repair_report layer_report vt_share placement_figures \
+	    scan_check xcheck seam_report exception_report array_wire_geometry array_wire_timing port_reference \
+	    port_reference_signoff spare_report; do \
 	  $(MAKE) --no-print-directory $$target VT_DESIGN=$(PNR_DIR)/final.def \
 	    SCAN_NETLIST=$(PNR_DIR)/final.v XCHECK_NETLIST=$(PNR_DIR)/final.v || status=1; \
 	done; \
 	exit $$status
 
-# full sign-off from a clean checkout: release 1.2's layout and views, the
-# command and the own checks on it, then the ECO of release 1.3 on that
-# layout, its views, the command and the own checks on it
+# full sign-off from a clean checkout: the layout, its views, the command
+# and the own checks, then the ECO flow with no patch on the routed database
+# Every step runs even after one fails, and the last line fails if any did.
+# Each step has a line of its own, so that make -n runs the sub-makes as dry
+# runs and never starts the sign-off command.
+SIGNOFF_FAILED = build/signoff_failed.txt
 .PHONY: signoff
 signoff: gds
-	status=0; \
-	$(MAKE) --no-print-directory handoff || status=1; \
-	$(SIGNOFF) run $(SIGNOFF_CONFIG) $(SIGNOFF_FLAGS) || status=1; \
-	$(MAKE) --no-print-directory own_checks || status=1; \
-	$(MAKE) --no-print-directory eco_handoff || status=1; \
-	$(SIGNOFF) run $(ECO_SIGNOFF_CONFIG) $(SIGNOFF_FLAGS) || status=1; \
-	$(MAKE) --no-print-directory eco_own_checks || status=1; \
-	exit $$status
+	rm -f $(SIGNOFF_FAILED)
+	$(MAKE) --no-print-directory handoff || echo handoff >> $(SIGNOFF_FAILED)
+	$(SIGNOFF) run $(SIGNOFF_CONFIG) $(SIGNOFF_FLAGS) || echo sign-off >> $(SIGNOFF_FAILED)
+	$(MAKE) --no-print-directory own_checks || echo own_checks >> $(SIGNOFF_FAILED)
+	$(MAKE) --no-print-directory eco_checks ECO_PATCHES= ECO_UNTAPPED= || echo eco_checks >> $(SIGNOFF_FAILED)
+	if [ -s $(SIGNOFF_FAILED) ]; then echo "signoff: failed steps: $$(tr '\n' ' ' < $(SIGNOFF_FAILED))"; exit 1; fi

@@ -2,7 +2,10 @@ source flow/settings.tcl
 source flow/procs.tcl
 source flow/corners.tcl
 
-open_checkpoint_corners 12_hold_repair
+if {![info exists ::env(FINISH_START)]} {
+  stop_flow "FINISH_START is not set"
+}
+open_checkpoint_corners $::env(FINISH_START)
 
 # fill
 # Each threshold voltage has its own implant, so every row gap is filled

@@ -1,7 +1,8 @@
 PNR_DIR ?= build/pnr
 PNR_THREADS ?= 4
 PNR_SCRIPTS = flow/settings.tcl flow/procs.tcl
-PNR_ENV = SYNTH_NETLIST=$(SYNTH_NETLIST) FUNC_SDC=constraints/func.sdc PNR_DIR=$(PNR_DIR) PNR_THREADS=$(PNR_THREADS) $(PNR_HOOKS)
+PNR_ENV = SYNTH_NETLIST=$(SYNTH_NETLIST) FUNC_SDC=constraints/func.sdc PNR_DIR=$(PNR_DIR) PNR_THREADS=$(PNR_THREADS) \
+  FINISH_START=$(HOLD_LAST) $(PNR_HOOKS)
 
 # Each stage reads the checkpoint before it and writes its own .odb and .def.
 # Sources count by content through a stamp, checkpoints and the netlist by date.
@@ -24,11 +25,46 @@ $(eval $(call pnr_stage,8_detail_place,detail_place,$(PNR_DIR)/7_scan_stitch.odb
 $(eval $(call pnr_stage,9_cts,cts,$(PNR_DIR)/8_detail_place.odb flow/clock_procs.tcl))
 $(eval $(call pnr_stage,10_timing_repair,timing_repair,$(PNR_DIR)/9_cts.odb flow/corners.tcl))
 $(eval $(call pnr_stage,11_global_route,global_route,$(PNR_DIR)/10_timing_repair.odb flow/corners.tcl flow/clock_procs.tcl $(PNR_HOOK_FILES)))
-$(eval $(call pnr_stage,12_detail_route,detail_route,$(PNR_DIR)/11_global_route.odb flow/corners.tcl flow/shields.py scripts/array_wires.py scripts/layer_report.py scripts/check_abstract.py $(PNR_HOOK_FILES)))
-$(eval $(call pnr_stage,12_routed_repair,routed_repair,$(PNR_DIR)/12_detail_route.odb flow/corners.tcl constraints/shift.sdc constraints/common.sdc $(PNR_HOOK_FILES)))
-$(eval $(call pnr_stage,12_array_repair,array_repair,$(PNR_DIR)/12_routed_repair.odb $(PNR_DIR)/12_routed_repair_loaded_2.spef $(PNR_DIR)/12_array_ports.sdc flow/corners.tcl flow/clock_procs.tcl flow/shields.py scripts/array_wires.py scripts/layer_report.py scripts/check_abstract.py $(PNR_HOOK_FILES)))
-$(eval $(call pnr_stage,12_hold_repair,hold_repair,$(PNR_DIR)/12_array_repair.odb $(PNR_DIR)/12_array_repair_loaded_2.spef $(PNR_DIR)/12_array_ports.sdc flow/corners.tcl flow/clock_procs.tcl flow/shields.py $(PNR_HOOK_FILES)))
-$(eval $(call pnr_stage,13_finish,finish,$(PNR_DIR)/12_hold_repair.odb flow/corners.tcl))
+$(eval $(call pnr_stage,12_detail_route,detail_route,$(PNR_DIR)/11_global_route.odb flow/corners.tcl flow/clock_procs.tcl flow/shields.py scripts/array_wires.py scripts/layer_report.py scripts/check_abstract.py $(PNR_HOOK_FILES)))
+# Repairs after the shields are laid: a session that changes cells and
+# lists the nets to rewire, a session that routes those with every other
+# wire held, and a session that merges their wiring and extracts.
+HELD_SCRIPTS = flow/repair.tcl flow/repair_procs.tcl flow/held_route.tcl flow/held_wires.py flow/held_merge.tcl \
+  flow/corners.tcl flow/clock_procs.tcl flow/shields.py scripts/array_wires.py scripts/layer_report.py \
+  scripts/check_abstract.py constraints/shift.sdc constraints/common.sdc $(PNR_SCRIPTS) $(PNR_HOOK_FILES)
+define held_repair
+$(PNR_DIR)/$(1).odb: $(call content_stamp,$(1),$(HELD_SCRIPTS)) $(PNR_DIR)/$(3).odb $(4)
+	mkdir -p $(PNR_DIR)
+	$(PNR_ENV) REPAIR_KIND=$(2) REPAIR_START=$(3) REPAIR_STAGE=$(1) REPAIR_ESTIMATES=$(PNR_DIR)/$(3)_estimates.tsv \
+	  $(PNR) flow/repair.tcl > $(PNR_DIR)/$(1)_repair.log 2>&1 || { tail -n 40 $(PNR_DIR)/$(1)_repair.log; exit 1; }
+	rm -f $(PNR_DIR)/$(1)_routed_*.txt
+	base=$(1)_edit; changed=$(PNR_DIR)/$(1)_changed.txt; cells=$(PNR_DIR)/$(1)_changed_cells.txt; \
+	for pass in 1 2 3 4 5 6; do \
+	  $(PNR_ENV) HELD_DB=$(PNR_DIR)/$$$$base.odb HELD_CHANGED=$$$$changed HELD_CELLS=$$$$cells \
+	    HELD_ROUTED=$(PNR_DIR)/$(1)_routed_$$$$pass.txt HELD_DEF=$(PNR_DIR)/$(1)_route.def \
+	    $(PNR) flow/held_route.tcl > $(PNR_DIR)/$(1)_route_$$$$pass.log 2>&1 || { tail -n 40 $(PNR_DIR)/$(1)_route_$$$$pass.log; exit 1; }; \
+	  python3 flow/held_wires.py $(PNR_DIR)/$(1)_route.def $(PNR_DIR)/$(1)_routed_$$$$pass.txt $(PNR_DIR)/$(1)_wires.tcl || exit 1; \
+	  status=0; \
+	  $(PNR_ENV) HELD_STAGE=$(1) HELD_BASE=$$$$base HELD_CHANGED=$(PNR_DIR)/$(1)_routed_$$$$pass.txt HELD_WIRES=$(PNR_DIR)/$(1)_wires.tcl \
+	    HELD_RETRY=$$$$([ $$$$pass -lt 6 ] && echo $(PNR_DIR)/$(1)_retry_$$$$pass) HELD_WIRING_HOOK=$(ECO_WIRING_HOOK) \
+	    $(PNR) flow/held_merge.tcl > $(PNR_DIR)/$(1).log 2>&1 || status=$$$$?; \
+	  [ $$$$status -eq 0 ] && break; \
+	  [ $$$$status -eq 2 ] || { tail -n 40 $(PNR_DIR)/$(1).log; exit 1; }; \
+	  grep -h "rule violations" $(PNR_DIR)/$(1).log; \
+	  base=$(1)_retry_$$$$pass; changed=$(PNR_DIR)/$$$$base.txt; cells=$(PNR_DIR)/$$$${base}_cells.txt; \
+	done
+endef
+
+# Hold is repaired in rounds. Each round bounds the hold case on the loaded
+# view extracted from the round before, and the last one's result goes on.
+HOLD_ROUNDS = 1 2 3
+HOLD_LAST = 12_hold_repair_$(lastword $(HOLD_ROUNDS))
+hold_start = $(if $(filter 1,$(1)),12_array_repair,12_hold_repair_$(word $(1),0 $(HOLD_ROUNDS)))
+
+$(eval $(call held_repair,12_routed_repair,routed,12_detail_route,))
+$(eval $(call held_repair,12_array_repair,array,12_routed_repair,$(PNR_DIR)/12_routed_repair_loaded_2.spef $(PNR_DIR)/12_array_ports.sdc))
+$(foreach round,$(HOLD_ROUNDS),$(eval $(call held_repair,12_hold_repair_$(round),hold,$(call hold_start,$(round)),$(PNR_DIR)/$(call hold_start,$(round))_loaded_2.spef $(PNR_DIR)/12_array_ports.sdc)))
+$(eval $(call pnr_stage,13_finish,finish,$(PNR_DIR)/$(HOLD_LAST).odb flow/corners.tcl))
 
 # parasitics of a routed stage with a stand-in wire on every reserved track
 # and its couplings counted twice, for the array and hold repairs
@@ -40,10 +76,9 @@ $(PNR_DIR)/$(1)_loaded_2.spef: $(PNR_DIR)/$(1).odb scripts/array_wires.py script
 	  PNR_THREADS=$(PNR_THREADS) $(PNR) scripts/loaded_extract.tcl >> $(PNR_DIR)/$(1)_loaded.log 2>&1 \
 	  || { tail -n 20 $(PNR_DIR)/$(1)_loaded.log; exit 1; }
 	python3 scripts/array_wires.py scale $(PNR_DIR)/$(1)_loaded.spef $(PNR_DIR)/$(1)_loaded \
-	  --factors 2 >> $(PNR_DIR)/$(1)_loaded.log
+	  --factors 0,2 >> $(PNR_DIR)/$(1)_loaded.log
 endef
-$(eval $(call loaded_parasitics,12_routed_repair))
-$(eval $(call loaded_parasitics,12_array_repair))
+$(foreach stage,12_routed_repair 12_array_repair $(addprefix 12_hold_repair_,$(HOLD_ROUNDS)),$(eval $(call loaded_parasitics,$(stage))))
 
 # output delays of the loaded view for the array repair
 $(PNR_DIR)/12_array_ports.sdc: $(PNR_DIR)/12_routed_repair_loaded_2.spef flow/array_ports.tcl flow/corners.tcl $(PNR_SCRIPTS)

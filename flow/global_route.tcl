@@ -59,7 +59,7 @@ estimate_parasitics -global_routing
 report_corners
 repair_design
 repair_timing -setup -setup_margin 5
-repair_timing -hold -hold_margin 5
+repair_timing -hold -hold_margin $routed_hold_margin -hold_missed_only
 apply_padding
 detailed_placement
 check_placement -verbose

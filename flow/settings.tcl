@@ -74,6 +74,15 @@ set scan_buffer BUFx4_ASAP7_75t_R
 set place_density 0.62
 set utilization_tolerance 0.04
 
+# repairs after routing
+# Hold is repaired only at ends that miss this margin, at the bare fast
+# corner and in the hold case. It covers how far the routing of a round's
+# new nets moves the ends that the round repaired.
+set routed_hold_margin 3.0
+# Setup at the array corner keeps this much for the clock's own spread
+# between the two edges of a cycle.
+set array_setup_margin 20.0
+
 # spare cells
 # Groups stand on the points of a square grid whose two indices sum to an
 # even number, and beside each macro side that faces logic. Each group holds

@@ -74,10 +74,10 @@ def subtract(interval, blocks):
     return pieces
 
 
-def merge(intervals):
+def merge(intervals, gap=0):
     merged = []
     for low, high in sorted(intervals):
-        if merged and low <= merged[-1][1]:
+        if merged and low <= merged[-1][1] + gap:
             merged[-1][1] = max(merged[-1][1], high)
         else:
             merged.append([low, high])
@@ -132,24 +132,39 @@ def main():
     # room along each candidate track
     by_layer = defaultdict(list)
     for net, layer, rect in shapes:
-        by_layer[layer].append((rect, net in clocks))
+        shield = net in SUPPLIES and max(rect[2] - rect[0], rect[3] - rect[1]) >= SHORTEST
+        by_layer[layer].append((rect, net in clocks, shield))
     half = {layer: round(widths[layer] * 1000) // 2 for layer in reserved_layers}
     pieces = []
+    blocked = 0
+    shielded = 0
+    short = []
     for (layer, centre), intervals in sorted(candidates.items()):
         horizontal = directions[layer] == "HORIZONTAL"
         blocks = []
+        unshielded_blocks = []
         # A clock wire may run at the minimum spacing beside its shield. Any
         # other shape keeps a corner's spacing, so that no shield ends beside it.
-        for (x1, y1, x2, y2), clock in by_layer[layer]:
+        for (x1, y1, x2, y2), clock, shield in by_layer[layer]:
             across = (y1, y2) if horizontal else (x1, x2)
             along = (x1, x2) if horizontal else (y1, y2)
             reach = half[layer] + (SPACING if clock else CORNER_SPACING)
             if across[1] > centre - reach and across[0] < centre + reach:
                 blocks.append((along[0] - END_CLEARANCE, along[1] + END_CLEARANCE))
-        for low, high in merge(intervals):
-            for a, b in subtract((low, high), blocks):
+                if not shield:
+                    unshielded_blocks.append(blocks[-1])
+        # Runs beside two clock wires that end a few nanometres apart are
+        # one, since two shield pieces there would break the end-of-line rule.
+        for low, high in merge(intervals, CORNER_SPACING):
+            free = subtract((low, high), blocks)
+            room = high - low - sum(b - a for a, b in subtract((low, high), unshielded_blocks))
+            blocked += room
+            shielded += high - low - sum(b - a for a, b in free) - room
+            for a, b in free:
                 if b - a >= SHORTEST:
                     pieces.append((layer, centre, a, b))
+                else:
+                    short.append(b - a)
 
     # ties to the supply straps crossing each shield
     strap_sets = {"M6": straps(text, "M5", False), "M7": straps(text, "M8", True)}
@@ -180,16 +195,22 @@ def main():
     shields = defaultdict(list)
     vias = defaultdict(list)
     dropped = 0
+    unstrapped = []
+    cut_blocked = []
     for layer, centre, a, b in pieces:
         ties = defaultdict(list)
+        crossed = False
         for net, low, high, position, width in strap_sets[layer]:
             if not low <= centre <= high:
                 continue
             x, y = (position, centre) if directions[layer] == "HORIZONTAL" else (centre, position)
-            if a + CUT_CLEARANCE <= position <= b - CUT_CLEARANCE and clear(layer, x, y):
-                ties[net].append(position)
+            if a + CUT_CLEARANCE <= position <= b - CUT_CLEARANCE:
+                crossed = True
+                if clear(layer, x, y):
+                    ties[net].append(position)
         if not ties:
             dropped += 1
+            (cut_blocked if crossed else unstrapped).append(b - a)
             continue
         net = max(sorted(ties), key=lambda name: len(ties[name]))
         shields[net].append((layer, centre, a, b))
@@ -214,6 +235,10 @@ def main():
     length = sum(b - a for net in shields for _, _, a, b in shields[net]) / 1000
     print("shields: %d pieces, %.0f um, %d vias to the straps, %d pieces without a strap left out" % (
         sum(len(value) for value in shields.values()), length, sum(len(value) for value in vias.values()), dropped))
+    print("shields: left out: %.0f um already shielded, %.0f um with no free track, %d pieces under 1 um (%.0f um), "
+          "%d pieces crossing no strap (%.0f um), %d pieces with every tie blocked by a cut (%.0f um)" % (
+              shielded / 1000, blocked / 1000, len(short), sum(short) / 1000, len(unstrapped), sum(unstrapped) / 1000,
+              len(cut_blocked), sum(cut_blocked) / 1000))
     return 0
 
 

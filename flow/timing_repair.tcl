@@ -15,7 +15,10 @@ estimate_parasitics -placement
 report_corners
 repair_design
 repair_timing -setup -setup_margin 10
-repair_timing -hold -hold_margin 5
+# Hold is repaired only where it misses, since padding the ends that meet
+# it narrowly cost over 700 buffers here, most of which the routed repairs
+# showed to be needless.
+repair_timing -hold -hold_margin 0 -hold_missed_only
 
 # legalize
 apply_padding

@@ -398,6 +398,13 @@ def compare(args):
         "fast_func_quiet", "fast_shift_quiet", "slow_none", "slow_twice", "slow_func_switching",
         "slow_shift_switching", "fast_func_hold", "fast_shift_hold")}
     seam_hold = seam_margin(os.path.join(folder, "seam_hold.txt"))
+    spread_path = os.path.join(folder, "spread_slow.tsv")
+    if not os.path.exists(spread_path):
+        raise Unreadable("no %s" % spread_path)
+    with open(spread_path) as handle:
+        spreads = sorted(float(line.split("\t")[1]) for line in handle if line.strip())
+    if not spreads:
+        raise Unreadable("%s is empty" % spread_path)
     seam_setup = os.path.join(folder, "seam_switching.txt")
     if not os.path.exists(seam_setup):
         raise Unreadable("no %s" % seam_setup)
@@ -419,6 +426,10 @@ def compare(args):
         ("hold, fast, func, hold case (ps)", figure("fast_func_hold", "hold"), ">=", 0.0, "array_wire_hold_func"),
         ("hold, fast, shift, hold case (ps)", figure("fast_shift_hold", "hold"), ">=", 0.0, "array_wire_hold_shift"),
         ("seam hold margin, hold case, %s (ps)" % seam_hold[1], seam_hold[0], ">=", 0.0, "array_wire_seam_hold"),
+        # release 1.1's spread behind the shields (run F6)
+        ("clk spread, slow, twice less none, median (ps)", spreads[len(spreads) // 2], "<=", 4.4,
+         "array_wire_clock_spread"),
+        ("clk spread, slow, twice less none, largest (ps)", spreads[-1], "<=", 14.2, "array_wire_clock_spread"),
     ]
     shown = [
         ("clk insertion, slow, bare (ps)", figure("slow_func_bare", "insertion")),
@@ -439,7 +450,7 @@ def compare(args):
     for label, value, sense, target, key in rows:
         met = value <= target if sense == "<=" else value >= target
         verdict = "met" if met else ("missed, listed as pending (%s)" % key if key in listed else "MISSED")
-        print("%-48s %10.1f  %s %.0f  %s" % (label, value, sense, target, verdict))
+        print("%-48s %10.1f  %s %g  %s" % (label, value, sense, target, verdict))
         if not met:
             (expected if key in listed else misses).append(label)
     for case in ("slow_func_switching", "slow_shift_switching", "fast_func_hold", "fast_shift_hold"):

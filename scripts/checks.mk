@@ -70,6 +70,30 @@ clock_structure: scripts/clock_structure.tcl
 	  || { tail -n 20 $(TIMING_REPORTS_DIR)/clock_structure.log; exit 1; }
 	cat $(TIMING_REPORTS_DIR)/clock_structure.txt
 
+# wires and vias of the clock nets above the leaf level, from the shields to
+# the final DEF, and the shield pieces that each stage added or left out
+CLOCK_SHAPE_DEFS ?= $(addprefix $(PNR_DIR)/,12_detail_route.def 12_routed_repair.def 12_array_repair.def \
+  $(addsuffix .def,$(addprefix 12_hold_repair_,$(HOLD_ROUNDS))) final.def)
+CLOCK_SHIELD_STAGES ?= 12_detail_route:12_shields 12_routed_repair 12_array_repair $(addprefix 12_hold_repair_,$(HOLD_ROUNDS))
+
+# what each repair after the shields did, round by round
+.PHONY: repair_report
+repair_report: scripts/repair_report.py
+	mkdir -p $(CHECKS_DIR)
+	set -o pipefail; python3 scripts/repair_report.py $(PNR_DIR) 12_routed_repair 12_array_repair \
+	  $(addprefix 12_hold_repair_,$(HOLD_ROUNDS)) --final $(PNR_DIR)/final.def | tee $(CHECKS_DIR)/repair_report.txt
+
+.PHONY: clock_shapes clock_shields
+clock_shapes: scripts/clock_shapes.py
+	mkdir -p $(CHECKS_DIR)
+	set -o pipefail; python3 scripts/clock_shapes.py shapes $(CLOCK_SHAPE_DEFS) --out $(CHECKS_DIR)/clock_shapes.tsv \
+	  | tee $(CHECKS_DIR)/clock_shapes.txt
+
+clock_shields: scripts/clock_shapes.py
+	mkdir -p $(CHECKS_DIR)
+	set -o pipefail; python3 scripts/clock_shapes.py shields $(PNR_DIR) $(CLOCK_SHIELD_STAGES) \
+	  | tee $(CHECKS_DIR)/clock_shields.txt
+
 # the array's wires on the reserved tracks
 # The geometry part puts a stand-in wire on every reserved M6 and M7 track,
 # checks that none touches the block, and runs the router's rule check on
@@ -145,6 +169,48 @@ array_wire_timing: scripts/array_wires.py scripts/array_wire_report.tcl scripts/
 	  || grep -q "short at the worst link" $(ARRAY_WIRES_DIR)/seam_switching.txt
 	set -o pipefail; python3 scripts/array_wires.py compare $(ARRAY_WIRES_DIR) | tee $(ARRAY_WIRES_DIR)/timing.txt
 
+# the register pin that the port delays count from and its distance from the
+# mean clock arrival, in the bare view and in the loaded view's switching and
+# hold cases
+PORT_REFERENCE_DIR = $(TIMING_REPORTS_DIR)/port_reference
+PORT_REFERENCE_SDC ?= constraints/func.sdc
+# views: name, corner, early parasitics, late parasitics
+PORT_REFERENCE_VIEWS = bare:slow:$(ROUTED_SPEF):$(ROUTED_SPEF) bare:fast:$(ROUTED_SPEF):$(ROUTED_SPEF) \
+  switching:slow:$(LOADED)_2.spef:$(LOADED)_2.spef hold:fast:$(LOADED)_0.spef:$(LOADED)_2.spef
+SIGNOFF_TIMING_DIR ?= build/signoff/dmr_node/timing
+
+.PHONY: port_reference port_reference_signoff
+port_reference: scripts/port_reference.tcl
+	rm -rf $(PORT_REFERENCE_DIR)
+	mkdir -p $(PORT_REFERENCE_DIR)
+	for view in $(PORT_REFERENCE_VIEWS); do \
+	  IFS=: read name corner early late <<< "$$view"; \
+	  REFERENCE_DB=$(ROUTED_DB) REFERENCE_CORNER=$$corner REFERENCE_SDC=$(PORT_REFERENCE_SDC) \
+	    REFERENCE_SPEF_EARLY=$$early REFERENCE_SPEF_LATE=$$late REFERENCE_VIEW=$$name \
+	    REFERENCE_REPORT=$(PORT_REFERENCE_DIR)/$${name}_$$corner.tsv \
+	    $(PNR) scripts/port_reference.tcl > $(PORT_REFERENCE_DIR)/$${name}_$$corner.log 2>&1 \
+	    || { tail -n 20 $(PORT_REFERENCE_DIR)/$${name}_$$corner.log; exit 1; }; \
+	  grep -h '^port reference: .*now picks' $(PORT_REFERENCE_DIR)/$${name}_$$corner.log || true; \
+	done
+	{ printf 'view\tcorner\tmode\tclock\tpin\tarrival_ps\tmean_ps\tdistance_ps\n'; \
+	  cat $(foreach view,$(PORT_REFERENCE_VIEWS),$(PORT_REFERENCE_DIR)/$(word 1,$(subst :, ,$(view)))_$(word 2,$(subst :, ,$(view))).tsv); \
+	} | tee $(TIMING_REPORTS_DIR)/port_reference.tsv
+
+# the same figures as a sign-off run recorded them, from its timing folder
+port_reference_signoff:
+	set -o pipefail; status=1; \
+	for table in $(SIGNOFF_TIMING_DIR)/*/*/sta.tsv; do \
+	  [ -f $$table ] || continue; \
+	  awk -F'\t' -v where=$$(basename $$(dirname $$(dirname $$table)))/$$(basename $$(dirname $$table)) \
+	    '$$1 == "sink" { count[$$2]++; sum[$$2] += $$4 } $$1 == "reference" { pin[$$2] = $$3; at[$$2] = $$4 } \
+	     END { for (clock in pin) { if (!count[clock]) exit 1; mean = sum[clock] / count[clock]; \
+	       printf "signoff\t%s\t%s\t%s\t%.3f\t%.3f\t%+.3f\n", where, clock, pin[clock], 1000 * at[clock], \
+	         1000 * mean, 1000 * (at[clock] - mean) } if (!length(pin)) exit 1 }' $$table || exit 1; \
+	  status=0; \
+	done; \
+	[ $$status = 0 ] || echo "port reference: no timing of a sign-off run in $(SIGNOFF_TIMING_DIR)"; \
+	exit $$status
+
 # spare cells of the routed design: groups, ties, chains and reach
 SPARE_DB ?= $(PNR_DIR)/13_finish.odb
 SPARE_CHAINS ?= $(PNR_DIR)/scan_chains.txt
@@ -160,80 +226,3 @@ spare_check: scripts/spare_dump.tcl scripts/spare_report.py
 	SPARE_DB=$(SPARE_DB) SPARE_DUMP=$(SPARE_DUMP) $(PNR) scripts/spare_dump.tcl > $(PNR_DIR)/spare_dump.log 2>&1 \
 	  || { tail -n 20 $(PNR_DIR)/spare_dump.log; exit 1; }
 	python3 scripts/spare_report.py $(SPARE_DUMP) $(SPARE_CHAINS) --out $(PNR_DIR)/spare_report.txt
-
-# checks of a metal-only change on the base layers of release 1.2
-ECO_PNR_DIR ?= build/eco/pnr
-ECO_LIST ?= $(ECO_PNR_DIR)/eco_list.tsv
-ECO_CHECKS_DIR ?= $(CHECKS_DIR)/eco
-GDS_LAYERS = $(PYTHON_EXE) scripts/gds_layers.py
-RELEASED_GDS_LAYERS = doc/gds_layers_1.2.tsv
-ECO_LAYERS = M1-M5
-
-.PHONY: gds_layers eco_gds_layers eco_spare_check changed_paths
-
-# the rebuilt base layers against the released ones, layer by layer
-gds_layers: scripts/gds_layers.py
-	mkdir -p $(ECO_CHECKS_DIR)
-	set -o pipefail; $(GDS_LAYERS) compare $(RELEASED_GDS_LAYERS) $(PNR_DIR)/final.gds \
-	  | tee $(ECO_CHECKS_DIR)/gds_layers.txt
-
-# layers that the change touched, metal and vias from M1 to M5 only
-eco_gds_layers: scripts/gds_layers.py
-	mkdir -p $(ECO_CHECKS_DIR)
-	set -o pipefail; $(GDS_LAYERS) changes $(RELEASED_GDS_LAYERS) $(ECO_PNR_DIR)/final.gds --allow $(ECO_LAYERS) \
-	  | tee $(ECO_CHECKS_DIR)/gds_layer_changes.txt
-
-# spares of the change: used ones against its list, unused ones as in release 1.2
-eco_spare_check: scripts/spare_dump.tcl scripts/spare_report.py
-	mkdir -p $(ECO_CHECKS_DIR)
-	rm -f $(ECO_CHECKS_DIR)/spare_dump.tsv $(ECO_CHECKS_DIR)/spare_report.txt
-	SPARE_DB=$(ECO_PNR_DIR)/13_finish.odb SPARE_DUMP=$(ECO_CHECKS_DIR)/spare_dump.tsv $(PNR) scripts/spare_dump.tcl \
-	  > $(ECO_CHECKS_DIR)/spare_dump.log 2>&1 || { tail -n 20 $(ECO_CHECKS_DIR)/spare_dump.log; exit 1; }
-	python3 scripts/spare_report.py $(ECO_CHECKS_DIR)/spare_dump.tsv $(ECO_PNR_DIR)/scan_chains.txt \
-	  --eco-list $(ECO_LIST) --out $(ECO_CHECKS_DIR)/spare_report.txt
-
-# worst setup and hold through the nets of the change's list
-# Routed cases take the change's own extraction. The loaded cases are those
-# of the array wire check that time setup or hold on the loaded view, with
-# its port credit and, in the switching cases, its clock spread.
-CHANGED_PATHS_DIR = $(ECO_CHECKS_DIR)/changed_paths
-CHANGED_DB ?= $(ECO_PNR_DIR)/13_finish.odb
-CHANGED_SPEF ?= $(ECO_PNR_DIR)/13_finish.spef
-CHANGED_THREADS ?= 4
-CHANGED_ROUTED_ONLY ?= 0
-case_checks = $(subst $(comma), ,$(lastword $(subst :, ,$(1))))
-loaded_case = $(if $(filter bare,$(subst :, ,$(1))),,$(if $(filter setup hold,$(call case_checks,$(1))),$(1)))
-CHANGED_CASES = slow_func_routed:slow:func:routed:routed:setup fast_func_routed:fast:func:routed:routed:hold \
-  fast_shift_routed:fast:shift:routed:routed:hold
-CHANGED_LOADED_CASES = $(foreach case,$(ARRAY_CASES_FIRST),$(call loaded_case,$(case))) \
-  $(foreach case,$(ARRAY_CASES_SWITCHING),$(addsuffix :spread,$(call loaded_case,$(case))))
-
-changed_paths: scripts/changed_paths.tcl
-	rm -rf $(CHANGED_PATHS_DIR)
-	mkdir -p $(CHANGED_PATHS_DIR)
-	status=0; \
-	cases="$(CHANGED_CASES)"; \
-	if ls $(LOADED)_[0-9].spef > /dev/null 2>&1; then \
-	  cases="$$cases $(CHANGED_LOADED_CASES)"; \
-	else \
-	  echo "changed paths: no loaded view in $(ARRAY_WIRES_DIR), routed cases only"; \
-	  [ "$(CHANGED_ROUTED_ONLY)" = 1 ] || status=1; \
-	fi; \
-	for case in $$cases; do \
-	  IFS=: read name corner mode early late checks spread <<< "$$case"; \
-	  spef() { if [ $$1 = routed ]; then echo $(CHANGED_SPEF); else echo $(LOADED)_$$1.spef; fi; }; \
-	  checks=$${checks//arrivals/}; \
-	  extra=""; \
-	  if [ $$early != routed ]; then extra="CHANGED_PORT_CREDIT=1"; fi; \
-	  if [ -n "$$spread" ]; then extra="$$extra CHANGED_SPREAD=$(ARRAY_WIRES_DIR)/spread_slow.tsv"; fi; \
-	  env $$extra CHANGED_DB=$(CHANGED_DB) CHANGED_LIST=$(ECO_LIST) CHANGED_CASE=$$name CHANGED_CORNER=$$corner \
-	    CHANGED_SDC=constraints/$$mode.sdc CHANGED_SPEF_EARLY=$$(spef $$early) CHANGED_SPEF_LATE=$$(spef $$late) \
-	    CHANGED_CHECKS="$${checks//,/ }" CHANGED_REPORT=$(CHANGED_PATHS_DIR)/$$name.tsv \
-	    PNR_THREADS=$(CHANGED_THREADS) $(PNR) scripts/changed_paths.tcl > $(CHANGED_PATHS_DIR)/$$name.log 2>&1 \
-	    || status=1; \
-	  grep '^changed paths:' $(CHANGED_PATHS_DIR)/$$name.log | grep -v ' endpoints$$' \
-	    || tail -n 20 $(CHANGED_PATHS_DIR)/$$name.log; \
-	done; \
-	cat $(CHANGED_PATHS_DIR)/*.tsv > $(ECO_CHECKS_DIR)/changed_paths.tsv 2> /dev/null; \
-	if [ $$status = 0 ]; then echo "changed paths: PASS"; else echo "changed paths: FAIL"; fi; \
-	exit $$status

@@ -153,3 +153,43 @@ command = "make spare_check"
 says = "spare reach: FAIL"
 needs = ["build/pnr/13_finish.odb", "build/pnr/scan_chains.txt"]
 release = true
+
+[[fault]]
+name = "pclk_spare_on_clk"
+build = "make pnr_script PNR_SCRIPT=tests/cases/faults/pclk_spare_on_clk.tcl"
+command = "make spare_check"
+says = "not the pclk port"
+needs = ["build/pnr/13_finish.odb", "build/pnr/scan_chains.txt"]
+release = true
+
+[[fault]]
+name = "pclk_spare_off_its_chain"
+build = "python3 tests/cases/faults/pclk_spare_chain.py build/pnr/scan_chains.txt build/pnr/scan_chains.txt"
+command = "make spare_check"
+says = "clocked by pclk but on chain"
+needs = ["build/pnr/13_finish.odb", "build/pnr/scan_chains.txt"]
+release = true
+
+[[fault]]
+name = "clock_wire_moved"
+build = "python3 tests/cases/faults/move_clock_wire.py build/pnr/final.def build/pnr/final.def"
+command = "make clock_shapes"
+says = "clock shapes: FAIL"
+needs = ["build/pnr/12_detail_route.def", "build/pnr/12_routed_repair.def", "build/pnr/12_array_repair.def", "build/pnr/12_hold_repair_1.def", "build/pnr/12_hold_repair_2.def", "build/pnr/12_hold_repair_3.def", "build/pnr/final.def"]
+release = true
+
+[[fault]]
+name = "eco_cell_moved"
+build = "python3 tests/cases/faults/moved_cell.py build/pnr/final.def build/pnr/final.def"
+command = "make eco_unchanged ECO_UNCHANGED_START=build/pnr/13_finish.def ECO_UNCHANGED_RESULT=build/pnr/final.def"
+says = "layout compare: FAIL"
+needs = ["build/pnr/13_finish.def", "build/pnr/final.def"]
+release = true
+
+[[fault]]
+name = "eco_shape_on_m6"
+build = "python3 tests/cases/faults/m6_shape.py build/pnr/final.gds build/pnr/final.gds"
+command = "make eco_gds_layers ECO_GDS=build/pnr/final.gds"
+says = "gds layers: FAIL"
+needs = ["build/pnr/final.gds"]
+release = true

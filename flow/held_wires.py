@@ -1,7 +1,7 @@
 import re
 import sys
 
-# the changed nets' wiring from the router's scratch layout, written as
+# the listed nets' wiring from the router's scratch layout, written as
 # wire encoder commands for the edited database
 route_def, changed_file, out_tcl = sys.argv[1:4]
 with open(changed_file) as handle:
@@ -24,12 +24,12 @@ for entry in re.split(r"\n(?=\s*- )", nets_section)[1:]:
     entries[entry.split()[1].replace("\\", "")] = entry
 missing = [name for name in changed if name not in entries]
 if missing:
-    sys.exit(f"eco wires: {len(missing)} changed nets not in {route_def}: {missing[:5]}")
+    sys.exit(f"held wires: {len(missing)} changed nets not in {route_def}: {missing[:5]}")
 
 lines = ["set block [ord::get_db_block]", "set tech [ord::get_db_tech]", "set encoder [odb::dbWireEncoder]"]
 used_vias = set()
 wired = 0
-TOKEN = re.compile(r"\(\s*([-\d*]+)\s+([-\d*]+)\s*\)|RECT\s*\(\s*(-?\d+)\s+(-?\d+)\s+(-?\d+)\s+(-?\d+)\s*\)|(\+\s*ROUTED|NEW)\s+(\w+)|(\S+)")
+TOKEN = re.compile(r"\(\s*([-\d*]+)\s+([-\d*]+)(?:\s+(-?\d+))?\s*\)|RECT\s*\(\s*(-?\d+)\s+(-?\d+)\s+(-?\d+)\s+(-?\d+)\s*\)|(\+\s*ROUTED|NEW)\s+(\w+)|(\S+)")
 for name in changed:
     entry = entries[name]
     if "+ ROUTED" not in entry:
@@ -41,13 +41,16 @@ for name in changed:
     lines.append("$encoder begin [odb::dbWire_create $net]")
     x = y = None
     for match in TOKEN.finditer(routing):
-        px, py, r1, r2, r3, r4, start, layer, word = match.groups()
+        px, py, extension, r1, r2, r3, r4, start, layer, word = match.groups()
         if start:
             lines.append(f"$encoder newPath [$tech findLayer {layer}] ROUTED")
         elif px is not None:
             x = x if px == "*" else int(px)
             y = y if py == "*" else int(py)
-            lines.append(f"$encoder addPoint {x} {y}")
+            if extension and int(extension) != 0:
+                lines.append(f"$encoder addPoint {x} {y} {extension}")
+            else:
+                lines.append(f"$encoder addPoint {x} {y}")
         elif r1 is not None:
             lines.append(f"$encoder addRect {r1} {r2} {r3} {r4}")
         elif word in vias:
@@ -56,7 +59,7 @@ for name in changed:
         elif re.match(r"^[A-Za-z]\w*$", word):
             lines.append(f"$encoder addTechVia [$tech findVia {word}]")
         else:
-            sys.exit(f"eco wires: {name}: cannot read '{word}'")
+            sys.exit(f"held wires: {name}: cannot read '{word}'")
     lines.append("$encoder end")
     wired += 1
 
@@ -65,7 +68,7 @@ checks = []
 for via in sorted(used_vias):
     rects = re.findall(r"RECT\s+(\w+)\s+\(\s*(-?\d+)\s+(-?\d+)\s*\)\s+\(\s*(-?\d+)\s+(-?\d+)\s*\)", vias[via])
     if not rects:
-        sys.exit(f"eco wires: via {via} is not given by rectangles")
+        sys.exit(f"held wires: via {via} is not given by rectangles")
     checks.append(f"if {{[$block findVia {via}] eq \"NULL\"}} {{")
     checks.append(f"  set via [odb::dbVia_create $block {via}]")
     for layer, x1, y1, x2, y2 in rects:
@@ -73,4 +76,4 @@ for via in sorted(used_vias):
     checks.append("}")
 with open(out_tcl, "w") as handle:
     handle.write("\n".join(lines[:3] + checks + lines[3:]) + "\n")
-print(f"eco wires: {wired} of {len(changed)} nets wired, {len(used_vias)} generated vias")
+print(f"held wires: {wired} of {len(changed)} nets wired, {len(used_vias)} generated vias")
