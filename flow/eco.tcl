@@ -11,6 +11,14 @@ set patch_dir $::env(ECO_PATCH_DIR)
 set edit_db $pnr_dir/eco_edit.odb
 set changed_file $pnr_dir/eco_changed_nets.txt
 
+# the start as the patch and the checks read it
+if {$step eq "start"} {
+  read_db $::env(ECO_START)
+  write_verilog $pnr_dir/eco_start.v
+  write_def $pnr_dir/eco_start.def
+  exit 0
+}
+
 # metal-only change on the start's routed database
 # Spares take the patch, ties are cut, and only nets whose connections
 # change lose their wires. No cell is added, removed, moved or resized.
@@ -115,153 +123,6 @@ if {$step eq "edit"} {
   puts "eco edit: [llength $changed] nets changed, $unwired wires removed"
   write_db $edit_db
   write_def $pnr_dir/eco_edit.def
-  exit 0
-}
-
-# routing of the changed nets alone
-# Every other routed net becomes special, its wires and vias copied into
-# special boxes, so that the router takes them as fixed metal and moves
-# none of them. Clock wires on M1 to M5 get an obstruction one track wide
-# on each side across the layer's direction, which keeps a free track
-# between them and any new wire that runs beside them.
-if {$step eq "route"} {
-  read_db $edit_db
-  set block [ord::get_db_block]
-  set tech [ord::get_db_tech]
-  set changed {}
-  set extended {}
-  set handle [open $changed_file]
-  foreach line [split [string trim [read $handle]] "\n"] {
-    lassign [split $line "\t"] name kind
-    lappend changed $name
-    if {$kind eq "extended"} {
-      lappend extended $name
-    }
-  }
-  close $handle
-  set clock_layers {M1 M2 M3 M4 M5}
-  # Pin access stubs and patches are shorter than this and keep no track,
-  # since a track held beside them can close the only way into a
-  # neighbouring pin of the same register.
-  set clock_run_min [expr {round(0.5 * [$block getDbUnitsPerMicron])}]
-
-  # windows round the pins that the patch connects
-  # A register's clock pin lies a track or two from its data pin, so the
-  # way up from a changed pin may pass its own clock wire for a short run.
-  set pin_reach [expr {round(0.3 * [$block getDbUnitsPerMicron])}]
-  set pin_windows {}
-  foreach name $changed {
-    foreach iterm [[$block findNet $name] getITerms] {
-      set pin_box [$iterm getBBox]
-      lappend pin_windows [list [expr {[$pin_box xMin] - $pin_reach}] [expr {[$pin_box yMin] - $pin_reach}] \
-        [expr {[$pin_box xMax] + $pin_reach}] [expr {[$pin_box yMax] + $pin_reach}]]
-    }
-  }
-
-  # an obstruction box less the pin windows, cut along the layer's direction
-  proc outside_pins {box direction} {
-    lassign $box x1 y1 x2 y2
-    set axis [expr {$direction eq "HORIZONTAL" ? 0 : 1}]
-    set low [lindex $box $axis]
-    set high [lindex $box [expr {$axis + 2}]]
-    set cuts {}
-    foreach window $::pin_windows {
-      lassign $window wx1 wy1 wx2 wy2
-      if {$wx1 < $x2 && $wx2 > $x1 && $wy1 < $y2 && $wy2 > $y1} {
-        lappend cuts [list [lindex $window $axis] [lindex $window [expr {$axis + 2}]]]
-      }
-    }
-    set pieces {}
-    set start $low
-    foreach cut [lsort -integer -index 0 $cuts] {
-      lassign $cut cut_low cut_high
-      if {$cut_low > $start} {
-        lappend pieces [list $start [expr {min($cut_low, $high)}]]
-      }
-      set start [expr {max($start, $cut_high)}]
-    }
-    if {$start < $high} {
-      lappend pieces [list $start $high]
-    }
-    set boxes {}
-    foreach piece $pieces {
-      lassign $piece from to
-      if {$axis == 0} {
-        lappend boxes [list $from $y1 $to $y2]
-      } else {
-        lappend boxes [list $x1 $from $x2 $to]
-      }
-    }
-    return $boxes
-  }
-
-  set held 0
-  set shape [odb::dbShape]
-  set obstructions 0
-  foreach net [$block getNets] {
-    if {[$net isSpecial] || [lsearch -exact $changed [$net getName]] >= 0} {
-      continue
-    }
-    set wire [$net getWire]
-    if {$wire eq "NULL"} {
-      continue
-    }
-    set clock [expr {[$net getSigType] eq "CLOCK"}]
-    set boxes {}
-    set itr [odb::dbWireShapeItr]
-    $itr begin $wire
-    while {[$itr next $shape]} {
-      if {[$shape isVia]} {
-        set via [$shape getTechVia]
-        if {$via eq "NULL"} {
-          set via [$shape getVia]
-        }
-        lappend boxes [list via $via {*}[$shape getViaXY]]
-      } else {
-        set layer [$shape getTechLayer]
-        lappend boxes [list box $layer [$shape xMin] [$shape yMin] [$shape xMax] [$shape yMax]]
-        set length [expr {max([$shape xMax] - [$shape xMin], [$shape yMax] - [$shape yMin])}]
-        if {$clock && [$layer getName] in $clock_layers && $length >= $clock_run_min} {
-          set pitch [$layer getPitch]
-          if {[$layer getDirection] eq "HORIZONTAL"} {
-            set grow [list 0 $pitch]
-          } else {
-            set grow [list $pitch 0]
-          }
-          lassign $grow grow_x grow_y
-          set box [list [expr {[$shape xMin] - $grow_x}] [expr {[$shape yMin] - $grow_y}] \
-            [expr {[$shape xMax] + $grow_x}] [expr {[$shape yMax] + $grow_y}]]
-          foreach piece [outside_pins $box [$layer getDirection]] {
-            odb::dbObstruction_create $block $layer {*}$piece
-            incr obstructions
-          }
-        }
-      }
-    }
-    odb::dbWire_destroy $wire
-    $net setSpecial
-    set swire [odb::dbSWire_create $net ROUTED]
-    foreach box $boxes {
-      if {[lindex $box 0] eq "via"} {
-        odb::dbSBox_create $swire [lindex $box 1] [lindex $box 2] [lindex $box 3] NONE
-      } else {
-        odb::dbSBox_create $swire {*}[lrange $box 1 end] NONE
-      }
-    }
-    incr held
-  }
-  puts "eco route: $held nets held as special wiring, $obstructions clock wire obstructions, [llength $changed] nets to route"
-
-  set_thread_count $thread_count
-  set_routing_layers -signal M2-M5
-  global_route -verbose
-  set seed 0
-  if {[info exists ::env(ECO_ROUTE_SEED)]} {
-    set seed $::env(ECO_ROUTE_SEED)
-  }
-  detailed_route -bottom_routing_layer M2 -top_routing_layer M5 -or_seed $seed \
-    -output_drc $pnr_dir/eco_route_drc.rpt -verbose 1
-  write_def $pnr_dir/eco_route.def
   exit 0
 }
 

@@ -5,7 +5,9 @@ HANDOFF_MODES = func shift
 HANDOFF_CORNERS = slow fast
 HANDOFF_ENV = PNR_DIR=$(PNR_DIR) PNR_THREADS=$(PNR_THREADS) HANDOFF_DIR=$(HANDOFF_DIR)
 HANDOFF_SDC_FILES = $(foreach mode,$(HANDOFF_MODES),$(HANDOFF_BASE)_$(mode).sdc)
-HANDOFF_LIB_FILES = $(foreach corner,$(HANDOFF_CORNERS),$(HANDOFF_BASE)_$(corner).lib)
+HANDOFF_FUNC_LIB_FILES = $(foreach corner,$(HANDOFF_CORNERS),$(HANDOFF_BASE)_$(corner).lib)
+HANDOFF_SHIFT_LIB_FILES = $(foreach corner,$(HANDOFF_CORNERS),$(HANDOFF_BASE)_shift_$(corner).lib)
+HANDOFF_LIB_FILES = $(HANDOFF_FUNC_LIB_FILES) $(HANDOFF_SHIFT_LIB_FILES)
 HANDOFF_VIEWS = $(HANDOFF_BASE).gds $(HANDOFF_BASE).lef $(HANDOFF_BASE).v $(HANDOFF_BASE).pg.v \
   $(HANDOFF_BASE).spef $(HANDOFF_SDC_FILES) $(HANDOFF_LIB_FILES) $(HANDOFF_DIR)/pin_order.tsv \
   $(HANDOFF_DIR)/spares.tsv
@@ -46,18 +48,22 @@ $(HANDOFF_SDC_FILES): $(HANDOFF_BASE)_%.sdc: $(HANDOFF_BASE).spef constraints/%.
 	test -s $@
 	! grep -n -E '^\s*source|at_mean_arrival|clock_arrival' $@
 
-# timing models
+# timing models of each mode, one corner a session
 # The port drivers come out of a copy of the constraints, or each model
 # arc would carry the delay of the driving cell.
 MODEL_SDC_DIR = $(HANDOFF_DIR)/model_constraints
-$(MODEL_SDC_DIR)/func.sdc: $(wildcard constraints/*.sdc)
+$(MODEL_SDC_DIR)/func.sdc $(MODEL_SDC_DIR)/shift.sdc &: $(wildcard constraints/*.sdc)
 	rm -rf $(MODEL_SDC_DIR)
 	mkdir -p $(MODEL_SDC_DIR)
 	for file in constraints/*.sdc; do sed '/^\s*set_driving_cell/d' $$file > $(MODEL_SDC_DIR)/$$(basename $$file); done
 	! grep -n set_driving_cell $(MODEL_SDC_DIR)/*.sdc
 
-$(HANDOFF_LIB_FILES): $(HANDOFF_BASE)_%.lib: $(HANDOFF_BASE).spef $(MODEL_SDC_DIR)/func.sdc flow/views.tcl flow/corners.tcl
-	$(call run_view,HANDOFF_VIEW=timing_model HANDOFF_CORNER=$* HANDOFF_SDC=$(MODEL_SDC_DIR)/func.sdc,timing_model_$*)
+MODEL_INPUTS = $(HANDOFF_BASE).spef flow/views.tcl flow/corners.tcl
+$(HANDOFF_FUNC_LIB_FILES): $(HANDOFF_BASE)_%.lib: $(MODEL_SDC_DIR)/func.sdc $(MODEL_INPUTS)
+	$(call run_view,HANDOFF_VIEW=timing_model HANDOFF_MODE=func HANDOFF_MODEL=$(HANDOFF_NAME)_$* HANDOFF_CORNER=$* HANDOFF_SDC=$<,timing_model_$*)
+
+$(HANDOFF_SHIFT_LIB_FILES): $(HANDOFF_BASE)_shift_%.lib: $(MODEL_SDC_DIR)/shift.sdc $(MODEL_INPUTS)
+	$(call run_view,HANDOFF_VIEW=timing_model HANDOFF_MODE=shift HANDOFF_MODEL=$(HANDOFF_NAME)_shift_$* HANDOFF_CORNER=$* HANDOFF_SDC=$<,timing_model_shift_$*)
 
 # view list
 define handoff_list
@@ -70,6 +76,8 @@ $(HANDOFF_NAME)_func.sdc	functional mode, flat, clocks propagated
 $(HANDOFF_NAME)_shift.sdc	scan shift mode, flat, clocks propagated
 $(HANDOFF_NAME)_slow.lib	timing model, functional mode, slow corner
 $(HANDOFF_NAME)_fast.lib	timing model, functional mode, fast corner
+$(HANDOFF_NAME)_shift_slow.lib	timing model, scan shift mode, slow corner
+$(HANDOFF_NAME)_shift_fast.lib	timing model, scan shift mode, fast corner
 pin_order.tsv	pins with edge, layer, position and the reserved track that reaches each array pin
 spares.tsv	spare cells with group, lower-left corner and the net on each input
 endef
@@ -86,7 +94,8 @@ $(HANDOFF_DIR)/manifest.txt: $(HANDOFF_VIEWS)
 	  printf 'clock tree inside (min and max clock_tree_path), the derates of the constraints, no uncertainty and no\n'; \
 	  printf 'input driver. Exceptions with -to (the clk and pclk crossings) are left out of them. Clock latency\n'; \
 	  printf 'runs from the clock port to the register clock pins, with the early and late derates.\n'; \
-	  cat $(foreach corner,$(HANDOFF_CORNERS),$(HANDOFF_DIR)/timing_model_$(corner).log) | grep '^timing model:'; \
+	  cat $(foreach corner,$(HANDOFF_CORNERS),$(HANDOFF_DIR)/timing_model_$(corner).log) \
+	    $(foreach corner,$(HANDOFF_CORNERS),$(HANDOFF_DIR)/timing_model_shift_$(corner).log) | grep '^timing model:'; \
 	} > $@
 
 # reserved tracks and array pins of an abstract

@@ -46,7 +46,9 @@ switch $view {
   }
   timing_model {
     # One corner a session, or the fast model takes the slow clock-to-output.
+    set mode $::env(HANDOFF_MODE)
     set corner $::env(HANDOFF_CORNER)
+    set model $::env(HANDOFF_MODEL)
     open_timed $corner $::env(HANDOFF_SDC)
     foreach clock {clk pclk} {
       utl::redirectStringBegin
@@ -55,10 +57,10 @@ switch $view {
       if {![regexp {rise -> rise.*?\n\s*([0-9.]+)\s+([0-9.]+) latency} $report -> earliest latest]} {
         stop_flow "no latency of $clock in: $report"
       }
-      puts [format "timing model: %s %s clock latency %.1f to %.1f ps, mean %.1f ps" \
-        $corner $clock $earliest $latest [mean_clock_arrival $clock]]
+      puts [format "timing model: %s %s %s clock latency %.1f to %.1f ps, mean %.1f ps" \
+        $mode $corner $clock $earliest $latest [mean_clock_arrival $clock]]
     }
-    write_timing_model -library_name ${design}_$corner -cell_name $design $handoff_dir/${design}_$corner.lib
+    write_timing_model -library_name $model -cell_name $design $handoff_dir/$model.lib
   }
   default {
     stop_flow "no hand-off view $view"

@@ -1,7 +1,7 @@
 Run F8: release 1.3 candidate, both configurations recorded
 =============================================================
 
-A clean clone of commit 9ebca2a under ``/work`` was built with
+A clean clone of commit 9ebca2a in a new folder was built with
 ``make signoff SIGNOFF_FLAGS=--record PNR_THREADS=4`` (40 minutes). The
 command built release 1.2's layout from its flow, its hand-off views, its
 sign-off and own checks, then the ECO of release 1.3 on that layout, the

@@ -1,7 +1,7 @@
 Run R6: release 1.3, release run of commit c297948
 ====================================================
 
-A clean clone of commit c297948 under ``/work`` was built with
+A clean clone of commit c297948 in a new folder was built with
 ``make signoff SIGNOFF_FLAGS=--release PNR_THREADS=4`` (41 minutes,
 sign-off 1.6d). The command built release 1.2's layout, its hand-off
 views, its sign-off at the release bars and its own checks, then release
