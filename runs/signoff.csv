@@ -7,47 +7,23 @@ dmr_node,bench_local_input_flits_per_cycle,1
 dmr_node,bench_loopback_flits_per_cycle,1
 dmr_node,bench_processor_wait_cycles,7
 dmr_node,bench_receive_flits_per_cycle,1
+dmr_node,bench_ring_access_spacing_cycles,60
+dmr_node,bench_ring_between_wait_cycles,9
+dmr_node,bench_ring_enable_wait_cycles,10
+dmr_node,bench_ring_refused_wait_cycles,10
 dmr_node,bench_route_latency_cycles,3
 dmr_node,bench_window_end_ns,2718
 dmr_node,bench_window_start_ns,1718
-dmr_node,cell_area_um2,7622.32
+dmr_node,cell_area_um2,7359.66
 dmr_node,core_area_um2,26780.3
 dmr_node,die_area_um2,27689
 dmr_node,excepted_endpoints,776
 dmr_node,exceptions,7
-dmr_node,hold_slack_ns,0.00845
+dmr_node,hold_slack_ns,0.004228
 dmr_node,max_delays_ns,11
 dmr_node,period_ns,1
-dmr_node,power_mw,64.6333
-dmr_node,setup_slack_ns,0.036735
-dmr_node,synth_cells,29255
-dmr_node,timed_endpoints,66773
-dmr_node,wire_length_um,471389
-dmr_node_eco1,bench_bank_accesses_per_cycle,6
-dmr_node_eco1,bench_cycles,4078
-dmr_node_eco1,bench_link_flits_per_cycle,1
-dmr_node_eco1,bench_load_latency_cycles,5
-dmr_node_eco1,bench_local_input_flits_per_cycle,1
-dmr_node_eco1,bench_loopback_flits_per_cycle,1
-dmr_node_eco1,bench_processor_wait_cycles,7
-dmr_node_eco1,bench_receive_flits_per_cycle,1
-dmr_node_eco1,bench_ring_access_spacing_cycles,60
-dmr_node_eco1,bench_ring_between_wait_cycles,9
-dmr_node_eco1,bench_ring_enable_wait_cycles,10
-dmr_node_eco1,bench_ring_refused_wait_cycles,10
-dmr_node_eco1,bench_route_latency_cycles,3
-dmr_node_eco1,bench_window_end_ns,2718
-dmr_node_eco1,bench_window_start_ns,1718
-dmr_node_eco1,cell_area_um2,7622.32
-dmr_node_eco1,core_area_um2,26780.3
-dmr_node_eco1,die_area_um2,27689
-dmr_node_eco1,excepted_endpoints,776
-dmr_node_eco1,exceptions,7
-dmr_node_eco1,hold_slack_ns,0.00845
-dmr_node_eco1,max_delays_ns,11
-dmr_node_eco1,period_ns,1
-dmr_node_eco1,power_mw,64.6351
-dmr_node_eco1,setup_slack_ns,0.035624
-dmr_node_eco1,synth_cells,29028
-dmr_node_eco1,timed_endpoints,66773
-dmr_node_eco1,wire_length_um,472003
+dmr_node,power_mw,64.0784
+dmr_node,setup_slack_ns,0.039298
+dmr_node,synth_cells,29028
+dmr_node,timed_endpoints,66785
+dmr_node,wire_length_um,485072
