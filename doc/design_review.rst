@@ -7,11 +7,12 @@ in it, first as a whole (R1 to R31), again after the first fixes (S1 to
 S6), after the revised plan (C1 to C9), after the layout revision (D1 to
 D7), for the array's wiring over the tile (W1 to W5, V1 to V9), for the
 spare cells (P1 to P5, Q1 to Q7), for the metal-only change of release
-1.3 (E1 to E5) and for the fourth term of its window (F1 to F8). Row K1
-was found on the recorded layout of release 1.2, and row E6 by the bench
-on the patched RTL of release 1.3. Each fault they could show is listed
-with its severity, its fix, and the test or run that covers it. No
-requirement was eased.
+1.3 (E1 to E5), for the fourth term of its window (F1 to F8), for the
+all-layer revision of release 2.0 (H1 to H5) and for the choices made in
+its flow (G1 to G9). Row K1 was found on the recorded layout of release
+1.2, and row E6 by the bench on the patched RTL of release 1.3. Each fault
+they could show is listed with its severity, its fix, and the test or run
+that covers it. No requirement was eased.
 
 Review of the plan
 ==================
@@ -737,14 +738,17 @@ settled say so.
        guard can only refuse buffers, and the stage routes after the last
        loaded extraction.
      - serious
-     - Open in part. The hold case is not timed inside the repair session.
-       Trials that padded only the ends below the margin, or repaired in two
-       rounds on exact extraction, ended 4.5 ps to 12.8 ps short in the hold
-       case, so the stage keeps the padding (2,353 buffers). Every case is
-       timed again on the finished layout, and a path that cannot meet both
-       setup and hold would show there as a miss.
-     - runs T6 and F7 (every loaded-view target met, hold case +2.0 ps),
-       release run R5
+     - Closed in release 2.0. In release 1.2 the hold case was not timed
+       inside the repair session, trials that padded only the ends below
+       the margin ended 4.5 ps to 12.8 ps short in the hold case, and the
+       stage kept the padding (2,353 buffers). In release 2.0 every hold
+       repair works only at ends that miss its margin, and the repairs
+       after the shields bound the hold case in the session in three
+       rounds, each routing its buffers with every other wire held and
+       extracting the loaded view again for the next (rows H2 and G1).
+     - runs T6 and F7 for release 1.2; run F9 for release 2.0: 1,124
+       hold buffers in the routed design, hold +4.2 ps at FF in both modes
+       (sign-off), hold case +3.0 ps, seam margin +22.4 ps
    * - Q2
      - The port-delay correction could charge the reconvergence credit
        twice, input paths get only the flat margin, and the output stage
@@ -763,10 +767,15 @@ settled say so.
        picked again in every session, so views and sessions may time a
        port against different registers.
      - moderate
-     - Open. The constraints of sign-off choose the reference pin, and the
-       array repair now takes the loaded view's choice. Naming one register
-       in the constraints is left for a later revision.
-     - not covered
+     - Answered in release 2.0 (row H1). Naming one register was found to
+       break the locked budgets, which count from the mean clock arrival,
+       so the constraints keep the mean and each session picks its own
+       register. Each run record gives the pin that sign-off and the loaded
+       view took and its distance from the mean at each corner, so that a
+       slack that moves between sessions is explained by a figure.
+     - own checks ``port_reference`` and ``port_reference_signoff``; run
+       F9: sign-off took a ``clk`` pin within 0.001 ps of the mean at SS,
+       TT and FF
    * - Q4
      - The layers that a metal-only change keeps are not named, and nothing
        shows that a rebuild of the base layers equals the released ones.
@@ -784,9 +793,14 @@ settled say so.
        ``pclk`` flip-flop, so some changes (a new ``pclk`` register, a
        strong driver, a gated register) cannot be made.
      - moderate
-     - Open. The group set is the one that the plan fixed. The integration
-       notes list what the spares cannot serve.
-     - not covered
+     - Closed in release 2.0 (row H4). Each group gains an INVx4 and a
+       BUFx4, and the two groups nearest the APB bridge's ``pclk``
+       registers carry two ``pclk`` scan flip-flops each on chain 7. No
+       clock gate is added, since a metal change keeps the clock tree
+       frozen. The integration notes list what the spares cannot serve.
+     - the spare report and its planted faults ``spare_group_removed``,
+       ``pclk_spare_on_clk`` and ``pclk_spare_off_its_chain``, caught in
+       run R7; 958 spares in 53 groups in run F9
    * - Q6
      - The plan's sizing (about 33 groups, 530 cells, under 1% of the area)
        no longer holds for 53 groups.
@@ -811,13 +825,19 @@ settled say so.
        1,994 pieces and left 799 out for want of a strap (1.1: 418), and the
        first round's shields stay beside tracks that the clock has left.
      - moderate
-     - Open. Every clock target of the loaded view is still met (skew from
-       latest twice to earliest none 62.3 ps against 80 ps), but the hold
-       case lost 3.7 ps against 1.1. The fix, holding the clock in that
-       repair as in the later ones, changes the base layers and was not
-       made in release 1.2.
-     - run F7, loaded view, and a rebuild of release 1.1's commit compared
-       stage by stage
+     - Cause fixed in release 2.0, target missed. Every repair after the
+       shields holds the clock cells and nets, changes cells only and
+       routes only the nets that it changed with every other wire held, so
+       no wire or via of a clock net above the leaf level changes after
+       the shields are laid (row H3). The spread is then that of the tree
+       as routed, a median of 5.5 ps and at most 16.5 ps, above 1.1's
+       figures and listed as pending. Routing the tree's upper nets first
+       is kept; guard tracks beside the reserved tracks were tried and
+       dropped (rows G4 to G6).
+     - runs F7 and a rebuild of release 1.1 for release 1.2; run F9 for
+       release 2.0 (0 of 109 upper clock nets changed, 11,408 shapes; skew
+       from latest twice to earliest none 59.3 ps against 80 ps, hold case
+       +3.0 ps)
 
 Review of the metal-only change
 ===============================
@@ -1077,3 +1097,307 @@ buffer) and made the findings below. Each is answered in the plan.
        the route moved from the north to the east input. A copy of the RTL
        without each term in turn fails the run at the write that only
        that term refuses.
+
+Review of release 2.0
+=====================
+
+Release 2.0 rebuilds every layer of the tile with the window of release
+1.3 in the RTL, and fixes at their causes the items that only new base
+layers could fix (rows K1, Q1, Q3 and Q5). One reviewer read the
+requirements, the plan and the project as it stood at release 1.3, and
+worked the revision through the port budgets, the hold repair and its
+trials, the clock shields, the spare cells and the ECO flow that 2.0
+keeps. Found sound: the window in the RTL, combinational from registers,
+the locked bench, resets, the ``pclk`` and ``clk`` crossing and scan with
+the ``pclk`` spares on chain 7, the outline and utilization, the reach
+with the x4 pair, IR drop, the reserved tracks and the clock-layer rule,
+and a bound of the hold case built in one session.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 5 30 8 33 24
+
+   * - id
+     - failing case
+     - severity
+     - what was done
+     - covered by
+   * - H1
+     - A register named as the port delays' reference, or a fixed latency,
+       drifts from the mean clock arrival once the base layers are built
+       again. Sign-off takes the register nearest the mean at each corner,
+       within 1% of it (about 2.5 ps at SS), so a named register fails one
+       side of the processor and mesh budgets, and one latency cannot sit
+       near the mean at both SS and FF.
+     - serious
+     - The constraints keep the mean-arrival reference that the locked
+       budgets require, and no register or latency is named. The own
+       check ``port_reference`` prints the pin that the port delays count
+       from and its distance from the mean in the bare view at SS and FF,
+       the switching case at SS and the hold case at FF, and
+       ``port_reference_signoff`` does the same for every mode and corner
+       of sign-off.
+     - sign-off's port-budget and clock checks; the run records of the
+       candidate and the release. Run F9: sign-off took ``clk`` pins
+       +0.001 ps (FF and TT) and -0.000 ps (SS) from the mean, ``pclk``
+       pins +0.005 ps to +0.050 ps; the bare and loaded views took ``clk``
+       pins within 0.001 ps of their own mean, each a different register.
+   * - H2
+     - Hold buffers at most half of release 1.2's contradicts run T6,
+       where 220 buffers left the hold case 4.5 ps short and a 10 ps margin
+       left bare hold 2.4 ps short, since the stage's own rerouting moved
+       ends by about 12 ps. The repair also gave port paths the
+       reconvergence credit that the loaded view takes back, so mesh inputs
+       ended short in the hold case and pulled down the seam sum.
+     - serious
+     - The repairs after the shields change cells only. Each of three
+       hold rounds bounds the hold case in its session beside the bare
+       fast corner, its new nets are routed with every other wire held,
+       the loaded view is extracted again, and the next round repairs the
+       ends still short. Hold is repaired only at ends that miss the
+       margin, in every stage from placement on. One session writes the ``-max``
+       and ``-min`` port delays, the ``-min`` ones lowered by each port's
+       credit, and each hold round checks every link's seam sum and stops
+       the flow on a short one. The margin of 3 ps is one figure in the
+       flow's settings with its reason. It covers the median movement of
+       the rerouted ends, not the worst (row G1).
+     - run F9: 1,124 hold buffers in the routed design against a limit
+       of 1,176, hold at FF +4.2 ps by sign-off in both modes, hold case
+       +3.0 ps, seam margin +22.4 ps at the closest link; the repair report
+       per round in the run records
+   * - H3
+     - "No clock net rerouted" fails on leaf nets, which move whenever
+       padding and legalisation move a register. In release 1.2 the hold
+       stage held the clock and the re-shielding still added 1,034 pieces,
+       so holding the drivers was not shown to keep the wires.
+     - moderate
+     - The target is on the nets above the leaf level. The own check
+       ``clock_shapes`` compares their wire runs, merged along each track,
+       their vias and patches and their drivers between the checkpoint
+       where the shields are laid and every later database, and fails on
+       any change. The own check ``clock_shields`` gives per stage the
+       shield pieces added and those left out with their cause. The held
+       routing never frees an upper clock net and keeps the tracks beside
+       its runs free, so no such net needs to be given to the router.
+     - planted fault ``clock_wire_moved``, caught in run R7; run F9: 0 of 109 upper clock
+       nets changed over six databases (11,408 shapes). The loaded view's
+       spread, 5.5 ps median and 16.5 ps at most, misses 1.1's 4.4 ps and
+       14.2 ps and is listed (row K1).
+   * - H4
+     - A spare clock gate cannot be taken into use by an ECO that keeps the
+       clock tree frozen, and a reach of 25 um means nothing for cells that
+       only every fourth group (clock gates) or two groups (``pclk``
+       flip-flops) hold.
+     - moderate
+     - No spare clock gate; the integration notes list a new gate among
+       what the spares cannot serve. The spare report holds every cell
+       type that each group carries, the x4 pair included, to 25 um, and
+       reports the ``pclk`` flip-flops' reach from the 78 ``pclk``
+       registers without a limit.
+     - the spare report with its planted faults ``spare_group_removed``,
+       ``pclk_spare_on_clk`` and ``pclk_spare_off_its_chain``, each caught
+       in run R7; run F9: worst reach 22.92 um (INVx4), ``pclk`` flip-flops
+       6.59 um at the median and 36.05 um at most from a ``pclk`` register
+   * - H5
+     - The ECO flow was declared ready for 2.0 but never run there. Its
+       list of nets not to tap named release 1.2's nets, and only 1.2's
+       per-layer digest existed, so a later ECO could not show that its
+       start equals the base layers of 2.0.
+     - moderate
+     - The ECO takes its start, its patches and its list of nets not to
+       tap as make variables, the list empty by default. ``make signoff``
+       runs it once with no patch on the routed layout, and the own checks
+       ``eco_checks`` compare every component, pin and net with the start
+       and every GDS layer with the digest of release 2.0 committed beside
+       the documents.
+     - planted faults ``eco_cell_moved`` and ``eco_shape_on_m6``, caught
+       in run R7; run F9: 119,744 components, 1,276 pins and 38,202 nets equal to the
+       start, 44 of 44 layers equal to the digest
+
+Review of release 2.0's flow
+============================
+
+A reviewer who saw only the requirements and the plan reviewed how the
+flow of release 2.0 implements it: guards on the tracks beside each
+reserved M7 track with the tree's upper nets routed first, repairs after
+the shields that change cells only and route the changed nets with every
+other wire held, hold repaired only at ends that miss the margin in three
+rounds, port delays written by one session, and the count of hold
+buffers. Found sound: the M7 guard, which put the clock wires midway
+between reserved tracks (spread 3.1 ps median, 11.3 ps at most), with M6
+left unguarded, routing the upper clock nets first, cells-only repairs
+with the clock held, routing only the changed nets, the bound of the hold
+case, and repairing only the ends that miss, with a check on the finished
+layout. The guard was not kept, since the tree's wires detoured round it
+to a skew of 96.5 ps against 80 ps (trial T8e), so the flow of release 2.0
+routes with no guard track.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 5 30 8 33 24
+
+   * - id
+     - failing case
+     - severity
+     - answer
+     - covered by
+   * - G1
+     - The 3 ps margin is below the measured movement of rerouted ends
+       (5.0 ps and 6.9 ps at worst). Nothing measures or repairs the
+       movement that the third round's own routing causes, only repaired
+       ends are measured, and an end near 0 that was not repaired can go
+       negative when a neighbour net is freed. The same holds for setup at
+       the array corner.
+     - serious
+     - Open in part. Each round measures, against the estimate of the
+       stage before, every end that had at most 13 ps of hold slack there
+       at the fast corner or in the hold case, repaired or not. The third round's own movement is
+       repaired by no later round, but the finished layout is extracted
+       again and timed with no repair, bare and in the hold case at FF in
+       both modes and in the switching case at SS, by the loaded view's
+       own check, and bare by sign-off, and each fails on any negative
+       end. The margin stays at 3 ps, below the worst movement, because
+       the median movement is 0.0 ps and a margin at the worst would
+       repair every end below it. The rounds take up the rest. The flow
+       runs a fixed three rounds, and does not itself stop on a negative
+       end or repeat until a pass with no repair is clean.
+     - repair report per round (run F9: worst movement 4.0, 12.5 and
+       7.3 ps in the three rounds, 99% of the ends within 2.2, 6.6 and
+       4.9 ps, median 0.0 ps; hold case -0.9 ps before the third round and
+       +3.0 ps on the finished layout, bare +3.6 ps, switching setup
+       +10.9 ps); own check ``array_wire_timing``; sign-off slack
+   * - G2
+     - Nets turned into special wiring for the held routing and merged
+       back could stay special or come back altered, so that extraction
+       skips them, or the clock shape comparison flags a change that is
+       not one or misses one that is.
+     - moderate
+     - Answered in part. The other nets become special wiring only in the
+       routing session's own scratch database, which is thrown away. The
+       merge copies only the listed nets' wiring into the repaired
+       database, whose other nets keep the wiring of the stage before, and
+       stops the flow on a listed net with pins and no wiring. The clock
+       shape check reads both net sections, merges wire runs along each
+       track before it compares them, and prints any upper clock net that
+       carries special or fixed wiring. Not done: a check at each stage
+       that fails on a signal net with special wiring, and a count of
+       unannotated nets in each stage's extraction.
+     - run F9: the finished DEF holds two special nets, VDD and VSS;
+       sign-off's parasitics check finds no net without parasitics (0 of
+       38,179 at SS, TT and FF); own check ``clock_shapes``
+   * - G3
+     - Legalisation in the repair session must set the padding rule again.
+       A new cell under the M1 to M3 wiring of an upper clock net cannot be
+       mended, since that net is never routed again, and the plan did not
+       say what happens after six passes.
+     - moderate
+     - The repair session sets the padding rule again before it legalises,
+       with every standing cell locked so that only new and resized cells
+       move. A signal net with M1 or M2 wire within 0.1 um of a changed
+       cell's pin is freed and routed again; a clock net never is. New
+       cells are not kept clear of upper clock wiring. A violation left by
+       the held routing is found by the merge's rule check and the nets
+       beside it, upper clock nets excepted, are routed again, up to five
+       more passes. The sixth mends in place with every net as wired, and
+       any violation left then stops the flow with its count. The clock
+       shape check shows whether that mend moved a clock wire.
+     - run F9: every repair stage ended with no violation (4, 6, 5, 2
+       and 1 passes), 0 of 109 upper clock nets changed, sign-off routing
+       0 violations and 0 shorts, DRC 0; the padding report of
+       ``make layer_report``
+   * - G4
+     - The spread was measured where the shields are laid, but the target
+       is on the final database. Pin windows and freed nets let signal
+       wire move next to clock wire later.
+     - moderate
+     - Open in part. The spread against the target is measured on the
+       finished layout by the loaded view's own check, and missed (row
+       K1). No upper clock wire changes after the shields, so its spread
+       at each stage would be that of the shield checkpoint. In the held
+       routing every clock wire run of 0.5 um or more has the tracks beside
+       it obstructed, except within 0.3 um of a listed pin. Not done: a
+       spread report per stage, and a report of signal wire next to
+       unshielded upper clock wire.
+     - own check ``array_wire_timing`` (run F9: median 5.5 ps, at most
+       16.5 ps); trial T8b, where the shield checkpoint and the finished
+       layout gave 5.5 ps and 17.5 ps, and 5.4 ps and 17.5 ps; the pending
+       row ``array_wire_clock_spread``
+   * - G5
+     - About 536 um of M6 clock wire beside a reserved track can be
+       shielded on one side only. The shield step must never draw on a
+       reserved track, and must report such wire as left out with its
+       cause.
+     - moderate
+     - Answered. The shield step never takes a reserved track (every
+       fourth track is no candidate), and prints per stage the length left
+       out by cause: already shielded, no free track, pieces under 1 um,
+       pieces that cross no strap, and ties blocked by a cut. The own
+       check ``clock_shields`` tabulates it per stage.
+     - reserved-track check of ``make layer_report``; run F9: no upper
+       clock wire on a track next to a reserved one (0 um at 0.032 um from
+       a stand-in wire), 1,648 um on M6 and 1,855 um on M7 two tracks
+       from one; at the shield checkpoint 905 pieces laid and 395 pieces
+       (775 um) that cross no strap, 133 um with no free track and 34
+       pieces under 1 um left out
+   * - G6
+     - Signal use of M7 fell from 13% to 1.3% under the guard, and repair
+       routing on M2 to M5 puts long nets on lower layers.
+     - moderate
+     - No guard in release 2.0: on M6 and M7 it left 388 shorts (trial
+       T8c), and on M7 alone the skew rose to 96.5 ps (trial T8e). The held
+       routing uses M2 to M7, since on M2 to M5 the repaired nets turned an
+       estimated +31.9 ps (slow) and +22.6 ps (array corner) into -37.4 ps
+       and -92.0 ps once routed (trial T8f). Not done: layer use and
+       overflow per stage, and the delay change of rerouted nets that lost
+       M6 or M7 wire.
+     - setup on the finished layout (run F9: +39.3 ps at SS by
+       sign-off, +10.9 ps in the switching case); sign-off's wire length
+       per layer (M6 43,882 um and M7 21,507 um of 485,072 um)
+   * - G7
+     - Port delays written once and used in every round keep one reference
+       pin while the mean moves (row H1). The seam sums are not checked in
+       the session, and the 10 ps on the maximum port delays has no stated
+       reason.
+     - moderate
+     - Open in part. One session writes the maximum and minimum delays
+       from the loaded view of the first repair after the shields, and
+       the array repair and the three hold rounds all read them, so their
+       reference pin stays that session's. Each hold round checks every
+       link's seam sum in its session and stops the flow on a short one.
+       The 10 ps has its reason in the session and in the specification
+       (section Array wiring over the tile): the clock arrivals rise by
+       about 3 ps and the reference pin moves by about 1 ps as sinks are
+       repaired, and the rerouted nets carry no loaded parasitics until
+       the next extraction. Not done: port delays written again in each
+       round.
+     - run F9: smallest seam margin in a round's session 27.0 ps, on
+       the finished layout 22.4 ps; the pins and distances in the run
+       records (row H1)
+   * - G8
+     - Counting only the buffers added after the shields hides buffers
+       moved into the earlier repairs. The total in the routed design is
+       the figure to hold against 1,176, counted by insertion name rather
+       than cell type, and the same count should be run on release 1.2.
+     - moderate
+     - Answered in part. The repair report counts every hold buffer of
+       the routed DEF by its instance name, whichever stage inserted it,
+       and that total is held against 1,176. Buffers of the setup repairs
+       have other names and are not counted. Release 1.2's 2,353 counts
+       its hold stage alone (run T6), so the limit is stricter than half
+       of 1.2's total. Not done: the same count on release 1.2's routed
+       DEF.
+     - own check ``repair_report`` (run F9: 1,124 in all, 311 of them
+       before routing and 813 after the shields; trial T8a, the stages of
+       release 1.3 on the design of 2.0: 4,681)
+   * - G9
+     - The margins mean something only if the repair sessions apply
+       sign-off's derates, uncertainty and reconvergence credit.
+     - minor
+     - Answered in part. Every repair session reads the functional
+       constraints itself, so the derates (5% on cells and wires, 10% on
+       the SRAM), the uncertainty (30 ps setup, 8 ps hold) and the
+       mean-arrival reference are those that sign-off reads. The sessions
+       do not print these settings.
+     - run F9: the last round estimated +24.2 ps setup at SS and +4.7 ps
+       hold at FF, the loaded view's bare case measured +22.0 ps and
+       +3.6 ps on the finished layout, and sign-off +39.3 ps and +4.2 ps

@@ -9,9 +9,10 @@ reserved tracks, power straps and the mesh pins line up across every seam.
 The mesh pins of opposite edges are mirror images of each other, which is
 what lets an unmirrored neighbour meet them.
 
-Figures below come from runs F7 and R5, the layout of release 1.2, unless
-stated otherwise; where a figure is release 1.1's (run F6), it says so. Figures that rest
-on the SRAM's abstract, typical-only model are estimates.
+Figures below are those of the layout of release 2.0 as built by run F9,
+unless stated otherwise; a figure of an earlier release names its run.
+Figures that rest on the SRAM's abstract, typical-only model are
+estimates.
 
 Views
 =====
@@ -39,9 +40,14 @@ Views
        tree, with propagated clocks
    * - ``dmr_node_slow.lib``, ``dmr_node_fast.lib``
      - timing models of the functional mode (see section Timing models)
+   * - ``dmr_node_shift_slow.lib``, ``dmr_node_shift_fast.lib``
+     - timing models of the scan shift mode
    * - ``pin_order.tsv``
      - every pin with its direction, edge, layer and position, and the
        reserved track that reaches each array pin
+   * - ``spares.tsv``
+     - every spare cell with its group, lower-left corner and the net on
+       each input (see section Metal changes)
 
 The committed pin order, ``doc/pin_order.tsv``, is generated from the
 routed design, and ``make handoff`` fails when it differs from the one just
@@ -109,12 +115,20 @@ Clocks
 ======
 
 ``clk`` enters in the middle of the south edge and ``pclk`` next to it.
-A BUFx16f stands at the ``clk`` pin, and most ``clk`` sinks are six cells
-below the pin. The insertion delay from the ``clk`` pin to the registers at
-the ports of each edge, midway between the early and the late derate, is
-(``make clock_structure`` on the routed design of release 1.2, run R5,
-bare tile; outputs count the registers in their fan-in, inputs the
-registers that capture them, and the processor port both):
+A BUFx16f stands at the ``clk`` pin. On the routed design of release 2.0
+the ``clk`` tree reaches 12,535 sinks, SRAMs and the 106 ``clk`` spare
+flip-flops included, in 254.8 ps to 306.8 ps at the slow corner with the
+late derate and late slews on every cell (skew 52.0 ps, own clock report,
+run F9). Sign-off puts the mean arrival at the ``clk`` registers at
+250.35 ps at SS and 152.30 ps at FF, with 18.5 ps at most between a port
+register and that mean (run F9).
+
+The insertion delay from the ``clk`` pin to the registers at the ports of
+each edge, midway between the early and the late derate, was last measured
+on release 1.2 (``make clock_structure``, run R5, bare tile; outputs count
+the registers in their fan-in, inputs the registers that capture them, and
+the processor port both). It has not been measured on the layout of
+release 2.0:
 
 .. list-table::
    :header-rows: 1
@@ -157,53 +171,22 @@ registers that capture them, and the processor port both):
      - 136.7 to 159.7
 
 Figures are in ps. The lowest mesh input figures are the clock gates that
-enable the input buffers. Over all 12,535 ``clk`` sinks, SRAMs and the 106
-spare flip-flops included, the insertion is 235.8 ps to 287.4 ps at the
-slow corner and 135.3 ps to 170.3 ps at the fast corner (run R5). With the
-array's wires on the reserved tracks the clock moves little, since shields
-stand between them and the upper clock wires. In release 1.1 (run F6) the
-mesh registers saw at the slow corner:
+enable the input buffers.
 
-.. list-table::
-   :header-rows: 1
-   :widths: 10 22 22 22 22
-
-   * - edge
-     - mesh output, couplings none
-     - mesh output, couplings twice
-     - mesh input, couplings none
-     - mesh input, couplings twice
-   * - north
-     - 263.8 to 283.4
-     - 269.6 to 288.8
-     - 228.0 to 282.4
-     - 232.4 to 286.2
-   * - east
-     - 261.5 to 276.9
-     - 265.9 to 284.9
-     - 221.9 to 279.4
-     - 226.5 to 284.2
-   * - south
-     - 262.1 to 277.9
-     - 266.2 to 282.8
-     - 229.5 to 275.5
-     - 233.0 to 280.4
-   * - west
-     - 264.8 to 282.8
-     - 270.6 to 287.9
-     - 232.0 to 293.2
-     - 235.6 to 296.3
-
-In release 1.2 the clock moves more with the array's wires: per clock pin,
-the late arrival with the couplings twice less that with none is 9.2 ps at
-the median and at most 26.9 ps, against 4.4 ps and 14.2 ps in 1.1 (run F7),
-since a repair after routing moved clock wires away from their shields
-(specification, section Array wiring over the tile). The loaded view's
-clock targets below are still met.
+With the array's wires on the reserved tracks the clock moves little,
+since shields stand between them and most of the upper clock wire. Per
+clock pin, the late arrival at SS with the couplings counted twice less
+that with none is 1.2 ps to 16.5 ps, 5.5 ps at the median (run F9). No
+upper clock wire moves after the shields are laid, so this is the spread
+of the tree as routed. It is above release 1.1's 4.4 ps and 14.2 ps (run
+F6), the figures that release 2.0 aimed at, and below the 9.2 ps and
+26.9 ps of releases 1.2 and 1.3 (run F7). The loaded view's clock targets
+below are met with it.
 
 ``clk`` must reach every tile's pin with the same arrival, since the links
 close edge to edge. ``pclk`` is asynchronous to ``clk``, runs at 100 MHz,
-and reaches its 78 sinks in 88.1 to 95.4 ps (slow corner, run R5).
+and reaches its 82 sinks, the four ``pclk`` spare flip-flops among them, in
+93.1 to 95.4 ps (slow corner, own clock report, run F9).
 
 Seam timing
 ===========
@@ -218,7 +201,7 @@ which the receiving tile's clock arrives early. Its hold allowance is the
 sum of the two sides' worst hold slack (fast corner), less the offset by
 which the receiving clock arrives late. The minimum delays at the mesh
 ports are 0 ps on both sides. On the bare tile (``make seam_report``,
-release 1.2, run R5):
+run F9):
 
 .. list-table::
    :header-rows: 1
@@ -230,30 +213,30 @@ release 1.2, run R5):
      - hold allowance
      - 5% of both insertions + 8 ps
    * - north to south, data
-     - 90.8 ps
-     - 220 ps
-     - 59.3 ps
-     - 24.2 ps
+     - 112.2 ps
+     - 242.2 ps
+     - 50.2 ps
+     - 23.8 ps
    * - south to north, data
-     - 127.1 ps
-     - 257 ps
-     - 63.9 ps
-     - 24.0 ps
+     - 109.5 ps
+     - 239.5 ps
+     - 76.3 ps
+     - 23.6 ps
    * - west to east, data
-     - 90.3 ps
-     - 220 ps
-     - 55.6 ps
-     - 23.7 ps
+     - 126.6 ps
+     - 256.6 ps
+     - 57.4 ps
+     - 23.6 ps
    * - east to west, data
-     - 105.8 ps
-     - 235 ps
-     - 60.1 ps
-     - 23.9 ps
+     - 138.3 ps
+     - 268.3 ps
+     - 61.3 ps
+     - 24.0 ps
    * - credits, every direction
-     - 171.8 ps or more
-     - 301 ps or more
-     - 78.5 ps or more
-     - 23.7 ps or less
+     - 131.7 ps or more
+     - 261.7 ps or more
+     - 85.3 ps or more
+     - 23.6 ps or less
 
 The last column is the offset that 5% on-chip variation of each tile's own
 insertion delay at the fast corner gives, plus the 8 ps hold uncertainty.
@@ -272,8 +255,7 @@ timing window known to the tile. Each coupling between a tile net and an
 array wire is counted twice where the wire may switch against it, none
 where it may switch with it, and once where it is quiet.
 ``make array_wire_report`` builds that loaded view from the routed design
-and times it. The figures of release 1.2 (run F7, the layout with spare
-cells) against the bare tile:
+and times it. The figures of release 2.0 (run F9) against the bare tile:
 
 .. list-table::
    :header-rows: 1
@@ -284,41 +266,51 @@ cells) against the bare tile:
      - loaded
      - target
    * - ``clk`` insertion, slow, couplings twice
-     - 318.1 ps
-     - 325.4 ps
+     - 314.4 ps
+     - 319.2 ps
      - 350 ps at most
    * - ``clk`` skew, couplings twice
      - n/a
-     - 53.1 ps
+     - 52.6 ps
      - 80 ps at most
    * - ``clk`` skew, latest twice to earliest none
      - n/a
-     - 62.3 ps
+     - 59.3 ps
      - 80 ps at most
+   * - ``clk`` spread, twice less none, median and largest
+     - n/a
+     - 5.5 ps, 16.5 ps
+     - 4.4 ps, 14.2 ps at most (missed, listed)
    * - setup, slow, ``func``, switching
-     - +23.9 ps
-     - +2.4 ps
+     - +22.0 ps
+     - +10.9 ps
      - 0 at least
    * - setup, slow, ``shift``, switching
      - n/a
-     - +4,060.8 ps
+     - +4,019.7 ps
      - 0 at least
    * - hold, fast, ``func`` and ``shift``, hold case
-     - +6.1 ps
-     - +2.0 ps
+     - +3.6 ps
+     - +3.0 ps
      - 0 at least
    * - seam hold margin at the closest link, hold case
      - n/a
-     - +16.6 ps
+     - +22.4 ps
      - 0 at least
 
 The bare column here comes from the same extraction settings as the loaded
-view, which keep every coupling. Release 1.1 (run F6) missed setup in the
-switching case by 3.4 ps on two paths to east mesh outputs, and on release
-1.0 the same view gave -218.0 ps of switching setup and -36.9 ps of hold in
-the hold case (run L1). The worst switching path of run F7 runs from
-``mesh_n_in_data[59]`` to the north input's persistent queue. Across the
-seam, with both tiles loaded, the hold allowance in the hold case is:
+view, which keep every coupling. The spread is the late arrival at each of
+the 12,617 clock pins with the couplings counted twice less that with none.
+It stays above release 1.1's figures, although no upper clock wire moves
+after the shields are laid (specification, section Array wiring over the
+tile), and the clock targets above are met with it. Release 1.1
+(run F6) missed setup in the switching case by 3.4 ps on two paths to east
+mesh outputs, and on release 1.0 the same view gave -218.0 ps of switching
+setup and -36.9 ps of hold in the hold case (run L1). The worst switching
+path of run F9 runs from the register file's ``route_port`` register to
+the count of wormhole credits that the north input still owes
+(``u_router.g_input[0].u_input.worm_owed[3]``). Across the seam, with both
+tiles loaded, the hold allowance in the hold case is:
 
 .. list-table::
    :header-rows: 1
@@ -329,27 +321,27 @@ seam, with both tiles loaded, the hold allowance in the hold case is:
      - 5% of both insertions + 8 ps
      - margin
    * - north to south, data
-     - 42.2 ps
-     - 25.6 ps
-     - 16.6 ps
+     - 47.3 ps
+     - 24.9 ps
+     - 22.4 ps
    * - south to north, data
-     - 48.3 ps
-     - 25.5 ps
-     - 22.8 ps
-   * - west to east, data
-     - 45.1 ps
-     - 25.1 ps
-     - 20.0 ps
-   * - east to west, data
-     - 50.2 ps
-     - 25.4 ps
+     - 62.2 ps
      - 24.7 ps
+     - 37.5 ps
+   * - west to east, data
+     - 50.9 ps
+     - 24.6 ps
+     - 26.3 ps
+   * - east to west, data
+     - 55.7 ps
+     - 25.2 ps
+     - 30.6 ps
    * - credits, every direction
-     - 61.7 ps or more
-     - 25.0 ps or less
-     - 36.7 ps or more
+     - 84.7 ps or more
+     - 24.6 ps or less
+     - 60.3 ps or more
 
-The array can therefore rely on 16.6 ps of clock offset between
+The array can therefore rely on 22.4 ps of clock offset between
 neighbours for hold beyond the tiles' own variation, and must keep its own
 clock offsets within that. For the tile's figures to hold, the array must
 
@@ -357,23 +349,25 @@ clock offsets within that. For the tile's figures to hold, the array must
   counts of twice and none bound the delay only then, and check the noise
   that its wires put on quiet tile nets itself, which the tile does not
   analyse,
-* keep the clock offset between neighbours within the 16.6 ps above.
+* keep the clock offset between neighbours within the 22.4 ps above.
 
-These figures are of run F7, the recorded sign-off of release 1.2, whose
-routed design the release run R5 rebuilt byte for byte. Release 1.1's
-figures (run F6) stand for its own commit.
+Earlier releases offered less: 16.6 ps in releases 1.2 and 1.3 (runs F7
+and R6) and 15.2 ps in release 1.1 (run F6), each for its own commit.
 
 Timing models
 =============
 
 The timing models are written from the bare tile, with the flow's own
-extraction and the reserved tracks empty. They hold no port budget. Their checks and delays count from
-the clock pins, with the clock tree inside, and include the derates of the
-constraints (5% on cells and wires, 10% on the SRAM), but no clock
-uncertainty and no input driver. The models leave out the clk and pclk
-crossing exceptions, which only makes them stricter. The clock latency
-inside them, from the clock pin to the register clock pins, is (the
-manifest of ``make handoff``, run R5):
+extraction and the reserved tracks empty, one for each mode and corner,
+each in a session of its own. They hold no port budget. Their checks and
+delays count from the clock pins, with the clock tree inside, and include
+the derates of the constraints (5% on cells and wires, 10% on the SRAM),
+but no clock uncertainty and no input driver. The models leave out the
+clk and pclk crossing exceptions, which only makes them stricter. The
+``shift`` models take ``clk`` at 100 MHz and time ``scan_en`` as an
+input, with the scan paths that ``func`` holds constant. The clock latency
+inside them, from the clock pin to the register clock pins, is the same in
+both modes (the manifest of ``make handoff``, run F9):
 
 .. list-table::
    :header-rows: 1
@@ -383,11 +377,11 @@ manifest of ``make handoff``, run R5):
      - ``clk``
      - ``pclk``
    * - slow
-     - 205.0 to 297.5 ps, mean 240.0 ps
-     - 62.2 to 81.5 ps, mean 70.4 ps
+     - 206.7 to 295.5 ps, mean 241.3 ps
+     - 62.5 to 77.4 ps, mean 70.4 ps
    * - fast
-     - 120.9 to 177.2 ps, mean 145.0 ps
-     - 37.9 to 51.1 ps, mean 43.4 ps
+     - 126.1 to 176.1 ps, mean 147.9 ps
+     - 38.7 to 48.7 ps, mean 43.1 ps
 
 An array that derates the tile again counts the on-chip variation twice.
 
@@ -446,13 +440,13 @@ APB bridge hold two more SDFHx1 on ``pclk`` (labels ``sdff_p0`` and
 ``sdff_p1``) in a fifth row, which makes them 2.754 um wide and 1.35 um
 tall. That gives 958 cells, all RVT.
 
-On the routed design of release 2.0 (spare report) every standard-cell
-site is within 22.92 um of a spare of each type along a path round the
-macros. The ``pclk`` flip-flops stand in groups ``spare_g02`` and
-``spare_g05``, beside the bridge. 75 of the 78 ``pclk`` registers are
-within 25 um of one of them. The other three, bits 3 to 5 of the bridge's
-address holding register ``u_apb_bridge.hold_addr``, are 26.16 um to
-36.05 um away.
+On the routed design of release 2.0 (spare report, run F9) every
+standard-cell site is within 22.92 um of a spare of each type along a path
+round the macros, the INVx4 the farthest. The ``pclk`` flip-flops stand in
+groups ``spare_g02`` and ``spare_g05``, beside the bridge. 75 of the 78
+``pclk`` registers are within 25 um of one of them, at a median of
+6.59 um. The farthest, bit 4 of the bridge's address holding register
+``u_apb_bridge.hold_addr``, is 36.05 um away.
 
 Taking a spare into use
 -----------------------
@@ -504,47 +498,33 @@ change keeps the clock tree frozen as it was signed off. The spare
 flip-flops' clock arrival is fixed by the same tree, which balanced them
 with the design's own sinks.
 
-Release 1.3
------------
+Metal changes on release 2.0
+----------------------------
 
-Release 1.3 used 21 spares of release 1.2's base layers, in four groups
-near the register file, for its change (ring register writes refused
-while a route into the local port is enabled or a frame still arrives,
-specification section Refused ring writes). ``spares.tsv`` of release 1.3
-marks them ``used`` and every other spare ``free``.
+The metal-change flow starts from the routed database of release 2.0 by
+default (``ECO_START``), applies the patches listed in ``ECO_PATCHES`` to a
+copy of the RTL, bench and model, and keeps off the nets listed in
+``ECO_UNTAPPED``, which is empty unless it is given with the start, since
+net names belong to one routed database. ``make signoff`` runs the flow
+once with no patch on the routed layout: no cell or net changes, and every
+GDS layer equals the per-layer digest of release 2.0 committed as
+``doc/gds_layers_2.0.tsv`` (run F9: 119,744 components, 1,276 pins and
+38,202 nets equal to the start, 44 of 44 layers equal). A change on these
+base layers therefore starts from a flow that has run on them, and its
+rebuilt start can be compared with the released layers. Its patched
+layout is held to the layers of metal and vias from M1 to M5.
 
-.. list-table::
-   :header-rows: 1
-
-   * - group
-     - spares used
-   * - spare_g08
-     - 7 of 14
-   * - spare_g11
-     - 7 of 14
-   * - spare_g41
-     - 2 of 14
-   * - spare_g52
-     - 5 of 14
-
-By cell: 2 AO22x1, 7 INVx2, 6 NAND2x1, 5 NOR2x1 and 1 OAI21x1. No spare
-flip-flop and no buffer was used. 48 nets changed their connections (the
-patch's own nets, the old nets that it taps or cuts, and the tie nets of
-the four groups), and only those were routed again, on M1 to M5. The
-change touched nine GDS layers, M1, V1, M2, V2, M3, V3, M4, V4 and M5, so
-a metal change of release 1.3 needs those nine masks and no other. M6 to
-M9 and every cell are those of release 1.2.
-
-Release 2.0 carries that change in its RTL and rebuilds every layer, so
-every spare of release 2.0 is free.
+Release 1.3 made its change in metal on 21 spares of release 1.2's base
+layers. Release 2.0 carries that change in its RTL and rebuilds every
+layer, so every spare of release 2.0 is free.
 
 Supply
 ======
 
 The supply pins are on M9, with M8 and M9 straps at a pitch of 5.12 um or
 less that line up across tiles. Fed at every M9 strap, the tile's own
-static drop is 0.91% of the supply on VDD and 0.87% on VSS (sign-off's
-estimate, with 3 mW for each SRAM, run R5), so the array's grid from its
+static drop is 0.89% of the supply on VDD and 0.87% on VSS (sign-off's
+estimate, with 3 mW for each SRAM, run F9), so the array's grid from its
 bumps to the tiles' M9 straps has about 1.1% of the 2% limit left.
 
 Bring-up

@@ -5,7 +5,9 @@ Releases
 Each release is named by the commit that was signed off. The tags ``v1.0``,
 ``v1.1``, ``v1.2`` and ``v1.3`` exist only in the repository where they were made, so a clone
 takes the commits from this table. Every release stays buildable from its commit
-with ``make signoff``.
+with ``make signoff``. From release 2.0 the locked bench is 2.0's, so the lock
+check of an earlier commit compares that commit's bench with 2.0's and
+differs.
 
 .. list-table::
    :header-rows: 1
@@ -59,3 +61,22 @@ with ``make signoff``.
        ``make signoff`` builds and signs off 1.2 and then 1.3.
      - run R6, ``make signoff SIGNOFF_FLAGS=--release``: SIGNOFF PASS on both configurations, thirteen planted faults caught, every own check passed on both layouts, nothing pending;
        recorded by run F8
+   * - 2.0
+     - 8584cc6
+     - An all-layer revision. Release 1.3's refusal of ring writes is in
+       the RTL, bench and model. Every repair after the clock shields holds
+       the clock and changes cells only, its nets routed with every other
+       wire held, so no upper clock wire moves after the shields. Hold is
+       repaired only at ends that miss the margin, in three rounds that
+       bound the hold case in the session (1,124 hold buffers, 2,353 in the
+       hold stage of 1.2 alone). Each spare group gains an INVx4 and a
+       BUFx4, and two groups carry two ``pclk`` scan flip-flops each on
+       chain 7 (958 spares). The ECO flow takes its start, patches and
+       untapped nets as parameters and runs once with no patch. Timing
+       models of mode ``shift`` join the hand-off views. The loaded view's
+       clock spread (median 5.5 ps, at most 16.5 ps) misses 1.1's figures
+       and is listed as pending.
+     - run R7, ``make signoff SIGNOFF_FLAGS=--release``: SIGNOFF PASS,
+       sixteen planted faults caught, every own check and the ECO with no
+       patch passed, the clock spread pending as an own item; recorded by
+       run F9

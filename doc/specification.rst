@@ -1210,6 +1210,9 @@ The targets of the loaded view come on top of those of section Targets.
   couplings counted twice. Since the array's wires can switch in either
   direction at one edge, the skew is also taken from the latest sink with
   the couplings twice to the earliest sink with them counted none.
+* The ``clk`` spread (late arrival at SS with the couplings counted twice,
+  less that with none) at most that of release 1.1, a median of 4.4 ps and
+  at most 14.2 ps over the clock pins.
 
 The layout meets the coupling where it arises.
 
@@ -1226,9 +1229,12 @@ The layout meets the coupling where it arises.
   ground capacitance, so the insertion rises by about 55 ps. The spread
   falls to 1.9 ps to 14.2 ps at SS (median 4.4 ps, release 1.1, run F6),
   and with the couplings counted none the insertion equals the bare one.
-  In release 1.2 the spread is larger again, a median of 9.2 ps and at most
-  26.9 ps (run F7), since the first repair on extraction moves clock wires
-  away from their shields (next bullets). A shield stands
+  In releases 1.2 and 1.3 it was larger again (median 9.2 ps, at most
+  26.9 ps, run F7), since the first repair after routing moved the upper
+  wires of 114 clock nets away from their shields. In release 2.0 no wire
+  of a clock net above the leaf level moves once the shields are laid
+  (below), and the spread is 1.2 ps to 16.5 ps with a median of 5.5 ps
+  (run F9), still above the figures of 1.1. A shield stands
   0.032 um from the array's wire on the next track, the kit's minimum
   spacing, and the router's rule check of the loaded view finds no
   violation between a stand-in wire and any shape of the block.
@@ -1237,48 +1243,90 @@ The layout meets the coupling where it arises.
   the array's wires couple a few percent, against up to half the
   capacitance of a wire beside a reserved track on M6 or M7. A net on an
   M6 array pin leaves that range only to enter the pin.
-* After detailed routing, repair works on extracted parasitics, first for
-  hold in ``func`` and then for hold in ``shift``, whose paths from
-  ``scan_en`` to the scan enables no earlier stage times. The loaded view
-  is then extracted again from that result, and a last repair works on
-  setup against a third corner with its parasitics (couplings twice), next
-  to the bare slow corner, aiming 20 ps above it to cover the clock spread.
-  It checks hold again at the fast corner with a margin just under zero,
-  since any margin has repair pad every end that meets hold narrowly. This
-  pass changes no cell on the ``scan_en`` paths, which are constant in
-  ``func``. The clock cells and nets are held in this repair and in the
-  hold repair stage below, since the shields lie beside the clock wires as
-  routed, and a shield is added after each of them wherever a clock wire has
-  a free track beside it without one. The first repair on extraction (hold
-  in both modes) does not hold the clock, and its rerouting moves the upper
-  wires of some clock nets: 79 in release 1.1 and 114 in release 1.2, where
-  the later re-shielding then added 1,994 pieces (9,506 um) and left 799
-  pieces out for want of a strap (1.1: 418), while the first round's shields
-  stay beside the tracks that the clock has left (run F7, against a rebuild
-  of release 1.1). Holding the clock in that repair too is the fix; it
-  changes the base layers and is not made in release 1.2.
-* The setup repair against the loaded view takes its port delays from a
-  session of its own at the slow corner with the loaded parasitics, so that
-  they refer to the same reference pin as the loaded view. With three
-  corners loaded, the repair picked another register as the reference pin.
-  The loaded view takes back from a path to an output the reconvergence
-  credit that it gets against the reference pin, so each output delay is
-  raised by that credit (at most 24.3 ps), and a path from an input gets
-  none in either session. Every port delay then gets 10 ps for what changes
-  after the stage: the clock arrivals rise by about 3 ps, the reference pin
-  moves by about 1 ps, and the rerouted nets have no loaded parasitics.
-  Release 1.1 missed setup in the switching case by 3.4 ps on paths whose
-  credit the repair did not see.
-* A last repair stage works on hold at the fast corner in ``func`` and then
-  in ``shift``, since the rerouting of the setup repair moves short paths
-  (scan hops among them) by several picoseconds. Its margin is 8 ps, the
-  largest spread of a capture clock at the fast corner in the loaded view.
-  The session holds the loaded corner as well, so that a hold buffer never
-  goes where the switching case has no setup slack for it. Repaired against
-  the bare corners only, the stage put hold buffers behind slow mesh input
-  buffers and the switching case fell to -25.4 ps. Ends that meet the margin
-  narrowly are padded too, since trials that left them ended 4.5 ps to
-  12.8 ps short in the hold case (run T6).
+* The detailed route takes the nets above the leaf level of each clock
+  tree first, so that they give way last and more of their wire stays
+  midway between two reserved tracks (spread median 5.2 ps against 5.5 ps
+  at the shield checkpoint, trial T8d). The shields are laid in the same
+  stage, and its checkpoint ``12_detail_route`` is the reference for every
+  later one. From there on the clock nets above the leaf level and their
+  drivers stay exactly as routed: every repair marks the clock cells and
+  nets dont_touch and the drivers LOCKED, and the own check
+  ``clock_shapes`` compares the wire runs, vias and patches of those nets
+  and their drivers in every later database with that checkpoint and
+  fails on any change.
+* Every repair after the shields works in three sessions. The first
+  changes cells only, on extracted parasitics. It applies the padding rule
+  again and legalises with every standing cell locked, so that only new
+  and resized cells move, then removes the wiring of every net whose pins
+  or cells changed and lists it. The second routes the listed nets on M2
+  to M7, together with every signal net whose M1 or M2 wire lies within
+  0.1 um of a changed cell's pin, with every other wire held as special
+  wiring that the router must go round. The tracks beside every clock
+  wire run of 0.5 um or more are kept free except within 0.3 um of a
+  listed pin, so that no new wire couples to the clock. The third merges that wiring into the repaired
+  database, runs the routing rule check, lays a shield beside any clock
+  wire that has none, and extracts. The nets beside a rule violation
+  (upper clock nets excepted), with every net wired within 1 um of it, go
+  back to the second session, up to six passes in all. The last pass
+  mends in place with every net as wired, and a violation left then stops
+  the flow. The router's own rerouting of a repaired design is not used,
+  because it moves clock wires off their shields.
+* The first repair sees the tree's final latencies for the first time,
+  since the shields go in after detailed routing. It repairs setup at the
+  slow corner and hold at the fast corner in ``func``, and then hold in
+  ``shift``, whose paths from ``scan_en`` to the scan enables no earlier
+  stage times.
+* The second repair works on setup against a third corner, the array
+  corner (the slow libraries with the loaded view's parasitics and the
+  couplings counted twice), next to the bare slow corner. It aims 20 ps above zero, which
+  covers the clock's own spread between the two edges of a cycle (at most
+  16.5 ps behind the shields, run F9). Hold is only kept from what the
+  resizing takes away. The scan_en paths are constant in ``func``, so this
+  repair touches none of them.
+* Three hold rounds follow. Each times, beside the bare slow and fast
+  corners and the array corner, a bound of the hold case at the fast
+  corner: the fast libraries with the loaded view of the stage before, its
+  couplings counted none on early paths (launch clock and data) and twice
+  on late ones (capture clock). It mends setup at the array corner at
+  20 ps where the wiring of the stage before moved it, and then repairs
+  hold in ``func`` and in ``shift`` at the ends that miss the margin, at
+  the fast corner and in the hold case. Its new nets are routed as above,
+  the loaded view is extracted again, and the next round starts from it.
+* Hold is repaired only at ends that miss the margin, in every stage from
+  placement on: 0 ps at placement, 3 ps after global routing and after the
+  shields. Asked to meet the margin everywhere, the repair also pads ends
+  that meet it narrowly, and put over 1,000 buffers into a round that had
+  four violating ends (trial T8a). The margin covers how far the routing
+  of a round moves the ends near it. Over every end with at most 13 ps of
+  slack, the median movement in the three rounds is 0.0 ps, 99% of the
+  ends move by at most 2.2 ps to 6.6 ps and the worst by 4.0 ps to
+  12.5 ps (run F9), so a margin at the worst movement would repair most
+  ends for nothing. The next round
+  repairs what the routing took below the margin, and the finished layout
+  is timed again with no repair (section Targets and the loaded view's
+  own check). Each round prints the buffers added, the worst bare and
+  hold-case hold before and as estimated after the repair, the movement
+  since the stage before and the nets routed, and the own check
+  ``repair_report`` tabulates them with the hold buffers of the routed
+  design counted by instance name.
+* The port delays of these repairs, maximum and minimum, come from one
+  session on the loaded view of the first repair, so that both count from
+  one reference pin, the register nearest the mean arrival at the slow
+  corner and in the hold case. A path to an output gets reconvergence
+  credit against the reference pin. The loaded view takes it back, since
+  that pin stands for the neighbour's clock, so each output's maximum
+  delay is raised by that credit (at most 25.4 ps, run F9). In the hold case each
+  port's minimum delay is lowered by its credit (at most 22.2 ps), which
+  gives it back to input and output hold paths. Every maximum delay also
+  gets 10 ps for what changes after that session: the clock arrivals rise
+  by about 3 ps and the reference pin moves by about 1 ps as sinks are
+  repaired, and the rerouted nets have no loaded parasitics until the next
+  extraction. Release 1.1 missed setup in the switching case by 3.4 ps on
+  paths whose credit its repair did not see.
+* Each hold round also sums, for every link, this tile's output hold slack
+  and its input hold slack in the hold case, with the reference pin's
+  credit given back, and stops the flow when a sum falls short of 5% of
+  both insertions plus the 8 ps hold uncertainty.
 
 ``make array_wire_report`` checks the loaded view in two parts. The
 geometry part fails when a reserved track has no stand-in wire or a shape
@@ -1601,8 +1649,9 @@ Targets
        with their couplings counted twice (section Array wiring over the
        tile).
    * - spare cells
-     - Every standard-cell site within 25 um of a complete spare group,
-       measured round the macros (section Spare cells).
+     - Every standard-cell site within 25 um of a spare of every type that
+       each group carries, measured round the macros (section Spare
+       cells).
    * - threshold voltage
      - SLVT at most 28% of instances.
    * - static IR drop

@@ -289,3 +289,33 @@ cell area without the SRAMs. Each run has a record beside this table.
      - 0
      - 7,622
      - ``r6_release.rst``
+   * - T8
+     - 610fdc2
+     - release 2.0 flow trials T8a to T8g on the RTL with the window and the new spares; T8g routed to GDS, sign-off with ``--only`` (every layout, timing and power check passed), loaded view, clock shapes, repair report and the ECO with no patch
+     - +39.3
+     - 0
+     - +4.2
+     - 15 edges over by one track
+     - 0
+     - 7,360
+     - ``t8_revision_trials.rst``
+   * - F9
+     - 1e2956d
+     - release 2.0 candidate from a clean checkout, recorded (commit 8584cc6): SIGNOFF PASS, every own check and the ECO with no patch passed, layout byte for byte that of T8g; the loaded view's clock spread listed as pending
+     - +39.3
+     - 0
+     - +4.2
+     - 15 edges over by one track
+     - 0
+     - 7,360
+     - ``f9_release_candidate.rst``
+   * - R7
+     - 8584cc6
+     - release 2.0 from a clean checkout at the release bars: SIGNOFF PASS, sixteen planted faults caught, record 30 of 30, every own check and the ECO with no patch passed; layout byte for byte that of F9; the loaded view's clock spread the one own item pending
+     - +39.3
+     - 0
+     - +4.2
+     - 15 edges over by one track
+     - 0
+     - 7,360
+     - ``r7_release.rst``

@@ -95,3 +95,28 @@ The routing of a round moves the ends it touches by a median of 0.0 ps,
 but by up to 12.5 ps (99% within 6.6 ps), so the 3 ps margin leaves the
 last of them to the next round; the hold case read -0.9 ps before the last
 round, which added 38 buffers, and +3.0 ps on the finished layout.
+
+Sign-off of trial T8g
+---------------------
+
+The sign-off command ran on T8g's layout with ``--only`` every check but
+the lock and the function checks (``make function`` had passed on the same
+RTL: lines 598 of 598, branches 259 of 259, mutants 29 of 30, control 19
+of 20). Every check that ran passed but ``goals``, which asks for the
+bench's figures, and the bench had not run::
+
+    PASS  slack        42 of 42 items passed, 133 s
+    PASS  lvs          7 of 7 items passed, 149 s
+    PASS  routing      6 of 6 items passed, 231 s
+    PASS  gatesim      24 of 24 items passed, 341 s
+    PASS  power        4 of 4 items passed, 348 s
+    PASS  drc          3 of 3 items passed, 366 s
+    PASS  ir           2 of 2 items passed, 409 s
+    figures: synth_cells=29028 die_area_um2=27689 core_area_um2=26780 cell_area_um2=7359.7 wire_length_um=4.8507e+05 power_mw=64.078 period_ns=1 setup_slack_ns=0.039298 hold_slack_ns=0.004228 timed_endpoints=66785 exceptions=7 excepted_endpoints=776 max_delays_ns=11
+
+Against release 1.3 (run R6), the cell area fell from 7,622.32 um² to
+7,359.66 um² and the power from 64.6351 mW to 64.078 mW, both with the
+spares; setup rose from +35.6 ps to +39.3 ps and hold at FF fell from
++8.45 ps to +4.23 ps, since no end is padded beyond the margin. The
+clock latency is 250.35 ps and the skew 34.49 ps (1.3: 247.92 ps and
+31.33 ps), and the IR drop 0.89% on VDD and 0.87% on VSS.

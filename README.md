@@ -8,136 +8,150 @@ moves blocks between the banks and the router's local port, and an APB slave
 gives software its registers. The block is built flat on ASAP7 for 1.0 GHz
 at the slow corner.
 
-<img src="doc/images/routed_1.3.png" width="300" alt="routed layout of release 1.3">
+<img src="doc/images/routed_2.0.png" width="300" alt="routed layout of release 2.0">
 
-The picture shows the routed design of release 1.3 (the flow's layout
-picture, scaled to 600 pixels), made by `make eco_gds` from the ECO's
-layout, whose DEF is byte for byte that of runs F8 and R6. The 21 spares
-that release 1.3 used are marked in `doc/images/eco_spares_1.3.png`; every
-spare group of the base layers is marked in `doc/images/spares.png`
-(release 1.2, run T6).
+The picture shows the routed design of release 2.0 (the flow's layout
+picture, scaled to 600 pixels); `doc/images/spares_2.0.png` marks every
+spare group on it. Release 2.0 closes at +39.3 ps of setup at
+SS and +4.2 ps of hold at FF in both modes, with 1,124 hold buffers, a
+cell area of 7,359.66 um² and 64.0784 mW on the workload, and every target
+of the loaded view but the clock spread (runs F9 and R7).
 
 ## Status
 
-**Release 1.3 is commit c297948, signed off by run R6 (SIGNOFF PASS on both configurations at the release bars).**
-Release 1.3 refuses a write to RING_BASE or RING_SIZE, with PSLVERR and no
-effect, while a persistent route into the local port is enabled or a frame
-is still arriving there, so that the 10-cycle bound on a processor's wait
-for its bank holds for any software (specification, sections Refused ring
-writes and Worst wait for a bank). It is made in metal only, as an ECO on
-release 1.2's routed database: 21 spare cells take the change, 48 nets are
-routed again on M1 to M5, and no cell is added, removed, moved or resized.
-The committed `rtl/`, `tb/` and `model/` stay release 1.2's; release 1.3's
-changes are the patches in `eco/`, applied to a copy by `make eco_src`.
-`make signoff` builds release 1.2, then the ECO on it, and runs both
-sign-off configurations (`signoff/dmr_node.toml`,
-`signoff/dmr_node_eco1.toml`) and every own check on both layouts. Run
-records: `runs/t7_eco_trials.rst`, `runs/f8_release_candidate.rst` and
-`runs/r6_release.rst`.
+**Release 2.0 is commit 8584cc6, signed off by run R7 (SIGNOFF PASS at the
+release bars, sixteen planted faults caught, every own check passed) and
+recorded by run F9.** The project's pending list keeps one own item, the
+loaded view's clock spread (below). Release 2.0 is an all-layer revision.
+Release 1.3's refusal of ring writes during a frame is now in the RTL,
+bench and model, and the items that only new base layers could fix are
+fixed at their causes:
 
-**Release 1.2** is commit bff1fd1, signed off by run R5 (and rebuilt with
-every recorded figure equal in run F8). **Release 1.1** is commit 1f01e8a,
-signed off by run R3 but for one listed item (setup in the switching case,
--3.4 ps). **Release 1.0** is commit 256826f, signed off by run R2 on the
-bare tile. Each stays buildable from its commit with `make signoff`; 1.2's
-layout was rebuilt on this machine for 1.3 (its GDS and DEF equal a rebuild
-on another machine of this kind, and every GDS layer equals the committed
-digest), 1.1's during the work on 1.2, and 1.0's has not been rebuilt since
-its release. The tags `v1.0`, `v1.1`, `v1.2` and `v1.3` exist only in the
-repository where they were made, so `doc/releases.rst` names each release
-by commit. The figures below come from runs F8 and R6 (releases 1.3 and
-1.2) and F6 (release 1.1), as each column says.
+- Every repair after the clock shields holds the clock, changes cells
+  only, and routes the nets it changed with every other wire held, so no
+  wire or via of the 109 clock nets above the leaf level changes after the
+  shields are laid (specification, section Array wiring over the tile).
+- Hold is repaired only at ends that miss the margin, in three rounds that
+  bound the hold case in the session and route each round's buffers before
+  the next: 1,124 hold buffers in the routed design, where release 1.2's
+  hold stage alone added 2,353.
+- The port delays keep their mean-arrival reference, and each run record
+  gives the register that each view took and its distance from the mean.
+- Each spare group gains an INVx4 and a BUFx4, and two groups carry two
+  `pclk` scan flip-flops each on chain 7 (958 spares).
+- The ECO flow takes its start, patches and nets not to tap as make
+  variables, and `make signoff` runs it once with no patch on the routed
+  layout against the committed per-layer digest of 2.0.
+- The hand-off views gain timing models of mode `shift`.
 
-| target | limit | release 1.3, ECO (runs F8, R6) | release 1.2 (runs F7, F8) |
+Run records: `runs/t8_revision_trials.rst`,
+`runs/f9_release_candidate.rst` and `runs/r7_release.rst`.
+
+**Release 1.3** is commit c297948, signed off by run R6 on both of its
+configurations: release 1.2 and a metal-only ECO on it that refuses the
+ring writes. **Release 1.2** is commit bff1fd1, signed off by run R5.
+**Release 1.1** is commit 1f01e8a, signed off by run R3 but for one listed
+item (setup in the switching case, -3.4 ps). **Release 1.0** is commit
+256826f, signed off by run R2 on the bare tile. Releases 1.0 to 1.3 stay
+buildable from their commits with `make signoff` (1.2's layout was last
+rebuilt for 1.3 in runs F8 and R6, 1.1's during the work on 1.2, and 1.0's
+not since its release). From release 2.0 the
+locked bench is 2.0's, so the lock check of an earlier commit compares
+that commit's bench with 2.0's and differs. The tags `v1.0` to `v1.3`
+exist only in the repository where they were made, so `doc/releases.rst`
+names each release by commit.
+
+| target | limit | release 2.0 (runs F9, R7) | release 1.3, ECO (runs F8, R6) |
 |---|---|---|---|
-| clock | 1.0 ns at SS 0.63 V 100 C | setup slack +35.6 ps (`func`, SS), hold +8.5 ps (FF, both modes) | +36.7 ps, +8.5 ps |
-| insertion delay, skew | at most 350 ps, 80 ps | 308.7 ps, 50.7 ps (own check); sign-off 247.9 ps, 31.3 ps | the same |
-| clock wire on M6 and M7 above the leaf level | at least 90% | 97.6% | 97.6% |
-| padding on cells with six or more signal pins | one site each side | 7,603 cells, none short | the same |
-| reserved M6 and M7 tracks | empty | 0 of 75,630 shapes on them | the same |
-| SLVT share | at most 28% | 3.3% | 3.3% |
-| static IR drop | 2% per rail | 0.91% | 0.91% |
-| cells added, removed, moved, resized | 0 each (metal only) | 0, 0, 0, 0 | n/a |
-| nets rerouted | at most those the patch connects (48) | 48 | n/a |
-| layers changed | metal and vias from M1 to M5 | M1, V1, M2, V2, M3, V3, M4, V4, M5 (44 layers compared) | none (equal to the committed digest) |
-| spares used | n/a | 21 of 848: 2 AO22x1, 7 INVx2, 6 NAND2x1, 5 NOR2x1, 1 OAI21x1, in groups 8 (7), 11 (7), 41 (2) and 52 (5) | none |
-| changed paths, worst | at least 0 | setup +37.4 ps routed, +8.4 ps switching case; hold +24.9 ps routed, +21.2 ps hold case | n/a |
-| reach of the complete groups left | none after a change | 49 groups, every site within 41.28 um | 23.19 um (limit 25 um) |
-| processor wait at the head of its queue | at most 10 cycles | 10, with ring writes at any time (bench run `test=ring_window`) | 10, with the rule on ring writes |
-| bank accesses per cycle, mesh flits, load latency, flit crossing | 6, 1, 5, 3 | 6.0, 1.0, 5, 3 | the same |
+| clock | 1.0 ns at SS 0.63 V 100 C | setup slack +39.3 ps (`func`, SS), hold +4.2 ps (FF, both modes) | +35.6 ps, +8.5 ps |
+| insertion delay, skew | at most 350 ps, 80 ps | 306.8 ps, 52.0 ps (own check); sign-off 250.35 ps, 34.49 ps | 308.7 ps, 50.7 ps; 247.9 ps, 31.3 ps |
+| clock wire on M6 and M7 above the leaf level | at least 90% | 97.9% | 97.6% |
+| upper clock wires after the shields | unchanged | 0 of 109 nets changed | 114 nets rerouted (run F7) |
+| padding on cells with six or more signal pins | one site each side | 7,813 cells, none short | 7,603 cells, none short |
+| reserved M6 and M7 tracks | empty | 0 of 87,173 shapes on them | 0 of 75,630 |
+| SLVT share | at most 28% | 5.2% | 3.3% |
+| static IR drop | 2% per rail | 0.89% | 0.91% |
+| hold buffers in the routed design | at most 1,176 | 1,124 | 2,353 in the hold stage alone (run T6) |
+| cell area, spares included | below 7,622.32 um² | 7,359.66 um² | 7,622.32 um² |
+| power, workload at TT | below 64.64 mW | 64.0784 mW | 64.6351 mW |
+| spares | n/a | 958 in 53 groups, 4 of them `pclk` flip-flops | 848 in 53 groups |
+| spare reach | 25 um | 22.92 um to every type; `pclk` flip-flops at most 36.05 um from a `pclk` register (no limit) | 23.19 um to a complete group (release 1.2) |
+| ECO with no patch on the routed layout | no change | no cell or net changed, 44 of 44 layers equal to the digest | n/a |
+| processor wait at the head of its queue | at most 10 cycles | 10, with ring writes at any time | 10 |
+| bank accesses per cycle, mesh flits, load latency, flit crossing | 6, 1, 5, 3 | 6, 1, 5, 3 | the same |
 | DRC, routing, LVS | no marker | 0, 0, pass | the same |
-| coverage, mutants | 90% lines and branches, 85% and 70% | 100%, 100%, 96.7%, 95% (patched copy) | 100%, 100%, 96.7%, 95% |
-| size | about 35,000 placed instances; ceiling 70,000 cells | 35,285 at detailed placement, 39,670 routed with the 848 spares | the same |
+| coverage, mutants | 90% lines and branches, 85% and 70% | 100%, 100%, 100%, 95% | 100%, 100%, 96.7%, 95% (patched copy) |
+| size | about 35,000 placed instances; ceiling 70,000 cells | 35,800 at detailed placement, 37,709 routed with the 958 spares | 35,285, 39,670 with the 848 spares |
 
 With a minimum-width wire of the array on every reserved track (the loaded
 view, `make array_wire_report`; release 1.0 in run L1, 1.1 in run F6, 1.2
-in runs F7 and F8, 1.3 in runs F8 and R6):
+in runs F7 and F8, 1.3 in runs F8 and R6, 2.0 in runs F9 and R7):
 
-| target | limit | release 1.0 | release 1.1 | release 1.2 | release 1.3 |
-|---|---|---|---|---|---|
-| setup, SS, `func`, array wires switching against the tile | at least 0 | -218.0 ps | -3.4 ps, missed (listed) | +2.4 ps | **+3.7 ps** |
-| setup, SS, `shift`, switching | at least 0 | +4,079.9 ps | +3,928.2 ps | +4,060.8 ps | +4,061.7 ps |
-| hold, FF, both modes, bare and hold case | at least 0 | +6.5 ps, -36.9 ps | +8.1 ps, +5.7 ps | +6.1 ps, +2.0 ps | +6.1 ps, +2.0 ps |
-| seam hold allowance, hold case | at least 5% of both insertions plus 8 ps | 19.9 ps short | 15.2 ps to spare | 16.6 ps to spare | 16.6 ps to spare |
-| clk insertion and skew, couplings twice | at most 350 ps, 80 ps | 335.2 ps, 49.3 ps | 335.2 ps, 53.2 ps | 325.4 ps, 53.1 ps | 325.4 ps, 53.1 ps |
+| target | limit | release 1.0 | release 1.1 | release 1.2 | release 1.3 | release 2.0 |
+|---|---|---|---|---|---|---|
+| setup, SS, `func`, array wires switching against the tile | at least 0 | -218.0 ps | -3.4 ps, missed (listed) | +2.4 ps | +3.7 ps | **+10.9 ps** |
+| setup, SS, `shift`, switching | at least 0 | +4,079.9 ps | +3,928.2 ps | +4,060.8 ps | +4,061.7 ps | +4,019.7 ps |
+| hold, FF, both modes, bare and hold case | at least 0 | +6.5 ps, -36.9 ps | +8.1 ps, +5.7 ps | +6.1 ps, +2.0 ps | +6.1 ps, +2.0 ps | +3.6 ps, **+3.0 ps** |
+| seam hold allowance, hold case | at least 5% of both insertions plus 8 ps | 19.9 ps short | 15.2 ps to spare | 16.6 ps to spare | 16.6 ps to spare | **22.4 ps to spare** |
+| clk insertion and skew, couplings twice | at most 350 ps, 80 ps | 335.2 ps, 49.3 ps | 335.2 ps, 53.2 ps | 325.4 ps, 53.1 ps | 325.4 ps, 53.1 ps | 319.2 ps, 52.6 ps |
+| clk spread, twice less none, median and largest | at most 4.4 ps, 14.2 ps (release 1.1) | 77 ps median | 4.4 ps, 14.2 ps | 9.2 ps, 26.9 ps | 9.2 ps, 26.9 ps | 5.5 ps, 16.5 ps, missed (listed) |
 
 What is closed: the specification, interface, integration and review
-documents, the two protocol models, the RTL of release 1.2 (frozen) and
-release 1.3's change as a patch on it, the self-checking testbench (eleven
-runs, equal to the locked bench, and twelve on the patched copy), the flow
-from synthesis to GDS with scan and spare cells, the metal-only ECO flow
-(`flow/eco.tcl`, `flow/eco_patch.py`), the clock trees with the clk port
-buffer and the clock shields, the manufacturability rules, array pin
-access, the timing exceptions, the hand-off views of both releases (the
-spare list of 1.3 marks the used spares), both sign-off configurations, the
-project's own checks on both layouts, and every target of the loaded view
-on both.
+documents, the two protocol models, the RTL with the refusal of ring
+writes, the self-checking testbench (twelve runs, equal to the locked
+bench), the flow from synthesis to GDS with scan, spare cells, the clock
+shields and the held repairs after them, the metal-change flow on 2.0's
+base, the clock trees with the clk port buffer, the manufacturability
+rules, array pin access, the timing exceptions, the hand-off views, the
+sign-off configuration, the project's own checks, and every target of the
+loaded view but the clock spread.
 
 What remains open or weak:
 
+- The loaded view's clock spread (couplings twice less none, SS) is a
+  median of 5.5 ps and at most 16.5 ps against release 1.1's 4.4 ps and
+  14.2 ps, and is listed in `signoff/pending` (`array_wire_clock_spread`).
+  No upper clock wire moves after the shields any more, so the spread is
+  that of the tree as routed. Three attempts missed it: holding the clock
+  through every repair (the spread equals the shield checkpoint's), the
+  tree's upper nets routed first (5.2 ps median at that checkpoint in
+  trial T8d), and the tracks beside the reserved ones blocked during
+  routing (388 shorts on M6 and M7; on M7 alone 3.1 ps median but a skew
+  of 96.5 ps against 80 ps). Every clock target of the loaded view is met
+  with it (skew from latest twice to earliest none 59.3 ps, hold case
+  +3.0 ps).
+- The hold margin after the shields (3 ps) covers the median movement of
+  the ends that a round's routing moves (0.0 ps), not the worst (up to
+  12.5 ps). The flow runs a fixed three rounds and relies on the own
+  checks and sign-off on the finished layout to catch an end that the last
+  round's routing took below zero (design review, row G1).
+- The port delays of the repairs after the shields are written once and
+  keep that session's reference pin through every round (row G7).
+- Not built: a per-stage check that fails on a signal net left as special
+  wiring, a per-stage spread report, layer use per stage, and the hold
+  buffer count on release 1.2's layout (rows G2, G4, G6, G8).
 - A ring write is refused whenever a route into the local port is
   enabled, also with no frame in flight, which release 1.2's software rule
   allowed; moving the ring needs the routes disabled (interface document,
-  section Moving the receive ring; review row F3). The window also refuses
-  the write in the cycle a frame's last word is written, one cycle more
-  than the bound needs.
-- The patch is found greedily, mend by mend, and proved correct, not
-  minimal: 21 spares. Two nets that tapped would have missed the switching
-  case (trial T7c) are excluded by a list in `flow/eco.mk`, set from that
-  trial's report rather than found by the flow.
-- ECO wires keep a free track beside every clock wire on M1 to M5 but
-  within 0.3 um of a pin the patch connects and beside clock shapes under
-  0.5 um (review row E4).
-- After 1.3, the complete groups left reach every site within 41.28 um
-  (23.19 um before); the register file's neighbourhood has the fewest
-  spares left (integration notes, section Metal changes).
-- The loaded view's clock spread doubled against 1.1 (median 9.2 ps,
-  largest 26.9 ps, run F7), in 1.2 and 1.3 alike. The first repair after
-  detailed routing does not hold the clock, and its rerouting moves the
-  upper wires of 114 clock nets away from their shields (79 in 1.1); the
-  later re-shielding leaves 799 pieces out for want of a strap. Every clock
-  target is still met, but the hold case has 2.0 ps left (1.1: 5.7 ps).
-  Holding the clock in that repair is the fix; it changes the base layers
-  (design review, row K1).
-- The hold repair stage pads every end to 8 ps at the bare fast corner
-  (2,353 buffers in run T6), since the hold case is not timed inside the
-  repair session (design review, row Q1).
-- The port delays refer to a register picked again in each session; no
-  register is named in the constraints (row Q3). On the ECO's layout the
-  choice moved the worst setup slack by 1.1 ps (run F8).
-- The spares are x1 and x2 cells only, with no x4 driver, clock gate or
-  `pclk` flip-flop (row Q5); the integration notes list what they cannot
-  serve.
+  section Moving the receive ring). The window also refuses the write in
+  the cycle a frame's last word is written, one cycle more than the bound
+  needs.
+- Three of the 78 `pclk` registers are more than 25 um from a `pclk`
+  spare flip-flop (at most 36.05 um), which the spare report gives without
+  a limit.
+- The ECO flow's patch is found greedily and proved correct, not minimal.
 - The loaded view counts each coupling none, once or twice. It does not
   model an array edge faster than the tile's own, nor the noise that a
   switching array wire puts on a quiet tile net (design review V1).
-- The two mutants that survive the sign-off's check are proved equivalent
-  at unit level with the open formal tools; the equivalence tool stayed
-  undecided on them (run M1).
-- The timing models are of the bare tile and the functional mode only and
-  include the constraints' derates. The kit has one RC model, so one SPEF
-  serves both corners. The abstract carries no antenna data, and no
-  array-level router has reached the pins yet.
+- The two mutants that can survive sign-off's check (one did in run F9)
+  are proved equivalent at unit level with the open formal tools (`make
+  mutant_proofs`); the equivalence tool stayed undecided on them (run M1).
+- The timing models are of the bare tile and include the constraints'
+  derates. The kit has one RC model, so one SPEF serves both corners. The
+  abstract carries no antenna data, and no array-level router has reached
+  the pins yet.
+- The insertion at the port registers of each edge (`make
+  clock_structure`) was last measured on release 1.2.
 - At the fast corner the flow's timer skips a few XOR/XNOR arcs that the FF
   library lacks; sign-off times them itself.
 
@@ -154,14 +168,15 @@ and lists them with their sizes in `manifest.txt`. The integration notes
 | routed netlist, without and with supplies | `dmr_node.v`, `dmr_node.pg.v` |
 | parasitics (the kit's one RC model) | `dmr_node.spef` |
 | flat constraints per mode | `dmr_node_func.sdc`, `dmr_node_shift.sdc` |
-| timing models, slow and fast corner | `dmr_node_slow.lib`, `dmr_node_fast.lib` |
+| timing models of mode `func`, slow and fast corner | `dmr_node_slow.lib`, `dmr_node_fast.lib` |
+| timing models of mode `shift`, slow and fast corner | `dmr_node_shift_slow.lib`, `dmr_node_shift_fast.lib` |
 | pin order with each array pin's reserved track | `pin_order.tsv`, committed as `doc/pin_order.tsv` |
 | spare cells with group, position and the net on each input | `spares.tsv`, committed as `doc/spares.tsv` |
 
-`make eco_handoff` builds the same views of release 1.3 into
-`build/eco/handoff/` from the ECO's layout. Its `spares.tsv`, committed as
-`doc/spares_1.3.tsv`, has a last column that marks each spare `used` or
-`free`, and its pin order equals `doc/pin_order.tsv`.
+The GDS digest of release 2.0, one line per layer, is committed as
+`doc/gds_layers_2.0.tsv`; `make gds_layers_digest` writes it from the
+routed GDS. `make eco_handoff` builds the same views from an ECO's layout
+into `build/eco/handoff/`.
 
 ## Use
 
@@ -169,28 +184,33 @@ The tools the project needs are the installed `signoff` command, which is the
 project's sign-off, and the synthesis, layout, simulation and equivalence
 tools listed in `tools/README.rst`, together with OpenROAD, KLayout,
 Verilator, the open formal tools (sby, Yosys) and the ASAP7 kit as
-installed.
+installed. The constraints source the sign-off command's SDC helper
+(`sdc.tcl`, which gives the mean-arrival reference of the port delays) at
+the path where the command is installed, so synthesis, the layout flow and
+every timing session need that installation.
 
 | command | what it does |
 |---|---|
-| `make test` | the landing checks that CI runs: design rules, bench, coverage and mutants (of release 1.2 and of release 1.3's patched copy), the flow through detailed placement, equivalence of the placed netlist with the RTL, constraints and taps on it, the floorplan and scan check, and the proofs of the surviving mutants |
-| `make bench` | the eleven bench runs on the RTL |
+| `make test` | the landing checks that CI runs: design rules, bench, coverage and mutants, the flow through detailed placement, equivalence of the placed netlist with the RTL, constraints and taps on it, the floorplan and scan check, and the proofs of the surviving mutants |
+| `make bench` | the twelve bench runs on the RTL |
 | `make place` | synthesis and the layout stages to detailed placement, with a picture |
 | `make gds` | the whole flow to the routed database and the GDS |
 | `make handoff` | the hand-off views, the check of the abstract and the pin order compare |
-| `make signoff` | release 1.2's flow to GDS, its hand-off views, sign-off and own checks, then release 1.3's ECO, its hand-off views, sign-off and own checks (`SIGNOFF_FLAGS=--release` for a release) |
-| `make own_checks` | clock insertion and skew, clock layers, padding and reserved tracks, SLVT share, placement figures, scan shift, unknown outputs, the seam's hold allowance, the reach of the timing exceptions, both parts of the loaded view, and the spare report |
+| `make signoff` | the flow to GDS, the hand-off views, sign-off, every own check, and the ECO flow with no patch on the routed layout with its checks (`SIGNOFF_FLAGS=--release` for a release) |
+| `make own_checks` | clock insertion and skew, clock shapes and shields, the repair report, clock layers, padding and reserved tracks, SLVT share, placement figures, scan shift, unknown outputs, the seam's hold allowance, the reach of the timing exceptions, both parts of the loaded view, the port reference pins, and the spare report |
 | `make clock_structure` | the clock tree as built, with insertion at the port registers of each edge |
-| `make mutant_proofs` | unit proofs of the two surviving mutants |
-| `make spare_report` | the spare cells of the routed design: groups, LOCKED and dont_touch, ties and open outputs by cell type, spare flip-flops on their chains, and the reach round the macros (at most 25 um) |
+| `make clock_shapes` | the wires, vias and drivers of the clock nets above the leaf level in every database after the shields, against the checkpoint where the shields are laid; fails on any change |
+| `make clock_shields` | the shield pieces that each stage added, and those it left out with their cause |
+| `make repair_report` | each repair after the shields: hold buffers added, worst bare and hold-case hold before and after, movement of the ends near the margin, nets routed, and the hold buffers of the routed design |
+| `make port_reference` | the register pin that the port delays count from and its distance from the mean clock arrival, in the bare view at SS and FF and the loaded view's switching and hold cases (`port_reference_signoff` gives the same from the last sign-off run) |
+| `make mutant_proofs` | unit proofs of the two mutants that can survive sign-off's check |
+| `make spare_report` | the spare cells of the routed design: groups, LOCKED and dont_touch, ties and open outputs by cell type, spare flip-flops on their chains, the reach of every type round the macros (at most 25 um), and the `pclk` flip-flops' reach from the `pclk` registers |
 | `make array_wire_report` | the loaded view: a stand-in wire as a net of its own on every reserved track, its geometry and rule check (`array_wire_geometry`), and every timing case with the couplings counted none, once and twice against the targets (`array_wire_timing`) |
 | `make model` | the two protocol models (needs the `rumur` package; outside CI) |
-| `make eco_src` | release 1.3's patches applied to a copy of the RTL, bench and model in `build/eco/src`, with the random cases made by the patched model |
-| `make eco_function` | design rules, bench, coverage and mutants of the patched copy (in CI) |
-| `make eco` | release 1.3's ECO on release 1.2's routed database: the patched copy synthesized, the patch derived and mapped onto spares, the changed nets routed with every other wire held |
+| `make eco` | a metal-only ECO on the routed database given by `ECO_START`: the copy with `ECO_PATCHES` applied is synthesized, the patch derived and mapped onto spares away from the nets in `ECO_UNTAPPED`, and the changed nets routed with every other wire held |
 | `make eco_gds` | the ECO's GDS and pictures, the used spares marked in `final_spares.png` |
-| `make eco_own_checks` | every own check on the ECO's layout, the spare report against the ECO's list, the changed paths in every view and the layers the ECO changed |
-| `make gds_layers` | release 1.2's rebuilt GDS against the committed per-layer digest |
+| `make eco_checks` | the ECO's layout against its start (every component, pin and net equal, or with a patch all but the nets of its list) and its GDS layers against the digest of release 2.0 (every layer equal, or with a patch changes only in the metal and via layers from M1 to M5) |
+| `make gds_layers_digest` | the per-layer digest of the routed GDS, written to `doc/gds_layers_2.0.tsv` at a release |
 
 Build outputs go to `build/`. The documents are in `doc/` (specification,
 interface, integration notes, design review and releases), the run records
