@@ -2,14 +2,34 @@ SHELL = /bin/bash
 .DELETE_ON_ERROR:
 .DEFAULT_GOAL = place
 
+# speed grade
+# The grade sets the clk period, which reaches every script through the
+# environment, and the build folder. The 1.0 GHz grade builds into build/.
+GRADES = 1000 1100
+GRADE ?= 1000
+ifeq ($(GRADE),1000)
+LEVEL = dmr_node
+BUILD = build
+CLK_PERIOD_PS = 1000
+RELEASED_GDS_LAYERS = doc/gds_layers_2.0.tsv
+else ifeq ($(GRADE),1100)
+LEVEL = dmr_node_1100
+BUILD = build/dmr_node_1100
+CLK_PERIOD_PS = 909
+RELEASED_GDS_LAYERS = doc/gds_layers_2.1_1100.tsv
+else
+$(error GRADE is one of $(GRADES))
+endif
+export CLK_PERIOD_PS
+
 SIGNOFF = signoff
-SIGNOFF_CONFIG = signoff/dmr_node.toml
+SIGNOFF_CONFIG = signoff/$(LEVEL).toml
 SIGNOFF_FLAGS ?=
 
 # content stamps
 # A stage is redone when the content of its sources changes, not their dates:
 # each stamp is rewritten at parse time only when the hashes of its files differ.
-STAMP_DIR = build/stamps
+STAMP_DIR = $(BUILD)/stamps
 define content_stamp
 $(shell mkdir -p $(STAMP_DIR) && sha256sum $(2) > $(STAMP_DIR)/$(1).new 2>&1; \
   cmp -s $(STAMP_DIR)/$(1).new $(STAMP_DIR)/$(1).sha || mv $(STAMP_DIR)/$(1).new $(STAMP_DIR)/$(1).sha)$(STAMP_DIR)/$(1).sha
@@ -24,10 +44,10 @@ include flow/eco.mk
 # function: design rules, bench on the RTL, mutants
 .PHONY: bench function
 bench:
-	$(SIGNOFF) run $(SIGNOFF_CONFIG) --only lock,design,bench --out build/signoff_bench
+	$(SIGNOFF) run $(SIGNOFF_CONFIG) --only lock,design,bench --out $(BUILD)/signoff_bench
 
 function:
-	$(SIGNOFF) run $(SIGNOFF_CONFIG) --only lock,design,bench,coverage,mutants --out build/signoff_function
+	$(SIGNOFF) run $(SIGNOFF_CONFIG) --only lock,design,bench,coverage,mutants --out $(BUILD)/signoff_function
 
 # protocol models, outside CI
 .PHONY: model
@@ -37,12 +57,17 @@ model:
 # constraints and taps on the placed design
 .PHONY: early
 early: $(PNR_DIR)/8_detail_place.odb
-	$(SIGNOFF) run $(SIGNOFF_CONFIG) --early $(PNR_DIR)/8_detail_place.def --out build/signoff_early
+	$(SIGNOFF) run $(SIGNOFF_CONFIG) --early $(PNR_DIR)/8_detail_place.def --out $(BUILD)/signoff_early
+
+# constraints on the synthesized netlist, for a grade that CI does not place
+.PHONY: early_synth
+early_synth: $(SYNTH_NETLIST)
+	$(SIGNOFF) run $(SIGNOFF_CONFIG) --early $(SYNTH_NETLIST) --out $(BUILD)/signoff_early_synth
 
 # equivalence of the last netlist of the placement flow
 .PHONY: equiv_place
 equiv_place: $(PNR_DIR)/8_detail_place.odb
-	$(MAKE) equiv EQUIV_NETLIST=$(PNR_DIR)/8_detail_place.v EQUIV_DIR=build/equiv/place
+	$(MAKE) equiv EQUIV_NETLIST=$(PNR_DIR)/8_detail_place.v EQUIV_DIR=$(BUILD)/equiv/place
 
 # what CI runs on every landing
 .PHONY: test
@@ -55,23 +80,31 @@ own_checks: gds
 	status=0; \
 	for target in clock_report clock_shapes clock_shields repair_report layer_report vt_share placement_figures \
 	    scan_check xcheck seam_report exception_report array_wire_geometry array_wire_timing port_reference \
-	    port_reference_signoff spare_report; do \
+	    port_reference_signoff spare_report $(if $(filter-out 1000,$(GRADE)),abstract_compare); do \
 	  $(MAKE) --no-print-directory $$target VT_DESIGN=$(PNR_DIR)/final.def \
 	    SCAN_NETLIST=$(PNR_DIR)/final.v XCHECK_NETLIST=$(PNR_DIR)/final.v || status=1; \
 	done; \
 	exit $$status
 
-# full sign-off from a clean checkout: the layout, its views, the command
-# and the own checks, then the ECO flow with no patch on the routed database
-# Every step runs even after one fails, and the last line fails if any did.
-# Each step has a line of its own, so that make -n runs the sub-makes as dry
-# runs and never starts the sign-off command.
-SIGNOFF_FAILED = build/signoff_failed.txt
-.PHONY: signoff
-signoff: gds
+# full sign-off from a clean checkout: each grade's layout, its views, the
+# command and the own checks, then the ECO flow with no patch on the routed
+# database. Every step runs even after one fails, and the last line fails if
+# any did. Each step has a line of its own, so that make -n runs the
+# sub-makes as dry runs and never starts the sign-off command.
+SIGNOFF_FAILED = $(BUILD)/signoff_failed.txt
+GRADES_FAILED = build/signoff_grades_failed.txt
+.PHONY: signoff signoff_grade
+signoff:
+	mkdir -p build
+	rm -f $(GRADES_FAILED)
+	$(MAKE) --no-print-directory signoff_grade GRADE=1000 || echo 1000 >> $(GRADES_FAILED)
+	$(MAKE) --no-print-directory signoff_grade GRADE=1100 || echo 1100 >> $(GRADES_FAILED)
+	if [ -s $(GRADES_FAILED) ]; then echo "signoff: failed grades: $$(tr '\n' ' ' < $(GRADES_FAILED))"; exit 1; fi
+
+signoff_grade: gds
 	rm -f $(SIGNOFF_FAILED)
 	$(MAKE) --no-print-directory handoff || echo handoff >> $(SIGNOFF_FAILED)
 	$(SIGNOFF) run $(SIGNOFF_CONFIG) $(SIGNOFF_FLAGS) || echo sign-off >> $(SIGNOFF_FAILED)
 	$(MAKE) --no-print-directory own_checks || echo own_checks >> $(SIGNOFF_FAILED)
 	$(MAKE) --no-print-directory eco_checks ECO_PATCHES= ECO_UNTAPPED= || echo eco_checks >> $(SIGNOFF_FAILED)
-	if [ -s $(SIGNOFF_FAILED) ]; then echo "signoff: failed steps: $$(tr '\n' ' ' < $(SIGNOFF_FAILED))"; exit 1; fi
+	if [ -s $(SIGNOFF_FAILED) ]; then echo "signoff $(LEVEL): failed steps: $$(tr '\n' ' ' < $(SIGNOFF_FAILED))"; exit 1; fi

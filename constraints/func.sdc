@@ -1,4 +1,9 @@
-create_clock -name clk -period 1000 [get_ports clk]
+# clk period of the speed grade in ps, 1000 unless the build or sign-off sets it
+if {![info exists CLK_PERIOD_PS]} {
+  set CLK_PERIOD_PS 1000
+  if {[info exists ::env(CLK_PERIOD_PS)]} { set CLK_PERIOD_PS $::env(CLK_PERIOD_PS) }
+}
+create_clock -name clk -period $CLK_PERIOD_PS [get_ports clk]
 create_clock -name pclk -period 10000 [get_ports pclk]
 
 # Scan shift is off in functional mode. Holding scan_en low times the data pin
@@ -20,11 +25,14 @@ set_output_delay {*}$outside -max 400 $proc_outputs
 set_output_delay {*}$outside -min 0 $proc_outputs
 
 # mesh links
+# Both ends of a link are this tile at the same grade, so the outside keeps
+# 55% of the period, rounded up to a whole ps.
+set mesh_budget [expr {int(ceil($CLK_PERIOD_PS * 55 / 100.0))}]
 set mesh_inputs [get_ports -filter "direction == input" mesh_*]
 set mesh_outputs [get_ports -filter "direction == output" mesh_*]
-set_input_delay {*}$outside -max 550 $mesh_inputs
+set_input_delay {*}$outside -max $mesh_budget $mesh_inputs
 set_input_delay {*}$outside -min 0 $mesh_inputs
-set_output_delay {*}$outside -max 550 $mesh_outputs
+set_output_delay {*}$outside -max $mesh_budget $mesh_outputs
 set_output_delay {*}$outside -min 0 $mesh_outputs
 
 # apb

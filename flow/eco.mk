@@ -1,4 +1,4 @@
-ECO_DIR = build/eco
+ECO_DIR = $(BUILD)/eco
 ECO_SRC = $(ECO_DIR)/src
 ECO_PNR_DIR = $(ECO_DIR)/pnr
 ECO_PATCH_DIR = $(ECO_DIR)/patch
@@ -116,7 +116,6 @@ ECO_LIST = $(ECO_PNR_DIR)/eco_list.tsv
 ECO_UNCHANGED_START ?= $(ECO_PNR_DIR)/eco_start.def
 ECO_UNCHANGED_RESULT ?= $(ECO_PNR_DIR)/final.def
 ECO_GDS ?= $(ECO_PNR_DIR)/final.gds
-RELEASED_GDS_LAYERS = doc/gds_layers_2.0.tsv
 ECO_LAYERS = M1-M5
 GDS_LAYERS = $(PYTHON_EXE) scripts/gds_layers.py
 

@@ -1,7 +1,11 @@
-PNR_DIR ?= build/pnr
-PNR_THREADS ?= 4
-PNR_SCRIPTS = flow/settings.tcl flow/procs.tcl
+PNR_DIR ?= $(BUILD)/pnr
+# the release's thread count, at which runs repeat exactly
+PNR_THREADS ?= 12
+# a grade's own closure settings, none at 1.0 GHz
+GRADE_SETTINGS = $(wildcard flow/grade_$(GRADE).tcl)
+PNR_SCRIPTS = flow/settings.tcl flow/procs.tcl $(GRADE_SETTINGS)
 PNR_ENV = SYNTH_NETLIST=$(SYNTH_NETLIST) FUNC_SDC=constraints/func.sdc PNR_DIR=$(PNR_DIR) PNR_THREADS=$(PNR_THREADS) \
+  GRADE_SETTINGS=$(GRADE_SETTINGS) \
   FINISH_START=$(HOLD_LAST) $(PNR_HOOKS)
 
 # Each stage reads the checkpoint before it and writes its own .odb and .def.
@@ -29,30 +33,13 @@ $(eval $(call pnr_stage,12_detail_route,detail_route,$(PNR_DIR)/11_global_route.
 # Repairs after the shields are laid: a session that changes cells and
 # lists the nets to rewire, a session that routes those with every other
 # wire held, and a session that merges their wiring and extracts.
-HELD_SCRIPTS = flow/repair.tcl flow/repair_procs.tcl flow/held_route.tcl flow/held_wires.py flow/held_merge.tcl \
+HELD_SCRIPTS = flow/held_repair.sh flow/repair.tcl flow/repair_procs.tcl flow/held_route.tcl flow/held_wires.py flow/held_merge.tcl \
   flow/corners.tcl flow/clock_procs.tcl flow/shields.py scripts/array_wires.py scripts/layer_report.py \
   scripts/check_abstract.py constraints/shift.sdc constraints/common.sdc $(PNR_SCRIPTS) $(PNR_HOOK_FILES)
 define held_repair
 $(PNR_DIR)/$(1).odb: $(call content_stamp,$(1),$(HELD_SCRIPTS)) $(PNR_DIR)/$(3).odb $(4)
 	mkdir -p $(PNR_DIR)
-	$(PNR_ENV) REPAIR_KIND=$(2) REPAIR_START=$(3) REPAIR_STAGE=$(1) REPAIR_ESTIMATES=$(PNR_DIR)/$(3)_estimates.tsv \
-	  $(PNR) flow/repair.tcl > $(PNR_DIR)/$(1)_repair.log 2>&1 || { tail -n 40 $(PNR_DIR)/$(1)_repair.log; exit 1; }
-	rm -f $(PNR_DIR)/$(1)_routed_*.txt
-	base=$(1)_edit; changed=$(PNR_DIR)/$(1)_changed.txt; cells=$(PNR_DIR)/$(1)_changed_cells.txt; \
-	for pass in 1 2 3 4 5 6; do \
-	  $(PNR_ENV) HELD_DB=$(PNR_DIR)/$$$$base.odb HELD_CHANGED=$$$$changed HELD_CELLS=$$$$cells \
-	    HELD_ROUTED=$(PNR_DIR)/$(1)_routed_$$$$pass.txt HELD_DEF=$(PNR_DIR)/$(1)_route.def \
-	    $(PNR) flow/held_route.tcl > $(PNR_DIR)/$(1)_route_$$$$pass.log 2>&1 || { tail -n 40 $(PNR_DIR)/$(1)_route_$$$$pass.log; exit 1; }; \
-	  python3 flow/held_wires.py $(PNR_DIR)/$(1)_route.def $(PNR_DIR)/$(1)_routed_$$$$pass.txt $(PNR_DIR)/$(1)_wires.tcl || exit 1; \
-	  status=0; \
-	  $(PNR_ENV) HELD_STAGE=$(1) HELD_BASE=$$$$base HELD_CHANGED=$(PNR_DIR)/$(1)_routed_$$$$pass.txt HELD_WIRES=$(PNR_DIR)/$(1)_wires.tcl \
-	    HELD_RETRY=$$$$([ $$$$pass -lt 6 ] && echo $(PNR_DIR)/$(1)_retry_$$$$pass) HELD_WIRING_HOOK=$(ECO_WIRING_HOOK) \
-	    $(PNR) flow/held_merge.tcl > $(PNR_DIR)/$(1).log 2>&1 || status=$$$$?; \
-	  [ $$$$status -eq 0 ] && break; \
-	  [ $$$$status -eq 2 ] || { tail -n 40 $(PNR_DIR)/$(1).log; exit 1; }; \
-	  grep -h "rule violations" $(PNR_DIR)/$(1).log; \
-	  base=$(1)_retry_$$$$pass; changed=$(PNR_DIR)/$$$$base.txt; cells=$(PNR_DIR)/$$$${base}_cells.txt; \
-	done
+	$(PNR_ENV) PNR='$(PNR)' ECO_WIRING_HOOK=$(ECO_WIRING_HOOK) bash flow/held_repair.sh $(1) $(2) $(3)
 endef
 
 # Hold is repaired in rounds. Each round bounds the hold case on the loaded

@@ -1,4 +1,4 @@
-HANDOFF_DIR ?= build/handoff
+HANDOFF_DIR ?= $(BUILD)/handoff
 HANDOFF_NAME = dmr_node
 HANDOFF_BASE = $(HANDOFF_DIR)/$(HANDOFF_NAME)
 HANDOFF_MODES = func shift
@@ -123,3 +123,11 @@ abstract_faults: $(HANDOFF_BASE).lef scripts/check_abstract.py
 	for lef in $(ABSTRACT_FAULT_DIR)/track_obstructed.lef $(ABSTRACT_FAULT_DIR)/pin_moved.lef; do \
 	  ! python3 scripts/check_abstract.py $$lef $(PNR_DIR)/final.def || exit 1; \
 	done
+
+# a grade's abstract and pin order against the 1.0 GHz grade's
+# Both are read as they stand, so the 1.0 GHz grade's views must be built.
+REFERENCE_HANDOFF_DIR = build/handoff
+.PHONY: abstract_compare
+abstract_compare: scripts/compare_abstracts.py
+	python3 scripts/compare_abstracts.py $(REFERENCE_HANDOFF_DIR)/dmr_node.lef $(HANDOFF_BASE).lef \
+	  $(REFERENCE_HANDOFF_DIR)/pin_order.tsv $(HANDOFF_DIR)/pin_order.tsv

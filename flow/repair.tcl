@@ -92,9 +92,9 @@ proc hold_ends {file} {
 }
 
 # movement since the repair before
-# The ends that the round before repaired were timed there with estimated
-# wires on their new nets. Their slack now, on routed and extracted wires,
-# shows how far the routing moved them.
+# The round before wrote the hold slack of every end within 10 ps of its
+# margin, timed with estimated wires on its new nets. The same ends now, on
+# routed and extracted wires, show how far its routing moved them.
 if {[info exists ::env(REPAIR_ESTIMATES)] && [file exists $::env(REPAIR_ESTIMATES)]} {
   set handle [open $::env(REPAIR_ESTIMATES)]
   set moves {}

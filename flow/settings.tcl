@@ -4,7 +4,8 @@ set platform_dir $::env(FLOW_HOME)/platforms/asap7
 set netlist_file build/synth/dmr_node.v
 set func_sdc_file constraints/func.sdc
 set pnr_dir build/pnr
-set thread_count 4
+# Runs repeat exactly at a fixed thread count, and the release was built with 12.
+set thread_count 12
 if {[info exists ::env(SYNTH_NETLIST)]} { set netlist_file $::env(SYNTH_NETLIST) }
 if {[info exists ::env(FUNC_SDC)]} { set func_sdc_file $::env(FUNC_SDC) }
 if {[info exists ::env(PNR_DIR)]} { set pnr_dir $::env(PNR_DIR) }
@@ -107,3 +108,11 @@ set spare_gap_sites 1
 # the inputs that the tie-high cell holds; every other input is held low
 set spare_tied_high {nand2 oai21 aoi21 ao22}
 set spare_search_um 12.0
+
+# speed grade
+# A grade other than 1.0 GHz names a file that sets its own values of the
+# settings above and of the closure settings in it. Every default here
+# reproduces the 1.0 GHz layout.
+if {[info exists ::env(GRADE_SETTINGS)] && $::env(GRADE_SETTINGS) ne ""} {
+  source $::env(GRADE_SETTINGS)
+}

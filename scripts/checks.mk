@@ -1,4 +1,4 @@
-CHECKS_DIR = build/checks
+CHECKS_DIR = $(BUILD)/checks
 
 # scan shift through every chain
 SCAN_NETLIST ?= $(PNR_DIR)/8_detail_place.v
@@ -34,7 +34,7 @@ placement_figures: scripts/placement_figures.py
 	set -o pipefail; python3 scripts/placement_figures.py $(PLACED_DEF) | tee $(CHECKS_DIR)/placement_figures.txt
 
 # timing reports on the routed design
-TIMING_REPORTS_DIR = build/timing_reports
+TIMING_REPORTS_DIR = $(BUILD)/timing_reports
 ROUTED_DB ?= $(PNR_DIR)/13_finish.odb
 ROUTED_SPEF ?= $(PNR_DIR)/13_finish.spef
 EXCEPTION_MODES = func shift
@@ -100,7 +100,7 @@ clock_shields: scripts/clock_shapes.py
 # that loaded view. The timing part extracts that
 # loaded view with its couplings and times the cases of the specification's
 # section on the array's wiring, each in a session of its own.
-ARRAY_WIRES_DIR = build/array_wires
+ARRAY_WIRES_DIR = $(BUILD)/array_wires
 ROUTED_DEF ?= $(PNR_DIR)/final.def
 ARRAY_CASE_THREADS ?= 2
 ARRAY_CASE = PNR_THREADS=$(ARRAY_CASE_THREADS) CASE_DB=$(ROUTED_DB) $(PNR) scripts/array_wire_report.tcl
@@ -177,7 +177,7 @@ PORT_REFERENCE_SDC ?= constraints/func.sdc
 # views: name, corner, early parasitics, late parasitics
 PORT_REFERENCE_VIEWS = bare:slow:$(ROUTED_SPEF):$(ROUTED_SPEF) bare:fast:$(ROUTED_SPEF):$(ROUTED_SPEF) \
   switching:slow:$(LOADED)_2.spef:$(LOADED)_2.spef hold:fast:$(LOADED)_0.spef:$(LOADED)_2.spef
-SIGNOFF_TIMING_DIR ?= build/signoff/dmr_node/timing
+SIGNOFF_TIMING_DIR ?= build/signoff/$(LEVEL)/timing
 
 .PHONY: port_reference port_reference_signoff
 port_reference: scripts/port_reference.tcl

@@ -29,6 +29,7 @@ step placement make place PNR_THREADS="$threads"
 step equivalence make equiv_place
 step early make early
 step floorplan make floorplan_check
+step early_1100 make early_synth GRADE=1100
 step mutant_proofs make mutant_proofs
 
 echo "failed steps: ${failures[*]:-none}"

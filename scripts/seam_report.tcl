@@ -53,6 +53,27 @@ proc read_spread {path} {
   }
   return $spread
 }
+# budgets as read
+# The overlap of the two mesh budgets comes from the constraints as the
+# run read them, before any spread is added to the uncertainty.
+set sdc_copy [file rootname $::env(SEAM_REPORT)]_constraints.sdc
+write_sdc -no_timestamp $sdc_copy
+set file [open $sdc_copy]
+set written [read $file]
+close $file
+proc sdc_value {text pattern what} {
+  if {![regexp -line $pattern $text -> value]} {
+    fail "no $what in the written constraints"
+  }
+  return $value
+}
+set clk_period [get_property [get_clocks clk] period]
+set mesh_input_delay [sdc_value $written {^set_input_delay ([0-9.]+) .*-max .*mesh_n_in_valid} "mesh input delay"]
+set mesh_output_delay [sdc_value $written {^set_output_delay ([0-9.]+) .*-max .*mesh_s_out_valid} "mesh output delay"]
+set setup_uncertainty [sdc_value $written {^set_clock_uncertainty -setup ([0-9.]+) .*clk\y} "setup uncertainty of clk"]
+set hold_uncertainty [sdc_value $written {^set_clock_uncertainty -hold ([0-9.]+) .*clk\y} "hold uncertainty of clk"]
+set budget_gap [expr {$mesh_output_delay + $mesh_input_delay - $clk_period + $setup_uncertainty}]
+
 set reference [get_full_name [lindex [dict get [lrange [at_mean_arrival clk] 2 end] -reference_pin] 0]]
 set setup_shift 0.0
 set hold_shift 0.0
@@ -72,8 +93,6 @@ if {[info exists ::env(SEAM_HOLD_SPREAD)]} {
 }
 
 set ocv_share 0.05
-set hold_uncertainty 8.0
-set budget_gap 130.0
 
 # links
 # Each row is one direction across a seam: the sending tile's output ports
@@ -133,6 +152,8 @@ proc say {line} {
 }
 
 say "seam report: hold at the fast corner and setup at the slow corner, CRPR credit given back, times in ps"
+say [format "clk period %.0f ps, mesh budgets %.0f ps out and %.0f ps in, uncertainty %.0f ps setup and %.0f ps hold" \
+  $clk_period $mesh_output_delay $mesh_input_delay $setup_uncertainty $hold_uncertainty]
 if {$setup_shift != 0.0 || $hold_shift != 0.0} {
   say [format "reference pin %s: %.1f ps given back to setup out, %.1f ps to the hold sum" $reference $setup_shift $hold_shift]
 }
@@ -189,9 +210,10 @@ foreach link $links {
     [expr {$setup_out + $setup_in}]]
 }
 
-# Both halves budget 550 ps and 30 ps of uncertainty against one 1000 ps
-# cycle, so the seam's setup tolerates the setup sum plus 130 ps of the
-# receiving clock arriving early.
+# Both halves budget their mesh delays and the setup uncertainty against
+# one clk cycle, so the seam's setup tolerates the setup sum plus the
+# overlap of the two budgets (130 ps at 1.0 GHz) of the receiving clock
+# arriving early.
 say [format "setup: the seam tolerates the setup sum plus %.0f ps of the receiving clock arriving early" $budget_gap]
 # A minimum output delay of -X makes repair hold every output X later, so
 # the seam then tolerates X plus the input's own hold slack.
