@@ -10,7 +10,7 @@ WH_DEPTH ?= 16
 
 # synthesis
 GATESYN = gatesyn
-SYNTH_DIR ?= build/synth
+SYNTH_DIR ?= $(BUILD)/synth
 SYNTH_NETLIST = $(SYNTH_DIR)/dmr_node.v
 
 $(SYNTH_NETLIST): $(call content_stamp,synth,tools/synth.tcl $(RTL_FILES) constraints/func.sdc constraints/common.sdc)
@@ -23,10 +23,10 @@ $(SYNTH_NETLIST): $(call content_stamp,synth,tools/synth.tcl $(RTL_FILES) constr
 synth: $(SYNTH_NETLIST)
 
 # the ECO's copy of the sources, by the same script
-ECO_SYNTH_DIR = build/eco/synth
+ECO_SYNTH_DIR = $(BUILD)/eco/synth
 ECO_SYNTH_NETLIST = $(ECO_SYNTH_DIR)/dmr_node.v
 
-$(ECO_SYNTH_NETLIST): build/eco/src/design.json $(call content_stamp,eco_synth,tools/synth.tcl constraints/func.sdc constraints/common.sdc)
+$(ECO_SYNTH_NETLIST): $(BUILD)/eco/src/design.json $(call content_stamp,eco_synth,tools/synth.tcl constraints/func.sdc constraints/common.sdc)
 	mkdir -p $(ECO_SYNTH_DIR)
 	$(GATESYN) tools/synth.tcl $(ECO_SYNTH_DIR) $(WH_DEPTH) $(ECO_RTL_FILES) > $(ECO_SYNTH_DIR)/synth.log 2>&1 \
 	  || { tail -n 30 $(ECO_SYNTH_DIR)/synth.log; exit 1; }
@@ -35,7 +35,7 @@ $(ECO_SYNTH_NETLIST): build/eco/src/design.json $(call content_stamp,eco_synth,t
 # equivalence of a netlist with the RTL
 EQCHECK = eqcheck
 EQUIV_NETLIST ?= $(SYNTH_NETLIST)
-EQUIV_DIR ?= build/equiv/synth
+EQUIV_DIR ?= $(BUILD)/equiv/synth
 EQUIV_HINTS ?= $(SYNTH_DIR)/stages
 EQUIV_THREADS ?= 4
 EQUIV_BUDGET_S ?= 3600
@@ -75,7 +75,7 @@ SIMULATE = $(POPPY) sim -nospecify --threads $(SIM_THREADS) -f {files} --top {to
 # eqcheck ended undecided on both (mutant_equiv_undecided.log), so sby proves a miter of each unit
 # against a mutated copy of the RTL in the build folder.
 SBY = sby
-MUTANT_PROOF_DIR ?= build/mutant_proofs
+MUTANT_PROOF_DIR ?= $(BUILD)/mutant_proofs
 MUTANT_PROOFS = length_ok_stuck write_pointer_stuck
 MUTANT_PROOF_TARGETS = $(addprefix mutant_proof_,$(MUTANT_PROOFS))
 MUTANT_PROOF_TIMEOUT_S ?= 1200
