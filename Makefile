@@ -97,6 +97,7 @@ GRADES_FAILED = build/signoff_grades_failed.txt
 signoff:
 	mkdir -p build
 	rm -f $(GRADES_FAILED)
+	$(MAKE) --no-print-directory -j2 layouts || true
 	$(MAKE) --no-print-directory signoff_grade GRADE=1000 || echo 1000 >> $(GRADES_FAILED)
 	$(MAKE) --no-print-directory signoff_grade GRADE=1100 || echo 1100 >> $(GRADES_FAILED)
 	if [ -s $(GRADES_FAILED) ]; then echo "signoff: failed grades: $$(tr '\n' ' ' < $(GRADES_FAILED))"; exit 1; fi
@@ -108,3 +109,10 @@ signoff_grade: gds
 	$(MAKE) --no-print-directory own_checks || echo own_checks >> $(SIGNOFF_FAILED)
 	$(MAKE) --no-print-directory eco_checks ECO_PATCHES= ECO_UNTAPPED= || echo eco_checks >> $(SIGNOFF_FAILED)
 	if [ -s $(SIGNOFF_FAILED) ]; then echo "signoff $(LEVEL): failed steps: $$(tr '\n' ' ' < $(SIGNOFF_FAILED))"; exit 1; fi
+
+# both grades' layouts side by side, each at the flow's own thread count
+# A grade whose layout fails is built again, and fails, in its sign-off step.
+.PHONY: layouts $(addprefix layout_,$(GRADES))
+layouts: $(addprefix layout_,$(GRADES))
+$(addprefix layout_,$(GRADES)): layout_%:
+	$(MAKE) --no-print-directory gds GRADE=$*

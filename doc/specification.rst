@@ -7,8 +7,9 @@ It holds 16 KB of sample memory in eight SRAM banks, serves the four
 processors around it through a 6x8 bank crossbar, and relays packets to its
 four neighbours through a five-port router with persistent routes. A DMA
 engine moves blocks between the banks and the router's local port, and an
-APB slave gives software its registers. The node is built flat, as one
-level ``dmr_node``, on ASAP7 at 1.0 GHz at the slow corner.
+APB slave gives software its registers. The node is built flat on ASAP7,
+as level ``dmr_node`` at 1.0 GHz at the slow corner and as level
+``dmr_node_1100`` at 1.1 GHz (section Speed grades).
 
 The relay by a header's destination and the descriptor-driven copy between
 memory and link follow the communicator described in "Low-Power and
@@ -816,6 +817,110 @@ cycle 1, the head registers and stored routes leave only the class select,
 arbitration, crossbar and the widest wire (west band to east output
 register), estimated at 687 ps against 950 ps. Both estimates must be
 confirmed by placed timing at the slow corner.
+
+Speed grades
+============
+
+The node is built in two speed grades from one RTL: level ``dmr_node`` at
+1.0 GHz and level ``dmr_node_1100`` at 1.1 GHz, a ``clk`` period of 909 ps,
+for an array whose tiles and processors all run at that clock. Both grades
+share the floorplan, outline, macro and pin placement, power grid, spare
+groups, manufacturability rules and clock structure. The grade is
+synthesized, placed and routed again at its own period by the same scripts,
+so its cells, placement and net names are its own. ``make GRADE=1100``
+builds it into ``build/dmr_node_1100``.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 40 30 30
+
+   * - constraint
+     - ``dmr_node``
+     - ``dmr_node_1100``
+   * - ``clk`` period in ``func``
+     - 1000 ps
+     - 909 ps
+   * - ``mesh_*`` delays, in and out
+     - 550 ps
+     - 500 ps
+   * - ``proc_*`` delays, in and out
+     - 400 ps
+     - 400 ps
+   * - ``apb_*`` delays
+     - 4.5 ns
+     - 4.5 ns
+   * - resets and scan ports in ``func``
+     - 400 ps
+     - 400 ps
+   * - ``pclk``, and ``clk`` in ``shift``
+     - 10 ns
+     - 10 ns
+   * - seam overlap of the mesh budgets
+     - 130 ps
+     - 121 ps
+   * - SRAM power for the IR drop
+     - 3.0 mW
+     - 3.3 mW
+
+The mesh links keep 55% of the period, rounded up to a whole picosecond,
+because both ends of a link are this tile at the same grade and the wire
+between them is an abutment. The processor's request and response wires run
+over the array on the reserved tracks and do not get shorter at a faster
+clock, so the processor ports keep 400 ps. Several of the reset and scan
+ports are timed on ``pclk``, where a share of the period would mean 4 ns,
+so these keep 400 ps as well. The uncertainty, the insertion and skew
+limits and the seam's hold allowance come from the clock source and the
+neighbour's tree, and stay absolute. The seam overlap is the sum of both
+mesh budgets and the setup uncertainty less one period (2 x 500 + 30 - 909
+= 121 ps), and the seam report derives it from the constraints as read.
+
+At 909 ps the paths of section Timing budgets have 91 ps less, and the
+mesh ports another 50 ps less:
+
+.. list-table::
+   :header-rows: 1
+   :widths: 40 30 30
+
+   * - path
+     - ``dmr_node``
+     - ``dmr_node_1100``
+   * - processor input
+     - 550 ps
+     - 459 ps
+   * - processor output
+     - 570 ps
+     - 479 ps
+   * - mesh input, credit input
+     - 400 ps
+     - 359 ps
+   * - mesh output, credit output
+     - 420 ps
+     - 379 ps
+   * - bank request (cycle 1)
+     - 915 ps
+     - 824 ps
+   * - grant return, response select, router cycle 1
+     - 950 ps
+     - 859 ps
+   * - SRAM read (cycle 2), wire
+     - 710 ps
+     - 619 ps
+
+The latencies in cycles are those of the 1.0 GHz grade (load 5, route 3),
+so no stage is added. The grade's power is bounded by the energy of the
+bench's sustained workload rather than by a figure in mW, since dynamic
+power grows with the clock: at most 3% above the 1.0 GHz grade's.
+
+The bench runs at the 1.0 ns of ``design.json`` for both grades, on the
+RTL, on the netlists and for the mutants. These runs are cycle-based with
+zero delay, so the period changes nothing in them. Only the workload that
+gives the grade's activity for power runs at the grade's clock, which the
+bench's 1 ps precision makes 910 ps. The bench has one limitation here. Its
+ring tests measure the ratio of ``clk`` to ``pclk`` cycles once, ten at
+1.0 GHz, and plan each APB access from it. At 910 ps ``pclk`` is 10.99
+``clk`` cycles, and ``test=ring_window`` misses its plan by one cycle
+(RING_BASE write at c-1, access in cycle 15006, planned for 15005), while
+the workload passes.
 
 Size
 ====

@@ -141,6 +141,9 @@ if {$kind eq "routed"} {
   repair_timing -setup -setup_margin $array_setup_margin
   repair_timing -hold -hold_margin -0.5
 } else {
+  if {$routed_electrical_repair} {
+    repair_design
+  }
   # Each round also mends setup at the array corner where the wires of the
   # round before moved it.
   repair_timing -setup -setup_margin $array_setup_margin

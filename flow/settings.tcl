@@ -83,6 +83,10 @@ set routed_hold_margin 3.0
 # Setup at the array corner keeps this much for the clock's own spread
 # between the two edges of a cycle.
 set array_setup_margin 20.0
+# The hold rounds can also repair slew, capacitance and fanout on routed and
+# extracted wires. The array repair times its new nets on estimated wires,
+# and their held routing can run long enough to break the slew limit.
+set routed_electrical_repair 0
 
 # spare cells
 # Groups stand on the points of a square grid whose two indices sum to an
