@@ -8,8 +8,8 @@ S6), after the revised plan (C1 to C9), after the layout revision (D1 to
 D7), for the array's wiring over the tile (W1 to W5, V1 to V9), for the
 spare cells (P1 to P5, Q1 to Q7), for the metal-only change of release
 1.3 (E1 to E5), for the fourth term of its window (F1 to F8), for the
-all-layer revision of release 2.0 (H1 to H5) and for the choices made in
-its flow (G1 to G9). Row K1 was found on the recorded layout of release
+all-layer revision of release 2.0 (H1 to H5), for the choices made in
+its flow (G1 to G9) and for the 1.1 GHz grade of release 2.1 (J1 to J8). Row K1 was found on the recorded layout of release
 1.2, and row E6 by the bench on the patched RTL of release 1.3. Each fault
 they could show is listed with its severity, its fix, and the test or run
 that covers it. No requirement was eased.
@@ -1401,3 +1401,109 @@ routes with no guard track.
      - run F9: the last round estimated +24.2 ps setup at SS and +4.7 ps
        hold at FF, the loaded view's bare case measured +22.0 ps and
        +3.6 ps on the finished layout, and sign-off +39.3 ps and +4.2 ps
+
+Review of the 1.1 GHz grade
+===========================
+
+Release 2.1 adds a grade of release 2.0 at a ``clk`` period of 909 ps. Two
+reviewers, each alone, read the requirements, the plan, the grade's draft
+limits and the project as it stood at release 2.0, and worked the grade
+through the port budgets, the reset and scan ports, the bench and the
+workload's power, the seam report, the flow's settings and the metal-change
+flow. Found sound: the mesh budgets as a share of the period (the seam's
+setup overlap of 121 ps is far above the 22.4 ps that hold allows), the SRAM
+paths, the insertion and port-register spread, the seam's hold allowance,
+mode ``shift``, APB and the latencies, none of which depend on the period.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 5 30 8 33 24
+
+   * - id
+     - failing case
+     - severity
+     - what was done
+     - covered by
+   * - J1
+     - A share of the port's clock for every other port in ``func`` asks
+       for 4 ns of input delay on ``presetn``, ``scan_in[7]`` and
+       ``scan_out[7]``, which are timed on ``pclk``. That breaks the reset's
+       bound of one ``clk`` period, and no constraint file meets both. It
+       would also cut ``rst_n`` and the ``clk`` scan ports to 364 ps unstated.
+     - serious
+     - Resets and scan ports keep 400 ps in ``func``. Only the processor
+       and mesh ports were to take shares, and J7 keeps the processor at
+       400 ps. CI runs the grade's early check on its synthesized netlist.
+     - sign-off's constraint checks of ``dmr_node_1100`` (run T9b: sdc,
+       constrained and exceptions passed); CI step ``early_1100``
+   * - J2
+     - Release 2.0's power bound (below 64.64 mW) cannot hold at 909 ps,
+       since dynamic power grows with the clock, and the IR drop assumed
+       3 mW per SRAM, a 1.0 GHz figure.
+     - serious
+     - The grade is bound by the workload's energy, at most 3% above
+       2.0's 261.3 nJ (269.1 nJ), as a goal of its sign-off configuration.
+       Its limits take 3.3 mW per SRAM. Area and hold buffers are reported
+       against 2.0.
+     - sign-off's goals, power and IR checks of ``dmr_node_1100`` (run
+       T9b: 268.75 nJ, 69.52 mW, IR drop 1.18%)
+   * - J3
+     - Sign-off runs the bench at the first period of the design file, so
+       the workload would run at 1.0 ns against constraints of 909 ps, and
+       the power check, which needs the two within 1%, fails.
+     - moderate
+     - The grade's workload for power names ``+period_ns=0.909`` ahead of
+       the period that sign-off adds, so it runs at 910 ps, and the power
+       check confirms the period in its report.
+     - sign-off's power check of ``dmr_node_1100`` (run T9b: clk at
+       0.91 ns against 0.909 ns, passed)
+   * - J4
+     - The metal-change flow was planned on the 1.0 GHz grade only. The
+       grade has its own placement and net names, and one committed digest
+       would be overwritten by the grade's.
+     - moderate
+     - ``make signoff`` runs the ECO with no patch on both grades, each
+       against its own per-layer GDS digest (release 2.0's for 1.0 GHz,
+       the grade's written at 2.1).
+     - ``make signoff`` (trial T9b: no change, 44 of 44 layers equal)
+   * - J5
+     - The seam report fixed the overlap of the mesh budgets at 130 ps. At
+       909 ps it is 2 x 500 - 909 + 30 = 121 ps, so the report would
+       promise 9 ps of early receiving clock that the grade lacks.
+     - minor
+     - The seam report derives the overlap from the constraints as read
+       (period, both mesh delays, setup uncertainty) and prints it. The
+       specification gives each grade's figure (section Speed grades).
+     - own check ``seam_report`` on both grades
+   * - J6
+     - With the grade's period in the design file, every bench run,
+       gate simulation and mutant runs at 910 ps. The ring tests plan each
+       APB access from a ratio of ``clk`` to ``pclk`` cycles measured
+       once, and ``test=ring_window`` fails one cycle off its plan.
+     - serious
+     - The grade's bench, gate simulation and mutants run at the 1.0 ns
+       of the design file (cycle-based and zero-delay, so the same), and
+       only the power workload runs at 910 ps. The fixed ratio is the
+       bench's listed limitation (specification, section Speed grades).
+     - the simulator at ``+period_ns=0.909``: ``test=ring_window`` fails
+       (access in cycle 15006, planned for 15005), the workload passes;
+       sign-off's bench of ``dmr_node_1100``
+   * - J7
+     - A processor budget scaled to 364 ps would leave the tile up to 36 ps
+       short at integration, since the processor's wires over the array do
+       not shrink with the period.
+     - serious
+     - The processor ports keep 400 ps. Only the mesh links take a share.
+     - sign-off's constraint and slack checks of ``dmr_node_1100``
+   * - J8
+     - A net weight or threshold-voltage step added to the shared scripts
+       changes the 1.0 GHz layout, which must stay equal to 2.0's digest,
+       and the default thread count (4) was not the release's (12).
+     - moderate
+     - Each lever of the grade is a named setting whose default reproduces
+       2.0, set in the grade's own settings file. The one used is the
+       electrical repair in the hold rounds. The flow's thread count is
+       pinned at 12.
+     - the 1.0 GHz rebuild of run T9 at the default settings: GDS and DEF
+       byte for byte those of release 2.0
+

@@ -12,7 +12,9 @@ what lets an unmirrored neighbour meet them.
 Figures below are those of the layout of release 2.0 as built by run F9,
 unless stated otherwise; a figure of an earlier release names its run.
 Figures that rest on the SRAM's abstract, typical-only model are
-estimates.
+estimates. The 1.1 GHz grade ``dmr_node_1100`` drops into the same place
+in an array of 1.1 GHz tiles, and section Speed grades gives its figures
+where they differ.
 
 Views
 =====
@@ -124,11 +126,11 @@ run F9). Sign-off puts the mean arrival at the ``clk`` registers at
 register and that mean (run F9).
 
 The insertion delay from the ``clk`` pin to the registers at the ports of
-each edge, midway between the early and the late derate, was last measured
-on release 1.2 (``make clock_structure``, run R5, bare tile; outputs count
-the registers in their fan-in, inputs the registers that capture them, and
-the processor port both). It has not been measured on the layout of
-release 2.0:
+each edge, midway between the early and the late derate, on the layout of
+release 2.0 (``make clock_structure`` on the bare tile of the rebuild in
+run T9, byte for byte that of run F9; outputs count the registers in their
+fan-in, inputs the registers that capture them, and the processor port
+both):
 
 .. list-table::
    :header-rows: 1
@@ -142,33 +144,33 @@ release 2.0:
      - processor port, slow
      - processor port, fast
    * - north
-     - 242.3 to 264.5
-     - 136.7 to 160.7
-     - 205.5 to 262.0
-     - 123.8 to 161.6
-     - 242.3 to 264.6
-     - 136.7 to 161.0
+     - 243.7 to 257.6
+     - 148.9 to 155.7
+     - 209.9 to 256.7
+     - 127.5 to 158.7
+     - 245.8 to 262.8
+     - 145.9 to 159.1
    * - east
-     - 242.3 to 261.9
-     - 136.7 to 161.5
-     - 213.4 to 259.6
-     - 130.8 to 159.1
-     - 242.3 to 261.0
-     - 136.7 to 159.6
+     - 242.1 to 257.2
+     - 145.4 to 156.5
+     - 209.0 to 268.6
+     - 129.0 to 167.2
+     - 244.5 to 260.6
+     - 147.4 to 158.8
    * - south
-     - 242.3 to 263.8
-     - 136.7 to 161.6
-     - 210.3 to 258.6
-     - 126.4 to 159.0
-     - 242.2 to 263.5
-     - 136.5 to 157.7
+     - 242.2 to 257.8
+     - 145.5 to 157.2
+     - 210.0 to 256.6
+     - 128.4 to 155.4
+     - 248.6 to 259.0
+     - 147.0 to 160.4
    * - west
-     - 242.3 to 263.5
-     - 136.7 to 159.8
-     - 208.7 to 263.6
-     - 124.5 to 158.6
-     - 242.3 to 263.3
-     - 136.7 to 159.7
+     - 247.0 to 259.2
+     - 143.8 to 157.4
+     - 207.0 to 258.4
+     - 124.4 to 156.9
+     - 245.9 to 258.2
+     - 146.5 to 155.1
 
 Figures are in ps. The lowest mesh input figures are the clock gates that
 enable the input buffers.
@@ -535,3 +537,117 @@ writes NODE first, then the persistent routes, then sets CTRL.ENABLE, on
 every tile. NODE is refused once a route is enabled, and ENABLE cannot be
 cleared except by ``rst_n``. Enable a tile only once its neighbours have
 left reset, which holds because all tiles share ``rst_n``.
+
+Speed grades
+============
+
+The 1.1 GHz grade ``dmr_node_1100`` is the same design closed at a ``clk``
+period of 909 ps (specification, section Speed grades). Its abstract and
+pin order equal the 1.0 GHz grade's in outline, pins, pin order and
+blockages (own check ``abstract_compare``), so either grade drops into the
+same place. Its views are built by ``make GRADE=1100 handoff`` into
+``build/dmr_node_1100/handoff/``, and its spare list is
+``doc/spares_1100.tsv``, since its cells and net names are its own. An
+array runs every tile at one grade, so a link joins two tiles of the same
+grade. Figures of the grade are those of trial T9b.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 40 30 30
+
+   * - figure
+     - ``dmr_node`` (run F9)
+     - ``dmr_node_1100`` (trial T9b)
+   * - ``clk`` period in ``func``
+     - 1000 ps
+     - 909 ps
+   * - ``mesh_*`` budget, in and out
+     - 550 ps
+     - 500 ps
+   * - ``proc_*`` budget, in and out
+     - 400 ps
+     - 400 ps
+   * - mean ``clk`` arrival at the registers, sign-off, SS
+     - 250.35 ps
+     - 234.97 ps
+   * - seam overlap of the mesh budgets
+     - 130 ps
+     - 121 ps
+   * - smallest seam hold margin, bare tile
+     - 26.4 ps (north to south)
+     - 19.5 ps (west to east)
+   * - smallest seam setup sum, bare tile
+     - 109.5 ps (south to north)
+     - 64.5 ps (south to north)
+   * - seam hold margin in the loaded view's hold case
+     - 22.4 ps
+     - 12.1 ps
+   * - timing model ``clk`` latency, slow
+     - 206.7 to 295.5 ps, mean 241.3 ps
+     - 196.7 to 280.9 ps, mean 225.8 ps
+   * - timing model ``clk`` latency, fast
+     - 126.1 to 176.1 ps, mean 147.9 ps
+     - 118.2 to 166.5 ps, mean 136.9 ps
+   * - timing model ``pclk`` latency, slow
+     - 62.5 to 77.4 ps, mean 70.4 ps
+     - 84.7 to 107.2 ps, mean 95.9 ps
+   * - timing model ``pclk`` latency, fast
+     - 38.7 to 48.7 ps, mean 43.1 ps
+     - 51.8 to 67.0 ps, mean 58.1 ps
+   * - power on the workload, TT
+     - 64.08 mW at 1.0 ns
+     - 69.52 mW at 910 ps
+   * - energy of the workload
+     - 261.3 nJ (run R7)
+     - 268.75 nJ
+   * - threshold voltage, share of cells
+     - SLVT 5.2%, LVT 6.4%, RVT 88.4%
+     - SLVT 8.2%, LVT 5.4%, RVT 86.4%
+
+Insertion delay at the port registers of the grade, in ps, measured as in
+section Clocks (``make GRADE=1100 clock_structure``, trial T9b):
+
+.. list-table::
+   :header-rows: 1
+   :widths: 10 15 15 15 15 15 15
+
+   * - edge
+     - mesh output, slow
+     - mesh output, fast
+     - mesh input, slow
+     - mesh input, fast
+     - processor port, slow
+     - processor port, fast
+   * - north
+     - 232.6 to 248.5
+     - 137.5 to 147.9
+     - 190.7 to 248.5
+     - 115.7 to 147.9
+     - 232.0 to 248.6
+     - 138.5 to 150.3
+   * - east
+     - 227.9 to 241.6
+     - 133.8 to 142.4
+     - 189.0 to 239.9
+     - 112.9 to 144.6
+     - 226.9 to 243.1
+     - 134.1 to 143.7
+   * - south
+     - 229.2 to 245.1
+     - 134.8 to 148.7
+     - 195.2 to 245.6
+     - 116.7 to 150.5
+     - 233.9 to 243.1
+     - 138.9 to 146.2
+   * - west
+     - 234.8 to 245.0
+     - 136.7 to 148.5
+     - 194.4 to 248.7
+     - 119.5 to 152.2
+     - 228.8 to 248.5
+     - 139.0 to 149.1
+
+The grade's tree reaches its port registers about 12 ps earlier than the
+1.0 GHz grade's, so the two grades must not be mixed in one array: the
+insertion limits are met by both, but a seam between them was not timed.
+

@@ -319,3 +319,23 @@ cell area without the SRAMs. Each run has a record beside this table.
      - 0
      - 7,360
      - ``r7_release.rst``
+   * - T9a
+     - 0cfad7f
+     - 1.1 GHz grade, the 1.0 GHz flow unchanged at 909 ps, routed and signed off in the working tree: 28 checks passed, 12 pins over the slew limit (electrical) and no record row; loaded view met but the spread's largest figure
+     - +24.9
+     - 0
+     - +2.4
+     - 11 edges over by one track
+     - 0
+     - 7,325
+     - ``t9_grade_trials.rst``
+   * - T9b
+     - 5687124
+     - T9a with the electrical repair in the hold rounds: every sign-off check passed but the record, every own check and the ECO with no patch passed; 268.75 nJ against 269.1; the 1.0 GHz rebuild at the default settings byte for byte release 2.0's
+     - +26.3
+     - 0
+     - +4.2
+     - 11 edges over by one track
+     - 0
+     - 7,326
+     - ``t9_grade_trials.rst``

@@ -5,24 +5,45 @@ sample memory in eight 256x64 SRAM banks, serves the four processors around
 it through a 6x8 bank crossbar, and relays packets to its four neighbours
 through a five-port wormhole router with persistent routes. A DMA engine
 moves blocks between the banks and the router's local port, and an APB slave
-gives software its registers. The block is built flat on ASAP7 for 1.0 GHz
-at the slow corner.
+gives software its registers. The block is built flat on ASAP7 in two speed
+grades from one RTL: `dmr_node` at 1.0 GHz and `dmr_node_1100` at 1.1 GHz
+(909 ps), both at the slow corner.
 
-<img src="doc/images/routed_2.0.png" width="300" alt="routed layout of release 2.0">
+<img src="doc/images/routed_2.0.png" width="300" alt="routed layout of release 2.0"> <img src="doc/images/routed_2.1_1100.png" width="300" alt="routed layout of the 1.1 GHz grade">
 
-The picture shows the routed design of release 2.0 (the flow's layout
-picture, scaled to 600 pixels); `doc/images/spares_2.0.png` marks every
-spare group on it. Release 2.0 closes at +39.3 ps of setup at
-SS and +4.2 ps of hold at FF in both modes, with 1,124 hold buffers, a
-cell area of 7,359.66 um² and 64.0784 mW on the workload, and every target
-of the loaded view but the clock spread (runs F9 and R7).
+The pictures show the routed designs of release 2.0 (left) and of the
+1.1 GHz grade (right, trial T9b), each the flow's layout picture scaled to
+600 pixels; `doc/images/spares_2.0.png` marks every spare group on the
+first. Release 2.0 closes at +39.3 ps of setup at SS and +4.2 ps of hold
+at FF in both modes (runs F9 and R7). The 1.1 GHz grade closes at 909 ps
+with +26.3 ps of setup and +4.2 ps of hold, 268.75 nJ on the workload
+against 269.1 nJ, and every target of the loaded view but the clock
+spread's largest figure (trial T9b).
 
 ## Status
 
+**Release 2.1, the 1.1 GHz grade of release 2.0, is in progress.** Its
+layout (trial T9b, commit 5687124) passes every sign-off check but the
+record, which needs the recording run, and every own check, the abstract
+compare with the 1.0 GHz grade and the ECO with no patch included. It is
+not signed off until the recording and release runs of both grades pass
+(`runs/t9_grade_trials.rst`). The grade has the same RTL, bench, model,
+floorplan, pins, power grid, spare groups and clock structure as release
+2.0, and is built by the same scripts with `make GRADE=1100`. Its one
+setting of its own repairs slew, capacitance and fanout in the hold
+rounds after routing (`flow/grade_1100.tcl`). The bench, gate simulation
+and mutants run at 1.0 ns for both grades, and only the grade's power
+workload runs at its clock: the bench's ring tests plan their APB
+accesses from a fixed ratio of ten `clk` cycles per `pclk` cycle, and
+`test=ring_window` fails one cycle off its plan at 910 ps (specification,
+section Speed grades).
+
 **Release 2.0 is commit 8584cc6, signed off by run R7 (SIGNOFF PASS at the
 release bars, sixteen planted faults caught, every own check passed) and
-recorded by run F9.** The project's pending list keeps one own item, the
-loaded view's clock spread (below). Release 2.0 is an all-layer revision.
+recorded by run F9.** With the scripts of 2.1 at their default settings,
+`make gds` rebuilds its layout byte for byte (run T9). The project's
+pending list keeps one own item, the loaded view's clock spread (below),
+for both grades. Release 2.0 is an all-layer revision.
 Release 1.3's refusal of ring writes during a frame is now in the RTL,
 bench and model, and the items that only new base layers could fix are
 fixed at their causes:
@@ -61,40 +82,41 @@ that commit's bench with 2.0's and differs. The tags `v1.0` to `v1.3`
 exist only in the repository where they were made, so `doc/releases.rst`
 names each release by commit.
 
-| target | limit | release 2.0 (runs F9, R7) | release 1.3, ECO (runs F8, R6) |
-|---|---|---|---|
-| clock | 1.0 ns at SS 0.63 V 100 C | setup slack +39.3 ps (`func`, SS), hold +4.2 ps (FF, both modes) | +35.6 ps, +8.5 ps |
-| insertion delay, skew | at most 350 ps, 80 ps | 306.8 ps, 52.0 ps (own check); sign-off 250.35 ps, 34.49 ps | 308.7 ps, 50.7 ps; 247.9 ps, 31.3 ps |
-| clock wire on M6 and M7 above the leaf level | at least 90% | 97.9% | 97.6% |
-| upper clock wires after the shields | unchanged | 0 of 109 nets changed | 114 nets rerouted (run F7) |
-| padding on cells with six or more signal pins | one site each side | 7,813 cells, none short | 7,603 cells, none short |
-| reserved M6 and M7 tracks | empty | 0 of 87,173 shapes on them | 0 of 75,630 |
-| SLVT share | at most 28% | 5.2% | 3.3% |
-| static IR drop | 2% per rail | 0.89% | 0.91% |
-| hold buffers in the routed design | at most 1,176 | 1,124 | 2,353 in the hold stage alone (run T6) |
-| cell area, spares included | below 7,622.32 um² | 7,359.66 um² | 7,622.32 um² |
-| power, workload at TT | below 64.64 mW | 64.0784 mW | 64.6351 mW |
-| spares | n/a | 958 in 53 groups, 4 of them `pclk` flip-flops | 848 in 53 groups |
-| spare reach | 25 um | 22.92 um to every type; `pclk` flip-flops at most 36.05 um from a `pclk` register (no limit) | 23.19 um to a complete group (release 1.2) |
-| ECO with no patch on the routed layout | no change | no cell or net changed, 44 of 44 layers equal to the digest | n/a |
-| processor wait at the head of its queue | at most 10 cycles | 10, with ring writes at any time | 10 |
-| bank accesses per cycle, mesh flits, load latency, flit crossing | 6, 1, 5, 3 | 6, 1, 5, 3 | the same |
-| DRC, routing, LVS | no marker | 0, 0, pass | the same |
-| coverage, mutants | 90% lines and branches, 85% and 70% | 100%, 100%, 100%, 95% | 100%, 100%, 96.7%, 95% (patched copy) |
-| size | about 35,000 placed instances; ceiling 70,000 cells | 35,800 at detailed placement, 37,709 routed with the 958 spares | 35,285, 39,670 with the 848 spares |
+| target | limit | release 2.0 (runs F9, R7) | 1.1 GHz grade (trial T9b) | release 1.3, ECO (runs F8, R6) |
+|---|---|---|---|---|
+| clock | 1.0 ns at SS 0.63 V 100 C | setup slack +39.3 ps (`func`, SS), hold +4.2 ps (FF, both modes) | 0.909 ns: +26.3 ps, +4.2 ps | +35.6 ps, +8.5 ps |
+| insertion delay, skew | at most 350 ps, 80 ps | 306.8 ps, 52.0 ps (own check); sign-off 250.35 ps, 34.49 ps | 292.1 ps, 48.6 ps (own check); sign-off 234.97 ps, 24.04 ps | 308.7 ps, 50.7 ps; 247.9 ps, 31.3 ps |
+| clock wire on M6 and M7 above the leaf level | at least 90% | 97.9% | 98.0% | 97.6% |
+| upper clock wires after the shields | unchanged | 0 of 109 nets changed | 0 of 70 nets changed | 114 nets rerouted (run F7) |
+| padding on cells with six or more signal pins | one site each side | 7,813 cells, none short | 7,643 cells, none short | 7,603 cells, none short |
+| reserved M6 and M7 tracks | empty | 0 of 87,173 shapes on them | 0 of 80,151 shapes on them | 0 of 75,630 |
+| SLVT share | at most 28% | 5.2% | 8.2% | 3.3% |
+| static IR drop | 2% per rail | 0.89% | 1.18% (3.3 mW per SRAM) | 0.91% |
+| hold buffers in the routed design | at most 1,176 | 1,124 | 687 (reported, no limit at the grade) | 2,353 in the hold stage alone (run T6) |
+| cell area, spares included | below 7,622.32 um² | 7,359.66 um² | 7,325.71 um² (reported) | 7,622.32 um² |
+| power, workload at TT | below 64.64 mW | 64.0784 mW | 69.52 mW at 910 ps (reported); energy 268.75 nJ against at most 269.1 nJ | 64.6351 mW |
+| spares | n/a | 958 in 53 groups, 4 of them `pclk` flip-flops | 958 in 53 groups, 4 of them `pclk` flip-flops | 848 in 53 groups |
+| spare reach | 25 um | 22.92 um to every type; `pclk` flip-flops at most 36.05 um from a `pclk` register (no limit) | 22.92 um to every type; `pclk` flip-flops at most 28.73 um | 23.19 um to a complete group (release 1.2) |
+| ECO with no patch on the routed layout | no change | no cell or net changed, 44 of 44 layers equal to the digest | no cell or net changed, 44 of 44 layers equal to the grade's digest | n/a |
+| processor wait at the head of its queue | at most 10 cycles | 10, with ring writes at any time | 10 (bench at 1.0 ns) | 10 |
+| bank accesses per cycle, mesh flits, load latency, flit crossing | 6, 1, 5, 3 | 6, 1, 5, 3 | 6, 1, 5, 3 (bench at 1.0 ns) | the same |
+| DRC, routing, LVS | no marker | 0, 0, pass | 0, 0, pass | the same |
+| coverage, mutants | 90% lines and branches, 85% and 70% | 100%, 100%, 100%, 95% | 100%, 100%, 100%, 95% | 100%, 100%, 96.7%, 95% (patched copy) |
+| size | about 35,000 placed instances; ceiling 70,000 cells | 35,800 at detailed placement, 37,709 routed with the 958 spares | 35,681 at detailed placement, 37,347 routed | 35,285, 39,670 with the 848 spares |
 
 With a minimum-width wire of the array on every reserved track (the loaded
 view, `make array_wire_report`; release 1.0 in run L1, 1.1 in run F6, 1.2
-in runs F7 and F8, 1.3 in runs F8 and R6, 2.0 in runs F9 and R7):
+in runs F7 and F8, 1.3 in runs F8 and R6, 2.0 in runs F9 and R7, the
+1.1 GHz grade in trial T9b, timed at 909 ps):
 
-| target | limit | release 1.0 | release 1.1 | release 1.2 | release 1.3 | release 2.0 |
-|---|---|---|---|---|---|---|
-| setup, SS, `func`, array wires switching against the tile | at least 0 | -218.0 ps | -3.4 ps, missed (listed) | +2.4 ps | +3.7 ps | **+10.9 ps** |
-| setup, SS, `shift`, switching | at least 0 | +4,079.9 ps | +3,928.2 ps | +4,060.8 ps | +4,061.7 ps | +4,019.7 ps |
-| hold, FF, both modes, bare and hold case | at least 0 | +6.5 ps, -36.9 ps | +8.1 ps, +5.7 ps | +6.1 ps, +2.0 ps | +6.1 ps, +2.0 ps | +3.6 ps, **+3.0 ps** |
-| seam hold allowance, hold case | at least 5% of both insertions plus 8 ps | 19.9 ps short | 15.2 ps to spare | 16.6 ps to spare | 16.6 ps to spare | **22.4 ps to spare** |
-| clk insertion and skew, couplings twice | at most 350 ps, 80 ps | 335.2 ps, 49.3 ps | 335.2 ps, 53.2 ps | 325.4 ps, 53.1 ps | 325.4 ps, 53.1 ps | 319.2 ps, 52.6 ps |
-| clk spread, twice less none, median and largest | at most 4.4 ps, 14.2 ps (release 1.1) | 77 ps median | 4.4 ps, 14.2 ps | 9.2 ps, 26.9 ps | 9.2 ps, 26.9 ps | 5.5 ps, 16.5 ps, missed (listed) |
+| target | limit | release 1.0 | release 1.1 | release 1.2 | release 1.3 | release 2.0  | 1.1 GHz grade |
+|---|---|---|---|---|---|---|---|
+| setup, SS, `func`, array wires switching against the tile | at least 0 | -218.0 ps | -3.4 ps, missed (listed) | +2.4 ps | +3.7 ps | **+10.9 ps**  | +8.1 ps |
+| setup, SS, `shift`, switching | at least 0 | +4,079.9 ps | +3,928.2 ps | +4,060.8 ps | +4,061.7 ps | +4,019.7 ps  | +4,139.8 ps |
+| hold, FF, both modes, bare and hold case | at least 0 | +6.5 ps, -36.9 ps | +8.1 ps, +5.7 ps | +6.1 ps, +2.0 ps | +6.1 ps, +2.0 ps | +3.6 ps, **+3.0 ps**  | +3.9 ps, +0.8 ps |
+| seam hold allowance, hold case | at least 5% of both insertions plus 8 ps | 19.9 ps short | 15.2 ps to spare | 16.6 ps to spare | 16.6 ps to spare | **22.4 ps to spare**  | 12.1 ps to spare |
+| clk insertion and skew, couplings twice | at most 350 ps, 80 ps | 335.2 ps, 49.3 ps | 335.2 ps, 53.2 ps | 325.4 ps, 53.1 ps | 325.4 ps, 53.1 ps | 319.2 ps, 52.6 ps  | 302.3 ps, 49.5 ps |
+| clk spread, twice less none, median and largest | at most 4.4 ps, 14.2 ps (release 1.1) | 77 ps median | 4.4 ps, 14.2 ps | 9.2 ps, 26.9 ps | 9.2 ps, 26.9 ps | 5.5 ps, 16.5 ps, missed (listed)  | 4.3 ps, 18.8 ps, largest missed (listed) |
 
 What is closed: the specification, interface, integration and review
 documents, the two protocol models, the RTL with the refusal of ring
@@ -108,9 +130,21 @@ loaded view but the clock spread.
 
 What remains open or weak:
 
+- Release 2.1 is not recorded or released yet: the recording run and the
+  release run of both grades from a clean checkout are still to come.
+- The grade's energy on the workload, 268.75 nJ, is 0.35 nJ under its
+  bound of 269.1 nJ. Most of it is the SRAMs' power from their Liberty
+  (51.2 of 69.52 mW), an estimate of the abstract model, and the run at
+  910 ps takes 4,248 cycles where the 1.0 ns run takes 4,078, since the
+  APB side keeps its 10 ns clock.
+- The bench's ring tests cannot run at the grade's clock (fixed ratio of
+  `clk` to `pclk` cycles), so the grade's function checks run at 1.0 ns.
+- The grade's tree reaches its port registers about 12 ps earlier than
+  the 1.0 GHz grade's; a seam between tiles of the two grades was not
+  timed, and an array uses one grade throughout.
 - The loaded view's clock spread (couplings twice less none, SS) is a
   median of 5.5 ps and at most 16.5 ps against release 1.1's 4.4 ps and
-  14.2 ps, and is listed in `signoff/pending` (`array_wire_clock_spread`).
+  14.2 ps (in the 1.1 GHz grade 4.3 ps and 18.8 ps), and is listed in `signoff/pending` (`array_wire_clock_spread`).
   No upper clock wire moves after the shields any more, so the spread is
   that of the tree as routed. Three attempts missed it: holding the clock
   through every repair (the spread equals the shield checkpoint's), the
@@ -150,15 +184,15 @@ What remains open or weak:
   derates. The kit has one RC model, so one SPEF serves both corners. The
   abstract carries no antenna data, and no array-level router has reached
   the pins yet.
-- The insertion at the port registers of each edge (`make
-  clock_structure`) was last measured on release 1.2.
 - At the fast corner the flow's timer skips a few XOR/XNOR arcs that the FF
   library lacks; sign-off times them itself.
 
 ## Hand-off views
 
 `make handoff` builds these into `build/handoff/` from the routed design
-and lists them with their sizes in `manifest.txt`. The integration notes
+and lists them with their sizes in `manifest.txt`; `make GRADE=1100
+handoff` builds the 1.1 GHz grade's into `build/dmr_node_1100/handoff/`,
+with its spare list committed as `doc/spares_1100.tsv`. The integration notes
 (`doc/integration.rst`) describe each.
 
 | view | file |
@@ -174,8 +208,9 @@ and lists them with their sizes in `manifest.txt`. The integration notes
 | spare cells with group, position and the net on each input | `spares.tsv`, committed as `doc/spares.tsv` |
 
 The GDS digest of release 2.0, one line per layer, is committed as
-`doc/gds_layers_2.0.tsv`; `make gds_layers_digest` writes it from the
-routed GDS. `make eco_handoff` builds the same views from an ECO's layout
+`doc/gds_layers_2.0.tsv`, and the 1.1 GHz grade's as
+`doc/gds_layers_2.1_1100.tsv`; `make gds_layers_digest` writes the
+grade's own from its routed GDS. `make eco_handoff` builds the same views from an ECO's layout
 into `build/eco/handoff/`.
 
 ## Use
@@ -191,12 +226,13 @@ every timing session need that installation.
 
 | command | what it does |
 |---|---|
-| `make test` | the landing checks that CI runs: design rules, bench, coverage and mutants, the flow through detailed placement, equivalence of the placed netlist with the RTL, constraints and taps on it, the floorplan and scan check, and the proofs of the surviving mutants |
+| `make test` | the landing checks that CI runs: design rules, bench, coverage and mutants, the flow through detailed placement, equivalence of the placed netlist with the RTL, constraints and taps on it, the floorplan and scan check, the 1.1 GHz grade's constraints on its synthesized netlist (`make early_synth GRADE=1100`), and the proofs of the surviving mutants |
+| `GRADE=1100` | any target below for the 1.1 GHz grade (909 ps, level `dmr_node_1100`), built into `build/dmr_node_1100/`; the default is the 1.0 GHz grade in `build/` |
 | `make bench` | the twelve bench runs on the RTL |
 | `make place` | synthesis and the layout stages to detailed placement, with a picture |
 | `make gds` | the whole flow to the routed database and the GDS |
 | `make handoff` | the hand-off views, the check of the abstract and the pin order compare |
-| `make signoff` | the flow to GDS, the hand-off views, sign-off, every own check, and the ECO flow with no patch on the routed layout with its checks (`SIGNOFF_FLAGS=--release` for a release) |
+| `make signoff` | both grades: their layouts side by side at the flow's 12 threads, then for each the hand-off views, sign-off, every own check (for the grade also the abstract and pin order against the 1.0 GHz grade's), and the ECO flow with no patch on the routed layout with its checks (`SIGNOFF_FLAGS=--release` for a release) |
 | `make own_checks` | clock insertion and skew, clock shapes and shields, the repair report, clock layers, padding and reserved tracks, SLVT share, placement figures, scan shift, unknown outputs, the seam's hold allowance, the reach of the timing exceptions, both parts of the loaded view, the port reference pins, and the spare report |
 | `make clock_structure` | the clock tree as built, with insertion at the port registers of each edge |
 | `make clock_shapes` | the wires, vias and drivers of the clock nets above the leaf level in every database after the shields, against the checkpoint where the shields are laid; fails on any change |
@@ -210,8 +246,10 @@ every timing session need that installation.
 | `make eco` | a metal-only ECO on the routed database given by `ECO_START`: the copy with `ECO_PATCHES` applied is synthesized, the patch derived and mapped onto spares away from the nets in `ECO_UNTAPPED`, and the changed nets routed with every other wire held |
 | `make eco_gds` | the ECO's GDS and pictures, the used spares marked in `final_spares.png` |
 | `make eco_checks` | the ECO's layout against its start (every component, pin and net equal, or with a patch all but the nets of its list) and its GDS layers against the digest of release 2.0 (every layer equal, or with a patch changes only in the metal and via layers from M1 to M5) |
-| `make gds_layers_digest` | the per-layer digest of the routed GDS, written to `doc/gds_layers_2.0.tsv` at a release |
+| `make gds_layers_digest` | the per-layer digest of the routed GDS, written to the grade's committed digest at a release |
+| `make abstract_compare` | with `GRADE=1100`, the grade's abstract and pin order against the 1.0 GHz grade's built views |
 
 Build outputs go to `build/`. The documents are in `doc/` (specification,
 interface, integration notes, design review and releases), the run records
 in `runs/`.
+
