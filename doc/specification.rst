@@ -1772,3 +1772,8 @@ Targets
        48,000, corrected after trial synthesis, see section Size).
    * - utilization
      - 46%, setting the outline at RTL freeze.
+   * - 1.1 GHz grade
+     - ``clk`` 909 ps at SS with ``mesh_*`` at 500 ps, every other target
+       as above and the loaded view's timed at 909 ps, and the workload's
+       energy at most 269.1 nJ, 3% above the 1.0 GHz grade's 261.3 nJ
+       (section Speed grades).

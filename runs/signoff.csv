@@ -27,3 +27,31 @@ dmr_node,setup_slack_ns,0.039298
 dmr_node,synth_cells,29028
 dmr_node,timed_endpoints,66785
 dmr_node,wire_length_um,485072
+dmr_node_1100,bench_bank_accesses_per_cycle,6
+dmr_node_1100,bench_cycles,4078
+dmr_node_1100,bench_link_flits_per_cycle,1
+dmr_node_1100,bench_load_latency_cycles,5
+dmr_node_1100,bench_local_input_flits_per_cycle,1
+dmr_node_1100,bench_loopback_flits_per_cycle,1
+dmr_node_1100,bench_processor_wait_cycles,7
+dmr_node_1100,bench_receive_flits_per_cycle,1
+dmr_node_1100,bench_ring_access_spacing_cycles,60
+dmr_node_1100,bench_ring_between_wait_cycles,9
+dmr_node_1100,bench_ring_enable_wait_cycles,10
+dmr_node_1100,bench_ring_refused_wait_cycles,10
+dmr_node_1100,bench_route_latency_cycles,3
+dmr_node_1100,bench_window_end_ns,2718
+dmr_node_1100,bench_window_start_ns,1718
+dmr_node_1100,cell_area_um2,7325.71
+dmr_node_1100,core_area_um2,26780.3
+dmr_node_1100,die_area_um2,27689
+dmr_node_1100,excepted_endpoints,776
+dmr_node_1100,exceptions,7
+dmr_node_1100,hold_slack_ns,0.004237
+dmr_node_1100,max_delays_ns,10.909
+dmr_node_1100,period_ns,0.909
+dmr_node_1100,power_mw,69.5228
+dmr_node_1100,setup_slack_ns,0.026304
+dmr_node_1100,synth_cells,29009
+dmr_node_1100,timed_endpoints,66785
+dmr_node_1100,wire_length_um,466552
