@@ -549,7 +549,8 @@ same place. Its views are built by ``make GRADE=1100 handoff`` into
 ``build/dmr_node_1100/handoff/``, and its spare list is
 ``doc/spares_1100.tsv``, since its cells and net names are its own. An
 array runs every tile at one grade, so a link joins two tiles of the same
-grade. Figures of the grade are those of trial T9b.
+grade. Figures of the grade are those of run F10, whose layout is that of
+trial T9b.
 
 .. list-table::
    :header-rows: 1
@@ -557,7 +558,7 @@ grade. Figures of the grade are those of trial T9b.
 
    * - figure
      - ``dmr_node`` (run F9)
-     - ``dmr_node_1100`` (trial T9b)
+     - ``dmr_node_1100`` (run F10)
    * - ``clk`` period in ``func``
      - 1000 ps
      - 909 ps
