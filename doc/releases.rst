@@ -2,8 +2,8 @@
 Releases
 ==========
 
-Each release is named by the commit that was signed off. The tags ``v1.0``,
-``v1.1``, ``v1.2`` and ``v1.3`` exist only in the repository where they were made, so a clone
+Each release is named by the commit that was signed off. The tags ``v1.0``
+to ``v2.1`` exist only in the repository where they were made, so a clone
 takes the commits from this table. Every release stays buildable from its commit
 with ``make signoff``. From release 2.0 the locked bench is 2.0's, so the lock
 check of an earlier commit compares that commit's bench with 2.0's and
@@ -80,3 +80,24 @@ differs.
        sixteen planted faults caught, every own check and the ECO with no
        patch passed, the clock spread pending as an own item; recorded by
        run F9
+   * - 2.1
+     - 6e10b72
+     - A second speed grade of release 2.0, level ``dmr_node_1100`` at a
+       ``clk`` period of 909 ps, with the same RTL, bench, floorplan,
+       pins, power grid, spare groups and clock structure. The mesh
+       budgets are 55% of the period (500 ps), the processor, reset and
+       scan ports keep 400 ps. The grade is built by the same scripts with
+       ``make GRADE=1100`` into a folder of its own, with one setting of
+       its own (electrical repair in the hold rounds), and ``make
+       signoff`` signs off both grades. The 1.0 GHz layout is byte for
+       byte release 2.0's. The grade closes at +26.3 ps of setup and
+       +4.2 ps of hold, with 268.75 nJ on the workload against 269.1 nJ;
+       its abstract and pin order equal the 1.0 GHz grade's. The seam
+       report derives the budgets' overlap from the constraints, and the
+       held routing of each repair stage is a script of its own. The
+       clock spread stays pending for both grades.
+     - run R8, ``make signoff SIGNOFF_FLAGS=--release``: SIGNOFF PASS
+       for ``dmr_node`` and ``dmr_node_1100``, every planted fault
+       caught, every own check and the ECO with no patch passed on both;
+       recorded by run F10
+

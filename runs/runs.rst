@@ -339,3 +339,24 @@ cell area without the SRAMs. Each run has a record beside this table.
      - 0
      - 7,326
      - ``t9_grade_trials.rst``
+   * - F10
+     - 6e10b72
+     - release 2.1 candidate from a clean checkout of 5687124, recorded, both grades: SIGNOFF PASS for each, every own check and the ECO with no patch passed; 1.0 GHz layout byte for byte release 2.0's, the grade's that of T9b (figures of the grade)
+     - +26.3
+     - 0
+     - +4.2
+     - 11 edges over by one track
+     - 0
+     - 7,326
+     - ``f10_release_candidate.rst``
+   * - R8
+     - 6e10b72
+     - release 2.1 from a clean checkout at the release bars, both grades (figures of the grade)
+     - +26.3
+     - 0
+     - +4.2
+     - 11 edges over by one track
+     - 0
+     - 7,326
+     - ``r8_release.rst``
+

@@ -12,31 +12,34 @@ grades from one RTL: `dmr_node` at 1.0 GHz and `dmr_node_1100` at 1.1 GHz
 <img src="doc/images/routed_2.0.png" width="300" alt="routed layout of release 2.0"> <img src="doc/images/routed_2.1_1100.png" width="300" alt="routed layout of the 1.1 GHz grade">
 
 The pictures show the routed designs of release 2.0 (left) and of the
-1.1 GHz grade (right, trial T9b), each the flow's layout picture scaled to
+1.1 GHz grade (right, release 2.1), each the flow's layout picture scaled to
 600 pixels; `doc/images/spares_2.0.png` marks every spare group on the
 first. Release 2.0 closes at +39.3 ps of setup at SS and +4.2 ps of hold
-at FF in both modes (runs F9 and R7). The 1.1 GHz grade closes at 909 ps
-with +26.3 ps of setup and +4.2 ps of hold, 268.75 nJ on the workload
-against 269.1 nJ, and every target of the loaded view but the clock
-spread's largest figure (trial T9b).
+at FF in both modes (runs F9 and R7). The 1.1 GHz grade of release 2.1 closes
+at 909 ps with +26.3 ps of setup and +4.2 ps of hold, 268.75 nJ on the
+workload against 269.1 nJ, and every target of the loaded view but the
+clock spread's largest figure (runs F10 and R8).
 
 ## Status
 
-**Release 2.1, the 1.1 GHz grade of release 2.0, is in progress.** Its
-layout (trial T9b, commit 5687124) passes every sign-off check but the
-record, which needs the recording run, and every own check, the abstract
-compare with the 1.0 GHz grade and the ECO with no patch included. It is
-not signed off until the recording and release runs of both grades pass
-(`runs/t9_grade_trials.rst`). The grade has the same RTL, bench, model,
-floorplan, pins, power grid, spare groups and clock structure as release
-2.0, and is built by the same scripts with `make GRADE=1100`. Its one
+**Release 2.1 is commit 6e10b72, signed off by run R8 (SIGNOFF PASS at
+the release bars for both `dmr_node` and `dmr_node_1100`, every planted
+fault caught, every own check passed on both layouts) and recorded by run
+F10.** It adds the 1.1 GHz grade of release 2.0: the same RTL, bench,
+model, floorplan, pins, power grid, spare groups and clock structure,
+closed at 909 ps by the same scripts with `make GRADE=1100`. Its one
 setting of its own repairs slew, capacitance and fanout in the hold
-rounds after routing (`flow/grade_1100.tcl`). The bench, gate simulation
-and mutants run at 1.0 ns for both grades, and only the grade's power
-workload runs at its clock: the bench's ring tests plan their APB
-accesses from a fixed ratio of ten `clk` cycles per `pclk` cycle, and
-`test=ring_window` fails one cycle off its plan at 910 ps (specification,
-section Speed grades).
+rounds after routing (`flow/grade_1100.tcl`). Its abstract and pin order
+equal the 1.0 GHz grade's, so either tile drops into the same place. The
+1.0 GHz layout at this commit is byte for byte release 2.0's. The bench,
+gate simulation and mutants run at 1.0 ns for both grades, and only the
+grade's power workload runs at its clock: the bench's ring tests plan
+their APB accesses from a fixed ratio of ten `clk` cycles per `pclk`
+cycle, and `test=ring_window` fails one cycle off its plan at 910 ps
+(specification, section Speed grades). Figures of the grade in the tables
+below are those of run F10, equal to trial T9b's. Run records:
+`runs/t9_grade_trials.rst`, `runs/f10_release_candidate.rst` and
+`runs/r8_release.rst`.
 
 **Release 2.0 is commit 8584cc6, signed off by run R7 (SIGNOFF PASS at the
 release bars, sixteen planted faults caught, every own check passed) and
@@ -82,7 +85,7 @@ that commit's bench with 2.0's and differs. The tags `v1.0` to `v1.3`
 exist only in the repository where they were made, so `doc/releases.rst`
 names each release by commit.
 
-| target | limit | release 2.0 (runs F9, R7) | 1.1 GHz grade (trial T9b) | release 1.3, ECO (runs F8, R6) |
+| target | limit | release 2.0 (runs F9, R7) | 1.1 GHz grade, release 2.1 (runs F10, R8) | release 1.3, ECO (runs F8, R6) |
 |---|---|---|---|---|
 | clock | 1.0 ns at SS 0.63 V 100 C | setup slack +39.3 ps (`func`, SS), hold +4.2 ps (FF, both modes) | 0.909 ns: +26.3 ps, +4.2 ps | +35.6 ps, +8.5 ps |
 | insertion delay, skew | at most 350 ps, 80 ps | 306.8 ps, 52.0 ps (own check); sign-off 250.35 ps, 34.49 ps | 292.1 ps, 48.6 ps (own check); sign-off 234.97 ps, 24.04 ps | 308.7 ps, 50.7 ps; 247.9 ps, 31.3 ps |
@@ -107,7 +110,7 @@ names each release by commit.
 With a minimum-width wire of the array on every reserved track (the loaded
 view, `make array_wire_report`; release 1.0 in run L1, 1.1 in run F6, 1.2
 in runs F7 and F8, 1.3 in runs F8 and R6, 2.0 in runs F9 and R7, the
-1.1 GHz grade in trial T9b, timed at 909 ps):
+1.1 GHz grade in runs F10 and R8, timed at 909 ps):
 
 | target | limit | release 1.0 | release 1.1 | release 1.2 | release 1.3 | release 2.0  | 1.1 GHz grade |
 |---|---|---|---|---|---|---|---|
@@ -130,8 +133,6 @@ loaded view but the clock spread.
 
 What remains open or weak:
 
-- Release 2.1 is not recorded or released yet: the recording run and the
-  release run of both grades from a clean checkout are still to come.
 - The grade's energy on the workload, 268.75 nJ, is 0.35 nJ under its
   bound of 269.1 nJ. Most of it is the SRAMs' power from their Liberty
   (51.2 of 69.52 mW), an estimate of the abstract model, and the run at
