@@ -13,11 +13,21 @@ GATESYN = gatesyn
 SYNTH_DIR ?= $(BUILD)/synth
 SYNTH_NETLIST = $(SYNTH_DIR)/dmr_node.v
 
+ifeq ($(DERIVATIVE),)
 $(SYNTH_NETLIST): $(call content_stamp,synth,tools/synth.tcl $(RTL_FILES) constraints/func.sdc constraints/common.sdc)
 	mkdir -p $(SYNTH_DIR)
 	$(GATESYN) tools/synth.tcl $(SYNTH_DIR) $(WH_DEPTH) $(RTL_FILES) > $(SYNTH_DIR)/synth.log 2>&1 \
 	  || { tail -n 30 $(SYNTH_DIR)/synth.log; exit 1; }
 	grep -E '\[FLOW-04[0-2]\]' $(SYNTH_DIR)/synth.log
+else
+# A derivative takes dmr_node's netlist, which the 1.0 GHz build makes and
+# keeps up to date by its own content stamp.
+.PHONY: synth_of_dmr_node
+synth_of_dmr_node:
+	$(MAKE) --no-print-directory synth DERIVATIVE=
+$(SYNTH_NETLIST): synth_of_dmr_node
+	test -f $@
+endif
 
 .PHONY: synth
 synth: $(SYNTH_NETLIST)
