@@ -2,12 +2,31 @@ SHELL = /bin/bash
 .DELETE_ON_ERROR:
 .DEFAULT_GOAL = place
 
-# speed grade
+# speed grade and derivative
 # The grade sets the clk period, which reaches every script through the
 # environment, and the build folder. The 1.0 GHz grade builds into build/.
+# The compact derivative is a level of its own at 1.0 GHz, selected by its
+# own parameter: it takes dmr_node's synthesized netlist and the outline
+# settings of flow/compact.tcl, and builds into build/dmr_node_compact.
 GRADES = 1000 1100
 GRADE ?= 1000
-ifeq ($(GRADE),1000)
+DERIVATIVES = compact
+DERIVATIVE ?=
+ifneq ($(DERIVATIVE),)
+ifneq ($(filter-out $(DERIVATIVES),$(DERIVATIVE)),)
+$(error DERIVATIVE is empty or one of $(DERIVATIVES))
+endif
+ifneq ($(GRADE),1000)
+$(error the $(DERIVATIVE) derivative is built at the 1.0 GHz grade only)
+endif
+LEVEL = dmr_node_$(DERIVATIVE)
+BUILD = build/dmr_node_$(DERIVATIVE)
+CLK_PERIOD_PS = 1000
+SYNTH_DIR = build/synth
+DERIVATIVE_SETTINGS = flow/$(DERIVATIVE).tcl
+RELEASED_GDS_LAYERS = doc/gds_layers_2.2_$(DERIVATIVE).tsv
+PIN_ORDER = doc/pin_order_$(DERIVATIVE).tsv
+else ifeq ($(GRADE),1000)
 LEVEL = dmr_node
 BUILD = build
 CLK_PERIOD_PS = 1000
@@ -86,21 +105,24 @@ own_checks: gds
 	done; \
 	exit $$status
 
-# full sign-off from a clean checkout: each grade's layout, its views, the
+# full sign-off from a clean checkout: each level's layout, its views, the
 # command and the own checks, then the ECO flow with no patch on the routed
 # database. Every step runs even after one fails, and the last line fails if
 # any did. Each step has a line of its own, so that make -n runs the
-# sub-makes as dry runs and never starts the sign-off command.
+# sub-makes as dry runs and never starts the sign-off command. The shared
+# netlist is made first, so that the layouts side by side only read it.
 SIGNOFF_FAILED = $(BUILD)/signoff_failed.txt
-GRADES_FAILED = build/signoff_grades_failed.txt
+LEVELS_FAILED = build/signoff_levels_failed.txt
 .PHONY: signoff signoff_grade
 signoff:
 	mkdir -p build
-	rm -f $(GRADES_FAILED)
-	$(MAKE) --no-print-directory -j2 layouts || true
-	$(MAKE) --no-print-directory signoff_grade GRADE=1000 || echo 1000 >> $(GRADES_FAILED)
-	$(MAKE) --no-print-directory signoff_grade GRADE=1100 || echo 1100 >> $(GRADES_FAILED)
-	if [ -s $(GRADES_FAILED) ]; then echo "signoff: failed grades: $$(tr '\n' ' ' < $(GRADES_FAILED))"; exit 1; fi
+	rm -f $(LEVELS_FAILED)
+	$(MAKE) --no-print-directory synth || true
+	$(MAKE) --no-print-directory -j3 layouts || true
+	$(MAKE) --no-print-directory signoff_grade GRADE=1000 || echo dmr_node >> $(LEVELS_FAILED)
+	$(MAKE) --no-print-directory signoff_grade GRADE=1100 || echo dmr_node_1100 >> $(LEVELS_FAILED)
+	$(MAKE) --no-print-directory signoff_grade DERIVATIVE=compact || echo dmr_node_compact >> $(LEVELS_FAILED)
+	if [ -s $(LEVELS_FAILED) ]; then echo "signoff: failed levels: $$(tr '\n' ' ' < $(LEVELS_FAILED))"; exit 1; fi
 
 signoff_grade: gds
 	rm -f $(SIGNOFF_FAILED)
@@ -110,9 +132,11 @@ signoff_grade: gds
 	$(MAKE) --no-print-directory eco_checks ECO_PATCHES= ECO_UNTAPPED= || echo eco_checks >> $(SIGNOFF_FAILED)
 	if [ -s $(SIGNOFF_FAILED) ]; then echo "signoff $(LEVEL): failed steps: $$(tr '\n' ' ' < $(SIGNOFF_FAILED))"; exit 1; fi
 
-# both grades' layouts side by side, each at the flow's own thread count
-# A grade whose layout fails is built again, and fails, in its sign-off step.
-.PHONY: layouts $(addprefix layout_,$(GRADES))
-layouts: $(addprefix layout_,$(GRADES))
+# the three levels' layouts side by side, each at the flow's own thread count
+# A level whose layout fails is built again, and fails, in its sign-off step.
+.PHONY: layouts $(addprefix layout_,$(GRADES) $(DERIVATIVES))
+layouts: $(addprefix layout_,$(GRADES) $(DERIVATIVES))
 $(addprefix layout_,$(GRADES)): layout_%:
 	$(MAKE) --no-print-directory gds GRADE=$*
+$(addprefix layout_,$(DERIVATIVES)): layout_%:
+	$(MAKE) --no-print-directory gds DERIVATIVE=$*

@@ -3,9 +3,12 @@ PNR_DIR ?= $(BUILD)/pnr
 PNR_THREADS ?= 12
 # a grade's own closure settings, none at 1.0 GHz
 GRADE_SETTINGS = $(wildcard flow/grade_$(GRADE).tcl)
-PNR_SCRIPTS = flow/settings.tcl flow/procs.tcl $(GRADE_SETTINGS)
+# a derivative's outline settings, none for the two grades
+DERIVATIVE_SETTINGS ?=
+FLOORPLAN_SETTINGS = $(addprefix --settings ,flow/settings.tcl $(DERIVATIVE_SETTINGS))
+PNR_SCRIPTS = flow/settings.tcl flow/procs.tcl $(GRADE_SETTINGS) $(DERIVATIVE_SETTINGS)
 PNR_ENV = SYNTH_NETLIST=$(SYNTH_NETLIST) FUNC_SDC=constraints/func.sdc PNR_DIR=$(PNR_DIR) PNR_THREADS=$(PNR_THREADS) \
-  GRADE_SETTINGS=$(GRADE_SETTINGS) \
+  GRADE_SETTINGS=$(GRADE_SETTINGS) DERIVATIVE_SETTINGS=$(DERIVATIVE_SETTINGS) \
   FINISH_START=$(HOLD_LAST) $(PNR_HOOKS)
 
 # Each stage reads the checkpoint before it and writes its own .odb and .def.
@@ -94,7 +97,7 @@ global_place: $(PNR_DIR)/6_global_place.odb
 place: $(PNR_DIR)/8_detail_place.odb $(PNR_DIR)/8_detail_place.png
 
 floorplan_check: $(PNR_DIR)/8_detail_place.odb scripts/check_floorplan.py
-	python3 scripts/check_floorplan.py $(PNR_DIR)/8_detail_place.def
+	python3 scripts/check_floorplan.py $(PNR_DIR)/8_detail_place.def $(FLOORPLAN_SETTINGS)
 
 $(PNR_DIR)/8_detail_place.png: $(PNR_DIR)/8_detail_place.odb scripts/layout_picture.tcl
 	PICTURE_DEF=$(PNR_DIR)/8_detail_place.def PICTURE_PNG=$@ $(LAYOUT_PICTURE) scripts/layout_picture.tcl

@@ -12,7 +12,7 @@ HANDOFF_VIEWS = $(HANDOFF_BASE).gds $(HANDOFF_BASE).lef $(HANDOFF_BASE).v $(HAND
   $(HANDOFF_BASE).spef $(HANDOFF_SDC_FILES) $(HANDOFF_LIB_FILES) $(HANDOFF_DIR)/pin_order.tsv \
   $(HANDOFF_DIR)/spares.tsv
 ROUTED_DEF_SCRIPTS = flow/routed_def.py flow/settings.tcl
-PIN_ORDER = doc/pin_order.tsv
+PIN_ORDER ?= doc/pin_order.tsv
 ABSTRACT_LEF ?= $(HANDOFF_BASE).lef
 
 define run_view

@@ -120,3 +120,11 @@ set spare_search_um 12.0
 if {[info exists ::env(GRADE_SETTINGS)] && $::env(GRADE_SETTINGS) ne ""} {
   source $::env(GRADE_SETTINGS)
 }
+
+# derivative
+# A derivative names a file that sets its own outline: the die side, the
+# utilization target, the bands, the channels and the spare pitch. Every
+# default here reproduces release 2.0's layout.
+if {[info exists ::env(DERIVATIVE_SETTINGS)] && $::env(DERIVATIVE_SETTINGS) ne ""} {
+  source $::env(DERIVATIVE_SETTINGS)
+}

@@ -426,6 +426,20 @@ def check_macros(design, lef, settings, checker):
                    faults[0] if faults else "8 banks")
 
 
+def check_outline(design, settings, checker):
+    units = design["units"]
+    x1, y1, x2, y2 = design["die"]
+    width = (x2 - x1) / units
+    height = (y2 - y1) / units
+    side = float(settings["die_side_frozen"])
+    step = float(settings["side_step"])
+    steps = side / step
+    checker.result("square outline of the settings' side, a multiple of %.2f um" % step,
+                   x1 == 0 and y1 == 0 and abs(width - side) < 1e-6 and abs(height - side) < 1e-6
+                   and abs(steps - round(steps)) < 1e-6,
+                   "%.2f x %.2f um against %.2f um (%.2f steps)" % (width, height, side, steps))
+
+
 def check_utilization(design, lef, settings, checker):
     units = design["units"]
     area = 0.0
@@ -574,10 +588,14 @@ def check_layers(design, settings, checker):
 def main():
     parser = argparse.ArgumentParser(description=__doc__)
     parser.add_argument("def_file")
-    parser.add_argument("--settings", default="flow/settings.tcl")
+    parser.add_argument("--settings", action="append",
+                        help="settings file, given again for each file that overrides the ones before it "
+                             "(default flow/settings.tcl)")
     arguments = parser.parse_args()
 
-    settings = read_settings(arguments.settings)
+    settings = {}
+    for path in arguments.settings or ["flow/settings.tcl"]:
+        settings.update(read_settings(path))
     platform = os.path.join(os.environ["FLOW_HOME"], "platforms", "asap7", "lef")
     lef_files = glob.glob(os.path.join(platform, "asap7sc7p5t_28_*_1x_220121a.lef"))
     lef_files.append(os.path.join(platform, settings["sram_master"] + ".lef"))
@@ -586,6 +604,7 @@ def main():
     design = read_def(arguments.def_file)
 
     checker = Checker()
+    check_outline(design, settings, checker)
     check_utilization(design, lef, settings, checker)
     check_macros(design, lef, settings, checker)
     check_pins(design, settings, tech, checker)

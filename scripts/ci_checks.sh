@@ -30,6 +30,8 @@ step equivalence make equiv_place
 step early make early
 step floorplan make floorplan_check
 step early_1100 make early_synth GRADE=1100
+step floorplan_compact make floorplan_check DERIVATIVE=compact PNR_THREADS="$threads"
+step early_compact make early DERIVATIVE=compact PNR_THREADS="$threads"
 step mutant_proofs make mutant_proofs
 
 echo "failed steps: ${failures[*]:-none}"
