@@ -58,7 +58,7 @@ global_route -congestion_report_file $pnr_dir/11_global_route_congestion.rpt -ve
 estimate_parasitics -global_routing
 report_corners
 repair_design
-repair_timing -setup -setup_margin 5
+repair_timing -setup -setup_margin $global_route_setup_margin
 repair_timing -hold -hold_margin $routed_hold_margin -hold_missed_only
 apply_padding
 detailed_placement

@@ -139,14 +139,20 @@ if {$kind eq "routed"} {
   # a cycle, which the loaded view puts at 18 ps at most behind the shields.
   # Hold is only kept from what resizing takes away.
   repair_timing -setup -setup_margin $array_setup_margin
+  if {$array_vt_repair} {
+    repair_timing -setup -setup_margin $array_setup_margin -sequence vt_swap
+  }
   repair_timing -hold -hold_margin -0.5
 } else {
   if {$routed_electrical_repair} {
-    repair_design
+    repair_design {*}$routed_electrical_options
   }
   # Each round also mends setup at the array corner where the wires of the
   # round before moved it.
   repair_timing -setup -setup_margin $array_setup_margin
+  if {$array_vt_repair} {
+    repair_timing -setup -setup_margin $array_setup_margin -sequence vt_swap
+  }
   repair_timing -hold -hold_margin $routed_hold_margin -hold_missed_only
 }
 

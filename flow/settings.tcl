@@ -74,6 +74,10 @@ set scan_buffer BUFx4_ASAP7_75t_R
 # placement
 set place_density 0.62
 set utilization_tolerance 0.04
+# setup slack that the repairs after the tree and on the global routes aim
+# for, in ps, ahead of the wires still to come
+set placement_setup_margin 10
+set global_route_setup_margin 5
 
 # repairs after routing
 # Hold is repaired only at ends that miss this margin, at the bare fast
@@ -87,6 +91,12 @@ set array_setup_margin 20.0
 # extracted wires. The array repair times its new nets on estimated wires,
 # and their held routing can run long enough to break the slew limit.
 set routed_electrical_repair 0
+# options of that repair, such as a slew margin
+set routed_electrical_options {}
+# The array and hold repairs can end with a repair at the array corner that
+# only swaps threshold voltages. It changes no pin shape, so no wire moves
+# after it.
+set array_vt_repair 0
 
 # spare cells
 # Groups stand on the points of a square grid whose two indices sum to an

@@ -192,6 +192,18 @@ def main():
                 return False
         return True
 
+    # A tie's landing on the strap must lie within the strap's run: a landing
+    # that reaches past the strap's end leaves a notched shape on the strap's
+    # layer, which the rules forbid (Rect Only).
+    reach = {}
+    for layer, (via, strap_layer) in VIAS.items():
+        rects = [rect for name, rect in via_shapes.get(via, []) if name == strap_layer]
+        if not rects:
+            raise Unreadable("no %s shape in via %s" % (strap_layer, via))
+        strap_horizontal = directions[strap_layer] == "HORIZONTAL"
+        reach[layer] = max(round(abs(value) * 1000) for rect in rects
+                           for value in ((rect[0], rect[2]) if strap_horizontal else (rect[1], rect[3])))
+
     shields = defaultdict(list)
     vias = defaultdict(list)
     dropped = 0
@@ -201,7 +213,7 @@ def main():
         ties = defaultdict(list)
         crossed = False
         for net, low, high, position, width in strap_sets[layer]:
-            if not low <= centre <= high:
+            if not low + reach[layer] <= centre <= high - reach[layer]:
                 continue
             x, y = (position, centre) if directions[layer] == "HORIZONTAL" else (centre, position)
             if a + CUT_CLEARANCE <= position <= b - CUT_CLEARANCE:

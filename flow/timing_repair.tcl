@@ -14,7 +14,7 @@ buffer_ports -inputs -outputs -buffer_cell BUFx4f_ASAP7_75t_R
 estimate_parasitics -placement
 report_corners
 repair_design
-repair_timing -setup -setup_margin 10
+repair_timing -setup -setup_margin $placement_setup_margin
 # Hold is repaired only where it misses, since padding the ends that meet
 # it narrowly cost over 700 buffers here, most of which the routed repairs
 # showed to be needless.
