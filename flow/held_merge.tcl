@@ -54,10 +54,15 @@ if {$violations > 0} {
   set retry {}
   set areas {}
   set dbu [$block getDbUnitsPerMicron]
+  # nets with wire this far from a violation, in um, are routed again too
+  set margin 1.0
+  if {[info exists ::env(HELD_AREA_MARGIN)]} {
+    set margin $::env(HELD_AREA_MARGIN)
+  }
   foreach {line x1 y1 x2 y2} [regexp -all -inline -line \
       {^\s*bbox = \(([-0-9.]+), ([-0-9.]+)\) - \(([-0-9.]+), ([-0-9.]+)\)} $report] {
-    lappend areas [list [expr {round(($x1 - 1.0) * $dbu)}] [expr {round(($y1 - 1.0) * $dbu)}] \
-      [expr {round(($x2 + 1.0) * $dbu)}] [expr {round(($y2 + 1.0) * $dbu)}]]
+    lappend areas [list [expr {round(($x1 - $margin) * $dbu)}] [expr {round(($y1 - $margin) * $dbu)}] \
+      [expr {round(($x2 + $margin) * $dbu)}] [expr {round(($y2 + $margin) * $dbu)}]]
   }
   foreach {line names} [regexp -all -inline -line {^\s*srcs: (.*)$} $report] {
     foreach source $names {
@@ -87,8 +92,9 @@ if {$violations > 0} {
   } else {
     # The next pass starts from this wiring, with the nets beside the
     # violations unwired, and routes those alone. Every other net with wire
-    # within 1 um of a violation, but for clock nets above the leaf level, is
-    # routed again with them to give the router room.
+    # within the area margin of a violation (1 um, more in late passes), but
+    # for clock nets above the leaf level, is routed again with them to give
+    # the router room.
     set handle [open $::env(HELD_RETRY).txt w]
     foreach name [dict keys $retry] {
       odb::dbWire_destroy [[$block findNet $name] getWire]

@@ -21,8 +21,11 @@ rm -f $dir/${stage}_routed_*.txt
 base=${stage}_edit
 changed=$dir/${stage}_changed.txt
 cells=$dir/${stage}_changed_cells.txt
-last_pass=6
+# The number of passes is a setting. Passes after the fifth give the router
+# a wider area round each violation, a micrometre more each time.
+last_pass=$(printf 'source flow/settings.tcl\nputs $held_route_passes\n' | tclsh) || exit 1
 for pass in $(seq 1 $last_pass); do
+  margin=$(( pass > 5 ? pass - 4 : 1 ))
   routed=$dir/${stage}_routed_$pass.txt
   HELD_DB=$dir/$base.odb HELD_CHANGED=$changed HELD_CELLS=$cells HELD_ROUTED=$routed HELD_DEF=$dir/${stage}_route.def \
     $PNR flow/held_route.tcl > $dir/${stage}_route_$pass.log 2>&1 || { tail -n 40 $dir/${stage}_route_$pass.log; exit 1; }
@@ -33,7 +36,7 @@ for pass in $(seq 1 $last_pass); do
     retry=$dir/${stage}_retry_$pass
   fi
   status=0
-  HELD_STAGE=$stage HELD_BASE=$base HELD_CHANGED=$routed HELD_WIRES=$dir/${stage}_wires.tcl HELD_RETRY=$retry \
+  HELD_STAGE=$stage HELD_BASE=$base HELD_CHANGED=$routed HELD_WIRES=$dir/${stage}_wires.tcl HELD_RETRY=$retry HELD_AREA_MARGIN=$margin \
     HELD_WIRING_HOOK=$ECO_WIRING_HOOK $PNR flow/held_merge.tcl > $dir/$stage.log 2>&1 || status=$?
   if [ $status -eq 0 ]; then
     exit 0

@@ -97,6 +97,10 @@ set routed_electrical_options {}
 # only swaps threshold voltages. It changes no pin shape, so no wire moves
 # after it.
 set array_vt_repair 0
+# Each repair's new nets are routed with every other wire held, in passes
+# that route the nets beside any rule violation again. The last pass mends
+# in place, where the router may rework any wire, the clock's too.
+set held_route_passes 6
 
 # spare cells
 # Groups stand on the points of a square grid whose two indices sum to an
