@@ -139,9 +139,6 @@ if {$kind eq "routed"} {
   # a cycle, which the loaded view puts at 18 ps at most behind the shields.
   # Hold is only kept from what resizing takes away.
   repair_timing -setup -setup_margin $array_setup_margin
-  if {$array_vt_repair} {
-    repair_timing -setup -setup_margin $array_setup_margin -sequence vt_swap
-  }
   repair_timing -hold -hold_margin -0.5
 } else {
   if {$routed_electrical_repair} {
@@ -150,9 +147,6 @@ if {$kind eq "routed"} {
   # Each round also mends setup at the array corner where the wires of the
   # round before moved it.
   repair_timing -setup -setup_margin $array_setup_margin
-  if {$array_vt_repair} {
-    repair_timing -setup -setup_margin $array_setup_margin -sequence vt_swap
-  }
   repair_timing -hold -hold_margin $routed_hold_margin -hold_missed_only
 }
 
@@ -245,6 +239,21 @@ if {$kind eq "hold"} {
 apply_padding
 set locked [lock_standing $cells_before]
 detailed_placement
+# Where a moved cell came to abut a locked padded cell, both cells are freed
+# and the placement legalized again.
+for {set round 1} {$round <= 3} {incr round} {
+  set short [padding_shortfalls]
+  if {[llength $short] == 0} {
+    break
+  }
+  puts "$stage: padding short beside [llength $short] cells, round $round; legalized again with them free"
+  foreach inst $short {
+    if {[$inst getPlacementStatus] eq "LOCKED" && [lsearch -exact $locked $inst] >= 0} {
+      $inst setPlacementStatus PLACED
+    }
+  }
+  detailed_placement
+}
 unlock $locked
 set buffers_added [expr {[llength [get_cells -quiet hold*]] - $buffers_before}]
 puts "$stage: $buffers_added hold buffers added"

@@ -165,3 +165,41 @@ proc record_changes {cells_before nets_before changed_file} {
     $added $moved $resized $changed $clock_nets $unwired]
   return [list $added $moved $resized $changed $clock_nets]
 }
+
+# Cells on each side of which the padding is short: a padded cell and its
+# neighbour in the row, closer than the padding of both allows. The
+# legalizer keeps only the padding of the cells that it moves, so a moved
+# cell can come to abut a locked padded one.
+proc padding_shortfalls {} {
+  set padded {}
+  foreach name [padded_masters] {
+    dict set padded $name 1
+  }
+  set block [ord::get_db_block]
+  set site [[[lindex [$block getRows] 0] getSite] getWidth]
+  set rows {}
+  foreach inst [$block getInsts] {
+    set master [$inst getMaster]
+    if {[$master getType] ne "CORE" || [$inst getPlacementStatus] eq "NONE"} {
+      continue
+    }
+    set box [$inst getBBox]
+    dict lappend rows [$box yMin] [list [$box xMin] [$box xMax] [dict exists $padded [$master getName]] $inst]
+  }
+  set short {}
+  dict for {y cells} $rows {
+    set cells [lsort -integer -index 0 $cells]
+    for {set index 1} {$index < [llength $cells]} {incr index} {
+      lassign [lindex $cells [expr {$index - 1}]] lx1 lx2 lpadded left
+      lassign [lindex $cells $index] x1 x2 padded_cell cell
+      if {!$lpadded && !$padded_cell} {
+        continue
+      }
+      set need [expr {$site * $::padding_sites * ($lpadded + $padded_cell)}]
+      if {$x1 - $lx2 < $need} {
+        lappend short $left $cell
+      }
+    }
+  }
+  return [lsort -unique $short]
+}

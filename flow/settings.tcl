@@ -93,10 +93,6 @@ set array_setup_margin 20.0
 set routed_electrical_repair 0
 # options of that repair, such as a slew margin
 set routed_electrical_options {}
-# The array and hold repairs can end with a repair at the array corner that
-# only swaps threshold voltages. It changes no pin shape, so no wire moves
-# after it.
-set array_vt_repair 0
 # Each repair's new nets are routed with every other wire held, in passes
 # that route the nets beside any rule violation again. The last pass mends
 # in place, where the router may rework any wire, the clock's too.
