@@ -146,7 +146,7 @@ if {$kind eq "routed"} {
   }
   # Each round also mends setup at the array corner where the wires of the
   # round before moved it.
-  repair_timing -setup -setup_margin $array_setup_margin
+  repair_timing -setup -setup_margin $array_setup_margin {*}$hold_round_setup_options
   repair_timing -hold -hold_margin $routed_hold_margin -hold_missed_only
 }
 

@@ -93,6 +93,9 @@ set array_setup_margin 20.0
 set routed_electrical_repair 0
 # options of that repair, such as a slew margin
 set routed_electrical_options {}
+# options of the hold rounds' setup repair at the array corner, such as
+# leaving out its buffering
+set hold_round_setup_options {}
 # Each repair's new nets are routed with every other wire held, in passes
 # that route the nets beside any rule violation again. The last pass mends
 # in place, where the router may rework any wire, the clock's too.
