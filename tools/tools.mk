@@ -70,7 +70,8 @@ equiv: $(EQUIV_NETLIST)
 
 # place and route
 PNR = laypnr -exit
-PNR_HOOK_FILES = tools/route_hook.tcl tools/clock_layer_hook.tcl tools/long_net_hook.tcl tools/eco_wiring_hook.tcl
+PNR_HOOK_FILES = tools/route_hook.tcl tools/clock_layer_hook.tcl tools/long_net_hook.tcl tools/eco_wiring_hook.tcl \
+  tools/open_nets_hook.tcl
 PNR_HOOKS = ROUTE_HOOK=tools/route_hook.tcl CLOCK_LAYER_HOOK=tools/clock_layer_hook.tcl \
   LONG_NET_HOOK=tools/long_net_hook.tcl \
   CTS_TOOL_OPTIONS='-max_skew 50 -max_slew 50'
@@ -111,3 +112,5 @@ $(MUTANT_PROOF_TARGETS): mutant_proof_%: tests/mutants/%.patch tests/mutants/%.s
 # an ECO patch mapped onto the spare cells' masters alone
 ECO_MAP = $(GATESYN) --top {top} --lib {lib} -o {out} {source}
 ECO_WIRING_HOOK = tools/eco_wiring_hook.tcl
+# open nets after a held-routing pass, for the next pass
+OPEN_NETS_HOOK = tools/open_nets_hook.tcl
