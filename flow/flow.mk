@@ -42,7 +42,7 @@ HELD_SCRIPTS = flow/held_repair.sh flow/repair.tcl flow/repair_procs.tcl flow/he
 define held_repair
 $(PNR_DIR)/$(1).odb: $(call content_stamp,$(1),$(HELD_SCRIPTS)) $(PNR_DIR)/$(3).odb $(4)
 	mkdir -p $(PNR_DIR)
-	$(PNR_ENV) PNR='$(PNR)' ECO_WIRING_HOOK=$(ECO_WIRING_HOOK) bash flow/held_repair.sh $(1) $(2) $(3)
+	$(PNR_ENV) PNR='$(PNR)' ECO_WIRING_HOOK=$(ECO_WIRING_HOOK) OPEN_NETS_HOOK=$(OPEN_NETS_HOOK) bash flow/held_repair.sh $(1) $(2) $(3)
 endef
 
 # Hold is repaired in rounds. Each round bounds the hold case on the loaded

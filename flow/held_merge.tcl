@@ -40,7 +40,17 @@ drt::check_drc -output_file $pnr_dir/${stage}_drc.rpt
 set handle [open $pnr_dir/${stage}_drc.rpt]
 set violations [regexp -all -line {^violation type} [read $handle]]
 close $handle
-if {$violations > 0} {
+# Where the settings ask for it, a net that the merged wiring leaves open is
+# routed again in the next pass, as the nets beside a violation are.
+set open_nets {}
+if {$held_retry_open_nets && [info exists ::env(HELD_RETRY)] && $::env(HELD_RETRY) ne ""} {
+  if {![info exists ::env(HELD_OPEN_HOOK)] || $::env(HELD_OPEN_HOOK) eq ""} {
+    stop_flow "HELD_OPEN_HOOK is not set"
+  }
+  source $::env(HELD_OPEN_HOOK)
+  set open_nets $::held_open_nets
+}
+if {$violations > 0 || [llength $open_nets] > 0} {
   # The nets beside a violation are routed again in the next pass, with the
   # listed nets, unless this was the last. Clock nets above the leaf level
   # stay as they are.
@@ -52,6 +62,12 @@ if {$violations > 0} {
   set report [read $handle]
   close $handle
   set retry {}
+  foreach name $open_nets {
+    set net [$block findNet $name]
+    if {$net ne "NULL" && ![$net isSpecial]} {
+      dict set retry $name 1
+    }
+  }
   set areas {}
   set dbu [$block getDbUnitsPerMicron]
   # nets with wire this far from a violation, in um, are routed again too

@@ -100,6 +100,9 @@ set hold_round_setup_options {}
 # that route the nets beside any rule violation again. The last pass mends
 # in place, where the router may rework any wire, the clock's too.
 set held_route_passes 6
+# whether a pass's open nets are routed again in the next pass, as the nets
+# beside a violation are
+set held_retry_open_nets 0
 
 # spare cells
 # Groups stand on the points of a square grid whose two indices sum to an
