@@ -36,7 +36,7 @@ for pass in $(seq 1 $last_pass); do
     retry=$dir/${stage}_retry_$pass
   fi
   status=0
-  HELD_STAGE=$stage HELD_BASE=$base HELD_CHANGED=$routed HELD_WIRES=$dir/${stage}_wires.tcl HELD_RETRY=$retry HELD_AREA_MARGIN=$margin HELD_OPEN_HOOK=$OPEN_NETS_HOOK \
+  HELD_STAGE=$stage HELD_BASE=$base HELD_CHANGED=$routed HELD_WIRES=$dir/${stage}_wires.tcl HELD_RETRY=$retry HELD_AREA_MARGIN=$margin HELD_OPEN_HOOK=${OPEN_NETS_HOOK:-} \
     HELD_WIRING_HOOK=$ECO_WIRING_HOOK $PNR flow/held_merge.tcl > $dir/$stage.log 2>&1 || status=$?
   if [ $status -eq 0 ]; then
     exit 0
