@@ -142,7 +142,16 @@ if {$kind eq "routed"} {
   repair_timing -hold -hold_margin -0.5
 } else {
   if {$routed_electrical_repair} {
+    # The scan enable tree's nets are constant in func, and the repair
+    # leaves such nets alone; with the setting, it sees them with scan_en
+    # free, and the case analysis is set again after it.
+    if {$routed_electrical_scan_enable} {
+      unset_case_analysis [get_ports scan_en]
+    }
     repair_design {*}$routed_electrical_options
+    if {$routed_electrical_scan_enable} {
+      set_case_analysis 0 [get_ports scan_en]
+    }
   }
   # Each round also mends setup at the array corner where the wires of the
   # round before moved it.

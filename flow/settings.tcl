@@ -93,6 +93,8 @@ set array_setup_margin 20.0
 set routed_electrical_repair 0
 # options of that repair, such as a slew margin
 set routed_electrical_options {}
+# whether that repair also covers the scan enable tree, with scan_en free
+set routed_electrical_scan_enable 0
 # options of the hold rounds' setup repair at the array corner, such as
 # leaving out its buffering
 set hold_round_setup_options {}
