@@ -9,7 +9,8 @@ D7), for the array's wiring over the tile (W1 to W5, V1 to V9), for the
 spare cells (P1 to P5, Q1 to Q7), for the metal-only change of release
 1.3 (E1 to E5), for the fourth term of its window (F1 to F8), for the
 all-layer revision of release 2.0 (H1 to H5), for the choices made in
-its flow (G1 to G9) and for the 1.1 GHz grade of release 2.1 (J1 to J8). Row K1 was found on the recorded layout of release
+its flow (G1 to G9), for the 1.1 GHz grade of release 2.1 (J1 to J8) and
+for the compact derivative of release 2.2 (N1 to N5). Row K1 was found on the recorded layout of release
 1.2, and row E6 by the bench on the patched RTL of release 1.3. Each fault
 they could show is listed with its severity, its fix, and the test or run
 that covers it. No requirement was eased.
@@ -1507,3 +1508,84 @@ mode ``shift``, APB and the latencies, none of which depend on the period.
      - the 1.0 GHz rebuild of run T9 at the default settings: GDS and DEF
        byte for byte those of release 2.0
 
+
+Review of the compact derivative
+================================
+
+Release 2.2 adds ``dmr_node_compact``, release 2.0's function in a square of
+at most 24,920 um² at 1.0 GHz. A reviewer who saw only the requirements and
+the plan worked the derivative through the spare grid, the floorplan check,
+the power target, the make parameter and the list of figures. The rows are
+the review's findings; what was done and the runs that cover each are this
+project's.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 5 30 8 33 24
+
+   * - id
+     - failing case
+     - severity
+     - what was done
+     - covered by
+   * - N1
+     - The spare grid takes floor(core / 20 um) steps and keeps the points
+       whose indices sum to an even number. 2.0's core of 163.67 um gives 8
+       steps and a group near every corner. The compact cores (150.88 um at
+       153.60 um, 154.71 um at 157.44 um) give 7 steps, so two corners get
+       no group, and a site stands 30.6 um (153.60) or 34.6 um (157.44) from
+       the nearest group centre, against 25 um.
+     - serious
+     - The spare pitch is a setting of the derivative, chosen so that the
+       core holds an even number of pitches: 18.0 um gives 8 steps and a
+       group on every corner at each side tried (specification, section
+       Compact derivative). 2.0's default stays 20 um.
+     - own check ``spare_report`` on the compact layouts (run T10:
+       every type within 22.38 um at 153.60 um, 23.19 um at 154.88 um,
+       23.73 um at 156.16 um and 24.81 um at 157.44 um)
+   * - N2
+     - The floorplan check holds utilization to 46% ± 4% from the flow's
+       settings. The compact is 53.4% (157.44) to 56.2% (153.60) at 2.0's
+       placement, so the check, and the planted fault that needs a clean copy
+       to pass, fail at every allowed side.
+     - serious
+     - The outline is set by the SoC's die goal. The derivative's side and
+       utilization target stand in its own settings file, and the floorplan
+       check reads them after the flow's settings, with a new item on the
+       square outline of the settings' side. Given 2.0's settings, the check
+       fails the compact placement on outline and utilization.
+     - CI steps ``floorplan_compact`` and ``early_compact``; the planted
+       fault ``array_pin_off_track`` of ``dmr_node_compact``, not yet run
+       (faults are planted at a release)
+   * - N3
+     - The power target (at most 64.08 mW) was in no configuration, so a
+       compact at 66 mW would still pass sign-off.
+     - moderate
+     - A goal on ``power_mw`` at most 64.08 in the derivative's sign-off
+       configuration.
+     - sign-off's goals of ``dmr_node_compact`` (trial T10a: 64.176 mW,
+       failed); the power figure of every later trial is compared with it
+       in run T10
+   * - N4
+     - Choosing the derivative through the speed grade's parameter runs the
+       grade's comparison with 2.0's abstract, which must fail on the new
+       outline and every moved pin, and copying the grade's configuration
+       carries its moved-pin fault and its rebuilt 2.0 pin order.
+     - moderate
+     - ``make DERIVATIVE=compact`` selects it, at the 1.0 GHz grade only.
+       Its own checks run the abstract check on its own LEF and no
+       comparison; its configuration rebuilds its own pin order and spare
+       list and plants only the faults of ``dmr_node``.
+     - ``make DERIVATIVE=compact handoff`` and own checks (trials T10a,
+       T10b and T10s: abstract check passed); the pin order and spare list
+       committed from trial T10s, which the rebuilt-view check of the
+       record run will compare
+   * - N5
+     - The plan kept every target of 2.0 and then listed insertion, skew,
+       SLVT, IR drop, the seam and the loaded view as reported "with no
+       limit".
+     - minor
+     - Those keep their limits and are reported against 2.0 beside them;
+       only cell area, hold buffers, instances, wire length and overflow at
+       global route have no limit.
+     - the trial record of run T10 and the README's table of targets

@@ -84,7 +84,9 @@ differs.
      - 6e10b72
      - A second speed grade of release 2.0, level ``dmr_node_1100`` at a
        ``clk`` period of 909 ps, with the same RTL, bench, floorplan,
-       pins, power grid, spare groups and clock structure. The mesh
+       pins, power grid, spare groups, and clock method with the tree
+       builder's settings; the tree is each layout's own (70 nets above
+       the leaf level against 109, run F10). The mesh
        budgets are 55% of the period (500 ps), the processor, reset and
        scan ports keep 400 ps. The grade is built by the same scripts with
        ``make GRADE=1100`` into a folder of its own, with one setting of

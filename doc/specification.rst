@@ -825,9 +825,13 @@ The node is built in two speed grades from one RTL: level ``dmr_node`` at
 1.0 GHz and level ``dmr_node_1100`` at 1.1 GHz, a ``clk`` period of 909 ps,
 for an array whose tiles and processors all run at that clock. Both grades
 share the floorplan, outline, macro and pin placement, power grid, spare
-groups, manufacturability rules and clock structure. The grade is
-synthesized, placed and routed again at its own period by the same scripts,
-so its cells, placement and net names are its own. ``make GRADE=1100``
+groups and manufacturability rules, and the clock's method with the tree
+builder's settings (section Clock tree). The grade is synthesized, placed
+and routed again at its own period by the same scripts, so its cells,
+placement and net names are its own, and so is its clock tree: built by the
+same method on its own placement, it has 70 nets above the leaf level
+against the 1.0 GHz grade's 109 and reaches the port registers about 12 ps
+earlier (run F10). ``make GRADE=1100``
 builds it into ``build/dmr_node_1100``.
 
 .. list-table::
@@ -921,6 +925,228 @@ ring tests measure the ratio of ``clk`` to ``pclk`` cycles once, ten at
 ``clk`` cycles, and ``test=ring_window`` misses its plan by one cycle
 (RING_BASE write at c-1, access in cycle 15006, planned for 15005), while
 the workload passes.
+
+Compact derivative
+==================
+
+Level ``dmr_node_compact`` is release 2.0's design in a smaller square for
+a cost-reduced SoC of the same array, closed at 1.0 GHz at the slow corner.
+Its locked limits equal those of ``dmr_node`` but for the die area, at
+most 24,920 um², 10% below 2.0's 27,689 um². ``make DERIVATIVE=compact``
+builds it into ``build/dmr_node_compact``. It keeps the RTL, bench, model,
+constraints, port names and budgets, scan chains, clock gates, the clock's
+method with the tree builder's settings, the power grid's pitches and via
+stacks, the manufacturability rules, the reserved tracks, the pin layers,
+the order of pins along each edge, the spare group's content, the repair
+stages and the loaded view's method. It takes ``dmr_node``'s synthesized
+netlist: no trial showed a reason to synthesize it apart (section Closing
+the derivative below).
+
+Every value that it changes is a named setting of the layout scripts whose
+default reproduces release 2.0's layout, set in the derivative's own
+settings file:
+
+.. list-table::
+   :header-rows: 1
+   :widths: 40 30 30
+
+   * - setting
+     - ``dmr_node`` (default)
+     - ``dmr_node_compact``
+   * - die side (``die_side_frozen``)
+     - 166.40 um
+     - 157.44 um
+   * - utilization target (``target_utilization``)
+     - 46%
+     - 51.0%
+   * - edge band (``edge_band``)
+     - 12.0 um
+     - 11.0 um
+   * - pair channel (``pair_channel``)
+     - 11.0 um
+     - 10.0 um
+   * - spare grid pitch (``spare_pitch``)
+     - 20.0 um
+     - 18.0 um
+   * - setup margin of the repair after the tree
+       (``placement_setup_margin``)
+     - 10 ps
+     - 25 ps
+   * - setup margin of the repair on the global routes
+       (``global_route_setup_margin``)
+     - 5 ps
+     - 20 ps
+   * - slew, capacitance and fanout repair in the hold rounds
+       (``routed_electrical_repair``, ``routed_electrical_options``)
+     - off
+     - on, with a 10% slew margin and on port nets under case analysis
+   * - held-routing passes of each repair after the shields
+       (``held_route_passes``)
+     - 6
+     - 12
+   * - open nets of a held-routing pass routed again
+       (``held_retry_open_nets``)
+     - no
+     - yes
+
+Outline
+-------
+
+The SoC's die goal, not the 46% of section Floorplan, sets the outline.
+The side stays a multiple of 1.28 um, so that the reserved tracks and the
+M8 and M9 pitch line up across abutted tiles, and 157.44 um (24,787 um²)
+is the largest such side within the goal. By the formula of section
+Outline, with the 12,191 um² of cells, scan allowance and macros at
+synthesis, 157.44 um is 50.9% and 153.60 um 53.6%; at 2.0's placement
+(12,801 um² with taps) they are 53.4% and 56.2%. The utilization target
+of the derivative is the one its side gives: 51.0% at 157.44 um (the
+formula's 50.9% rounded up, since 50.9% rounds up to 158.72 um), and in
+the trials 53.6% at 153.60 um, 52.7% at 154.88 um and 51.8% at
+156.16 um. At 157.44 um the placed design is 53.4% of the core. The floorplan check reads the side and the
+target from the derivative's settings and holds the placed design to a
+square of that side and to the target ± 4%.
+
+Sides were tried from 153.60 um upwards in steps of 1.28 um (run record
+T10). The first side at which every target of the trials closed is
+157.44 um, the largest within the goal, and the settings file holds it:
+at 153.60 um the trials missed power (64.18 mW against 64.08 mW) and
+moved the upper clock nets in the held routing; at 154.88 um the closest
+trial missed the loaded view's hold case by 1.6 ps and the slew limit on
+three pins of the scan enable tree, and others missed power; at
+156.16 um the closest trial missed power by 0.11 mW. Release 2.2 is not
+yet recorded or signed off at this side; the release takes the smallest
+side at which every target closes, and the trials at 153.60 um and
+154.88 um with the settings below that mend those misses had not ended
+when this was written.
+
+Floorplan at 157.44 um
+----------------------
+
+The floorplan follows the data flow as in section Placement: four pairs of
+banks, one in each quadrant, each pair's macros facing each other across
+their channel, the edge bands outside the pairs, and the centre cross with
+the bank arbiters, the response select, the router's crossbar and arbiters
+and the DMA engine between them. The core is 154.71 x 154.71 um.
+
+Along a horizontal line stand four macros of 16.72 um and two halos of
+1.5 um on each, two edge bands of 11.0 um and two pair channels of
+10.0 um, which leaves 45.8 um for the centre cross (2.0: 50.8 um).
+In 2.0 the bands and channels were the emptiest rows of the core (bands 1%
+to 23% full, channels 16% to 24%, the centre 50%), so each shrinks by
+about a tenth, and the centre cross keeps most of its width. A pair
+channel of 10.0 um still has about 600 vertical tracks on M3, M5 and M7
+(277, 208 and 117, the reserved quarter of M7 left out) for the 278 nets
+of its pair's pins, under half of them.
+
+How full the rows of each region are, in cell area over row area at
+detailed placement (``scripts/region_fill.py``, trial T10s):
+
+.. list-table::
+   :header-rows: 1
+   :widths: 40 20 20 20
+
+   * - region
+     - cells
+     - cell area
+     - full
+   * - north band
+     - 1,626
+     - 391 um²
+     - 24.8%
+   * - south band
+     - 1,658
+     - 329 um²
+     - 20.9%
+   * - west band
+     - 287
+     - 32 um²
+     - 2.4%
+   * - east band
+     - 1,536
+     - 384 um²
+     - 29.0%
+   * - channel of banks 0 and 1
+     - 941
+     - 143 um²
+     - 48.8%
+   * - channel of banks 2 and 3
+     - 279
+     - 72 um²
+     - 24.5%
+   * - channel of banks 4 and 5
+     - 602
+     - 89 um²
+     - 30.5%
+   * - channel of banks 6 and 7
+     - 640
+     - 99 um²
+     - 33.7%
+   * - centre cross
+     - 28,155
+     - 5,487 um²
+     - 55.9%
+   * - all rows
+     - 35,724
+     - 7,027 um²
+     - 41.8%
+
+The pin spans are placed by the same rule as in 2.0, from the middle of
+each edge, so they keep each edge's order and layers, the mirrored mesh
+spans of opposite edges, every span of an edge free on the opposite edge,
+the array pins on the reserved tracks and the clock, APB and scan pins
+mid-south (66.1 um to 91.9 um). North and south need 128.2 um of pins and
+run from 14.84 um to 143.00 um, east and west need 102.0 um and run from
+27.37 um to 129.42 um (pin centres, trial T10s).
+
+The spare grid's pitch is set so that the core holds an even number of
+pitches, 8 steps of 18.0 um each way, and the grid's corner points, which
+carry a group, stand inside each corner of the core. With 2.0's 20 um the
+core would hold 7 steps and leave two corners without a group, with a
+site about 31 um to 35 um from the nearest group (design review, row N1).
+The clock keeps its method: the port buffer mid-south, the tree builder's
+tree with its settings, upper nets on M6 and M7 under the spacing rule,
+shields, and the SRAM clock pins on the register tree. The power grid
+keeps its pitches and via stacks over the new extent.
+
+Closing the derivative
+----------------------
+
+The centre cross is 56% to 57% full at detailed placement at every side
+tried, against 50.2% in 2.0, since the placer packs the logic to its
+density target and a larger side widens the bands. The derivative's own
+costs come from the repairs after routing, which see a denser centre. Each
+closure setting of the table above answers a miss of a trial:
+
+- The array corner lost up to 31 ps when the array repair's nets were
+  routed (trial T10c), most on the router's clock-gate enables from the
+  mesh inputs, which had only 10 ps to 20 ps at SS before routing. Setup
+  margins of 25 ps after the tree and 20 ps on the global routes let the
+  array repair reach its 20 ps margin (+18.6 ps estimated in trial T10j,
+  against -0.6 ps without them).
+- The hold rounds' electrical repair, with a 10% slew margin and on port
+  nets under case analysis, mended the slew misses of trials T10a to T10c.
+  The scan enable tree below the port stays constant in ``func`` and can
+  still run over the limit (trial T10q); the setting
+  ``routed_electrical_scan_enable`` lets the repair see it with
+  ``scan_en`` free.
+- Six held-routing passes did not always converge on the compact
+  placements, and the last pass's mend in place rerouted the upper clock
+  nets (trials T10a, T10g, T10k and T10l); twelve passes, the later ones
+  over a wider area, converged in every trial that used them.
+- A held-routing pass can leave a net open, which the rule check does not
+  see (trials T10h and T10m); such nets are routed again in the next pass.
+- Two flow changes apply to every level but change no release layout:
+  shield ties land wholly on their strap (a tie at a strap's end broke
+  the ``Rect Only`` rule on M5 in trials T10d to T10f), and a cell that a
+  repair's legalization moves against a locked padded cell is legalized
+  again with it (trials T10g to T10l).
+
+Power on the workload is the tightest target: 63.76 mW to 64.47 mW over
+the trials against 2.0's 64.08 mW, set mostly by the wire (466,622 um to
+491,929 um) and the hold buffers (1,015 to 2,439). The SRAMs take
+46.7 mW of it. ``dmr_node``'s netlist serves: setup at SS is +36.6 ps to
++47.4 ps at sign-off in every trial, and nothing in the trials points at
+synthesis.
 
 Size
 ====
@@ -1178,6 +1404,18 @@ same way. The insertion at the port registers of each edge is given in the
 integration notes. ``pclk`` has a small tree of its own next to the APB
 bridge, three levels to 78 sinks, whose upper nets follow the same layer
 rule (98.3% of their wire on M6 and M7).
+
+The levels share the clock's method and the tree builder's settings: the
+port buffer mid-south, the tree builder bounded to 50 ps of skew and
+50 ps of slew with the same buffers, upper nets on M6 and M7 under the
+spacing rule, the shields, and the SRAM clock pins hung on the register
+tree. The tree itself is each layout's own, built on that layout's
+placement. ``dmr_node`` has 109 nets above the leaf level (release 2.0,
+run R7); the 1.1 GHz grade's tree has 70 and reaches the port registers
+about 12 ps earlier (run F10); the compact derivative's trials built six
+levels where 2.0's has five, with 99 nets above the leaf level at
+153.60 um and 82 at 154.88 um, and 326.8 ps and 320.5 ps of insertion
+(run T10).
 
 Power grid
 ==========

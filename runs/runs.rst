@@ -360,3 +360,193 @@ cell area without the SRAMs. Each run has a record beside this table.
      - 7,326
      - ``r8_release.rst``
 
+   * - T10a
+     - 6f91c28
+     - compact derivative at 153.60 um, routed and signed off in the working tree: 27 checks passed, power 64.176 mW against 64.08 (goals), 2 pins over the slew limit (electrical); upper clock nets moved by the array repair's routing
+     - +47.4
+     - 0
+     - +4.6
+     - 58 edges over by 62 tracks, all with free tracks
+     - 0
+     - 7,401
+     - ``t10_compact_trials.rst``
+   * - T10b
+     - 6f91c28
+     - T10a with the electrical repair in the hold rounds: the same 2 slew misses; clock shapes failed
+     - n/a
+     - n/a
+     - n/a
+     - as T10a
+     - n/a
+     - n/a
+     - ``t10_compact_trials.rst``
+   * - T10c
+     - 6f91c28
+     - compact derivative at 154.88 um: power 63.70 mW, hold, clocks, IR drop, DRC, routing, LVS passed; 4 pins of the scan enable tree over the slew limit; loaded view's switching setup -14.2 ps
+     - +22.0
+     - 0
+     - +3.9
+     - 113 edges over by 120 tracks, all with free tracks
+     - 0
+     - 7,347
+     - ``t10_compact_trials.rst``
+   * - T10d
+     - 6f91c28
+     - 153.60 um with 8 um edge bands: stopped in the first repair after the shields (a supply fault on M5 mid-south not mended)
+     - n/a
+     - n/a
+     - n/a
+     - 66 edges over by 75 tracks
+     - n/a
+     - n/a
+     - ``t10_compact_trials.rst``
+   * - T10e
+     - 6f91c28
+     - 156.16 um: stopped as T10d
+     - n/a
+     - n/a
+     - n/a
+     - 38 edges over by 42 tracks
+     - n/a
+     - n/a
+     - ``t10_compact_trials.rst``
+   * - T10f
+     - 6f91c28
+     - 157.44 um: stopped as T10d
+     - n/a
+     - n/a
+     - n/a
+     - 51 edges over by 51 tracks
+     - n/a
+     - n/a
+     - ``t10_compact_trials.rst``
+   * - T10g
+     - 0bbe8da
+     - 154.88 um, hold rounds' electrical repair with a slew margin and on case-analysis nets: every sign-off check run passed but power (64.29 mW); the first hold round's routing mended in place and moved the upper clock nets; loaded view's insertion 361.5 ps
+     - +39.8
+     - 0
+     - +4.8
+     - 113 edges over by 120 tracks, all with free tracks
+     - 0
+     - 7,526
+     - ``t10_compact_trials.rst``
+   * - T10h
+     - 0bbe8da
+     - 156.16 um with the shield ties on their straps: no supply fault; stopped in the second hold round on an open after merging held wiring
+     - n/a
+     - n/a
+     - n/a
+     - 38 edges over by 42 tracks
+     - n/a
+     - n/a
+     - ``t10_compact_trials.rst``
+   * - T10i
+     - 0bbe8da
+     - T10g with a threshold-voltage-only setup repair: the same slacks as T10g at every stage
+     - n/a
+     - n/a
+     - n/a
+     - as T10g
+     - n/a
+     - n/a
+     - ``t10_compact_trials.rst``
+   * - T10j
+     - 0bbe8da
+     - 154.88 um with setup margins of 25 ps and 20 ps before routing: every sign-off check run passed, power 63.80 mW, clock shapes passed, switching setup +0.8 ps; two padded sides short
+     - +41.2
+     - 0
+     - +4.6
+     - 90 edges over by 92 tracks, all with free tracks
+     - 0
+     - 7,381
+     - ``t10_compact_trials.rst``
+   * - T10k
+     - 0bbe8da
+     - 156.16 um with T10j's settings: power 64.47 mW; upper clock nets moved in the first repair's routing
+     - +41.1
+     - 0
+     - +6.0
+     - 43 edges over by 46 tracks
+     - 0
+     - 7,497
+     - ``t10_compact_trials.rst``
+   * - T10l
+     - 0bbe8da
+     - 157.44 um with T10j's settings: power 64.11 mW, hold case -0.7 ps; upper clock nets moved in the first hold round's routing
+     - +36.6
+     - 0
+     - +4.4
+     - 56 edges over by 57 tracks
+     - 0
+     - 7,509
+     - ``t10_compact_trials.rst``
+   * - T10m
+     - aa386fc
+     - 154.88 um with 12 held-routing passes and padding restored: stopped in the third hold round on a net left open by a held-routing pass
+     - n/a
+     - n/a
+     - n/a
+     - 90 edges over by 92 tracks
+     - n/a
+     - n/a
+     - ``t10_compact_trials.rst``
+   * - T10n
+     - aa386fc
+     - 156.16 um with T10m's held routing: every target of the checks run but power (64.19 mW)
+     - +45.3
+     - 0
+     - +4.5
+     - 43 edges over by 46 tracks
+     - 0
+     - 7,367
+     - ``t10_compact_trials.rst``
+   * - T10o
+     - aa386fc
+     - 157.44 um with T10m's held routing: every target of the checks run closed, power 63.76 mW
+     - +45.2
+     - 0
+     - +4.4
+     - 56 edges over by 57 tracks, all with free tracks
+     - 0
+     - 7,348
+     - ``t10_compact_trials.rst``
+   * - T10q
+     - 25a5cae
+     - 154.88 um built as the level, hold rounds' setup repair without buffering: hold case -1.6 ps and three scan-enable pins over the slew limit
+     - n/a
+     - n/a
+     - n/a
+     - 90 edges over by 92 tracks
+     - 0
+     - 7,277
+     - ``t10_compact_trials.rst``
+   * - T10s
+     - 25a5cae
+     - 157.44 um with the settings committed in flow/compact.tcl: every target of the checks run closed; the committed views come from it
+     - +42.4
+     - 0
+     - +4.3
+     - 56 edges over by 57 tracks, all with free tracks
+     - 0
+     - 7,348
+     - ``t10_compact_trials.rst``
+   * - T10t
+     - 608d381
+     - 153.60 um with the scan enable tree repaired and a 5 ps hold margin: not ended at this commit
+     - n/a
+     - n/a
+     - n/a
+     - n/a
+     - n/a
+     - n/a
+     - ``t10_compact_trials.rst``
+   * - T10u
+     - 608d381
+     - 154.88 um as T10t: not ended at this commit
+     - n/a
+     - n/a
+     - n/a
+     - n/a
+     - n/a
+     - n/a
+     - ``t10_compact_trials.rst``

@@ -9,12 +9,14 @@ gives software its registers. The block is built flat on ASAP7 in two speed
 grades from one RTL: `dmr_node` at 1.0 GHz and `dmr_node_1100` at 1.1 GHz
 (909 ps), both at the slow corner.
 
-<img src="doc/images/routed_2.0.png" width="300" alt="routed layout of release 2.0"> <img src="doc/images/routed_2.1_1100.png" width="300" alt="routed layout of the 1.1 GHz grade">
+<img src="doc/images/routed_2.0.png" width="300" alt="routed layout of release 2.0"> <img src="doc/images/routed_2.1_1100.png" width="300" alt="routed layout of the 1.1 GHz grade"> <img src="doc/images/routed_2.2_compact_t10s.png" width="284" alt="routed layout of the compact derivative, trial T10s">
 
 The pictures show the routed designs of release 2.0 (left) and of the
 1.1 GHz grade (right, release 2.1), each the flow's layout picture scaled to
 600 pixels; `doc/images/spares_2.0.png` marks every spare group on the
-first. Release 2.0 closes at +39.3 ps of setup at SS and +4.2 ps of hold
+first. The third is the compact derivative's trial T10s at 157.44 um
+(release 2.2 in progress, not signed off), scaled to 568 pixels so that
+all three stand at the same scale. Release 2.0 closes at +39.3 ps of setup at SS and +4.2 ps of hold
 at FF in both modes (runs F9 and R7). The 1.1 GHz grade of release 2.1 closes
 at 909 ps with +26.3 ps of setup and +4.2 ps of hold, 268.75 nJ on the
 workload against 269.1 nJ, and every target of the loaded view but the
@@ -22,12 +24,38 @@ clock spread's largest figure (runs F10 and R8).
 
 ## Status
 
+**Release 2.2, a compact derivative (level `dmr_node_compact`), is in
+progress: its side is chosen by trial, and it is not yet recorded or
+signed off.** It is release 2.0's function in a square of at most
+24,920 um², built by `make DERIVATIVE=compact` into
+`build/dmr_node_compact` from `dmr_node`'s netlist with the settings of
+`flow/compact.tcl` (specification, section Compact derivative). `make
+signoff` builds and signs off all three levels. Of the sides tried (run
+T10, `runs/t10_compact_trials.rst`), 157.44 um (24,787 um²) is the first
+at which every target of the trials closed (trials T10o and T10s: every
+sign-off check run and every own check passed, power 63.76 mW in both
+against 64.08 mW, the clock spread pending as for 2.0); the
+settings file holds it, and its pin order, spare list and per-layer
+digest are committed from trial T10s. At 154.88 um the closest trial
+(T10q) missed the loaded view's hold case by 1.6 ps and three pins of the
+scan enable tree's slew; a trial with the two settings that answer those
+misses, and one at 153.60 um, had not ended at this commit. The figures
+of the derivative in the tables below are trial T10s's, made from the
+committed settings at commit 3a8d680's flow, not a release's. The layouts
+of `dmr_node` and `dmr_node_1100` at this commit are byte for byte those
+of release 2.1 (both rebuilt at commit 0bbe8da, and no later flow change
+acts on them: each is a setting off by default, or a case that no stage
+of theirs has).
+
 **Release 2.1 is commit 6e10b72, signed off by run R8 (SIGNOFF PASS at
 the release bars for both `dmr_node` and `dmr_node_1100`, every planted
 fault caught, every own check passed on both layouts) and recorded by run
 F10.** It adds the 1.1 GHz grade of release 2.0: the same RTL, bench,
-model, floorplan, pins, power grid, spare groups and clock structure,
-closed at 909 ps by the same scripts with `make GRADE=1100`. Its one
+model, floorplan, pins, power grid, spare groups and clock method with the
+tree builder's settings, closed at 909 ps by the same scripts with `make
+GRADE=1100`. The tree is each layout's own: the grade's has 70 nets above
+the leaf level against 109 and reaches the port registers about 12 ps
+earlier (run F10). Its one
 setting of its own repairs slew, capacitance and fanout in the hold
 rounds after routing (`flow/grade_1100.tcl`). Its abstract and pin order
 equal the 1.0 GHz grade's, so either tile drops into the same place. The
@@ -85,41 +113,43 @@ that commit's bench with 2.0's and differs. The tags `v1.0` to `v1.3`
 exist only in the repository where they were made, so `doc/releases.rst`
 names each release by commit.
 
-| target | limit | release 2.0 (runs F9, R7) | 1.1 GHz grade, release 2.1 (runs F10, R8) | release 1.3, ECO (runs F8, R6) |
-|---|---|---|---|---|
-| clock | 1.0 ns at SS 0.63 V 100 C | setup slack +39.3 ps (`func`, SS), hold +4.2 ps (FF, both modes) | 0.909 ns: +26.3 ps, +4.2 ps | +35.6 ps, +8.5 ps |
-| insertion delay, skew | at most 350 ps, 80 ps | 306.8 ps, 52.0 ps (own check); sign-off 250.35 ps, 34.49 ps | 292.1 ps, 48.6 ps (own check); sign-off 234.97 ps, 24.04 ps | 308.7 ps, 50.7 ps; 247.9 ps, 31.3 ps |
-| clock wire on M6 and M7 above the leaf level | at least 90% | 97.9% | 98.0% | 97.6% |
-| upper clock wires after the shields | unchanged | 0 of 109 nets changed | 0 of 70 nets changed | 114 nets rerouted (run F7) |
-| padding on cells with six or more signal pins | one site each side | 7,813 cells, none short | 7,643 cells, none short | 7,603 cells, none short |
-| reserved M6 and M7 tracks | empty | 0 of 87,173 shapes on them | 0 of 80,151 shapes on them | 0 of 75,630 |
-| SLVT share | at most 28% | 5.2% | 8.2% | 3.3% |
-| static IR drop | 2% per rail | 0.89% | 1.18% (3.3 mW per SRAM) | 0.91% |
-| hold buffers in the routed design | at most 1,176 | 1,124 | 687 (reported, no limit at the grade) | 2,353 in the hold stage alone (run T6) |
-| cell area, spares included | below 7,622.32 um² | 7,359.66 um² | 7,325.71 um² (reported) | 7,622.32 um² |
-| power, workload at TT | below 64.64 mW | 64.0784 mW | 69.52 mW at 910 ps (reported); energy 268.75 nJ against at most 269.1 nJ | 64.6351 mW |
-| spares | n/a | 958 in 53 groups, 4 of them `pclk` flip-flops | 958 in 53 groups, 4 of them `pclk` flip-flops | 848 in 53 groups |
-| spare reach | 25 um | 22.92 um to every type; `pclk` flip-flops at most 36.05 um from a `pclk` register (no limit) | 22.92 um to every type; `pclk` flip-flops at most 28.73 um | 23.19 um to a complete group (release 1.2) |
-| ECO with no patch on the routed layout | no change | no cell or net changed, 44 of 44 layers equal to the digest | no cell or net changed, 44 of 44 layers equal to the grade's digest | n/a |
-| processor wait at the head of its queue | at most 10 cycles | 10, with ring writes at any time | 10 (bench at 1.0 ns) | 10 |
-| bank accesses per cycle, mesh flits, load latency, flit crossing | 6, 1, 5, 3 | 6, 1, 5, 3 | 6, 1, 5, 3 (bench at 1.0 ns) | the same |
-| DRC, routing, LVS | no marker | 0, 0, pass | 0, 0, pass | the same |
-| coverage, mutants | 90% lines and branches, 85% and 70% | 100%, 100%, 100%, 95% | 100%, 100%, 100%, 95% | 100%, 100%, 96.7%, 95% (patched copy) |
-| size | about 35,000 placed instances; ceiling 70,000 cells | 35,800 at detailed placement, 37,709 routed with the 958 spares | 35,681 at detailed placement, 37,347 routed | 35,285, 39,670 with the 848 spares |
+| target | limit | release 2.0 (runs F9, R7) | 1.1 GHz grade, release 2.1 (runs F10, R8) | release 1.3, ECO (runs F8, R6) | compact derivative at 157.44 um, trial T10s (run T10, not signed off) |
+|---|---|---|---|---| --- |
+| clock | 1.0 ns at SS 0.63 V 100 C | setup slack +39.3 ps (`func`, SS), hold +4.2 ps (FF, both modes) | 0.909 ns: +26.3 ps, +4.2 ps | +35.6 ps, +8.5 ps | +42.4 ps (`func`, SS), +4.3 ps (FF, both modes) |
+| insertion delay, skew | at most 350 ps, 80 ps | 306.8 ps, 52.0 ps (own check); sign-off 250.35 ps, 34.49 ps | 292.1 ps, 48.6 ps (own check); sign-off 234.97 ps, 24.04 ps | 308.7 ps, 50.7 ps; 247.9 ps, 31.3 ps | 293.2 ps, 53.1 ps (own check); sign-off 233.20 ps, 34.17 ps |
+| clock wire on M6 and M7 above the leaf level | at least 90% | 97.9% | 98.0% | 97.6% | 98.0% |
+| upper clock wires after the shields | unchanged | 0 of 109 nets changed | 0 of 70 nets changed | 114 nets rerouted (run F7) | 0 of 99 nets changed |
+| padding on cells with six or more signal pins | one site each side | 7,813 cells, none short | 7,643 cells, none short | 7,603 cells, none short | 7,815 cells, none short |
+| reserved M6 and M7 tracks | empty | 0 of 87,173 shapes on them | 0 of 80,151 shapes on them | 0 of 75,630 | 0 of 86,048 shapes on them |
+| SLVT share | at most 28% | 5.2% | 8.2% | 3.3% | 2.2% |
+| static IR drop | 2% per rail | 0.89% | 1.18% (3.3 mW per SRAM) | 0.91% | 1.04% |
+| hold buffers in the routed design | at most 1,176 | 1,124 | 687 (reported, no limit at the grade) | 2,353 in the hold stage alone (run T6) | 1,138 (reported) |
+| cell area, spares included | below 7,622.32 um² | 7,359.66 um² | 7,325.71 um² (reported) | 7,622.32 um² | 7,347.75 um² (reported) |
+| power, workload at TT | below 64.64 mW | 64.0784 mW | 69.52 mW at 910 ps (reported); energy 268.75 nJ against at most 269.1 nJ | 64.6351 mW | at most 64.08 mW: 63.76 mW |
+| spares | n/a | 958 in 53 groups, 4 of them `pclk` flip-flops | 958 in 53 groups, 4 of them `pclk` flip-flops | 848 in 53 groups | 958 in 53 groups, 4 of them `pclk` flip-flops |
+| spare reach | 25 um | 22.92 um to every type; `pclk` flip-flops at most 36.05 um from a `pclk` register (no limit) | 22.92 um to every type; `pclk` flip-flops at most 28.73 um | 23.19 um to a complete group (release 1.2) | 24.81 um to every type; `pclk` flip-flops at most 42.28 um |
+| ECO with no patch on the routed layout | no change | no cell or net changed, 44 of 44 layers equal to the digest | no cell or net changed, 44 of 44 layers equal to the grade's digest | n/a | not run on a trial; its digest is committed from T10s |
+| processor wait at the head of its queue | at most 10 cycles | 10, with ring writes at any time | 10 (bench at 1.0 ns) | 10 | the bench and model are 2.0's (the same RTL); not run on the level since T10a (7 on the workload) |
+| bank accesses per cycle, mesh flits, load latency, flit crossing | 6, 1, 5, 3 | 6, 1, 5, 3 | 6, 1, 5, 3 (bench at 1.0 ns) | the same | 6, 1, 5, 3 (T10a, the same RTL) |
+| DRC, routing, LVS | no marker | 0, 0, pass | 0, 0, pass | the same | 0, 0, pass |
+| coverage, mutants | 90% lines and branches, 85% and 70% | 100%, 100%, 100%, 95% | 100%, 100%, 100%, 95% | 100%, 100%, 96.7%, 95% (patched copy) | 100%, 100%, 96.7%, 95% (T10a, the same RTL and bench) |
+| size | about 35,000 placed instances; ceiling 70,000 cells | 35,800 at detailed placement, 37,709 routed with the 958 spares | 35,681 at detailed placement, 37,347 routed | 35,285, 39,670 with the 848 spares | 35,724 at detailed placement, 37,920 routed with the 958 spares |
+| die area | 27,689 um² (compact: at most 24,920 um²) | 27,689 um² (166.40 um) | 27,689 um² | 27,689 um² | 24,787 um² (157.44 um); trials at 23,593 um², 23,988 um² and 24,386 um² |
 
 With a minimum-width wire of the array on every reserved track (the loaded
 view, `make array_wire_report`; release 1.0 in run L1, 1.1 in run F6, 1.2
 in runs F7 and F8, 1.3 in runs F8 and R6, 2.0 in runs F9 and R7, the
-1.1 GHz grade in runs F10 and R8, timed at 909 ps):
+1.1 GHz grade in runs F10 and R8, timed at 909 ps; the compact
+derivative's trials in run T10):
 
-| target | limit | release 1.0 | release 1.1 | release 1.2 | release 1.3 | release 2.0  | 1.1 GHz grade |
-|---|---|---|---|---|---|---|---|
-| setup, SS, `func`, array wires switching against the tile | at least 0 | -218.0 ps | -3.4 ps, missed (listed) | +2.4 ps | +3.7 ps | **+10.9 ps**  | +8.1 ps |
-| setup, SS, `shift`, switching | at least 0 | +4,079.9 ps | +3,928.2 ps | +4,060.8 ps | +4,061.7 ps | +4,019.7 ps  | +4,139.8 ps |
-| hold, FF, both modes, bare and hold case | at least 0 | +6.5 ps, -36.9 ps | +8.1 ps, +5.7 ps | +6.1 ps, +2.0 ps | +6.1 ps, +2.0 ps | +3.6 ps, **+3.0 ps**  | +3.9 ps, +0.8 ps |
-| seam hold allowance, hold case | at least 5% of both insertions plus 8 ps | 19.9 ps short | 15.2 ps to spare | 16.6 ps to spare | 16.6 ps to spare | **22.4 ps to spare**  | 12.1 ps to spare |
-| clk insertion and skew, couplings twice | at most 350 ps, 80 ps | 335.2 ps, 49.3 ps | 335.2 ps, 53.2 ps | 325.4 ps, 53.1 ps | 325.4 ps, 53.1 ps | 319.2 ps, 52.6 ps  | 302.3 ps, 49.5 ps |
-| clk spread, twice less none, median and largest | at most 4.4 ps, 14.2 ps (release 1.1) | 77 ps median | 4.4 ps, 14.2 ps | 9.2 ps, 26.9 ps | 9.2 ps, 26.9 ps | 5.5 ps, 16.5 ps, missed (listed)  | 4.3 ps, 18.8 ps, largest missed (listed) |
+| target | limit | release 1.0 | release 1.1 | release 1.2 | release 1.3 | release 2.0  | 1.1 GHz grade | compact derivative at 157.44 um, trial T10s |
+|---|---|---|---|---|---|---|---| --- |
+| setup, SS, `func`, array wires switching against the tile | at least 0 | -218.0 ps | -3.4 ps, missed (listed) | +2.4 ps | +3.7 ps | **+10.9 ps**  | +8.1 ps | +21.8 ps |
+| setup, SS, `shift`, switching | at least 0 | +4,079.9 ps | +3,928.2 ps | +4,060.8 ps | +4,061.7 ps | +4,019.7 ps  | +4,139.8 ps | +4,091.2 ps |
+| hold, FF, both modes, bare and hold case | at least 0 | +6.5 ps, -36.9 ps | +8.1 ps, +5.7 ps | +6.1 ps, +2.0 ps | +6.1 ps, +2.0 ps | +3.6 ps, **+3.0 ps**  | +3.9 ps, +0.8 ps | +4.0 ps, +3.1 ps |
+| seam hold allowance, hold case | at least 5% of both insertions plus 8 ps | 19.9 ps short | 15.2 ps to spare | 16.6 ps to spare | 16.6 ps to spare | **22.4 ps to spare**  | 12.1 ps to spare | 25.4 ps to spare |
+| clk insertion and skew, couplings twice | at most 350 ps, 80 ps | 335.2 ps, 49.3 ps | 335.2 ps, 53.2 ps | 325.4 ps, 53.1 ps | 325.4 ps, 53.1 ps | 319.2 ps, 52.6 ps  | 302.3 ps, 49.5 ps | 305.7 ps, 56.2 ps |
+| clk spread, twice less none, median and largest | at most 4.4 ps, 14.2 ps (release 1.1) | 77 ps median | 4.4 ps, 14.2 ps | 9.2 ps, 26.9 ps | 9.2 ps, 26.9 ps | 5.5 ps, 16.5 ps, missed (listed)  | 4.3 ps, 18.8 ps, largest missed (listed) | 4.4 ps, 19.5 ps, both over release 1.1's (pending) |
 
 What is closed: the specification, interface, integration and review
 documents, the two protocol models, the RTL with the refusal of ring
@@ -133,6 +163,20 @@ loaded view but the clock spread.
 
 What remains open or weak:
 
+- Release 2.2's compact derivative is not recorded or signed off. Its
+  settings hold 157.44 um, where every target of the checks run on trials
+  T10o and T10s closed; `make signoff SIGNOFF_FLAGS=--record` from a clean
+  checkout, and then the release run, have not been run, nor have the
+  full sign-off, the bench, coverage, mutants, planted faults and the
+  metal-change flow on the derivative's layout since trial T10a. The
+  release takes the smallest side at which every target closes:
+  154.88 um missed the loaded view's hold case by 1.6 ps and the slew of
+  three scan-enable pins in its closest trial (T10q), and 153.60 um power
+  and the upper clock wires (T10a); trials with the settings that answer
+  those misses (T10t, T10u) had not ended. Power is the tightest target
+  of the derivative (63.76 mW to 64.47 mW over the trials against
+  64.08 mW). Its integration figures per edge and its timing-model
+  latencies are not yet written into the integration notes.
 - The grade's energy on the workload, 268.75 nJ, is 0.35 nJ under its
   bound of 269.1 nJ. Most of it is the SRAMs' power from their Liberty
   (51.2 of 69.52 mW), an estimate of the abstract model, and the run at
