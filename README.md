@@ -40,12 +40,15 @@ digest are committed from trial T10s. At 154.88 um the closest trial
 (T10q) missed the loaded view's hold case by 1.6 ps and three pins of the
 scan enable tree's slew; a trial with the two settings that answer those
 misses, and one at 153.60 um, had not ended at this commit. The figures
-of the derivative in the tables below are trial T10s's, made from the
-committed settings at commit 3a8d680's flow, not a release's. The layouts
-of `dmr_node` and `dmr_node_1100` at this commit are byte for byte those
-of release 2.1 (both rebuilt at commit 0bbe8da, and no later flow change
-acts on them: each is a setting off by default, or a case that no stage
-of theirs has).
+of the derivative in the tables below are trial T10s's, built by the
+flow of commit 25a5cae with the settings committed at 3a8d680, not a
+release's. The layouts of `dmr_node` and `dmr_node_1100` were rebuilt
+with the flow of commit 0bbe8da (the 1.0 GHz layout's shield ties
+computed again by that commit's rule at every stage, and equal), byte
+for byte those of release 2.1 (GDS `bdfcb84e...` and `bbf18028...`); they were not rebuilt after the later
+flow changes, each of which is a setting off by default or acts only
+where a stage of theirs has no such case (checked on their stage
+databases), so the record run is the next to show them.
 
 **Release 2.1 is commit 6e10b72, signed off by run R8 (SIGNOFF PASS at
 the release bars for both `dmr_node` and `dmr_node_1100`, every planted
