@@ -1014,10 +1014,18 @@ moved the upper clock nets in the held routing; at 154.88 um the closest
 trial missed the loaded view's hold case by 1.6 ps and the slew limit on
 three pins of the scan enable tree, and others missed power; at
 156.16 um the closest trial missed power by 0.11 mW. Release 2.2 is not
-yet recorded or signed off at this side; the release takes the smallest
-side at which every target closes, and the trials at 153.60 um and
-154.88 um with the settings below that mend those misses had not ended
-when this was written.
+yet recorded or signed off. The release takes the smallest side at which
+every target closes, and trial T10t at 153.60 um, with three settings
+more (the hold rounds' setup repair without buffering,
+``hold_round_setup_options``; ``routed_electrical_scan_enable`` on, so
+that the hold rounds' electrical
+repair sees the scan enable tree with ``scan_en`` free, and a hold margin
+after routing of 5 ps, ``routed_hold_margin``), closed every target of
+the checks run on it, power 64.02 mW; the same settings missed the loaded
+view's switching setup and hold case by under 2 ps at 154.88 um (T10u).
+The settings are to move to 153.60 um with those three settings before the
+derivative is recorded; the floorplan below is the one of 157.44 um that
+the settings file holds at present.
 
 Floorplan at 157.44 um
 ----------------------

@@ -532,21 +532,21 @@ cell area without the SRAMs. Each run has a record beside this table.
      - ``t10_compact_trials.rst``
    * - T10t
      - 608d381
-     - 153.60 um with the scan enable tree repaired and a 5 ps hold margin: not ended at this commit
+     - 153.60 um with the scan enable tree repaired and a 5 ps hold margin: every target of the checks run closed, power 64.02 mW; IR drop (0.93%), routing, DRC, LVS and clocks passed too (sign-off latency 270.61 ps, skew 34.20 ps, wire 477,237 um)
+     - +43.6
+     - 0
+     - +5.7
+     - 120 edges over by 121 tracks, one edge short of tracks
      - n/a
-     - n/a
-     - n/a
-     - n/a
-     - n/a
-     - n/a
+     - 7,384
      - ``t10_compact_trials.rst``
    * - T10u
      - 608d381
-     - 154.88 um as T10t: not ended at this commit
+     - 154.88 um as T10t: loaded view's switching setup -1.7 ps and hold case -0.5 ps; power 63.59 mW
+     - +36.9
+     - 0
+     - +5.7
+     - 73 edges over by 74 tracks
      - n/a
-     - n/a
-     - n/a
-     - n/a
-     - n/a
-     - n/a
+     - 7,311
      - ``t10_compact_trials.rst``

@@ -25,11 +25,15 @@ sign-off of the level, the bench, coverage, mutants, planted faults and the
 metal-change flow were not run on them.
 
 At 157.44 um every target of these checks closed, in trials T10o and
-T10s, and ``flow/compact.tcl`` holds T10s's settings. At 154.88 um the
-closest trial, T10q, missed the loaded view's hold case by 1.6 ps and the
-slew limit on three pins of the scan enable tree; T10t and T10u, which
-answer both misses, had not ended at this record's commit. The
-derivative is not yet recorded or signed off.
+T10s, and ``flow/compact.tcl`` holds T10s's settings. At 153.60 um, the
+smallest side, trial T10t closed every target of the checks run on it
+(power 64.02 mW against 64.08 mW), with the scan enable tree in the
+electrical repair and a hold margin of 5 ps after routing; at 154.88 um
+the same settings (T10u) missed the loaded view's switching setup by
+1.7 ps and its hold case by 0.5 ps. The release takes the smallest side
+at which every target closes, so 153.60 um with T10t's settings is the
+next layout to record; the settings file still holds 157.44 um at this
+record's commit. The derivative is not yet recorded or signed off.
 
 Release 2.0 (run R7) for comparison: global route 15 gcell edges over the
 router's adjusted capacity by 15 tracks, all with free tracks, wire
@@ -312,12 +316,35 @@ Trials
      - 153.60 um
      - T10q's settings with the scan enable tree in the electrical repair
        (``routed_electrical_scan_enable``) and a hold margin of 5 ps after
-       routing (``routed_hold_margin``)
-     - Had not ended at this record's commit.
+       routing (``routed_hold_margin``), built from the flow of commit
+       608d381
+     - Global route: 120 edges over by 121 tracks, one edge short of
+       tracks; centre cross 56.7% full at detailed placement. The array
+       repair reached +14.7 ps estimated; the hold rounds +0.4 ps, +5.4 ps
+       and +20.0 ps. Every held routing converged: clock shapes passed
+       (99 upper nets unchanged), no padded side short, reserved tracks
+       empty. 1,531 hold buffers, cell area 7,384 um², 38,411 cells routed.
+       Sign-off (``--only electrical,power,slack``): all passed, setup
+       +43.6 ps, hold +5.7 ps, worst slew 0.2561 ns, power 64.02 mW
+       against 64.08 mW (energy 261.1 nJ). Own checks: insertion
+       319.3 ps, skew 47.0 ps; loaded view: switching setup +21.3 ps, hold
+       case +4.0 ps, seam +14.6 ps, insertion 332.2 ps, skew 48.7 ps,
+       spread 5.3 ps and 19.4 ps (pending); SLVT 2.2%; spare reach
+       22.38 um (``pclk`` flip-flops 36.40 um). Every target of these
+       checks closed; IR drop (0.93%), routing, DRC, LVS and clocks passed too (sign-off latency 270.61 ps, skew 34.20 ps, wire 477,237 um).
    * - T10u
      - 154.88 um
      - T10t's settings at 154.88 um
-     - Had not ended at this record's commit.
+     - Global route: 73 edges over by 74 tracks. The array repair reached
+       +11.5 ps estimated; the hold rounds +2.0 ps, +0.5 ps and +4.6 ps.
+       Clock shapes passed (82 upper nets), no padded side short. 1,444
+       hold buffers, cell area 7,311 um². Sign-off (``--only
+       electrical,power,slack``): all passed, setup +36.9 ps, hold +5.7 ps,
+       worst slew 0.2512 ns (the scan enable tree mended), power 63.59 mW.
+       Loaded view: switching setup -1.7 ps (missed, ``mesh_e_in_data[31]``
+       into input 1's persistent FIFO) and hold case -0.5 ps (missed,
+       ``mesh_e_in_side[6]`` into input 1's worm FIFO); insertion 337.1 ps;
+       SLVT 1.6%; spare reach 23.19 um.
 
 Floorplan check
 ---------------
@@ -378,17 +405,19 @@ What bounded each side
   net open twice (T10h, T10m). Twelve passes, the later ones over a wider
   area, and open nets routed again, converged in every trial that used
   them.
-- 153.60 um (T10a, T10b, T10d): power 0.1 mW over 2.0's, two pins over
-  the slew limit, the upper clock nets rerouted, and with narrower bands
-  the supply fault below. Trial T10t, with every later setting, had not
-  ended.
+- 153.60 um (T10a, T10b, T10d, T10t): power 0.1 mW over 2.0's, two pins
+  over the slew limit, the upper clock nets rerouted, and with narrower
+  bands the supply fault below; with every later setting (T10t) each
+  target of the checks run closed, power within 0.06 mW of its bound.
 - 154.88 um (T10c, T10g, T10i, T10j, T10m, T10q): the loaded view's
   switching setup at first (-14.2 ps, T10c), which the setup margins
   before routing closed (+0.8 ps to +12.5 ps after); power over 2.0's with
   the bulk setup buffering (T10g); the padding of locked cells (T10j); an
   open net (T10m); and in T10q the hold case (-1.6 ps) and the scan enable
-  tree's slew (three pins at up to 0.3276 ns). Trial T10u, which answers
-  both, had not ended.
+  tree's slew (three pins at up to 0.3276 ns). With T10t's settings
+  (T10u) the slew closed, and the switching setup (-1.7 ps) and hold case
+  (-0.5 ps) missed narrowly: at this side the trials scatter about the
+  loaded view's bounds.
 - 156.16 um (T10e, T10h, T10k, T10n): the ``Rect Only`` supply fault
   mid-south until the shield ties were kept on their straps, then power
   (64.47 mW in T10k, 64.19 mW in T10n), with 490,000 um of wire against

@@ -36,10 +36,17 @@ at which every target of the trials closed (trials T10o and T10s: every
 sign-off check run and every own check passed, power 63.76 mW in both
 against 64.08 mW, the clock spread pending as for 2.0); the
 settings file holds it, and its pin order, spare list and per-layer
-digest are committed from trial T10s. At 154.88 um the closest trial
-(T10q) missed the loaded view's hold case by 1.6 ps and three pins of the
-scan enable tree's slew; a trial with the two settings that answer those
-misses, and one at 153.60 um, had not ended at this commit. The figures
+digest are committed from trial T10s. At 153.60 um, the smallest side,
+trial T10t closed every target of the checks run on it (own checks,
+slack, electrical, power 64.02 mW, IR drop 0.93%, routing, DRC, LVS and
+clocks) with three settings more than the file holds (the hold
+rounds' setup repair without buffering, the scan enable tree in their
+electrical repair, and a 5 ps hold margin after routing), and the
+same settings at 154.88 um (T10u) missed the loaded view's switching
+setup by 1.7 ps and hold case by 0.5 ps. Since the release takes the
+smallest side at which every target closes, 153.60 um with T10t's
+settings is the next layout to record; the settings file still holds
+157.44 um at this commit. The figures
 of the derivative in the tables below are trial T10s's, built by the
 flow of commit 25a5cae with the settings committed at 3a8d680, not a
 release's. The layouts of `dmr_node` and `dmr_node_1100` were rebuilt
@@ -172,11 +179,11 @@ What remains open or weak:
   checkout, and then the release run, have not been run, nor have the
   full sign-off, the bench, coverage, mutants, planted faults and the
   metal-change flow on the derivative's layout since trial T10a. The
-  release takes the smallest side at which every target closes:
-  154.88 um missed the loaded view's hold case by 1.6 ps and the slew of
-  three scan-enable pins in its closest trial (T10q), and 153.60 um power
-  and the upper clock wires (T10a); trials with the settings that answer
-  those misses (T10t, T10u) had not ended. Power is the tightest target
+  release takes the smallest side at which every target closes: trial
+  T10t at 153.60 um closed every target of the checks run on it, so the
+  settings are to move there before the record run; 154.88 um missed the
+  loaded view's switching setup and hold case by under 2 ps (T10q,
+  T10u). Power is the tightest target
   of the derivative (63.76 mW to 64.47 mW over the trials against
   64.08 mW). Its integration figures per edge and its timing-model
   latencies are not yet written into the integration notes.
