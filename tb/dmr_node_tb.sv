@@ -1502,7 +1502,20 @@ module dmr_node_tb;
     int flits;
     real rate;
 
+    // a block pushed while the router is disabled and before NODE is written again: its heads
+    // carry the coordinates in force when they are sent
+    fill_memory(0, 40);
+    set_node(2'd2, 2'd3);
+    apb_write(REG_TXD_SRC, 32'd0, 1'b0);
+    apb_write(REG_TXD_DST, {16'd0, 2'd1, 2'd3, 1'b0, 11'h200}, 1'b0);
+    apb_write(REG_TXD_PUSH, {7'd0, 5'd15, 3'd0, 1'b0, 4'd0, 12'd40}, 1'b0);
+    wait_cycles(20);
+    set_node(2'd1, 2'd1);
+    bench::expect_block(1'b0, 0, 40, 2'd3, 2'd1, 11'h200, 5'd15);
     start_node(2'd1, 2'd1);
+    wait_done("block pushed before NODE was written");
+    apb_check(REG_TX_STATUS, 32'h0, '1, 1'b0);
+
     probe_loads(256);
     fill_memory(0, 128);
     fill_memory(1984, 64);
