@@ -519,7 +519,7 @@ Transmit descriptors
 
 A class 0 block leaves as wormhole packets of at most 32 payload words.
 Every head carries the destination node from TXD_DST, the node's own
-coordinates as source, and the destination address of its packet's first
+coordinates as source (those in NODE when the head is sent), and the destination address of its packet's first
 word. A class 1 block leaves as one persistent frame through the local
 input and follows PROUTE_4. The destination fields of a class 1 descriptor
 are not used. Every flit of a block carries the descriptor's TAG. Source

@@ -381,7 +381,9 @@ A read is issued only with a credit of the block's class at the local
 input. A head flit takes its own slot in the read pipeline beside the
 reads, so it reaches the local input in its place between the payload
 words and never overtakes read data. Flits reach the router from the DMA
-output register at edge 4 of their slot.
+output register at edge 4 of their slot. A head takes the node's
+coordinates from NODE as it enters the output register, so it carries
+those in force when it is sent.
 
 Receive
 -------

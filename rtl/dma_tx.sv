@@ -32,9 +32,16 @@ module dma_tx
 );
 
   localparam int HEAD_WIDTH = HEAD_LENGTH_LSB + HEAD_LENGTH_WIDTH;
+  // A queued head holds every field of the head but the source coordinates, which the output
+  // register takes from NODE as the head is sent.
+  localparam int QUEUED_DST_X_LSB = 0;
+  localparam int QUEUED_DST_Y_LSB = 2;
+  localparam int QUEUED_ADDR_LSB = 4;
+  localparam int QUEUED_LENGTH_LSB = QUEUED_ADDR_LSB + ADDR_WIDTH;
+  localparam int QUEUED_HEAD_WIDTH = QUEUED_LENGTH_LSB + HEAD_LENGTH_WIDTH;
   localparam int LOCATION_WIDTH = NUM_BANKS + ROW_WIDTH;
   localparam int BANK_BITS = $clog2(NUM_BANKS);
-  localparam int SLOT_WIDTH = 1 + SIDE_WIDTH + HEAD_WIDTH;
+  localparam int SLOT_WIDTH = 1 + SIDE_WIDTH + QUEUED_HEAD_WIDTH;
   localparam int SLOT_DEPTH = 2;
   // wide enough for the largest wormhole depth the router accepts
   localparam int WORMHOLE_CREDIT_WIDTH = 5;
@@ -58,14 +65,14 @@ module dma_tx
   logic                         slot_tail;
   logic                         slot_last;
   logic [SIDE_WIDTH-1:0]        slot_side;
-  logic [HEAD_WIDTH-1:0]        slot_head;
-  logic [HEAD_WIDTH-1:0]        slot_payload;
+  logic [QUEUED_HEAD_WIDTH-1:0] slot_head;
+  logic [QUEUED_HEAD_WIDTH-1:0] slot_payload;
   logic [1:0]                   slot_level;
 
   logic                         queued_valid;
   logic                         queued_read;
   logic [SIDE_WIDTH-1:0]        queued_side;
-  logic [HEAD_WIDTH-1:0]        queued_payload;
+  logic [QUEUED_HEAD_WIDTH-1:0] queued_payload;
   logic [NUM_BANKS-1:0]         queued_bank;
   logic [LOCATION_WIDTH-1:0]    queued_location;
 
@@ -82,7 +89,7 @@ module dma_tx
   logic                         issue_valid;
   logic                         issue_read;
   logic [SIDE_WIDTH-1:0]        issue_side;
-  logic [HEAD_WIDTH-1:0]        issue_head;
+  logic [QUEUED_HEAD_WIDTH-1:0] issue_head;
   logic [LOCATION_WIDTH-1:0]    issue_location;
   logic                         issue_pop;
   logic                         issue_load;
@@ -90,11 +97,12 @@ module dma_tx
   logic                         read_valid;
   logic                         read_is_word;
   logic [SIDE_WIDTH-1:0]        read_side;
-  logic [HEAD_WIDTH-1:0]        read_head;
+  logic [QUEUED_HEAD_WIDTH-1:0] read_head;
   logic                         bank_valid;
   logic                         bank_is_word;
   logic [SIDE_WIDTH-1:0]        bank_side;
-  logic [HEAD_WIDTH-1:0]        bank_head;
+  logic [QUEUED_HEAD_WIDTH-1:0] bank_head;
+  logic [HEAD_WIDTH-1:0]        sent_head;
   logic [DATA_WIDTH-1:0]        flit_data;
 
   // next slot
@@ -114,15 +122,13 @@ module dma_tx
 
   always_comb begin
     slot_head = '0;
-    slot_head[HEAD_DST_X_LSB +: 2] = dest_x;
-    slot_head[HEAD_DST_Y_LSB +: 2] = dest_y;
-    slot_head[HEAD_SRC_X_LSB +: 2] = node_x;
-    slot_head[HEAD_SRC_Y_LSB +: 2] = node_y;
-    slot_head[HEAD_ADDR_LSB +: ADDR_WIDTH] = dest_addr;
-    slot_head[HEAD_LENGTH_LSB +: HEAD_LENGTH_WIDTH] = packet_words;
+    slot_head[QUEUED_DST_X_LSB +: 2] = dest_x;
+    slot_head[QUEUED_DST_Y_LSB +: 2] = dest_y;
+    slot_head[QUEUED_ADDR_LSB +: ADDR_WIDTH] = dest_addr;
+    slot_head[QUEUED_LENGTH_LSB +: HEAD_LENGTH_WIDTH] = packet_words;
   end
 
-  assign slot_payload = head_due ? slot_head : HEAD_WIDTH'(read_addr);
+  assign slot_payload = head_due ? slot_head : QUEUED_HEAD_WIDTH'(read_addr);
 
   // block sequencer
   // Slots are queued ahead of the issue register without a credit, so the grant only steers the
@@ -248,7 +254,7 @@ module dma_tx
   );
 
   dma_data_reg #(
-    .WIDTH(HEAD_WIDTH)
+    .WIDTH(QUEUED_HEAD_WIDTH)
   ) u_issue_head (
     .clk       (clk),
     .rst_sync_n(rst_sync_n),
@@ -289,7 +295,7 @@ module dma_tx
   );
 
   dma_data_reg #(
-    .WIDTH(HEAD_WIDTH)
+    .WIDTH(QUEUED_HEAD_WIDTH)
   ) u_read_head (
     .clk       (clk),
     .rst_sync_n(rst_sync_n),
@@ -311,7 +317,7 @@ module dma_tx
   );
 
   dma_data_reg #(
-    .WIDTH(HEAD_WIDTH)
+    .WIDTH(QUEUED_HEAD_WIDTH)
   ) u_bank_head (
     .clk       (clk),
     .rst_sync_n(rst_sync_n),
@@ -322,7 +328,19 @@ module dma_tx
   );
 
   // output register, edge 4
-  assign flit_data = bank_is_word ? rd_rsp_data : DATA_WIDTH'(bank_head);
+  // The head takes the source coordinates here: a block may be queued while the router is
+  // disabled, before NODE is written, and NODE is refused only once the router is enabled.
+  always_comb begin
+    sent_head = '0;
+    sent_head[HEAD_DST_X_LSB +: 2] = bank_head[QUEUED_DST_X_LSB +: 2];
+    sent_head[HEAD_DST_Y_LSB +: 2] = bank_head[QUEUED_DST_Y_LSB +: 2];
+    sent_head[HEAD_SRC_X_LSB +: 2] = node_x;
+    sent_head[HEAD_SRC_Y_LSB +: 2] = node_y;
+    sent_head[HEAD_ADDR_LSB +: ADDR_WIDTH] = bank_head[QUEUED_ADDR_LSB +: ADDR_WIDTH];
+    sent_head[HEAD_LENGTH_LSB +: HEAD_LENGTH_WIDTH] = bank_head[QUEUED_LENGTH_LSB +: HEAD_LENGTH_WIDTH];
+  end
+
+  assign flit_data = bank_is_word ? rd_rsp_data : DATA_WIDTH'(sent_head);
 
   always_ff @(posedge clk) begin
     if (!rst_sync_n) begin
