@@ -51,7 +51,7 @@ reason = "the reset state of each domain is synchronized into the other, so that
 [[crossing]]
 scheme = "qualified"
 from = ["u_apb_bridge.hold_addr", "u_apb_bridge.hold_write", "u_apb_bridge.hold_wdata_low", "u_apb_bridge.hold_wdata_high"]
-reason = "request holding registers, loaded by pclk before the request phase toggles and read in clk only after the synchronized phase shows the change"
+reason = "request holding registers, loaded at the pclk edge at which the request phase toggles and read in clk only after the toggle has passed two synchronizer stages; the one-period maximum delay bounds their skew"
 
 [[crossing]]
 scheme = "qualified"
