@@ -403,7 +403,8 @@ Resets
   DMA traffic continues, and the register file keeps its contents. It is
   expected to reset the APB master as well.
 * Both clocks must run while either reset is asserted, and each reset must
-  be held for at least four ``pclk`` cycles.
+  be held for at least four ``pclk`` cycles. ``pclk`` may stop between APB
+  accesses.
 * Memory contents survive both resets but not scan. Apply both resets after
   scan and before functional use.
 

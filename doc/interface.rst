@@ -237,7 +237,8 @@ Flits and classes
 -----------------
 
 A link carries one flit per cycle in each direction: ``valid``, 64 data bits
-and 8 sideband bits. Data and sideband are ignored while valid is low.
+and 8 sideband bits. Data and sideband are ignored while valid is low. The
+router passes the data and sideband of every flit unchanged.
 
 .. list-table::
    :header-rows: 1
@@ -254,8 +255,8 @@ and 8 sideband bits. Data and sideband are ignored while valid is low.
    * - 2
      - Class. 0 for wormhole traffic, 1 for persistent traffic.
    * - 7:3
-     - Tag. Passed through by the router unchanged. Set by the sending DMA
-       engine on every flit of a block and recorded by the receiving one.
+     - Tag. Set by the sending DMA engine on every flit of a block and
+       recorded by the receiving one.
 
 Each class has its own buffer at every input and its own credit bit. A
 sender may launch a flit of class *c* only while it holds a credit of class
@@ -265,7 +266,8 @@ Both bits may be high in the same cycle. A credit input is captured at every
 edge and counted whether or not the node is enabled.
 
 Credit counters start at zero after a ``clk`` reset. When the router is
-enabled (register CTRL), every input returns its depth, one credit per cycle
+enabled (register CTRL), every input returns its depth, starting in the
+second ``clk`` cycle after the CTRL write is performed, one credit per cycle
 on each bit, and then one credit for each flit that leaves its buffer.
 Returns that are due together are queued and sent on later cycles, never
 lost. The depths are ``WH_DEPTH`` flits for class 0 (16 unless the node is
@@ -378,9 +380,9 @@ An access is refused in these cases:
 * the address is unmapped,
 * a write to a read-only register, or a read of a write-only one,
 * a write that breaks a rule of its register, as given below,
-* the access phase was not preceded by a setup phase seen while the
-  ``pclk`` domain was out of reset, as for an access that the master holds
-  through a ``pclk`` reset,
+* an access held through a ``pclk`` reset, or one whose setup phase comes
+  early after it (specification, section Reset, ``pclk`` reset table, row
+  APB),
 * the ``clk`` domain is in reset or has just left it (see the specification,
   section Reset).
 
@@ -424,7 +426,8 @@ after a ``clk`` reset. A ``pclk`` reset leaves every register unchanged.
      - RW
      - Persistent route of input *i* (0 n, 1 e, 2 s, 3 w, 4 local). [0] EN,
        [3:1] OUT, both reset 0. Read only: [8] LATCHED, set while a frame is
-       in progress on input *i*, and [11:9] the latched output, 0 when
+       in progress on input *i*, 0 while a frame of input *i* is being
+       discarded, and [11:9] the latched output, 0 when
        LATCHED is 0.
    * - 0x030
      - WRONG_WAY
@@ -457,7 +460,10 @@ after a ``clk`` reset. A ``pclk`` reset leaves every register unchanged.
      - RO
      - [2:0] descriptors waiting, 0 to 4, not counting the block being
        sent. [8] BUSY, set while a block is being sent or its last flit has
-       not yet reached the router.
+       not yet reached the router. The channel takes the oldest descriptor
+       whenever it is free, also while the router is disabled. It is free
+       once it has queued every flit of the block before it, up to two
+       flits before they reach the router.
    * - 0x050
      - RING_BASE
      - RW
@@ -578,7 +584,8 @@ The ring is moved in these steps, in every release:
    OUT = 4. A frame already latched runs on to its tail.
 #. Read HELD until bit 4 is 0.
 #. Read and pop the receive records until the last frame's record has been
-   taken. The record is pushed as the tail's word is written, so nothing of
+   taken, or until the queue is empty with OVERFLOW set, since that record
+   may have been dropped. The record is pushed as the tail's word is written, so nothing of
    the frame is left in the node once it can be read.
 #. Write RING_BASE and RING_SIZE, and check PSLVERR on both. From release
    1.3 a route into the local port enabled between the two writes makes the
@@ -632,8 +639,12 @@ as follows.
    * - Descriptor push to a full queue
      - Refused with PSLVERR. The queue is unchanged.
    * - Status push to a full queue
-     - The record is dropped and OVERFLOW is set. A push in the same cycle
-       as a pop of the full queue is kept.
+     - The record is dropped and OVERFLOW is set. The pop takes effect in
+       the cycle after the RX_POP access cycle, and a push in that cycle is
+       kept.
+   * - OVERFLOW cleared in the cycle of a drop
+     - The clear acts in the cycle after its access cycle, and a drop in
+       that cycle leaves OVERFLOW set.
    * - Ring register write while a route into the local port is enabled
      - From release 1.3 refused with PSLVERR and no effect, whether or not a
        frame is arriving, for as long as the route stays enabled with

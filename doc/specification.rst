@@ -563,7 +563,7 @@ phases and the two reset states cross through ``sync_cell`` instances.
 The register file performs the access combinationally in the access cycle,
 applies the refusal rules of the interface document, section Register map,
 and sends commands (descriptor push, status pop, ring restart, overflow
-clear) as one-cycle pulses.
+clear) as one-cycle pulses in the cycle after the access cycle.
 
 Clocks and modes
 ================
@@ -695,8 +695,10 @@ register file keeps its contents.
      - ``apb_pready`` low from just after the first ``pclk`` edge after
        ``presetn`` falls.
      - An access phase held through the reset is refused with PSLVERR in
-       its first cycle after the bridge leaves reset. An access that starts
-       with a setup phase after the reset is served.
+       its first cycle after the bridge leaves reset. An access whose setup
+       phase is seen at one of the first five ``pclk`` edges after
+       ``presetn`` rises may be refused with PSLVERR, and has no effect.
+       Later ones are served.
    * - all others
      - Unaffected.
      - Unaffected.
