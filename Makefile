@@ -24,22 +24,23 @@ BUILD = build/dmr_node_$(DERIVATIVE)
 CLK_PERIOD_PS = 1000
 SYNTH_DIR = build/synth
 DERIVATIVE_SETTINGS = flow/$(DERIVATIVE).tcl
-RELEASED_GDS_LAYERS = doc/gds_layers_2.2_$(DERIVATIVE).tsv
 PIN_ORDER = doc/pin_order_$(DERIVATIVE).tsv
 else ifeq ($(GRADE),1000)
 LEVEL = dmr_node
 BUILD = build
 CLK_PERIOD_PS = 1000
-RELEASED_GDS_LAYERS = doc/gds_layers_2.0.tsv
 else ifeq ($(GRADE),1100)
 LEVEL = dmr_node_1100
 BUILD = build/dmr_node_1100
 CLK_PERIOD_PS = 909
-RELEASED_GDS_LAYERS = doc/gds_layers_2.1_1100.tsv
 else
 $(error GRADE is one of $(GRADES))
 endif
 export CLK_PERIOD_PS
+
+# per-layer digest of the level's routed GDS at this commit, which the
+# metal-change flow with no patch must reproduce
+GDS_LAYERS_DIGEST = doc/gds_layers_$(LEVEL).tsv
 
 SIGNOFF = signoff
 SIGNOFF_CONFIG = signoff/$(LEVEL).toml

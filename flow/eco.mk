@@ -132,16 +132,16 @@ eco_unchanged: scripts/layout_compare.py
 	set -o pipefail; python3 scripts/layout_compare.py $(ECO_UNCHANGED_START) $(ECO_UNCHANGED_RESULT) \
 	  $(if $(ECO_PATCHES),--changed-nets $(ECO_LIST)) | tee $(ECO_CHECKS_DIR)/layout_compare.txt
 
-# GDS layers against the released digest
+# GDS layers against the committed digest of the level
 eco_gds_layers: scripts/gds_layers.py
 	mkdir -p $(ECO_CHECKS_DIR)
-	set -o pipefail; $(GDS_LAYERS) $(if $(ECO_PATCHES),changes,compare) $(RELEASED_GDS_LAYERS) $(ECO_GDS) \
+	set -o pipefail; $(GDS_LAYERS) $(if $(ECO_PATCHES),changes,compare) $(GDS_LAYERS_DIGEST) $(ECO_GDS) \
 	  $(if $(ECO_PATCHES),--allow $(ECO_LAYERS)) | tee $(ECO_CHECKS_DIR)/gds_layers.txt
 
-# The digest of a release is written from its routed GDS as it stands, and
-# committed with the release.
+# The digest is written from the level's routed GDS as it stands, and
+# committed with the commit whose layout it describes.
 gds_layers_digest: scripts/gds_layers.py
-	$(GDS_LAYERS) digest $(PNR_DIR)/final.gds $(RELEASED_GDS_LAYERS)
+	$(GDS_LAYERS) digest $(PNR_DIR)/final.gds $(GDS_LAYERS_DIGEST)
 
 # spares of the change: used ones against its list, unused ones as in the start
 eco_spare_check: scripts/spare_dump.tcl scripts/spare_report.py
