@@ -1638,7 +1638,7 @@ The layout meets the coupling where it arises.
   16.5 ps behind the shields, run F9). Hold is only kept from what the
   resizing takes away. The scan_en paths are constant in ``func``, so this
   repair touches none of them.
-* Three hold rounds follow. Each times, beside the bare slow and fast
+* Four hold rounds follow. Each times, beside the bare slow and fast
   corners and the array corner, a bound of the hold case at the fast
   corner: the fast libraries with the loaded view of the stage before, its
   couplings counted none on early paths (launch clock and data) and twice
@@ -1647,6 +1647,11 @@ The layout meets the coupling where it arises.
   hold in ``func`` and in ``shift`` at the ends that miss the margin, at
   the fast corner and in the hold case. Its new nets are routed as above,
   the loaded view is extracted again, and the next round starts from it.
+  The fourth round is there for the third's own routing, which in run F11
+  took the loaded view's switching setup of the 1.0 GHz layout from
+  +3.1 ps as estimated to -7.3 ps; the fourth round's own routing is
+  judged by the loaded view's own check and by sign-off on the finished
+  layout.
 * Hold is repaired only at ends that miss the margin, in every stage from
   placement on: 0 ps at placement, 3 ps after global routing and after the
   shields. Asked to meet the margin everywhere, the repair also pads ends

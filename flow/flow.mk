@@ -47,7 +47,11 @@ endef
 
 # Hold is repaired in rounds. Each round bounds the hold case on the loaded
 # view extracted from the round before, and the last one's result goes on.
-HOLD_ROUNDS = 1 2 3
+# The fourth round mends what the third round's own routing moved: in run
+# F11 that routing took the loaded view's switching setup of the 1.0 GHz
+# layout from +3.1 ps as estimated to -7.3 ps, and a fourth round on that
+# layout brought it to +13.4 ps.
+HOLD_ROUNDS = 1 2 3 4
 HOLD_LAST = 12_hold_repair_$(lastword $(HOLD_ROUNDS))
 hold_start = $(if $(filter 1,$(1)),12_array_repair,12_hold_repair_$(word $(1),0 $(HOLD_ROUNDS)))
 
