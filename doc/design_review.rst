@@ -1252,7 +1252,7 @@ routes with no guard track.
      - serious
      - Open in part. Each round measures, against the estimate of the
        stage before, every end that had at most 13 ps of hold slack there
-       at the fast corner or in the hold case, repaired or not. The third round's own movement is
+       at the fast corner or in the hold case, repaired or not. The last round's own movement is
        repaired by no later round, but the finished layout is extracted
        again and timed with no repair, bare and in the hold case at FF in
        both modes and in the switching case at SS, by the loaded view's
@@ -1260,13 +1260,19 @@ routes with no guard track.
        end. The margin stays at 3 ps, below the worst movement, because
        the median movement is 0.0 ps and a margin at the worst would
        repair every end below it. The rounds take up the rest. The flow
-       runs a fixed three rounds, and does not itself stop on a negative
-       end or repeat until a pass with no repair is clean.
+       runs a fixed four rounds, and does not itself stop on a negative
+       end or repeat until a pass with no repair is clean. With three
+       rounds, the third round's routing took the loaded view's
+       switching setup of the 1.0 GHz layout from +3.1 ps as estimated
+       to -7.3 ps (run F11), which the own check caught; the fourth round
+       was added for it.
      - repair report per round (run F9: worst movement 4.0, 12.5 and
        7.3 ps in the three rounds, 99% of the ends within 2.2, 6.6 and
        4.9 ps, median 0.0 ps; hold case -0.9 ps before the third round and
        +3.0 ps on the finished layout, bare +3.6 ps, switching setup
-       +10.9 ps); own check ``array_wire_timing``; sign-off slack
+       +10.9 ps); run F11 (switching setup -7.3 ps after three rounds,
+       +13.4 ps after a fourth); own check ``array_wire_timing``;
+       sign-off slack
    * - G2
      - Nets turned into special wiring for the held routing and merged
        back could stay special or come back altered, so that extraction

@@ -522,7 +522,7 @@ cell area without the SRAMs. Each run has a record beside this table.
      - ``t10_compact_trials.rst``
    * - T10s
      - 25a5cae
-     - 157.44 um with the settings committed in flow/compact.tcl: every target of the checks run closed; the committed views come from it
+     - 157.44 um with the settings committed in flow/compact.tcl: every target of the checks run closed; the views committed before release 2.3 came from it
      - +42.4
      - 0
      - +4.3
