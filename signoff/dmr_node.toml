@@ -175,7 +175,7 @@ name = "clock_wire_moved"
 build = "python3 tests/cases/faults/move_clock_wire.py build/pnr/final.def build/pnr/final.def"
 command = "make clock_shapes"
 says = "clock shapes: FAIL"
-needs = ["build/pnr/12_detail_route.def", "build/pnr/12_routed_repair.def", "build/pnr/12_array_repair.def", "build/pnr/12_hold_repair_1.def", "build/pnr/12_hold_repair_2.def", "build/pnr/12_hold_repair_3.def", "build/pnr/final.def"]
+needs = ["build/pnr/12_detail_route.def", "build/pnr/12_routed_repair.def", "build/pnr/12_array_repair.def", "build/pnr/12_hold_repair_1.def", "build/pnr/12_hold_repair_2.def", "build/pnr/12_hold_repair_3.def", "build/pnr/12_hold_repair_4.def", "build/pnr/final.def"]
 release = true
 
 [[fault]]

@@ -186,7 +186,7 @@ name = "clock_wire_moved"
 build = "python3 tests/cases/faults/move_clock_wire.py build/dmr_node_1100/pnr/final.def build/dmr_node_1100/pnr/final.def"
 command = "make GRADE=1100 clock_shapes"
 says = "clock shapes: FAIL"
-needs = ["build/dmr_node_1100/pnr/12_detail_route.def", "build/dmr_node_1100/pnr/12_routed_repair.def", "build/dmr_node_1100/pnr/12_array_repair.def", "build/dmr_node_1100/pnr/12_hold_repair_1.def", "build/dmr_node_1100/pnr/12_hold_repair_2.def", "build/dmr_node_1100/pnr/12_hold_repair_3.def", "build/dmr_node_1100/pnr/final.def"]
+needs = ["build/dmr_node_1100/pnr/12_detail_route.def", "build/dmr_node_1100/pnr/12_routed_repair.def", "build/dmr_node_1100/pnr/12_array_repair.def", "build/dmr_node_1100/pnr/12_hold_repair_1.def", "build/dmr_node_1100/pnr/12_hold_repair_2.def", "build/dmr_node_1100/pnr/12_hold_repair_3.def", "build/dmr_node_1100/pnr/12_hold_repair_4.def", "build/dmr_node_1100/pnr/final.def"]
 release = true
 
 [[fault]]

@@ -181,7 +181,7 @@ name = "clock_wire_moved"
 build = "python3 tests/cases/faults/move_clock_wire.py build/dmr_node_compact/pnr/final.def build/dmr_node_compact/pnr/final.def"
 command = "make DERIVATIVE=compact clock_shapes"
 says = "clock shapes: FAIL"
-needs = ["build/dmr_node_compact/pnr/12_detail_route.def", "build/dmr_node_compact/pnr/12_routed_repair.def", "build/dmr_node_compact/pnr/12_array_repair.def", "build/dmr_node_compact/pnr/12_hold_repair_1.def", "build/dmr_node_compact/pnr/12_hold_repair_2.def", "build/dmr_node_compact/pnr/12_hold_repair_3.def", "build/dmr_node_compact/pnr/final.def"]
+needs = ["build/dmr_node_compact/pnr/12_detail_route.def", "build/dmr_node_compact/pnr/12_routed_repair.def", "build/dmr_node_compact/pnr/12_array_repair.def", "build/dmr_node_compact/pnr/12_hold_repair_1.def", "build/dmr_node_compact/pnr/12_hold_repair_2.def", "build/dmr_node_compact/pnr/12_hold_repair_3.def", "build/dmr_node_compact/pnr/12_hold_repair_4.def", "build/dmr_node_compact/pnr/final.def"]
 release = true
 
 [[fault]]
