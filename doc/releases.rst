@@ -103,3 +103,19 @@ differs.
        caught, every own check and the ECO with no patch passed on both;
        recorded by run F10
 
+   * - 2.3
+     - 559bb36
+     - A transmit head takes the node's coordinates from NODE as it
+       enters the DMA output register, so every head carries the
+       coordinates in force when it is sent; release 2.1 built the first
+       head of a block taken while the router was disabled before a later
+       NODE write. The flow repairs hold in four rounds after the shields
+       (the third round's routing had left the loaded view's switching
+       setup at -7.3 ps in run F11). Every level is laid out again from
+       synthesis, the compact derivative ``dmr_node_compact`` at
+       157.44 um among them (release 2.2's plan; its side is not yet the
+       smallest that closes). Per-layer digests are committed per level.
+       The documents state the first APB accesses after a ``pclk``
+       reset, when the transmit channel takes a descriptor, and six more
+       rules that were missing.
+     - run R9 in progress; recorded by run F12

@@ -933,8 +933,10 @@ the workload passes.
 Compact derivative
 ==================
 
-Level ``dmr_node_compact`` is release 2.0's design in a smaller square for
-a cost-reduced SoC of the same array, closed at 1.0 GHz at the slow corner.
+Level ``dmr_node_compact`` is the design of ``dmr_node`` in a smaller
+square for a cost-reduced SoC of the same array, closed at 1.0 GHz at the
+slow corner. From release 2.3 it is built from the same RTL as the other
+two levels and signed off with them (runs F12 and R9).
 Its locked limits equal those of ``dmr_node`` but for the die area, at
 most 24,920 um², 10% below 2.0's 27,689 um². ``make DERIVATIVE=compact``
 builds it into ``build/dmr_node_compact``. It keeps the RTL, bench, model,
@@ -947,8 +949,8 @@ netlist: no trial showed a reason to synthesize it apart (section Closing
 the derivative below).
 
 Every value that it changes is a named setting of the layout scripts whose
-default reproduces release 2.0's layout, set in the derivative's own
-settings file:
+default gives ``dmr_node``'s layout, set in the derivative's own settings
+file:
 
 .. list-table::
    :header-rows: 1

@@ -142,7 +142,7 @@ if {[info exists ::env(GRADE_SETTINGS)] && $::env(GRADE_SETTINGS) ne ""} {
 # derivative
 # A derivative names a file that sets its own outline: the die side, the
 # utilization target, the bands, the channels and the spare pitch. Every
-# default here reproduces release 2.0's layout.
+# default here gives dmr_node's outline, that of releases 2.0 to 2.3.
 if {[info exists ::env(DERIVATIVE_SETTINGS)] && $::env(DERIVATIVE_SETTINGS) ne ""} {
   source $::env(DERIVATIVE_SETTINGS)
 }

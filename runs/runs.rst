@@ -550,3 +550,23 @@ cell area without the SRAMs. Each run has a record beside this table.
      - n/a
      - 7,311
      - ``t10_compact_trials.rst``
+   * - F11
+     - fb68b8f
+     - the transmit-head fix, three levels from a clean clone with three hold rounds, stopped: ``dmr_node``'s loaded view missed switching setup (-7.3 ps); a fourth round on each layout met every loaded-view target
+     - +32.3
+     - 0
+     - +4.0
+     - n/a
+     - 0
+     - 7,216
+     - ``f11_record_candidate.rst``
+   * - F12
+     - 2aabcf3
+     - release 2.3 recorded, three levels with four hold rounds: SIGNOFF PASS and every own check on each (figures of ``dmr_node``)
+     - +34.5
+     - 0
+     - +4.1
+     - n/a
+     - 0
+     - 7,216
+     - ``f12_record.rst``
