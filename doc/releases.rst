@@ -118,4 +118,8 @@ differs.
        The documents state the first APB accesses after a ``pclk``
        reset, when the transmit channel takes a descriptor, and six more
        rules that were missing.
-     - run R9 in progress; recorded by run F12
+     - run R9 (in run F12's clone, layouts reused): SIGNOFF PASS for
+       ``dmr_node`` at the release bars, sixteen planted faults caught;
+       ``dmr_node_1100`` and ``dmr_node_compact`` not yet signed off at
+       the release bars (SIGNOFF PASS without faults and record in F12);
+       recorded by run F12

@@ -570,3 +570,13 @@ cell area without the SRAMs. Each run has a record beside this table.
      - 0
      - 7,216
      - ``f12_record.rst``
+   * - R9
+     - 559bb36
+     - release 2.3 at the release bars in F12's clone (layouts reused): SIGNOFF PASS for ``dmr_node``, 16 planted faults caught; the grade and the derivative not finished at the release bars
+     - +34.5
+     - 0
+     - +4.1
+     - n/a
+     - 0
+     - 7,216
+     - ``r9_release.rst``

@@ -20,18 +20,26 @@ every spare group on release 2.0's layout; the spares keep those places.
 
 ## Status
 
-**Release 2.3 is commit 559bb36, recorded by run F12; its release run R9
-is in progress at this commit.** Its three levels are built from one RTL and one flow:
-`dmr_node` and `dmr_node_1100` at 166.40 um, and the compact derivative
-`dmr_node_compact` at 157.44 um (specification, section Compact
+**Release 2.3 is commit 559bb36, recorded by run F12. Run R9 signs off
+`dmr_node` at the release bars (SIGNOFF PASS, 31 checks, 16 planted faults
+caught); `dmr_node_1100` and `dmr_node_compact` are not yet signed off at
+the release bars at this commit.** Its three levels are built from one RTL
+and one flow: `dmr_node` and `dmr_node_1100` at 166.40 um, and the compact
+derivative `dmr_node_compact` at 157.44 um (specification, section Compact
 derivative). `make signoff` builds the three layouts side by side from
 synthesis and then, for each level, its hand-off views, the sign-off
 command, every own check and the metal-change flow with no patch. In run
 F12 every step passed on every level (SIGNOFF PASS for all three, 29
-checks each, the record, faults and levels left to the release run), and
-run R9 signed off the same GDS and DEF (`dmr_node` `695163fd...` and
-`fa0fee80...`, `dmr_node_1100` `b823ffdf...` and `590a5d7b...`,
-`dmr_node_compact` `6e7a86a1...` and `56728390...`, SHA-256). Run records:
+checks each; the faults and record checks are left to a release run). Run
+R9 ran in F12's clone on the same GDS and DEF (`dmr_node` `695163fd...`
+and `fa0fee80...`, `dmr_node_1100` `b823ffdf...` and `590a5d7b...`,
+`dmr_node_compact` `6e7a86a1...` and `56728390...`, SHA-256), not from a
+clean checkout. Its first attempt, at 99806d0, passed every check on
+`dmr_node` and `dmr_node_1100` but the planted faults, whose fault
+`clock_wire_moved` lacked the fourth round's DEF in its copy (fixed in
+559bb36), together with every own check and the ECO checks of both; the
+grade's and the derivative's sign-off at the release bars at 559bb36 did
+not finish (memory, with three side by side). Run records:
 `runs/f11_record_candidate.rst`, `runs/f12_record.rst` and
 `runs/r9_release.rst`.
 
@@ -83,8 +91,8 @@ bench's ring tests plan their APB accesses from a fixed ratio of ten `clk`
 cycles per `pclk` cycle (specification, section Speed grades).
 
 Figures of the three levels are those of run F12 (clean clone of commit
-2aabcf3, `make signoff SIGNOFF_FLAGS=--record`), whose layouts the
-release run R9 signed off again byte for byte; release 2.0's are those of
+2aabcf3, `make signoff SIGNOFF_FLAGS=--record`), whose `dmr_node` layout
+run R9 signed off again at the release bars; release 2.0's are those of
 runs F9 and R7, for comparison.
 
 | target | limit | `dmr_node` (F12) | `dmr_node_1100` (F12) | `dmr_node_compact` (F12) | release 2.0 (F9, R7) |
@@ -137,6 +145,11 @@ hand-off views, the sign-off configurations, the project's own checks, and
 every target of the loaded view but the clock spread.
 
 What remains open or weak:
+
+- `dmr_node_1100` and `dmr_node_compact` are not signed off at the release
+  bars at this commit (run R9): the next step is `make signoff
+  SIGNOFF_FLAGS=--release` from a clean checkout, one level's sign-off at a
+  time on this machine's memory.
 
 - The compact derivative's side: the settings hold 157.44 um, where this
   commit's layout passes sign-off and every own check; trial T10t closed
